@@ -1,0 +1,250 @@
+viscacha-sdmx integration notes
+===============================
+
+The block has three levels: ``sdmx_slice`` (instances ``u_slice0`` to ``u_slice3``),
+``sdmx_lookup`` (``u_lookup``) and ``sdmx_top``.
+Partitions run on one clock, ``clk``, which the top drives from ``clk_core``.
+Every partition port is registered on both sides of the boundary: a partition output comes
+straight from a flip-flop, and a partition input goes straight into one.
+The top may add repeaters on these wires but no register, so a signal leaving a partition
+flop in cycle n is in the receiving flop in cycle n+1.
+
+Numbering
+---------
+
+Crossbar sources s: 0 to 3 are the N2H buffers of slices 0 to 3, 4 to 7 the H2N buffers of
+slices 0 to 3.
+Crossbar outputs k: 0 to 3 are host lanes 0 to 3 (the ``xd_host_`` port of slice k), 4 to 7
+are uplinks 0 to 3 (the ``xd_upl_`` port of slice k-4).
+An output set is an 8-bit mask with bit k for output k.
+
+Ports common to both partitions
+-------------------------------
+
+=================== ===== ===== ==========================================================
+port                dir   width function
+=================== ===== ===== ==========================================================
+``clk``             in    1     core clock
+``rst_n``           in    1     synchronous reset, active low, already synchronized
+``test_mode``       in    1     held at 1 in shift mode; clock gates are forced open
+``scan_en``         in    1     scan shift enable
+``scan_in``         in    2     scan chain inputs
+``scan_out``        out   2     scan chain outputs (0 in RTL; chains are stitched later)
+``cfg_req``         in    1     one-cycle pulse: a configuration access
+``cfg_we``          in    1     1 for a write, with ``cfg_req``
+``cfg_addr``        in    8     register offset, with ``cfg_req``
+``cfg_wdata``       in    32    write data, with ``cfg_req``
+``cfg_ack``         out   1     one-cycle pulse, exactly once for every ``cfg_req``
+``cfg_rdata``       out   32    read data, with ``cfg_ack``
+=================== ===== ===== ==========================================================
+
+``rst_n`` comes from a register in the top and is registered again at the partition's input;
+the partition's own logic uses that registered copy as a synchronous reset.
+The top issues a new ``cfg_req`` to a partition only after the ``cfg_ack`` of the previous one.
+``cfg_ack`` comes at most 40 cycles after ``cfg_req``, or once the initial sweep has ended.
+
+Slice ports
+-----------
+
+``sdmx_slice`` has one parameter, ``FRAMES`` (frames tracked per buffer, 16, accepted 12 to 24),
+which the top does not override.
+
+=========================== ===== ===== ====================================================
+port                        dir   width function
+=========================== ===== ===== ====================================================
+``slice_id``                in    2     slice number, tied in the top
+``upl_rx_*``                            as ``upl<i>_rx_*`` of the top
+``upl_tx_*``                            as ``upl<i>_tx_*``
+``host_rx_*``                           as ``host<i>_rx_*``
+``host_tx_*``                           as ``host<i>_tx_*``
+``lk_n2h_*``, ``lk_h2n_*``              lookup requesters, below
+``xs_n2h_*``, ``xs_h2n_*``              crossbar sources, below
+``xd_host_*``, ``xd_upl_*``             crossbar destinations, below
+``init_done``               out   1     the slice's sweep has ended
+=========================== ===== ===== ====================================================
+
+Lookup ports
+------------
+
+``sdmx_lookup`` has the common ports, ``init_done``, a notice output and eight requesters
+``lk<s>_n2h_*`` and ``lk<s>_h2n_*`` for slices s = 0 to 3.
+Pipe W serves slices 0 and 2, pipe E slices 1 and 3.
+
+=========================== ===== ===== ====================================================
+port                        dir   width function
+=========================== ===== ===== ====================================================
+``ntc_valid``               out   1     one notice this cycle
+``ntc_data``                out   64    bits 63:62 type (0 learned, 1 moved, 2 aged out),
+                                        61:56 channel, 55:48 destination, 47:0 MAC
+``init_done``               out   1     both copies are swept
+=========================== ===== ===== ====================================================
+
+Lookup requester
+----------------
+
+Each slice has two requesters, ``lk_n2h_`` and ``lk_h2n_``; the lookup partition has the
+matching ports ``lk<s>_n2h_`` and ``lk<s>_h2n_``.
+
+=========================== ===== ===== ====================================================
+port (slice side)           dir   width function
+=========================== ===== ===== ====================================================
+``lk_<d>_req_valid``        out   1     one request this cycle
+``lk_<d>_req_tag``          out   6     returned with the response
+``lk_<d>_req_chan``         out   6     channel of the key and of the learn
+``lk_<d>_req_key``          out   1     the request carries a key
+``lk_<d>_req_mac``          out   48    MAC of the key
+``lk_<d>_req_learn``        out   1     the request carries a learn hint
+``lk_<d>_req_smac``         out   48    MAC to learn
+``lk_<d>_req_dest``         out   8     destination to learn
+``lk_<d>_credit``           in    1     one request slot freed
+``lk_<d>_rsp_valid``        in    1     one response this cycle
+``lk_<d>_rsp_tag``          in    6     tag of the request
+``lk_<d>_rsp_hit``          in    1     the key hit
+``lk_<d>_rsp_dest``         in    8     destination of the entry that hit
+=========================== ===== ===== ====================================================
+
+Flow control is by credit.
+Each requester has a queue of 4 requests in the lookup partition, and the slice holds 4 credits
+after reset.
+A request takes a credit; ``lk_<d>_credit`` returns it when the request leaves the queue.
+A request with ``req_key`` gets exactly one response; one without it (a learn alone) gets none.
+Responses of one requester come in request order.
+Without contention the response is in the slice's response flops at most 11 cycles after the
+request left the slice's request flops.
+
+The learn part of a request is copied into the learn queue when the request leaves the
+requester queue; when the learn queue is full it is dropped and counted.
+
+Crossbar source
+---------------
+
+Each slice has two sources, ``xs_n2h_`` and ``xs_h2n_``.
+In the tables below "out" is from the slice.
+
+=========================== ===== ===== ====================================================
+port                        dir   width function
+=========================== ===== ===== ====================================================
+``xs_<d>_req``              out   1     the head frame has outputs left to serve
+``xs_<d>_req_dest``         out   8     output set still to serve
+``xs_<d>_last_soon``        out   1     the last beat of the current copy leaves the slice
+                                        exactly 3 cycles later
+``xs_<d>_accept``           out   8     outputs that the copy starting now was accepted for
+``xs_<d>_tvalid``           out   1     beat valid
+``xs_<d>_tdata``            out   128   data
+``xs_<d>_tfirst``           out   1     first beat of a copy
+``xs_<d>_tlast``            out   1     last beat of a copy
+``xs_<d>_tbytes``           out   4     bytes in the last beat, 0 for 16
+``xs_<d>_terr``             out   1     error, on the last beat
+``xs_<d>_tdest``            out   8     output set of the copy, on every beat
+``xs_<d>_tmeta``            out   31    frame information, on the first beat
+``xs_<d>_grant``            in    8     outputs that grant the source this cycle
+``xs_<d>_drop``             in    8     outputs that drop the head frame this cycle
+``xs_<d>_hold``             in    1     send no beat in the next cycle
+=========================== ===== ===== ====================================================
+
+``tmeta`` bits: 5:0 channel, 6 flood, 13:7 vport, 14 clear, 30:15 the tag control field for the
+push (PCP in 15:13 of the field, DEI in 12, S-VID in 11:0).
+With flood 0 the frame goes to vport ``vport`` alone.
+With flood 1 it goes to every member of the channel, less ``vport`` when ``clear`` is 1.
+
+Cycle by cycle, with cycle 0 the cycle in which ``req`` leaves the source's flop:
+
+====== =====================================================================================
+cycle  event
+====== =====================================================================================
+1      ``req`` and ``req_dest`` are in the arbiter's input flops in the top
+2      the arbiter's grant flop holds the grant
+3      the grant is in the source's input flop (``grant``)
+4      the source's output flops hold ``accept`` and, unless held, the first beat
+5      the top's output register of that output holds the first beat
+6      the destination slice's input flop holds the first beat
+====== =====================================================================================
+
+Source rules:
+
+- ``req`` is 1 while the next copy (the rest of the head frame, or the frame after it) has
+  outputs left and may start, and no copy is being sent, or the copy being sent has passed its
+  ``last_soon``. ``req_dest`` is the set still to serve.
+- A source that has ``req`` at 1 keeps the first beats of the head frame ready in its port
+  stage, so that it can send the first beat in the cycle after a grant arrives.
+- In the cycle after grants arrive the source accepts every granted output that is in
+  ``req_dest``, if no copy will be in flight after the arrival cycle (its output flops hold no
+  beat of a copy, or hold the current copy's ``tlast``), and signals the set on ``accept``.
+  It then sends the copy at one beat a cycle, with ``tdest`` equal to that set on every beat.
+  A grant that arrives while a copy is being sent, or for an output not in ``req_dest``, is
+  refused: its bit is 0 in ``accept``.
+- ``accept`` is a one-cycle pulse, given whether or not the first beat is held.
+- ``drop`` removes its outputs from ``req_dest`` at once; the frame counts as sent to them.
+- A frame leaves the buffer when ``req_dest`` is empty and no copy is being sent.
+- ``hold`` stops the next beat of the current copy. It is ignored from the cycle in which
+  ``last_soon`` is 1 to the end of the copy.
+- ``last_soon`` is 1 in exactly one cycle of each copy, 3 cycles before ``tlast`` leaves the
+  slice, and only when every remaining beat of the copy is in the buffer, so that no bubble
+  follows it. Every copy has at least 4 beats.
+- Between ``tfirst`` and ``last_soon`` a cut-through copy may leave ``tvalid`` at 0 while it
+  waits for its data.
+
+Output rules, in the top:
+
+- An output grants one source at a time in round-robin order, among sources whose registered
+  ``req`` is 1 with bit k in ``req_dest``.
+- After a grant the output waits for the source's ``accept``, which is in its input flop three
+  cycles after the grant flop. Bit k at 0 there frees the output; bit k at 1 makes the source the
+  owner.
+- The output's grant flop may hold the next grant in the cycle after the one in which the
+  owner's ``last_soon`` is in its input flop, so that the next first beat follows the owner's
+  last beat with no idle cycle.
+- The output register of output k takes the beat of the source whose ``tvalid`` and
+  ``tdest`` bit k are 1; the rules above leave at most one.
+- A host-lane output grants only while it holds a frame credit, and takes one at the grant.
+  A refused grant gives the credit back.
+  When the source that round-robin picks has no credit to take, the output sends it ``drop``
+  instead of a grant and counts the frame.
+- Every output counts the free entries of the destination's FIFO, less one for each beat
+  that it passes and plus one for each ``credit`` from the destination, and raises ``hold`` to
+  its owner while too few remain. The threshold covers the beats in flight, and the destination
+  FIFO never overflows.
+
+Crossbar destination
+--------------------
+
+Each slice has two destinations, ``xd_host_`` (host lane) and ``xd_upl_`` (uplink).
+"in" is into the slice.
+
+=========================== ===== ===== ====================================================
+port                        dir   width function
+=========================== ===== ===== ====================================================
+``xd_<o>_tvalid``           in    1     beat valid
+``xd_<o>_tdata``            in    128   data
+``xd_<o>_tfirst``           in    1     first beat
+``xd_<o>_tlast``            in    1     last beat
+``xd_<o>_tbytes``           in    4     bytes in the last beat, 0 for 16
+``xd_<o>_terr``             in    1     error, on the last beat
+``xd_<o>_tmeta``            in    31    as ``xs_<d>_tmeta``, on the first beat
+``xd_<o>_credit``           out   1     one FIFO entry freed
+=========================== ===== ===== ====================================================
+
+Each destination has a FIFO of 16 beats between its input flops and its output logic.
+The host destination reads the virtual-port map for the mask words and sends the frame on
+``host_tx_``; the uplink destination pushes the S-tag from ``tmeta`` and sends the frame on
+``upl_tx_``.
+
+Configuration and notices in the top
+------------------------------------
+
+The register block in the top runs on ``clk_reg``.
+Each access crosses into ``clk_core`` by a request toggle through a two-flop synchronizer and
+returns by an acknowledge toggle through another; address, data and read data are held stable
+while their toggle crosses.
+In ``clk_core`` the top decodes the address and either answers from its own registers or
+issues ``cfg_req`` to one partition (all four slices for a broadcast write, whose access ends
+when all four have answered).
+
+Notices from ``ntc_valid`` enter a 16-entry FIFO with Gray-coded pointers, written on
+``clk_core`` and read on ``clk_reg``.
+A notice that finds the FIFO full is dropped and counted.
+
+Each reset is synchronized into both clocks.
+The handshake's and the FIFO's core side are cleared by the core reset or by the register reset
+synchronized into ``clk_core``; their register side by the register reset or by the core reset
+synchronized into ``clk_reg``.
