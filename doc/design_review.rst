@@ -1,0 +1,196 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it.
+Each row gives the failing case, its severity, the change made and the test or run that covers
+it.
+Runs named ``test=...`` are runs of the top-level testbench; a row whose run does not pass yet is
+listed in the project's open items.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Uplink 0 sends 64-byte frames to lane 0. An output that grants one frame at a time idles
+       about five cycles between frames, so a 4-beat frame costs about 8 cycles against the
+       6.72 it has, and the N2H buffer overflows.
+     - serious
+     - Pipelined arbitration: the source announces its last beat 3 cycles ahead and the output
+       grants the next frame to follow with no idle cycle; a source may request its next copy
+       from that cycle on.
+     - ``test=workload`` (``line_rate_pct`` 100), ``test=sweep``
+   * - R2
+     - Slice 0 to lane 2 in region B took 9 to 10 cycles with request, grant and data registers
+       counted, against a bound of 6.
+     - serious
+     - The 6 cycles count request, grant and data together; no register between a slice port
+       and the region logic; the source keeps its next frame's first beats in its port stage.
+     - crossbar assertions in the RTL (accept and first beat in the same output cycle), lookup
+       latency assertion, placed timing of the crossing paths
+   * - R3
+     - Host unicast to a router on the network in a VEB channel never found the router's MAC,
+       so every such frame also flooded the 127 other vports.
+     - serious
+     - Uplink frames in VEB channels learn their source MAC against the uplink; the entry's
+       destination has an uplink flag.
+     - ``test=learn``
+   * - R4
+     - A broadcast from vport 5 of a VEPA channel, reflected by the adjacent bridge, returned to
+       vport 5, because VEPA host frames never learned.
+     - serious
+     - A VEPA host frame uses its key slot to learn its source MAC; the reflected group frame is
+       keyed on its source MAC and that vport is removed.
+     - ``test=learn``
+   * - R5
+     - A 42-byte hairpin flood had no beat to carry the mask of vports 96 to 127; an errored
+       uplink frame in cut-through went out unmarked.
+     - serious
+     - Frames are padded to 60 bytes in the buffer; an error on the last beat is passed on the
+       host's ``tuser`` for a frame that has started, and a frame not started is dropped and
+       counted.
+     - ``test=flood``
+   * - R6
+     - With a host ``tready``, about 13 beats were already on their way when it fell.
+     - serious
+     - The host transmit interface has no ``tready``; a credit is a whole receive buffer; the
+       arbiter grants only with a credit in hand.
+     - ``test=credits``
+   * - R7
+     - A MAC stalling mid-frame held a lockstep multicast, which held its lane and then every
+       N2H queue behind it.
+     - serious
+     - Pause acts only between frames; a mid-frame stall is bounded (16 cycles, 16 between
+       stalls); the uplink FIFO is counted beat by beat; H2N frames start only when whole.
+     - ``test=stall``
+   * - R8
+     - A reset of one clock domain alone replayed notices, or made the reader see 29 entries in
+       a 16-entry FIFO, or completed an old register access.
+     - serious
+     - Either reset clears both sides of both crossings; each reset's minimum length (40 ns)
+       covers the other domain's synchronizer.
+     - ``test=reset_core``, ``test=reset_reg``, ``test=reset_both``
+   * - R9
+     - With the first late change, a hairpin frame at the head of host 0's queue never won
+       while credits stayed below a quarter, and host 0's uplink traffic stopped.
+     - serious
+     - A hairpin frame that loses to an uplink frame under the change is dropped and counted.
+     - the late change's own run (not built yet)
+   * - R10
+     - The slice SRAMs did not fit the west half of the slice, leaving under 1 um for three pin
+       channels.
+     - serious
+     - Each buffer's two banks face each other across their logic; the other three SRAMs stand
+       in a column; the SRAMs take about 125 um of the width.
+     - slice floorplan and global route
+   * - R11
+     - During a broadcast storm the vport map was read every cycle and a register write never
+       got a cycle; a learn and a register write to one word could be applied in different
+       orders to the two copies.
+     - moderate
+     - A register access takes a datapath cycle after 16 cycles of waiting; one write engine
+       writes both copies in the same cycle and order.
+     - ``test=tables``
+   * - R12
+     - 64-byte host frames grow to 68 bytes after the push, so the uplink could carry only 95.5%
+       of them.
+     - moderate
+     - The workload offers 60-byte host frames (64 after the push) and 64-byte uplink frames.
+     - ``test=workload``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Vport 5 of VEPA channel 3 sends unicast to an unknown MAC; the frame is reflected by the
+       adjacent bridge, misses in the table and floods back to vport 5, because only group
+       frames were keyed on their source MAC.
+     - serious
+     - A VEPA uplink unicast frame is resolved with two keys, its destination and its source
+       MAC; on a destination miss the source's vport is removed from the flood. Worst pipe load
+       0.893 keys a cycle.
+     - ``test=learn``
+   * - S2
+     - Hundreds of learns at start-up fill the notice FIFO; a write engine that waits for space
+       blocks a register write behind a learn, and the register port hangs.
+     - serious
+     - A notice that finds the FIFO full is dropped and counted in ``NOTICE_DROPS``; the write
+       engine never waits for the FIFO; software rereads the table after an overflow.
+     - ``test=tables``
+   * - S3
+     - A host pausing 1 us in the middle of a hairpin frame held its lane, and about 130 uplink
+       frames for that lane were lost.
+     - serious
+     - Every H2N frame, hairpin frames included, starts only once it is whole.
+     - ``test=errors``
+   * - S4
+     - A core reset alone cleared the lane's credit count while the DMA kept its buffers, so the
+       lane dropped every frame from then on.
+     - serious
+     - ``host<i>_crd_ready`` is 0 from the reset until the sweep ends; when it rises the DMA
+       returns a credit for every free buffer.
+     - ``test=credits``
+   * - S5
+     - A 9,000-byte host frame filled the 4 KB buffer before its tail, never became whole, and
+       stopped the lane until reset.
+     - serious
+     - Frames over 2,048 bytes are taken to their last beat, discarded and counted, and their
+       space is freed.
+     - ``test=errors``
+   * - S6
+     - Nothing cleared the SRAM tables after power-up, so unmapped S-VIDs reached random
+       channels, a quarter of the lookup entries read as static, and the two copies differed.
+     - serious
+     - After each core reset every table is swept to zero; no frame or table access is taken
+       until the sweep ends (at most 300 cycles).
+     - ``test=errors``, ``test=reset_core``
+
+Specification work
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - During a flood storm a register access takes a vport map cycle, but the host lane has no
+       ``tready`` and the crossbar kept delivering beats, so the beat of that cycle had nowhere
+       to wait.
+     - serious
+     - Every destination has a 16-beat FIFO counted beat by beat by its output, as the uplink
+       destination has, so a stolen cycle delays the lane by one beat.
+     - ``test=tables``
+   * - P2
+     - The uplink slice needed a channel table read to push each frame's tag, a third reader
+       of the single-ported channel table.
+     - moderate
+     - The tag control field travels with the frame from its source slice.
+     - ``test=workload``
+   * - P3
+     - A single source streaming to one output could not be granted its next frame in time,
+       because it raised its request only after its copy had ended.
+     - serious
+     - A source may request its next copy from the cycle of ``last_soon``.
+     - ``test=workload``

@@ -1,0 +1,275 @@
+viscacha-sdmx plan
+==================
+
+viscacha-sdmx is the S-tag demultiplexer and edge relay of a 4x100GbE converged NIC.
+Each of four uplinks carries frames tagged with an outer S-tag (TPID 0x88A8), whose S-VID
+selects one of 64 S-channels.
+Each channel is an edge relay in VEB or VEPA mode with its own learned MAC table, and serves
+128 host virtual ports (vports) on one host lane.
+The block pops the S-tag on receive, looks the destination up in the channel's table and
+delivers the frame to the vports of the channel.
+In the other direction it pushes the channel's S-tag and sends the frame to the channel's
+uplink, or relays it back to the host (hairpin) in a VEB channel.
+It is built for ASAP7 at 1.0 GHz.
+What is seen at the ports and registers is specified in the interface manual, and the
+partition ports and protocols in the integration notes.
+
+Levels
+------
+
+============== ================================ ==================================================
+level          instances                        contents
+============== ================================ ==================================================
+``sdmx_slice`` ``u_slice0`` to ``u_slice3``     one uplink and one host lane: TPID parse, pop and
+                                                push, S-VID map, channel table, vport map, N2H
+                                                and H2N buffers, crossbar source and destination
+                                                ports, configuration target
+``sdmx_lookup`` ``u_lookup``                    hash, two pipes over two copies of the learned
+                                                table, learn queue, write engine, aging, notices
+``sdmx_top``   top                              crossbar arbiters and output registers, register
+                                                block on ``clk_reg``, notice FIFO, resets
+============== ================================ ==================================================
+
+The slice has one parameter, ``FRAMES``, the number of frames tracked per buffer.
+It is 16; 12 to 24 keep line rate (the descriptor queue only has to cover the frames in
+flight during one lookup round trip, about three 64-byte frames, plus the frames waiting
+behind a busy output).
+
+Clocks and modes
+----------------
+
+================ =========== ==============================================================
+clock            period      use
+================ =========== ==============================================================
+``clk_core``     1.0 ns      every partition and the top's crossbar and decode logic
+``clk_reg``      5.0 ns      the register port and the register side of the two crossings
+================ =========== ==============================================================
+
+The two clocks are asynchronous.
+Only two paths cross them: the register handshake (a request toggle and an acknowledge
+toggle, each through a two-flop synchronizer, with held data) and the notice FIFO (Gray-coded
+pointers through two-flop synchronizers).
+The modes are ``func`` and ``shift``; in ``shift`` every clock runs at 100 MHz, ``scan_en`` and
+``test_mode`` are 1, the clock gates are forced open and the resets are held inactive.
+
+Timing is signed off at SS, 0.63 V, 100 C for setup and at FF for hold, with 5% on-chip
+variation on cells and nets and 10% on the SRAMs, whose views are typical-only.
+Uncertainty is 30 ps for setup and 8 ps for hold.
+Figures that rest on the SRAM views are estimates.
+
+Resets
+~~~~~~
+
+``rst_core_n`` and ``rst_reg_n`` are asynchronous, active low, and are synchronized into
+each clock by two-flop synchronizers in the top.
+Inside each clock domain the synchronized reset is used synchronously, because the kit's scan
+flip-flops have no asynchronous reset.
+The core reset reaches the partitions through one top register and the partition's input
+register, so the whole core is in reset 4 cycles after ``rst_core_n`` falls.
+
+The minimum length of either reset is 40 ns: 2 cycles of ``clk_reg`` for its synchronizer,
+2 more for the toggle synchronizers of the crossings to be cleared from the other side, and
+the rest as margin (8 cycles of ``clk_reg`` in all, and 40 cycles of ``clk_core``).
+What a reset of one domain alone does is given in the interface manual (Resets).
+Either reset clears both sides of both crossings, so a reset alone can neither replay nor skip
+a notice nor complete an access started before it.
+
+After a core reset every slice and the lookup partition write zero to every word of their
+tables (256 cycles).
+SRAMs power up with random contents and keep them through a reset, so without the sweep
+about half of the S-VID map and a quarter of the lookup entries would read as valid, and
+the two lookup copies would differ.
+
+Frame flow
+----------
+
+Network to host, in the slice of the receiving uplink: the first beat holds the whole outer
+tag (bytes 12 to 15), so the parser compares the TPID in the first cycle and registers the
+result before it steers the 4-byte realignment of every following beat (pop).
+The S-VID map gives the channel, the channel table its mode and home lane, and the frame is
+written to the N2H buffer while its keys go to the lookup partition.
+Once the keys are resolved the frame requests the crossbar output of its channel's home lane,
+at most one lookup round trip after its first beat, and usually before its tail is stored.
+
+Host to network, in the slice of the sending host lane: ``host<i>_rx_tuser`` gives the channel
+and source vport.
+The frame is padded to 60 bytes and written to the H2N buffer, and leaves only once it is
+whole, so that a host that pauses mid-frame can hold neither an uplink nor its own lane.
+A VEPA frame goes to the channel's uplink; a VEB frame is resolved with one key.
+The uplink's slice pushes the S-tag from the frame information that travels with the frame,
+so the push needs no table read.
+
+The forwarding tables, the learning rules and the crossbar order are in the interface manual
+(Frame forwarding, Lookup table).
+
+Key and learn budget
+~~~~~~~~~~~~~~~~~~~~
+
+At 100GbE line rate with 64-byte frames a requester offers 148.8 million frames a second,
+0.149 a cycle.
+A pipe serves four requesters.
+A VEPA uplink unicast frame needs two keys (destination, and source for its removal when the
+destination misses), so the worst pipe load is
+2 slices x (2 x 0.149 + 0.149) = 0.893 keys a cycle.
+Learns run only in pipe cycles that no key uses, and each write takes one cycle of both pipes,
+so under full 64-byte load learning is sampled; dropped learn hints are counted.
+
+Buffers and crossbar
+--------------------
+
+Each slice buffer is 4 KB in two 64x256 SRAMs.
+Pairs of beats form 256-bit words and the banks alternate by word, so that one bank is written
+while the other is read and each side moves 128 bits a cycle.
+A frame occupies whole words from a word boundary.
+
+The crossbar has eight sources (four N2H and four H2N buffers) and eight outputs (four host
+lanes and four uplinks).
+Each output has a round-robin arbiter that grants one frame in one cycle.
+A source announces the end of its copy 3 cycles ahead (``last_soon``), and the output grants
+the next frame so that it follows with no idle cycle.
+A multicast frame goes to the outputs granted together and later to the rest; it leaves the
+buffer when every copy has gone.
+
+Every destination has a 16-beat FIFO, whose free entries the output counts beat by beat.
+The output holds its source while few entries remain.
+The uplink FIFO covers the credit loop plus the longest mid-frame ``tready`` stall that the
+interface allows (16 cycles); the host FIFO absorbs the cycles that a register access takes
+from the vport map.
+
+Latency budgets
+~~~~~~~~~~~~~~~
+
+========================================== ======== ======================================================
+path                                       bound    plan
+========================================== ======== ======================================================
+lookup, slice request flop to slice        11       wire (1), queue and arbitration with hash, address
+response flop                                       flop, SRAM read, data flop, compare, select, output
+                                                    flop, wire (1); fixed-latency pipe
+crossbar, request flop to first beat in    6        request to arbiter (1), grant flop (2), grant at the
+the destination's input flop                        source (3), first beat leaves (4), output register
+                                                    (5), destination (6)
+arbiter, request to grant                  1        grant registered in the cycle after the request is
+                                                    in the arbiter's input flop
+========================================== ======== ======================================================
+
+The crossbar bound holds for near and far outputs because no register stands between a slice
+port and the region logic: a far region is reached in one cycle over about 200 um of repeated
+M7.
+
+Memories
+--------
+
+=================== ================== ===== ====================== ========================================
+unit                SRAM               count size (um)              contents
+=================== ================== ===== ====================== ========================================
+slice buffers       fakeram7_64x256    4     33.25 x 46.80          frame data, two banks per buffer
+S-VID map           fakeram_256x128    1     16.72 x 84.00          4,096 entries of valid and channel
+vport map           fakeram7_256x32    1     8.36 x 42.00           member masks, (channel, word)
+channel table       fakeram7_64x28     1     14.63 x 6.00           mode, home lane, uplink, tag fields
+lookup table        fakeram_256x128    8     16.72 x 84.00          two copies of four ways
+=================== ================== ===== ====================== ========================================
+
+Every SRAM stands behind a wrapper (``sdmx_sram_<depth>x<width>``).
+The SRAMs have no write mask, so a one-entry update is a read-modify-write of its word.
+A register access to a table waits for a free SRAM cycle and after 16 cycles takes the next
+cycle from the datapath, which stalls for that cycle, so a register access always ends.
+
+Floorplan
+---------
+
+Sizes are derived from 48% utilization and the planning figure of 0.15 um2 a cell; they are
+re-derived from trial synthesis before the outline is frozen.
+
+================ ======== =============== ============== ====================================
+level            cells    SRAM area (um2) outline area   outline
+================ ======== =============== ============== ====================================
+``sdmx_slice``   19,000   8,068           22,700         3:2, about 185 x 123 um
+``sdmx_lookup``  21,000   11,236          30,000         square, about 173 um
+``sdmx_top``     13,000   none            155,000        about 563 x 276 um
+================ ======== =============== ============== ====================================
+
+The slices stand in a 2x2 array with the lookup partition in a centre column: slice 0 south-west
+(R0), slice 1 south-east (MY), slice 2 north-west (MX), slice 3 north-east (R180).
+The lookup partition is centred vertically, which leaves region A below it and region B above
+it in the centre column.
+Gaps between partitions, and between a partition and the die edge, are at most 10 um.
+Region A holds the output logic of lanes and uplinks 0 and 1, the register block and the notice
+FIFO; region B that of lanes and uplinks 2 and 3.
+
+Slice pins: uplink on the south edge of the master, host lane on the north edge, crossbar pins
+on the lower part of the east edge, lookup pins on the upper part, configuration and clock
+between them.
+With the mirrored placements every slice's crossbar pins face region A or B and its lookup pins
+face the lookup partition.
+Inside the slice the uplink logic lies along the south edge and the host logic along the north
+edge.
+The fakeram pins all sit on one vertical edge on M4, and the SRAMs block M1 to M4, so the SRAMs
+stand in columns on the west side: each buffer's two banks face each other across a channel
+that holds that buffer's logic (N2H pair to the south, H2N pair to the north), and the S-VID
+map, vport map and channel table stand in a column facing the datapath.
+The SRAM area takes about 125 um of the width, and each SRAM input has room for about five
+hold buffers.
+
+Lookup pins face the slices: requesters of slices 0 and 2 on the west edge, of slices 1 and 3
+on the east edge, configuration and notices on the south edge toward region A.
+Copy W and pipe W take the west half, copy E and pipe E the east half, each copy's four SRAMs
+as two stacked pairs with pins toward its compare logic, and learning, aging and registers in
+the middle.
+
+Layers: partitions route to M6, the top to M7, and M8 and M9 carry power.
+The top crosses a partition only north-south on M7, so all east-west top wiring stays in
+regions A and B and in the channels.
+Sources reach the far region over the lookup partition on M7, about 1,400 wires against about
+2,700 tracks.
+
+Power
+-----
+
+Partitions: M1 and M2 rails, M5 and M6 straps, supply pins on M6, SRAM grids joined on M4 and
+M5.
+Top: M8 and M9 straps over the whole die, joined down to the partitions' M6 pins, and a local
+grid in regions A and B.
+The static IR limit of 2% a rail is shared: 1.2% inside a partition and 0.8% at the top,
+counting 4 mW for each 256x128 or 64x256 SRAM and 1 mW for each smaller one.
+
+Clock tree
+----------
+
+Each partition builds its own ``clk`` tree from its clock pin, with the SRAM clock pins hung on
+the register tree.
+The top's ``clk_core`` tree runs a trunk from the west edge along the middle channel and the
+centre column to the partitions' clock pins and the region registers, balanced to the
+partitions' insertion delays from their timing views.
+Paths between levels go register to register, with a register on both sides of every
+partition boundary.
+
+Test
+----
+
+Every level has scan chains stitched by location (two per partition, two for the top's own
+registers, twelve at the top ports), clock gates with a test enable, and resets held inactive
+in ``test_mode``.
+The chains are checked by a shift simulation through every chain.
+
+Late changes
+------------
+
+Two functional changes follow netlist freeze, each as a script on the routed databases:
+
+- the host-lane arbiter prefers uplink frames while the lane's credits are below a quarter
+  (16 of 64); a hairpin frame that loses to an uplink frame is then dropped and counted like a
+  frame without a credit, so that a host's queue keeps moving behind it;
+- a per-slice enable lets the parser accept TPID 0x9100 as an S-tag; it is applied to the slice
+  master.
+
+The slice keeps a reserved register (``TPID_ALT``) for the enable, the TPID compare is registered
+before its fan-out to the realignment, the arbiter's priority select sits in one place, and
+every level carries spare cells, so each change stays within 250 cells and keeps pins, SRAMs
+and clock trees.
+
+Verification
+------------
+
+The top-level testbench is written from the interface manual and checks every delivered frame
+and counter against a reference model of the frame flow.
+Its runs and the review finding that each covers are listed in the design review table.
