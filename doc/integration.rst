@@ -188,6 +188,9 @@ Output rules, in the top:
 
 - An output grants one source at a time in round-robin order, among sources whose registered
   ``req`` is 1 with bit k in ``req_dest``.
+  It skips a source that another output has granted and not yet freed or released, because the
+  source would refuse the grant and the hold sent with it would stop the source's other copy.
+  Outputs that release a source in the same cycle may grant it together again in that cycle.
 - After a grant the output waits for the source's ``accept``, which is in its input flop three
   cycles after the grant flop. Bit k at 0 there frees the output; bit k at 1 makes the source the
   owner.
@@ -202,8 +205,13 @@ Output rules, in the top:
   instead of a grant and counts the frame.
 - Every output counts the free entries of the destination's FIFO, less one for each beat
   that it passes and plus one for each ``credit`` from the destination, and raises ``hold`` to
-  its owner while too few remain. The threshold covers the beats in flight, and the destination
-  FIFO never overflows.
+  its owner (or the source it has just granted) while fewer than 8 remain.
+  Up to 7 beats are not yet counted when a hold is decided: the one in the output register,
+  the 3 leaving the source and the 3 tail beats after ``last_soon``, which ignore hold.
+  A hold sent 3 or 4 cycles earlier has already kept one of these beats away, so each such hold
+  counts as a free entry, except within 4 cycles after the owner's ``last_soon`` is in the
+  input flop.
+  The destination FIFO never overflows.
 
 Crossbar destination
 --------------------
@@ -228,6 +236,17 @@ Each destination has a FIFO of 16 beats between its input flops and its output l
 The host destination reads the virtual-port map for the mask words and sends the frame on
 ``host_tx_``; the uplink destination pushes the S-tag from ``tmeta`` and sends the frame on
 ``upl_tx_``.
+
+The uplink destination starts a frame on ``upl_tx_`` only once the frame's last beat, or at
+least 5 of its beats, are in the FIFO.
+A copy to an uplink can miss beats only through holds.
+The longest such gap is 3 cycles, when the copy also goes to a host lane whose FIFO fills while
+the vport map words of the frame are read, and 4 cycles if a table command takes one of those
+reads.
+The 5 stored beats cover that gap, so ``tvalid`` does not fall within a frame while ``tready``
+is 1.
+The number is also kept low because, at one beat a cycle, 7 or more stored beats would make the
+uplink output hold its own copy.
 
 Configuration and notices in the top
 ------------------------------------

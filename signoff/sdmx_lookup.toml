@@ -29,3 +29,12 @@ model = ["sim/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.sv"]
+
+# Partition ports face port registers of the top across at most about 200 um of repeated M7,
+# so each side keeps 400 ps of the cycle and the wires take the rest.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

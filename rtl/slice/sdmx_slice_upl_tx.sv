@@ -27,6 +27,12 @@ module sdmx_slice_upl_tx (
   localparam int DEPTH = 16;
   localparam logic [15:0] TPID = 16'h88A8;
 
+  // A frame starts on upl_tx once its last beat or 5 of its beats are stored. A copy that also
+  // goes to a host lane loses up to 3 beats to that lane's hold while its vport map words are
+  // read, 4 if a table command takes one of the reads, and the stored beats bridge that gap. More
+  // than 6 stored beats in steady flow would raise this output's own hold.
+  localparam logic [4:0] START_BEATS = 5'd5;
+
   // input flops
   logic         in_valid;
   logic [127:0] in_data;
@@ -108,6 +114,15 @@ module sdmx_slice_upl_tx (
   end
 
   assign head_valid = wr_ptr != rd_ptr;
+
+  // frame start threshold
+  logic [4:0] stored_beats;
+  logic [2:0] stored_lasts;
+  logic       sending;
+  logic       head_ready;
+
+  assign head_ready = head_valid && (sending || stored_beats >= START_BEATS || stored_lasts != 3'd0);
+
   assign {head_tci, head_err, head_bytes, head_last, head_first, head_data} = head_word;
 
   // a last beat of 13 to 16 bytes spills into one more output beat
@@ -140,8 +155,8 @@ module sdmx_slice_upl_tx (
   logic         push_last;
   logic         push_user;
 
-  assign pop = !skid_valid && !tail_pending && head_valid;
-  assign push_valid = !skid_valid && (tail_pending || head_valid);
+  assign pop = !skid_valid && !tail_pending && head_ready;
+  assign push_valid = !skid_valid && (tail_pending || head_ready);
   assign push_last = tail_pending || head_end;
   assign push_user = tail_pending ? tail_err : head_end && head_err;
 
@@ -175,6 +190,20 @@ module sdmx_slice_upl_tx (
         tail_pending <= pop && head_last && head_grow;
       end
       xd_upl_credit <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stored_beats <= 5'd0;
+      stored_lasts <= 3'd0;
+      sending <= 1'b0;
+    end else begin
+      stored_beats <= stored_beats + {4'd0, in_valid} - {4'd0, pop};
+      stored_lasts <= stored_lasts + {2'd0, in_valid && in_last} - {2'd0, pop && head_last};
+      if (pop) begin
+        sending <= !head_last;
+      end
     end
   end
 

@@ -39,6 +39,8 @@ module sdmx_xbar (
   logic [7:0][7:0] hold_by_output;
   logic [7:0]      hold_q;
   logic [7:0][7:0] first_due_by_output;
+  logic [7:0][7:0] owner_by_output;
+  logic [7:0][7:0] taken_by_output;
   logic [2:0][7:0] hold_history_q;
 
   // uplink outputs leave their frame credit pins open
@@ -56,6 +58,7 @@ module sdmx_xbar (
     .src_req_dest   (src_req_dest),
     .src_accept     (src_accept),
     .src_last_soon  (src_last_soon),
+    .taken          (taken_by_output[0]),
     .src_tvalid     (src_tvalid),
     .src_tdata      (src_tdata),
     .src_tfirst     (src_tfirst),
@@ -67,6 +70,7 @@ module sdmx_xbar (
     .grant          (grant_by_output[0]),
     .drop           (drop_by_output[0]),
     .first_due      (first_due_by_output[0]),
+    .owner          (owner_by_output[0]),
     .hold_request   (hold_by_output[0]),
     .xd_tvalid      (dst_tvalid[0]),
     .xd_tdata       (dst_tdata[0]),
@@ -93,6 +97,7 @@ module sdmx_xbar (
     .src_req_dest   (src_req_dest),
     .src_accept     (src_accept),
     .src_last_soon  (src_last_soon),
+    .taken          (taken_by_output[1]),
     .src_tvalid     (src_tvalid),
     .src_tdata      (src_tdata),
     .src_tfirst     (src_tfirst),
@@ -104,6 +109,7 @@ module sdmx_xbar (
     .grant          (grant_by_output[1]),
     .drop           (drop_by_output[1]),
     .first_due      (first_due_by_output[1]),
+    .owner          (owner_by_output[1]),
     .hold_request   (hold_by_output[1]),
     .xd_tvalid      (dst_tvalid[1]),
     .xd_tdata       (dst_tdata[1]),
@@ -130,6 +136,7 @@ module sdmx_xbar (
     .src_req_dest   (src_req_dest),
     .src_accept     (src_accept),
     .src_last_soon  (src_last_soon),
+    .taken          (taken_by_output[4]),
     .src_tvalid     (src_tvalid),
     .src_tdata      (src_tdata),
     .src_tfirst     (src_tfirst),
@@ -141,6 +148,7 @@ module sdmx_xbar (
     .grant          (grant_by_output[4]),
     .drop           (drop_by_output[4]),
     .first_due      (first_due_by_output[4]),
+    .owner          (owner_by_output[4]),
     .hold_request   (hold_by_output[4]),
     .xd_tvalid      (dst_tvalid[4]),
     .xd_tdata       (dst_tdata[4]),
@@ -167,6 +175,7 @@ module sdmx_xbar (
     .src_req_dest   (src_req_dest),
     .src_accept     (src_accept),
     .src_last_soon  (src_last_soon),
+    .taken          (taken_by_output[5]),
     .src_tvalid     (src_tvalid),
     .src_tdata      (src_tdata),
     .src_tfirst     (src_tfirst),
@@ -178,6 +187,7 @@ module sdmx_xbar (
     .grant          (grant_by_output[5]),
     .drop           (drop_by_output[5]),
     .first_due      (first_due_by_output[5]),
+    .owner          (owner_by_output[5]),
     .hold_request   (hold_by_output[5]),
     .xd_tvalid      (dst_tvalid[5]),
     .xd_tdata       (dst_tdata[5]),
@@ -205,6 +215,7 @@ module sdmx_xbar (
     .src_req_dest   (src_req_dest),
     .src_accept     (src_accept),
     .src_last_soon  (src_last_soon),
+    .taken          (taken_by_output[2]),
     .src_tvalid     (src_tvalid),
     .src_tdata      (src_tdata),
     .src_tfirst     (src_tfirst),
@@ -216,6 +227,7 @@ module sdmx_xbar (
     .grant          (grant_by_output[2]),
     .drop           (drop_by_output[2]),
     .first_due      (first_due_by_output[2]),
+    .owner          (owner_by_output[2]),
     .hold_request   (hold_by_output[2]),
     .xd_tvalid      (dst_tvalid[2]),
     .xd_tdata       (dst_tdata[2]),
@@ -242,6 +254,7 @@ module sdmx_xbar (
     .src_req_dest   (src_req_dest),
     .src_accept     (src_accept),
     .src_last_soon  (src_last_soon),
+    .taken          (taken_by_output[3]),
     .src_tvalid     (src_tvalid),
     .src_tdata      (src_tdata),
     .src_tfirst     (src_tfirst),
@@ -253,6 +266,7 @@ module sdmx_xbar (
     .grant          (grant_by_output[3]),
     .drop           (drop_by_output[3]),
     .first_due      (first_due_by_output[3]),
+    .owner          (owner_by_output[3]),
     .hold_request   (hold_by_output[3]),
     .xd_tvalid      (dst_tvalid[3]),
     .xd_tdata       (dst_tdata[3]),
@@ -279,6 +293,7 @@ module sdmx_xbar (
     .src_req_dest   (src_req_dest),
     .src_accept     (src_accept),
     .src_last_soon  (src_last_soon),
+    .taken          (taken_by_output[6]),
     .src_tvalid     (src_tvalid),
     .src_tdata      (src_tdata),
     .src_tfirst     (src_tfirst),
@@ -290,6 +305,7 @@ module sdmx_xbar (
     .grant          (grant_by_output[6]),
     .drop           (drop_by_output[6]),
     .first_due      (first_due_by_output[6]),
+    .owner          (owner_by_output[6]),
     .hold_request   (hold_by_output[6]),
     .xd_tvalid      (dst_tvalid[6]),
     .xd_tdata       (dst_tdata[6]),
@@ -316,6 +332,7 @@ module sdmx_xbar (
     .src_req_dest   (src_req_dest),
     .src_accept     (src_accept),
     .src_last_soon  (src_last_soon),
+    .taken          (taken_by_output[7]),
     .src_tvalid     (src_tvalid),
     .src_tdata      (src_tdata),
     .src_tfirst     (src_tfirst),
@@ -327,6 +344,7 @@ module sdmx_xbar (
     .grant          (grant_by_output[7]),
     .drop           (drop_by_output[7]),
     .first_due      (first_due_by_output[7]),
+    .owner          (owner_by_output[7]),
     .hold_request   (hold_by_output[7]),
     .xd_tvalid      (dst_tvalid[7]),
     .xd_tdata       (dst_tdata[7]),
@@ -350,6 +368,18 @@ module sdmx_xbar (
       for (int k = 0; k < 8; k++) begin
         src_grant[s][k] = grant_by_output[k][s];
         src_drop[s][k] = drop_by_output[k][s];
+      end
+    end
+  end
+
+  // sources granted by other outputs
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      taken_by_output[k] = '0;
+      for (int j = 0; j < 8; j++) begin
+        if (j != k) begin
+          taken_by_output[k] = taken_by_output[k] | owner_by_output[j];
+        end
       end
     end
   end

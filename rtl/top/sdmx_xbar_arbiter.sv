@@ -13,6 +13,7 @@ module sdmx_xbar_arbiter #(
   input  logic [7:0][7:0] src_req_dest,
   input  logic [7:0][7:0] src_accept,
   input  logic [7:0]      src_last_soon,
+  input  logic [7:0]      taken,
   input  logic            beat_sent,
   input  logic            dest_credit,
   output logic            crd_ready,
@@ -20,6 +21,7 @@ module sdmx_xbar_arbiter #(
   output logic [7:0]      drop,
   output logic [7:0]      hold_request,
   output logic [7:0]      first_due,
+  output logic [7:0]      owner,
   output logic [6:0]      frame_credits,
   output logic [31:0]     nocredit_count
 );
@@ -59,6 +61,10 @@ module sdmx_xbar_arbiter #(
   logic [7:0] drop_next;
   logic [7:0] owner_next;
   logic       space_low;
+  logic [3:0] held_q;
+  logic [2:0] soon_seen_q;
+  logic       tail_near;
+  logic [1:0] relief;
 
   // input flops
   always_ff @(posedge clk) begin
@@ -84,7 +90,10 @@ module sdmx_xbar_arbiter #(
   assign decide = (~|owner_q | released) & |eligible;
 
   // priority select
-  assign eligible = request_q & ~recent_drop;
+  // A source that another output has granted and not yet released would refuse this grant, and
+  // the hold sent with the pending grant would stall its other copy, so it is skipped. Its release
+  // cycle is already open, so that outputs can still grant its next frame together.
+  assign eligible = request_q & ~recent_drop & ~taken;
 
   always_comb begin
     candidates = eligible & after_q;
@@ -142,6 +151,7 @@ module sdmx_xbar_arbiter #(
 
   assign grant = grant_q;
   assign drop = drop_q;
+  assign owner = released ? '0 : owner_q;
   assign first_due = accept_check ? (accept_q & owner_q) : '0;
 
   // destination fifo space
@@ -153,7 +163,24 @@ module sdmx_xbar_arbiter #(
     end
   end
 
-  assign space_low = space_q < HOLD_BELOW;
+  // hold history
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_q <= '0;
+      soon_seen_q <= '0;
+    end else begin
+      held_q <= {held_q[2:0], |hold_request};
+      soon_seen_q <= {soon_seen_q[1:0], owner_last};
+    end
+  end
+
+  // Each hold sent 3 or 4 cycles ago has already kept one of the 7 uncounted beats away, and
+  // counts as a free entry. Without this a hold stays up for the whole loop and cuts 5 beats
+  // where 1 or 2 would do. Those slots may carry tail beats that ignored the hold, so nothing is
+  // counted within 4 cycles of the owner's last_soon.
+  assign tail_near = owner_last | |soon_seen_q;
+  assign relief = tail_near ? 2'd0 : {1'b0, held_q[3]} + {1'b0, held_q[2]};
+  assign space_low = space_q < HOLD_BELOW - {3'd0, relief};
   assign hold_request = space_low ? owner_next : '0;
 
   // host lane frame credits

@@ -9,6 +9,7 @@ module sdmx_xbar_output #(
   input  logic [7:0][7:0]   src_req_dest,
   input  logic [7:0][7:0]   src_accept,
   input  logic [7:0]        src_last_soon,
+  input  logic [7:0]        taken,
   input  logic [7:0]        src_tvalid,
   input  logic [7:0][127:0] src_tdata,
   input  logic [7:0]        src_tfirst,
@@ -21,6 +22,7 @@ module sdmx_xbar_output #(
   output logic [7:0]        drop,
   output logic [7:0]        hold_request,
   output logic [7:0]        first_due,
+  output logic [7:0]        owner,
   output logic              xd_tvalid,
   output logic [127:0]      xd_tdata,
   output logic              xd_tfirst,
@@ -46,6 +48,7 @@ module sdmx_xbar_output #(
     .src_req_dest   (src_req_dest),
     .src_accept     (src_accept),
     .src_last_soon  (src_last_soon),
+    .taken          (taken),
     .beat_sent      (xd_tvalid),
     .dest_credit    (xd_credit),
     .crd_valid      (crd_valid),
@@ -54,6 +57,7 @@ module sdmx_xbar_output #(
     .drop           (drop),
     .hold_request   (hold_request),
     .first_due      (first_due),
+    .owner          (owner),
     .frame_credits  (frame_credits),
     .nocredit_count (nocredit_count)
   );
