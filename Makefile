@@ -1,0 +1,108 @@
+BLOCK ?= sdmx_slice
+THREADS ?= 8
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := $(CURDIR)/build/$(BLOCK)
+STAMPS := $(BUILD)/stamps
+RESULTS := $(BUILD)/results/asap7/$(BLOCK)/base
+
+RTL_DIR_sdmx_slice = slice
+RTL_DIR_sdmx_lookup = lookup
+RTL_DIR := $(RTL_DIR_$(BLOCK))
+ifeq ($(RTL_DIR),)
+  $(error BLOCK must be sdmx_slice or sdmx_lookup)
+endif
+
+# The platform assigns DONT_USE_CELLS outright, so it only takes effect from ORFS's command line.
+# DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(BLOCK)/config.mk \
+	SDMX_ROOT=$(CURDIR) \
+	WORK_HOME=$(BUILD) \
+	NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+# write_sdc drops the derates, so the stages read the SDC as written, through flow.sdc.
+FLOW_SDC := flow/sdc/flow.sdc
+
+# A stage reruns when the content of its inputs or of an earlier stage's inputs changes.
+digest = $(shell (echo $(1); cd $(CURDIR) && sha1sum $(2) </dev/null) | sha1sum | cut -c1-16)
+
+.PHONY: all synth floorplan place dplace report clean
+
+all: dplace
+
+# synthesis
+SYNTH_INPUTS := $(sort $(wildcard rtl/common/*.sv rtl/$(RTL_DIR)/*.sv flow/synth/*)) \
+	flow/common.mk flow/$(BLOCK)/config.mk flow/sdc/$(BLOCK).func.sdc flow/sdc/flow.sdc
+SYNTH_KEY := $(call digest,$(BLOCK) $(DONT_USE),$(SYNTH_INPUTS))
+
+synth: $(STAMPS)/synth.$(SYNTH_KEY)
+
+$(STAMPS)/synth.$(SYNTH_KEY):
+	rm -f $(STAMPS)/synth.*
+	$(ORFS) do-yosys-canonicalize
+	$(ORFS) do-yosys
+	$(ORFS) do-1_synth
+	cp $(FLOW_SDC) $(RESULTS)/1_synth.sdc
+	cp $(RESULTS)/1_2_yosys.v $(BUILD)/synth.v
+	mkdir -p $(STAMPS) && touch $@
+
+# floorplan, taps and power grid
+FLOORPLAN_INPUTS := flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl \
+	flow/lib/outline.tcl flow/lib/floorplan.tcl flow/lib/tapcell.tcl flow/lib/scan.tcl
+FLOORPLAN_KEY := $(call digest,$(SYNTH_KEY) $(THREADS),$(FLOORPLAN_INPUTS))
+
+floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
+
+$(STAMPS)/floorplan.$(FLOORPLAN_KEY): $(STAMPS)/synth.$(SYNTH_KEY)
+	rm -f $(STAMPS)/floorplan.*
+	$(ORFS) do-floorplan
+	cp $(FLOW_SDC) $(RESULTS)/2_1_floorplan.sdc
+	cp $(FLOW_SDC) $(RESULTS)/2_floorplan.sdc
+	cp $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan.odb
+	touch $@
+
+# global placement, scan stitching
+PLACE_INPUTS := flow/lib/stitch.tcl flow/lib/report.tcl
+PLACE_KEY := $(call digest,$(FLOORPLAN_KEY),$(PLACE_INPUTS))
+
+place: $(STAMPS)/place.$(PLACE_KEY)
+
+$(STAMPS)/place.$(PLACE_KEY): $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
+	rm -f $(STAMPS)/place.*
+	$(ORFS) do-3_1_place_gp_skip_io
+	$(ORFS) do-3_2_place_iop
+	$(ORFS) do-3_3_place_gp
+	cp $(RESULTS)/3_3_place_gp.odb $(BUILD)/global_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/report.tcl RUN_LOG_NAME_STEM=3_3_report \
+		SDMX_STAGE=3_3_place_gp SDMX_REPORT=$(BUILD)/global_place
+	touch $@
+
+# repair and detailed placement
+DPLACE_INPUTS := flow/lib/supply.tcl
+DPLACE_KEY := $(call digest,$(PLACE_KEY),$(DPLACE_INPUTS))
+
+dplace: $(STAMPS)/dplace.$(DPLACE_KEY)
+
+$(STAMPS)/dplace.$(DPLACE_KEY): $(STAMPS)/place.$(PLACE_KEY)
+	rm -f $(STAMPS)/dplace.*
+	$(ORFS) do-3_4_place_resized
+	$(ORFS) do-3_5_place_dp
+	$(ORFS) do-3_place
+	$(ORFS) do-3_place.sdc
+	cp $(RESULTS)/3_place.odb $(BUILD)/placed.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/report.tcl RUN_LOG_NAME_STEM=3_5_report \
+		SDMX_STAGE=3_place SDMX_REPORT=$(BUILD)/placed
+	touch $@
+
+# reports on the latest placement, without rerunning it
+report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report \
+		SDMX_STAGE=$(if $(wildcard $(RESULTS)/3_place.odb),3_place,3_3_place_gp) SDMX_REPORT=$(BUILD)/report
+
+clean:
+	rm -rf $(BUILD)
+include flow/sdmx_top/top.mk

@@ -1,0 +1,2 @@
+# Cells added by repair come without supply connections.
+global_connect

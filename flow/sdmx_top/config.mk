@@ -1,0 +1,34 @@
+export SDMX_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export SDMX_VIEWS ?= $(SDMX_ROOT)/build/abstract
+
+export DESIGN_NAME = sdmx_top
+export RTL_DIR = top
+export SRAMS =
+
+include $(SDMX_ROOT)/flow/common.mk
+
+# partitions
+# The partitions are black boxes, whose views give timing and layout, each corner its own.
+# Their RTL is read for the ports, and slang still wants every module that it names, down to
+# the SRAMs, so the simulation models stand in for those. Synthesis takes no view, whose cell
+# would lack the slice's parameter.
+export PARTITIONS = sdmx_slice sdmx_lookup
+export VERILOG_FILES = $(filter-out %/sdmx_clkgate.sv,$(sort $(wildcard $(SDMX_ROOT)/rtl/common/*.sv))) \
+                       $(SDMX_FLOW)/synth/sdmx_clkgate.v \
+                       $(sort $(wildcard $(SDMX_ROOT)/rtl/top/*.sv)) \
+                       $(sort $(wildcard $(SDMX_ROOT)/rtl/slice/*.sv)) \
+                       $(sort $(wildcard $(SDMX_ROOT)/rtl/lookup/*.sv)) \
+                       $(sort $(wildcard $(SDMX_ROOT)/sim/fakeram*.sv))
+export SYNTH_BLACKBOXES = $(PARTITIONS)
+export ADDITIONAL_LEFS = $(foreach block,$(PARTITIONS),$(SDMX_VIEWS)/$(block).lef)
+export ADDITIONAL_LIBS =
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach block,$(PARTITIONS),$(SDMX_VIEWS)/$(block)_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach block,$(PARTITIONS),$(SDMX_VIEWS)/$(block)_fast.lib)
+
+# floorplan
+export SDMX_GAP = 10
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(SDMX_BLOCK)/stitch.tcl
