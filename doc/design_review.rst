@@ -194,3 +194,11 @@ Specification work
      - serious
      - A source may request its next copy from the cycle of ``last_soon``.
      - ``test=workload``
+   * - P4
+     - At ``AGE_PERIOD`` 1 the testbench found an entry still present after two passes of 1,024
+       cycles; each aging visit is a read-modify-write through the write engine and takes up to
+       8 cycles, and the interface manual gave no minimum.
+     - minor
+     - The minimum is stated: values 1 to 7 act as 8. The check runs at ``AGE_PERIOD`` 1 against
+       that rate.
+     - ``test=learn``

@@ -292,7 +292,8 @@ offset name                    access function
 ====== ======================= ====== ======================================================
 0x00   ``LK_ID``               RO     0x4C4B0001
 0x02   ``LK_STATUS``           RO     bit 0 sweep done
-0x04   ``AGE_PERIOD``          RW     cycles between aging steps, 0 stops aging (reset 0)
+0x04   ``AGE_PERIOD``          RW     cycles between aging steps, 0 stops aging (reset 0);
+                                      values 1 to 7 act as 8
 0x08   ``LK_CMD``              WO     bit 0 write, bit 1 copy to read (0 W, 1 E); starts the
                                       access
 0x09   ``LK_INDEX``            RW     entry: bits 10:9 way, bits 8:1 word, bit 0 half
@@ -342,7 +343,8 @@ A learn (channel, MAC, destination):
 Learn requests are hints.
 They wait in a queue of 8 and are applied only in pipe cycles that no key uses; one that finds
 the queue full is dropped and counted.
-Aging visits one word of one way each ``AGE_PERIOD`` cycles, in order, and in each valid dynamic
+Aging visits one word of one way each ``AGE_PERIOD`` cycles (at most one visit in 8 cycles, since a
+visit is a read-modify-write through the write engine and waits for a pipe cycle that no key uses), in order, and in each valid dynamic
 entry there turns dynamic and hit into dynamic, and dynamic into invalid with an age notice.
 A notice that finds the notice FIFO full is dropped and counted in ``NOTICE_DROPS``; the write
 engine never waits for the FIFO.

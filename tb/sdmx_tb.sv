@@ -229,7 +229,6 @@ module sdmx_tb;
   int last_seq [8][8] = '{default: '{default: 0}};
   int delivered_out [8] = '{default: 0};
   int delivered_source [8] = '{default: 0};
-  int offered_source [8] = '{default: 0};
   int credit_optional [4] = '{default: 0};
 
   // expected counters as ranges
@@ -291,9 +290,8 @@ module sdmx_tb;
   function automatic void offer_uplink(int lane, uplink_item item);
     sdmx_verdict v;
     int seq;
-    if (!expect_traffic || !item.expect_frame) return;
+    if (!expect_traffic) return;
     v = model.uplink_frame(lane, item.data, item.err);
-    offered_source[lane]++;
     if (!v.stored) begin
       count(lane, v.drop, 1, 1);
       count(lane, RX_FRAMES, 0, 1);
@@ -322,9 +320,8 @@ module sdmx_tb;
   function automatic void offer_host(int lane, host_item item);
     sdmx_verdict v;
     int seq;
-    if (!expect_traffic || !item.expect_frame) return;
+    if (!expect_traffic) return;
     v = model.host_frame(lane, item.data, item.chan, item.vport, item.err);
-    offered_source[4 + lane]++;
     if (!v.stored) begin
       count(lane, v.drop, 1, 1);
       count(lane, HRX_FRAMES, 0, 1);
@@ -395,6 +392,7 @@ module sdmx_tb;
   uplink_item upl_current [4];
   int upl_beat [4] = '{default: 0};
   int upl_gap [4] = '{default: 0};
+  int upl_pause [4] = '{default: 0};
   bit upl_hold [4] = '{default: 0};
 
   function automatic void beat_of(frame_t f, int beat, output logic [127:0] data, output logic [15:0] keep,
@@ -424,13 +422,21 @@ module sdmx_tb;
           offer_uplink(i, upl_current[i]);
         end
       end
-      if (upl_current[i] != null) begin
+      if (upl_current[i] != null && upl_beat[i] == upl_current[i].pause_at && upl_pause[i] == 0) begin
+        upl_pause[i] = upl_current[i].pause_len;
+        upl_current[i].pause_at = -1;
+      end
+      if (upl_pause[i] > 0) begin
+        upl_pause[i]--;
+        upl_rx_tvalid[i] <= 1'b0;
+        upl_rx_tuser[i] <= upl_current[i].scramble_user;
+      end else if (upl_current[i] != null) begin
         beat_of(upl_current[i].data, upl_beat[i], data, keep, last);
         upl_rx_tvalid[i] <= 1'b1;
         upl_rx_tdata[i] <= data;
         upl_rx_tkeep[i] <= keep;
         upl_rx_tlast[i] <= last;
-        upl_rx_tuser[i] <= last && upl_current[i].err;
+        upl_rx_tuser[i] <= last ? upl_current[i].err : upl_current[i].scramble_user;
         upl_beat[i]++;
         if (last) begin
           upl_gap[i] = upl_current[i].gap;
@@ -494,7 +500,11 @@ module sdmx_tb;
         host_rx_tdata[i] <= data;
         host_rx_tkeep[i] <= keep;
         host_rx_tlast[i] <= last;
-        host_rx_tuser[i] <= {last && host_current[i].err, host_current[i].vport, host_current[i].chan};
+        if (host_current[i].scramble_user && host_beat[i] > 0) begin
+          host_rx_tuser[i] <= {last && host_current[i].err, 13'(rng.next())};
+        end else begin
+          host_rx_tuser[i] <= {last && host_current[i].err, host_current[i].vport, host_current[i].chan};
+        end
       end else begin
         if (host_pause[i] > 0) host_pause[i]--;
         host_rx_tvalid[i] <= 1'b0;
@@ -527,7 +537,6 @@ module sdmx_tb;
   int dma_delay_max [4] = '{1, 1, 1, 1};
   int dma_return_pct [4] = '{100, 100, 100, 100};
   int dma_returned [4] = '{default: 0};
-  bit dma_ready_seen [4] = '{default: 0};
   bit dma_freeze = 0;
   bit dma_stray = 0;
 
@@ -540,7 +549,6 @@ module sdmx_tb;
         dma_returned[i]++;
       end
       if (!host_crd_ready[i]) dma_posted[i] = 0;
-      if (host_crd_ready[i]) dma_ready_seen[i] = 1;
       if (dma_posted[i] > DMA_BUFFERS) fail($sformatf("%s holds more than %0d credits", where, DMA_BUFFERS));
 
       if (flush_monitors || !monitors_on) begin
@@ -670,7 +678,6 @@ module sdmx_tb;
   int reg_ticket = 0;
   int reg_serving = 0;
   bit reg_ack_before = 0;
-  int reg_aborts = 0;
   bit noise_on = 0;
 
   always @(negedge clk_reg) begin
@@ -734,7 +741,6 @@ module sdmx_tb;
                          limit));
         end
       end
-      if (!done) reg_aborts++;
       reg_req_next = 1'b0;
       reg_busy = 0;
       reg_serving++;
@@ -1332,6 +1338,8 @@ module sdmx_tb;
 
     // learning toward the uplink and VEPA source removal
     task run_learn();
+      bit [31:0] aged_before;
+      bit [31:0] aged_after;
       bit [47:0] fixed;
       bit [47:0] twin;
       bit [47:0] router;
@@ -1436,6 +1444,16 @@ module sdmx_tb;
       end
       hits_known = 1;
       finish_run();
+
+      // an AGE_PERIOD of 1 is taken as 8, so a learned entry is gone within two passes of 1,024 visits at 8 cycles each
+      send_uplink(0, uplink_frame('h208, BROADCAST, net_mac(8, 90), 64, 0));
+      wait_notice(8, net_mac(8, 90), "entry for the fast aging pass");
+      reg_read(LK_BASE + 'h16, aged_before);
+      reg_write(LK_BASE + 'h04, 32'd1);
+      wait_cycles(2 * 1024 * 8 + 100);
+      reg_write(LK_BASE + 'h04, 32'd0);
+      reg_read(LK_BASE + 'h16, aged_after);
+      if (aged_after == aged_before) fail("AGE_PERIOD 1 did not age an entry out within two passes of 1,024 visits at 8 cycles each");
     endtask
 
     // short hairpin floods to every mask word, errored frames
@@ -1646,6 +1664,7 @@ module sdmx_tb;
         item = uplink_frame('h322, BROADCAST, net_mac(34, 600 + n), 64, 0);
         item.may_overflow = 1;
         send_uplink(2, item);
+        send_host(2, host_frame(34, n % 128, BROADCAST, 60, 0));
       end
       wait_cycles(100);
       reg_write(slice_reg(2, 'h08), 32'h10 | TBL_VPORT);
@@ -1985,12 +2004,14 @@ module sdmx_tb;
       reg_expect(SLICE_ALL, 32'd0, "SLICE_ID read through the broadcast address");
       reg_expect(LK_BASE + 'h02, 32'd1, "LK_STATUS");
       reg_expect(12'h001, 32'd1, "STATUS");
+      reg_write(12'h002, 32'h0BAD_CAFE);
       foreach (unused[k]) begin
         reg_write(unused[k], 32'hFFFF_FFFF);
         reg_expect(unused[k], 32'd0, "address that decodes nothing");
       end
       reg_write(12'h000, 32'h1234_5678);
       reg_expect(12'h000, 32'h5D4D0001, "ID after a write");
+      reg_expect(12'h002, 32'h0BAD_CAFE, "SCRATCH after writes to other addresses");
 
       // tables read as invalid after power-up
       for (int s = 0; s < 4; s++) begin
@@ -2101,7 +2122,7 @@ module sdmx_tb;
           case (rng.range(0, 3))
             0: da = BROADCAST;
             1: da = statics[chan][rng.range(0, 2)];
-            2: da = {8'h01, 8'h00, 8'h5E, rng.next() & 24'h7FFFFF};
+            2: da = {8'h01, 8'h00, 8'h5E, 24'(rng.next()) & 24'h7FFFFF};
             default: da = unknown_mac();
           endcase
           sa = rng.chance(40) ? statics[chan][rng.range(0, 1)] : net_mac(chan, n);
@@ -2116,6 +2137,11 @@ module sdmx_tb;
             end
             default: ;
           endcase
+          item.scramble_user = rng.chance(30);
+          if (rng.chance(10)) begin
+            item.pause_at = rng.range(1, 3);
+            item.pause_len = rng.range(1, 8);
+          end
           send_uplink(i, item);
 
           chan = chans[i + 4 * rng.range(0, 1)];
@@ -2135,6 +2161,7 @@ module sdmx_tb;
             end
             default: ;
           endcase
+          hitem.scramble_user = rng.chance(30);
           send_host(i, hitem);
         end
       end

@@ -33,10 +33,12 @@ package sdmx_tb_pkg;
     frame_t data;
     bit err = 0;
     int gap = 0;
-    bit expect_frame = 1;
     bit must_pass_err = 0;
     bit must_drop_err = 0;
     bit may_overflow = 0;
+    bit scramble_user = 0;
+    int pause_at = -1;
+    int pause_len = 0;
     int id = 0;
   endclass
 
@@ -48,7 +50,7 @@ package sdmx_tb_pkg;
     int gap = 0;
     int pause_at = -1;
     int pause_len = 0;
-    bit expect_frame = 1;
+    bit scramble_user = 0;
     int id = 0;
   endclass
 

@@ -1,7 +1,9 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(SDMX_STAGE).odb
+utl::redirectStringBegin
 read_sdc $::env(SDMX_SDC)
+set sdc_messages [utl::redirectStringEnd]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
@@ -61,6 +63,12 @@ if {$::env(SDMX_STAGE) eq "3_place"} {
 }
 
 # constraints
+# A constraint whose object matches nothing is reported by the reader as a warning only.
+foreach line [split $sdc_messages "\n"] {
+  if {[regexp {not found|no valid objects} $line]} {
+    lappend problems "read_sdc: $line"
+  }
+}
 sta::with_output_to_variable setup_text {check_setup -verbose}
 foreach line [split $setup_text "\n"] {
   if {[regexp {unconstrained|unclocked|no clock} $line]} {
