@@ -105,4 +105,41 @@ report:
 
 clean:
 	rm -rf $(BUILD)
+# checks on every landing
+# The slice is the main partition: CI takes it through detailed placement, since the keep-out
+# check needs legal cell positions. The lookup and the top are judged early on their netlists.
+CI_OUT := build/ci
+CHECK_FLOORPLAN = SDMX_CHECK_BLOCK=$(1) SDMX_CHECK_STAGE=$(2) SDMX_CHECK_DATABASE=build/$(1)/$(3).odb \
+	SDMX_CHECK_CONFIG="flow/common.mk flow/$(1)/config.mk" openroad -exit -no_init flow/lib/check_floorplan.tcl
+
+.PHONY: ci ci-bench ci-flow check-floorplan
+
+# The bench and mutant runs take 4 cores and the slice flow 8, so the two go side by side.
+ci:
+	$(MAKE) -j2 ci-bench ci-flow
+
+ci-bench:
+	signoff lock
+	signoff run signoff/sdmx_top.toml --only lock,design,bench -j 4 --out $(CI_OUT)/sdmx_top.bench
+	signoff run signoff/sdmx_slice.toml --only lock,design,mutants -j 4 --out $(CI_OUT)/sdmx_slice.mutants
+	signoff run signoff/sdmx_lookup.toml --only lock,design,mutants -j 4 --out $(CI_OUT)/sdmx_lookup.mutants
+	signoff run signoff/sdmx_top.toml --only mutants -j 4 --out $(CI_OUT)/sdmx_top.mutants
+
+ci-flow:
+	$(MAKE) dplace BLOCK=sdmx_slice
+	$(MAKE) check-floorplan BLOCK=sdmx_slice
+	signoff run signoff/sdmx_slice.toml --early build/sdmx_slice/placed.odb --out $(CI_OUT)/sdmx_slice.early
+	$(MAKE) synth BLOCK=sdmx_lookup
+	signoff run signoff/sdmx_lookup.toml --early build/sdmx_lookup/synth.v --out $(CI_OUT)/sdmx_lookup.early
+	$(MAKE) top-synth
+	signoff run signoff/sdmx_top.toml --early build/sdmx_top/synth.v --out $(CI_OUT)/sdmx_top.early
+
+# The checker must pass on the design and fail on a copy damaged in memory.
+check-floorplan:
+	$(call CHECK_FLOORPLAN,$(BLOCK),floorplan,floorplan)
+	$(call CHECK_FLOORPLAN,$(BLOCK),placed,placed)
+	! SDMX_CHECK_DAMAGE=1 $(call CHECK_FLOORPLAN,$(BLOCK),placed,placed) > $(BUILD)/check_damaged.log
+	grep -q "^FAIL  macro_orientation" $(BUILD)/check_damaged.log
+	grep -q "^FAIL  pin_sides" $(BUILD)/check_damaged.log
+
 include flow/sdmx_top/top.mk

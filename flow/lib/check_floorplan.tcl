@@ -123,7 +123,10 @@ if {$block_name eq "sdmx_slice"} {
   }
 } elseif {$block_name eq "sdmx_lookup"} {
   set aspect 1.0
-  set orientations {}
+  set orientations {
+    u_bank_w0.* MY  u_bank_w1.* R0  u_bank_w2.* MY  u_bank_w3.* R0
+    u_bank_e1.* MY  u_bank_e0.* R0  u_bank_e3.* MY  u_bank_e2.* R0
+  }
   set sides {
     lk0_* west  lk2_* west  lk1_* east  lk3_* east
     cfg_* south  ntc_* south  clk south  rst_n south
@@ -188,6 +191,21 @@ foreach {pattern orient} $orientations {
 }
 check macro_orientation [expr {[llength $bad_orient] == 0}] \
   "[expr {[llength $orientations] / 2}] SRAMs by name; wrong or missing: $bad_orient"
+
+# each lookup copy in its own half
+if {$block_name eq "sdmx_lookup"} {
+  set strays {}
+  set middle [expr {($left + $right) / 2}]
+  foreach inst [macros] {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set centre [expr {($x0 + $x1) / 2}]
+    if {([string match u_bank_w* [$inst getName]] && $centre > $middle) ||
+        ([string match u_bank_e* [$inst getName]] && $centre < $middle)} {
+      lappend strays [$inst getName]
+    }
+  }
+  check copy_halves [expr {[llength $strays] == 0}] "copy W west, copy E east; astray: $strays"
+}
 
 set outside {}
 set crowded {}
