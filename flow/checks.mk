@@ -1,0 +1,39 @@
+# checks that sign-off does not make
+# Each check must pass on the design and fail on a bad input, which the second half of each
+# recipe shows.
+CHECK_STAGE ?= placed
+TARGETS_OUT := build/targets
+CHECK_TARGETS = SDMX_TARGETS_DATABASE=$(1) openroad -exit -no_init flow/lib/check_targets.tcl
+
+.PHONY: checks xcheck scan-check check-targets
+
+checks: xcheck scan-check check-targets
+
+# four-state reset check of the top, Icarus
+xcheck:
+	python3 tests/xcheck/run_xcheck.py
+	! python3 tests/xcheck/run_xcheck.py --run-only --reset-ns 0 > build/xcheck/no_reset.log
+	grep -q "^FAIL .* unknown" build/xcheck/no_reset.log
+
+# scan shift through both chains of each partition, Verilator on the placed netlist
+scan-check:
+	python3 tests/scan/run_scan.py sdmx_slice --database build/sdmx_slice/$(CHECK_STAGE).odb
+	python3 tests/scan/run_scan.py sdmx_lookup --database build/sdmx_lookup/$(CHECK_STAGE).odb
+	! python3 tests/scan/run_scan.py sdmx_lookup --database build/sdmx_lookup/$(CHECK_STAGE).odb \
+		--damage > build/scan/damaged.log
+	grep -q "^FAIL  chain 0" build/scan/damaged.log
+
+# SLVT share, outlines and top channels
+# The top is checked once it has a database of the stage.
+TARGET_LEVELS = sdmx_slice sdmx_lookup $(if $(wildcard build/sdmx_top/$(CHECK_STAGE).odb),sdmx_top)
+
+check-targets:
+	mkdir -p $(TARGETS_OUT)
+	$(if $(filter sdmx_top,$(TARGET_LEVELS)),,echo "note  no build/sdmx_top/$(CHECK_STAGE).odb, top not checked")
+	failed=0; for level in $(TARGET_LEVELS); do \
+		$(call CHECK_TARGETS,build/$$level/$(CHECK_STAGE).odb) > $(TARGETS_OUT)/$$level.log || failed=1; \
+		grep -v -e "^OpenROAD" -e "^Features" -e "^This program" -e "^Components" $(TARGETS_OUT)/$$level.log; \
+	done; exit $$failed
+	! SDMX_TARGETS_DAMAGE=1 $(call CHECK_TARGETS,build/sdmx_slice/$(CHECK_STAGE).odb) \
+		> $(TARGETS_OUT)/damaged.log
+	grep -q "^FAIL  slvt_share" $(TARGETS_OUT)/damaged.log
