@@ -40,7 +40,10 @@ bench-3             after        12 of 12 pass; aging minimum settled in the spe
 frames-12           trial        FRAMES = 12: ``test=limits`` loses 3 uplink frames (RX_OVERFLOW);
                                  FRAMES stays 16
 mutants-1           8355f99      sdmx_lookup 21 of 30 (control passes), sdmx_slice 25 of 30
-                                 (control passes); coverage above 90% at both
+                                 (control passes), sdmx_top 25 of 30 (control passes); coverage
+                                 at least 90% at all three levels
+mutants-2           after        with a sharper bench: sdmx_lookup 27 of 30 and 19 of 20 in control,
+                    9c3a7ff      sdmx_slice 26 and 16, sdmx_top 27 and 19; bench 12 runs in 10.8 s
 =================== ============ ======================================================================
 
 Records: :doc:`slice-floorplan`, :doc:`uplink-gap`, :doc:`frames`, :doc:`lookup-cts`.

@@ -680,6 +680,11 @@ module sdmx_tb;
   bit reg_ack_before = 0;
   bit noise_on = 0;
 
+  // background key load on pipe W
+  bit load_on = 0;
+  int load_svid [4] = '{default: 0};
+  bit [47:0] load_targets [4][$];
+
   always @(negedge clk_reg) begin
     reg_req <= reg_req_next;
     reg_we <= reg_we_next;
@@ -1270,6 +1275,34 @@ module sdmx_tb;
       end
     endtask
 
+    // VEPA unicast at line rate on lanes 0 and 2, from and mostly to entries that hit
+    task key_load();
+      int sent [4] = '{default: 0};
+      while (load_on) begin
+        for (int i = 0; i < 4; i += 2) begin
+          if (upl_queue[i].size() < 2) begin
+            bit [47:0] da;
+            da = sent[i] % 3 == 2 ? unknown_mac() : load_targets[i][sent[i] % load_targets[i].size()];
+            send_uplink(i, uplink_frame(load_svid[i], da, load_targets[i][(5 * sent[i] + 3) % load_targets[i].size()],
+                                        64, paced_gap(sent[i], wire_cycles(64), 4)));
+            sent[i]++;
+          end
+        end
+        wait_cycles(4);
+      end
+    endtask
+
+    function bit dynamic_left();
+      foreach (model.lk_table[w, k, h]) begin
+        if (model.lk_table[w][k][h][63:62] == ST_DYNAMIC || model.lk_table[w][k][h][63:62] == ST_HIT) return 1;
+      end
+      return 0;
+    endfunction
+
+    task wait_host_idle(int lane);
+      while (host_queue[lane].size() > 0 || host_current[lane] != null) wait_cycles(8);
+    endtask
+
     task first_access_checks(string what);
       bit [31:0] pattern;
       reg_expect(12'h000, 32'h5D4D0001, {what, ": first access"});
@@ -1336,8 +1369,127 @@ module sdmx_tb;
       finish_run();
     endtask
 
+    // learns through pipe E while keys keep pipe W busy
+    task learn_under_load();
+      bit [47:0] moving [2];
+      bit [47:0] filled [$];
+      bit [5:0] filled_chan [$];
+      bit [47:0] stale;
+      bit [31:0] moves_before;
+      bit [31:0] moves_after;
+      bit [63:0] value;
+      host_item hitem;
+      int way;
+      int half;
+      set_channel(10, 0, 0, 0, 'h20A, 0, random_members(4) | {8'hFF, 112'd0, 8'hFF});
+      set_channel(11, 0, 2, 2, 'h20B, 0, random_members(4) | {8'hFF, 112'd0, 8'hFF});
+      set_channel(12, 1, 1, 1, 'h20C, 1, random_members(6));
+      set_channel(13, 1, 3, 3, 'h20D, 1, random_members(6));
+      set_channel(14, 1, 2, 2, 'h20E, 1, random_members(4));
+
+      // uplink learns on lane 2
+      for (int k = 0; k < 8; k++) send_uplink(2, uplink_frame('h20E, BROADCAST, net_mac(14, k), 64, 12));
+      for (int k = 0; k < 8; k++) wait_notice(14, net_mac(14, k), "uplink learn on lane 2");
+
+      // every candidate of two words in each load channel, with high and low vports
+      for (int i = 0; i < 4; i += 2) begin
+        bit [5:0] chan;
+        chan = 6'(10 + i / 2);
+        load_svid[i] = 'h20A + i / 2;
+        load_targets[i].delete();
+        for (int n = 0; n < 2; n++) begin
+          bit [7:0] word;
+          word = 8'hC0 + 8'(4 * i + n);
+          for (int k = 0; k < 8; k++) begin
+            bit [47:0] mac;
+            mac = mac_for_word(chan, word);
+            lk_write(k / 2, word, k % 2, sdmx_model::entry(ST_STATIC, chan, n == 0 ? 8'h7F ^ 8'(k) : 8'(k), mac));
+            load_targets[i].push_back(mac);
+          end
+        end
+      end
+      load_on = 1;
+      fork
+        key_load();
+      join_none
+      wait_cycles(200);
+
+      // learns whose first free candidate is way 2 half 0, beside a static entry in half 1
+      for (int n = 0; n < 3; n++) begin
+        bit [5:0] chan;
+        bit [7:0] word;
+        bit [47:0] fresh;
+        chan = n < 2 ? 6'd12 : 6'd13;
+        word = 8'hD0 + 8'(n);
+        for (int k = 0; k < 6; k++) begin
+          if (k != 4) lk_write(k / 2, word, k % 2, sdmx_model::entry(ST_STATIC, chan, 8'(k), mac_for_word(chan, word)));
+        end
+        fresh = mac_for_word(chan, word);
+        hitem = host_frame(chan, 20 + n, BROADCAST, 64, 0);
+        set_source(hitem, fresh);
+        send_host(chan == 12 ? 1 : 3, hitem);
+        wait_notice(chan, fresh, "learn beside a static entry");
+        filled.push_back(fresh);
+        filled_chan.push_back(chan);
+      end
+
+      // Moves between two vports on lanes 1 and 3, in batches of 14 notices that the FIFO holds.
+      // The first frame of a batch repeats the last vport, so it only refreshes the entry.
+      moving[0] = net_mac(12, 700);
+      moving[1] = net_mac(13, 700);
+      reg_read(LK_BASE + 'h15, moves_before);
+      for (int batch = 0; batch < 4; batch++) begin
+        for (int n = 0; n < 7; n++) begin
+          for (int k = 0; k < 2; k++) begin
+            hitem = host_frame(12 + k, 30 + n % 2, BROADCAST, 64, 30);
+            set_source(hitem, moving[k]);
+            send_host(1 + 2 * k, hitem);
+          end
+        end
+        wait_host_idle(1);
+        wait_host_idle(3);
+        wait_cycles(200);
+        drain_notices();
+      end
+      reg_read(LK_BASE + 'h15, moves_after);
+      if (moves_after - moves_before != 48) fail($sformatf("LK_MOVES rose by %0d over 48 moves", moves_after - moves_before));
+
+      // placed dynamic entries move and refresh like learned ones
+      stale = net_mac(12, 800);
+      lk_place(12, stale, 8'd40, ST_DYNAMIC);
+      hitem = host_frame(12, 41, BROADCAST, 64, 0);
+      set_source(hitem, stale);
+      send_host(1, hitem);
+      wait_notice(12, stale, "move of a placed dynamic entry");
+      stale = net_mac(13, 800);
+      lk_place(13, stale, 8'd42, ST_DYNAMIC);
+      hitem = host_frame(13, 42, BROADCAST, 64, 0);
+      set_source(hitem, stale);
+      send_host(3, hitem);
+      wait_host_idle(3);
+      wait_cycles(300);
+      void'(model.find(13, stale, way, half));
+      for (int copy = 0; copy < 2; copy++) begin
+        lk_read(copy, way, sdmx_model::hash(13, stale), half, value);
+        if (value[63:62] != ST_HIT) fail($sformatf("refreshed dynamic entry has state %0d in copy %0d", value[63:62], copy));
+      end
+      void'(model.learn(13, stale, 8'd42, way, half));
+
+      load_on = 0;
+      drain(3000);
+      foreach (filled[k]) lk_check_key(filled_chan[k], filled[k], "learn beside a static entry");
+      lk_check_key(12, moving[0], "entry moved on lane 1");
+      lk_check_key(13, moving[1], "entry moved on lane 3");
+      for (int i = 0; i < 4; i += 2) begin
+        for (int n = 0; n < 2; n++) begin
+          for (int k = 0; k < 8; k++) lk_check(k / 2, 8'hC0 + 8'(4 * i + n), k % 2, "static entry under load");
+        end
+      end
+    endtask
+
     // learning toward the uplink and VEPA source removal
     task run_learn();
+      longint start;
       bit [31:0] aged_before;
       bit [31:0] aged_after;
       bit [47:0] fixed;
@@ -1423,11 +1575,20 @@ module sdmx_tb;
       wait_notice(8, twin, "second entry in the router's word");
       lk_check_key(8, twin, "second entry in the router's word");
 
-      // two aging passes clear every dynamic entry
+      learn_under_load();
+
+      // two aging passes clear every dynamic entry, also those in the last words of later ways
+      lk_write(3, 8'hF1, 1, sdmx_model::entry(ST_DYNAMIC, 8, 8'd50, mac_for_word(8, 8'hF1)));
+      lk_write(1, 8'h90, 0, sdmx_model::entry(ST_DYNAMIC, 8, 8'd51, mac_for_word(8, 8'h90)));
+      lk_write(0, 8'hE6, 1, sdmx_model::entry(ST_DYNAMIC, 8, 8'd52, mac_for_word(8, 8'hE6)));
       reg_write(LK_BASE + 'h04, 32'd4);
       reg_expect(LK_BASE + 'h04, 32'd4, "AGE_PERIOD");
-      wait_cycles(2 * 4 * 1024 + 600);
-      drain_notices();
+      start = cycle;
+      while (dynamic_left() && cycle - start < 2 * 1024 * 8 + 1000) begin
+        wait_cycles(500);
+        drain_notices();
+      end
+      if (dynamic_left()) fail("dynamic entries left after two aging passes");
       reg_write(LK_BASE + 'h04, 32'd0);
       lk_check_key(8, router, "router entry aged out");
       lk_check_key(8, twin, "second entry aged out");
@@ -1501,6 +1662,12 @@ module sdmx_tb;
       send_uplink(0, uplink_frame('h30D, BROADCAST, net_mac(13, 8), 64, 50));
       for (int n = 0; n < 6; n++) begin
         send_uplink(0, uplink_frame('h30D, unknown_mac(), net_mac(13, 10 + n), 64 + 37 * n, 20, 1));
+      end
+
+      // short host frames back to back, so that each pad beat meets the next first beat
+      for (int i = 0; i < 4; i++) set_channel(16 + i, 0, i, i, 'h310 + i, 0, random_members(3));
+      for (int i = 0; i < 4; i++) begin
+        for (int n = 0; n < 12; n++) send_host(i, host_frame(16 + i, n, unknown_mac(), 33 + 3 * n, 0));
       end
 
       // host errors are always discarded
@@ -1592,6 +1759,8 @@ module sdmx_tb;
 
     // table writes during a storm, learn and write mixes, a full notice FIFO
     task run_tables();
+      bit [31:0] outcome_before [6];
+      bit [31:0] outcome_after [6];
       bit [63:0] value;
       bit [47:0] macs [$];
       bit [7:0] word;
@@ -1725,6 +1894,7 @@ module sdmx_tb;
       learn_storm = 1;
       for (int i = 0; i < 4; i++) set_channel(42 + i, 0, i, i, 'h32A + i, 1, random_members(4));
       reg_write(LK_BASE + 'h04, 32'd0);
+      for (int k = 0; k < 6; k++) reg_read(LK_BASE + 'h10 + 12'(k), outcome_before[k]);
       for (int i = 0; i < 4; i++) begin
         for (int n = 0; n < 160; n++) begin
           send_host(i, host_frame(42 + i, n % 128, unknown_mac(), 60, paced_gap(n, wire_cycles(64), 4)));
@@ -1758,6 +1928,15 @@ module sdmx_tb;
         pop_notice(valid, kind, nchan, ndest, nmac);
         if (!valid) break;
       end
+
+      // every learn of a new MAC is dropped, learned or counted as finding the table full
+      for (int k = 0; k < 6; k++) reg_read(LK_BASE + 'h10 + 12'(k), outcome_after[k]);
+      if (outcome_after[5] != outcome_before[5]) fail("LK_MOVES rose in a storm of new MACs");
+      if (outcome_after[0] - outcome_before[0] + outcome_after[1] - outcome_before[1] + outcome_after[4] -
+          outcome_before[4] != 640) begin
+        fail($sformatf("640 learns give %0d drops, %0d table full and %0d learned", outcome_after[0] - outcome_before[0],
+                       outcome_after[1] - outcome_before[1], outcome_after[4] - outcome_before[4]));
+      end
       wait_cycles(100);
       check_counters();
     endtask
@@ -1765,6 +1944,7 @@ module sdmx_tb;
     // each reset alone in mid-traffic and mid-access, and both together
     task run_reset_alone();
       bit [31:0] data;
+      bit [63:0] value;
       bit valid;
       int kind;
       bit [5:0] nchan;
@@ -1812,6 +1992,9 @@ module sdmx_tb;
       apply_reset(1, 0, RESET_NS, 0);
       noise_on = 0;
       reg_expect(12'h001, 32'd0, "STATUS right after a core reset");
+      lk_read(0, 1, 9, 1, value);
+      reg_expect(LK_BASE + 'h02, 32'd1, "LK_STATUS once a lookup read after a core reset is acknowledged");
+      if (value != 0) fail($sformatf("lookup entry reads %016x after a core reset", value));
       first_access_checks("core reset");
       reg_expect(slice_reg(1, 'h09), 32'd0, "TBL_INDEX after a core reset");
       reg_expect(LK_BASE + 'h04, 32'd0, "AGE_PERIOD after a core reset");

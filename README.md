@@ -39,7 +39,7 @@ rest on the SRAMs' typical-only views are estimates too.
 | static IR | 1.2% a partition, 0.8% top | not measured | | open |
 | cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 53,098, lookup 28,931 (placed) | slice-place-2, lookup-place-2 | over the estimate |
 | coverage | 90% of lines and branches | passes at all three levels | mutants-1 | met |
-| mutants | 26 of 30, 14 of 20 in control | lookup 21, slice 25, top 25 of 30; control passes | mutants-1 | open |
+| mutants | 26 of 30, 14 of 20 in control | lookup 27 and 19, slice 26 and 16, top 27 and 19 | mutants-2 | met |
 
 ## Layout of the repository
 
@@ -72,7 +72,6 @@ A stage reruns when the content of its inputs changes; results go to `build/`.
 ## Open
 
 - Clock trees, routing, GDS and the hand-off views of every level; the top is not placed yet.
-- Mutant bars at every level (listed in `signoff/pending`).
 - The slice holds about 53,000 cells against the plan's estimate of 19,000; `FRAMES` = 12 saves
   about 2,200 cells but loses uplink frames in the limits run, so it stays at 16 (runs/frames).
 - A trial clock tree on the lookup stopped in hold repair (runs/lookup-cts).
