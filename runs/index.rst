@@ -46,4 +46,4 @@ mutants-2           after        with a sharper bench: sdmx_lookup 27 of 30 and 
                     9c3a7ff      sdmx_slice 26 and 16, sdmx_top 27 and 19; bench 12 runs in 10.8 s
 =================== ============ ======================================================================
 
-Records: :doc:`slice-floorplan`, :doc:`uplink-gap`, :doc:`frames`, :doc:`lookup-cts`.
+Records: :doc:`slice-floorplan`, :doc:`uplink-gap`, :doc:`frames`, :doc:`lookup-cts`, :doc:`mutants`.
