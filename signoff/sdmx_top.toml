@@ -29,3 +29,39 @@ model = ["sim/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.sv"]
+
+# The partitions are hardened blocks; their views are added here once they are routed.
+[[macro]]
+name = "sdmx_slice"
+model = ["rtl/slice/sdmx_slice.sv"]
+
+[[macro]]
+name = "sdmx_lookup"
+model = ["rtl/lookup/sdmx_lookup.sv"]
+
+# Shift mode keeps the functional budgets of each interface at the 10 ns shift clock.
+[[timing.port]]
+name = "upl*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "host*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.25]
+
+# Test ports come from the tester through the pad ring, with the host lanes' budget.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

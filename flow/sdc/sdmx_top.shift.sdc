@@ -15,12 +15,14 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # derates
-# The partition views were written with the partitions' own derates, 10% on their SRAMs
-# included, so the partitions take only the common 5% here.
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
+# The partition views rest on the typical-only SRAM views, so they take the SRAM derate. Their
+# arcs already carry the partitions' own derates, so this counts twice and errs on the slow side.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/sdmx_slice */sdmx_lookup}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/sdmx_slice */sdmx_lookup}]
 
 # port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -87,6 +89,6 @@ set_false_path -hold -from [get_clocks clk_reg] -to $core_crossing_ends
 # data is held until the next access, and a notice word is written two register cycles before
 # its pointer shows it. Each is bounded to one core cycle, and hold is not checked.
 set register_crossing_ends [get_cells {u_regs.u_done_sync.stage1* u_notice_fifo.u_write_sync.stage1*
-  u_regs.rdata_q* u_regs.notice_q*}]
+  u_regs.reg_rdata* u_regs.notice_q*}]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to $register_crossing_ends
 set_false_path -hold -from [get_clocks clk_core] -to $register_crossing_ends

@@ -20,6 +20,7 @@ export VERILOG_FILES = $(filter-out %/sdmx_clkgate.sv,$(sort $(wildcard $(SDMX_R
                        $(sort $(wildcard $(SDMX_ROOT)/rtl/lookup/*.sv)) \
                        $(sort $(wildcard $(SDMX_ROOT)/sim/fakeram*.sv))
 export SYNTH_BLACKBOXES = $(PARTITIONS)
+export SYNTH_CANONICALIZE_TCL = $(SDMX_BLOCK)/canonicalize.tcl
 export ADDITIONAL_LEFS = $(foreach block,$(PARTITIONS),$(SDMX_VIEWS)/$(block).lef)
 export ADDITIONAL_LIBS =
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach block,$(PARTITIONS),$(SDMX_VIEWS)/$(block)_slow.lib)
@@ -30,5 +31,14 @@ export SDMX_GAP = 10
 export MAX_ROUTING_LAYER = M7
 
 # placement
+# Buffers that the placer adds for timing join no group and are pushed out of the fences,
+# which keeps its overflow from converging, so timing is repaired after global placement.
+# The congestion estimate counts the crossing wires over the partitions, which no spreading
+# in the regions relieves, so routability mode is left off too.
 export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_RESIZE_TCL = $(SDMX_BLOCK)/groups.tcl
+# The placement improver stops on the fences (DPL-0400), so legalization alone is kept.
+export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_TCL = $(SDMX_BLOCK)/stitch.tcl

@@ -1,0 +1,78 @@
+# The top's own scan flops form chains 10 and 11. The clk_core flops are taken first and the
+# clk_reg flops last, so that each chain changes clock at most once. Within a clock they are
+# taken in horizontal bands of 10 um, alternately west to east and east to west. Each QN
+# drives the next SI, so a chain inverts at every stage.
+set block [ord::get_db_block]
+set band [expr {10 * [$block getDbUnitsPerMicron]}]
+set register_clock [[$block findBTerm clk_reg] getNet]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set domain [expr {[[$inst findITerm CLK] getNet] eq $register_clock}]
+    lappend flops [list $domain $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+}
+set flops [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $flops]]]
+
+# A chain must not end on the first stage of a synchronizer, so such a flop changes places
+# with the one before it.
+set chains {10 11}
+set length [expr {([llength $flops] + [llength $chains] - 1) / [llength $chains]}]
+set first 0
+foreach chain $chains {
+  set members [lrange $flops $first [expr {$first + $length - 1}]]
+  incr first $length
+  set last [expr {[llength $members] - 1}]
+  if {[string match *sync.stage1* [[lindex $members end 3] getName]]} {
+    set members [lreplace $members $last-1 $last [lindex $members $last] [lindex $members $last-1]]
+  }
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in_$chain"]
+    $scan_in connect $previous
+  }
+  foreach member $members {
+    set inst [lindex $member 3]
+    [$inst findITerm SI] connect $previous
+    set qn [$inst findITerm QN]
+    set previous [$qn getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+      $qn connect $previous
+    }
+  }
+
+  # The RTL ties scan_out low, through a port buffer or not. The last QN takes the tie's place.
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set port_net [$scan_out getNet]
+  set tie_net $port_net
+  foreach iterm [$port_net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+      set input [$driver findITerm A]
+      set tie_net [$input getNet]
+      $input disconnect
+      $input connect $previous
+    }
+  }
+  if {$tie_net eq $port_net} {
+    $scan_out disconnect
+    $scan_out connect $previous
+  }
+  set tie_iterms [$tie_net getITerms]
+  if {[llength $tie_iterms] == 1 && ![llength [$tie_net getBTerms]]} {
+    set tie [[lindex $tie_iterms 0] getInst]
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  puts "scan: chain $chain has [llength $members] flops"
+}
+
+# The placer's repair buffers come without supply connections.
+global_connect
