@@ -84,7 +84,9 @@
     "fakeram7_64x256",
     "fakeram_256x128",
     "fakeram7_256x32",
-    "fakeram7_64x28"
+    "fakeram7_64x28",
+    "sdmx_slice",
+    "sdmx_lookup"
   ],
   "platform": "asap7",
   "flow": {
