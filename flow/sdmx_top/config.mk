@@ -23,8 +23,10 @@ export SYNTH_BLACKBOXES = $(PARTITIONS)
 export SYNTH_CANONICALIZE_TCL = $(SDMX_BLOCK)/canonicalize.tcl
 export ADDITIONAL_LEFS = $(foreach block,$(PARTITIONS),$(SDMX_VIEWS)/$(block).lef)
 export ADDITIONAL_LIBS =
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach block,$(PARTITIONS),$(SDMX_VIEWS)/$(block)_slow.lib)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach block,$(PARTITIONS),$(SDMX_VIEWS)/$(block)_fast.lib)
+# Synthesis runs before the views exist (CI has none), so they are read only where present;
+# the floorplan stage depends on them.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(wildcard $(foreach block,$(PARTITIONS),$(SDMX_VIEWS)/$(block)_slow.lib))
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(foreach block,$(PARTITIONS),$(SDMX_VIEWS)/$(block)_fast.lib))
 
 # floorplan
 export SDMX_GAP = 10

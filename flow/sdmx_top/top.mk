@@ -49,13 +49,12 @@ TOP_SYNTH_KEY := $(call digest,$(TOP) $(DONT_USE),$(TOP_SYNTH_INPUTS))
 
 top-synth: $(TOP_STAMPS)/synth.$(TOP_SYNTH_KEY)
 
-# Synthesis reads no partition view, so CI can synthesize the top from a clean checkout.
+# The netlist needs no partition view, so CI can synthesize the top from a clean checkout.
+# The database step reads the views, so it runs with the floorplan.
 $(TOP_STAMPS)/synth.$(TOP_SYNTH_KEY):
 	rm -f $(TOP_STAMPS)/synth.*
 	$(TOP_ORFS) do-yosys-canonicalize
 	$(TOP_ORFS) do-yosys
-	$(TOP_ORFS) do-1_synth
-	cp $(FLOW_SDC) $(TOP_RESULTS)/1_synth.sdc
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v
 	mkdir -p $(TOP_STAMPS) && touch $@
 
@@ -68,6 +67,8 @@ top-floorplan: $(TOP_STAMPS)/floorplan.$(TOP_FLOORPLAN_KEY)
 
 $(TOP_STAMPS)/floorplan.$(TOP_FLOORPLAN_KEY): $(TOP_STAMPS)/synth.$(TOP_SYNTH_KEY) $(VIEW_FILES)
 	rm -f $(TOP_STAMPS)/floorplan.*
+	$(TOP_ORFS) do-1_synth
+	cp $(FLOW_SDC) $(TOP_RESULTS)/1_synth.sdc
 	$(TOP_ORFS) do-floorplan
 	cp $(FLOW_SDC) $(TOP_RESULTS)/2_1_floorplan.sdc
 	cp $(FLOW_SDC) $(TOP_RESULTS)/2_floorplan.sdc
