@@ -30,7 +30,7 @@ FLOW_SDC := flow/sdc/flow.sdc
 # A stage reruns when the content of its inputs or of an earlier stage's inputs changes.
 digest = $(shell (echo $(1); cd $(CURDIR) && sha1sum $(2) </dev/null) | sha1sum | cut -c1-16)
 
-.PHONY: all synth floorplan place dplace report clean
+.PHONY: all synth floorplan place dplace cts route droute final report clean
 
 all: dplace
 
@@ -98,6 +98,83 @@ $(STAMPS)/dplace.$(DPLACE_KEY): $(STAMPS)/place.$(PLACE_KEY)
 		SDMX_STAGE=3_place SDMX_REPORT=$(BUILD)/placed
 	touch $@
 
+# settings after placement
+# Hold repair may use the HB delay cells once the tree is built, which the platform's *xp* pattern
+# bars with the weak gates.
+ROUTE_DONT_USE := $(filter-out *xp*_ASAP7*,$(DONT_USE)) *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* \
+	*xp5_ASAP7* *xp75_ASAP7* INVxp67* NAND2xp67* NOR2xp67* AOI31xp67* OAI31xp67*
+ORFS_ROUTE = $(ORFS) DONT_USE_CELLS='$(ROUTE_DONT_USE)' SKIP_REPORT_METRICS=1 \
+	PRE_CTS_TCL=$(CURDIR)/flow/lib/clock_prepare.tcl \
+	POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lib/route_parasitics.tcl \
+	SDMX_CLOCKED_SDC=$(CURDIR)/$(CLOCKED_SDC)
+STAGE_REPORT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/stage_report.tcl \
+	SDMX_CLOCKED_SDC=$(CURDIR)/$(CLOCKED_SDC)
+
+# From the tree on, the stages read the SDC with the tree marked as built, so that the port
+# budgets count from the mean clock arrival.
+CLOCKED_SDC := flow/lib/clocked.sdc
+ROUTE_INPUTS := $(CLOCKED_SDC) flow/lib/stage_report.tcl
+
+# clock tree and timing repair
+CTS_INPUTS := flow/$(BLOCK)/clock.tcl flow/lib/clock_prepare.tcl flow/lib/sram_clocks.tcl flow/lib/scan_order.tcl
+CTS_KEY := $(call digest,$(DPLACE_KEY) $(ROUTE_DONT_USE),$(CTS_INPUTS) $(ROUTE_INPUTS))
+
+cts: $(STAMPS)/cts.$(CTS_KEY)
+
+$(STAMPS)/cts.$(CTS_KEY): $(STAMPS)/dplace.$(DPLACE_KEY)
+	rm -f $(STAMPS)/cts.* $(RESULTS)/4_*
+	$(ORFS_ROUTE) do-4_1_cts
+	$(ORFS_ROUTE) do-4_cts
+	cp $(CLOCKED_SDC) $(RESULTS)/4_cts.sdc
+	cp $(RESULTS)/4_cts.odb $(BUILD)/clocked.odb
+	$(STAGE_REPORT) RUN_LOG_NAME_STEM=4_report SDMX_STAGE=4_cts SDMX_STEPS=4_1_cts \
+		SDMX_REPORT=$(BUILD)/clocked
+	touch $@
+
+# global route and antenna repair
+GRT_KEY := $(call digest,$(CTS_KEY),flow/lib/route_parasitics.tcl)
+
+route: $(STAMPS)/route.$(GRT_KEY)
+
+$(STAMPS)/route.$(GRT_KEY): $(STAMPS)/cts.$(CTS_KEY)
+	rm -f $(STAMPS)/route.* $(RESULTS)/5_*
+	$(ORFS_ROUTE) do-5_1_grt
+	cp $(CLOCKED_SDC) $(RESULTS)/5_1_grt.sdc
+	cp $(RESULTS)/5_1_grt.odb $(BUILD)/global_route.odb
+	$(STAGE_REPORT) RUN_LOG_NAME_STEM=5_1_report SDMX_STAGE=5_1_grt SDMX_STEPS=5_1_grt \
+		SDMX_REPORT=$(BUILD)/global_route
+	touch $@
+
+# detailed route and fill cells
+DROUTE_KEY := $(call digest,$(GRT_KEY),)
+
+droute: $(STAMPS)/droute.$(DROUTE_KEY)
+
+$(STAMPS)/droute.$(DROUTE_KEY): $(STAMPS)/route.$(GRT_KEY)
+	rm -f $(STAMPS)/droute.* $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
+	$(ORFS_ROUTE) do-5_2_route
+	$(ORFS_ROUTE) do-5_3_fillcell
+	$(ORFS_ROUTE) do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(BUILD)/routed.odb
+	$(STAGE_REPORT) RUN_LOG_NAME_STEM=5_3_report SDMX_STAGE=5_route SDMX_STEPS="5_2_route 5_3_fillcell" \
+		SDMX_REPORT=$(BUILD)/routed
+	touch $@
+
+# metal fill, final database and GDS
+FINAL_KEY := $(call digest,$(DROUTE_KEY),)
+
+final: $(STAMPS)/final.$(FINAL_KEY)
+
+$(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/droute.$(DROUTE_KEY)
+	rm -f $(STAMPS)/final.* $(RESULTS)/6_*
+	$(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_ROUTE) do-gds
+	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+	$(STAGE_REPORT) RUN_LOG_NAME_STEM=6_final_report SDMX_STAGE=6_final SDMX_STEPS="6_1_fill 6_report" \
+		SDMX_REPORT=$(BUILD)/final
+	touch $@
+
 # reports on the latest placement, without rerunning it
 report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report \
@@ -143,3 +220,4 @@ check-floorplan:
 	grep -q "^FAIL  pin_sides" $(BUILD)/check_damaged.log
 
 include flow/sdmx_top/top.mk
+include flow/checks.mk
