@@ -191,6 +191,14 @@ Output rules, in the top:
   It skips a source that another output has granted and not yet freed or released, because the
   source would refuse the grant and the hold sent with it would stop the source's other copy.
   Outputs that release a source in the same cycle may grant it together again in that cycle.
+- Outputs 0, 1, 4 and 5 are placed below the lookup partition and outputs 2, 3, 6 and 7 above
+  it, so every output takes the other outputs' owners from a register of its own.
+  It sees a new grant one cycle late, a release by ``last_soon`` in its own cycle, and any other
+  release two cycles late.
+- An output may therefore grant or drop a source that another output granted in the cycle
+  before. The grant or drop is then withdrawn at the grant flop and never reaches the source.
+  The hold decided with it is not sent, a host lane takes its frame credit back, and the output
+  may grant again in the same cycle, which can cost it one idle cycle.
 - After a grant the output waits for the source's ``accept``, which is in its input flop three
   cycles after the grant flop. Bit k at 0 there frees the output; bit k at 1 makes the source the
   owner.
@@ -211,6 +219,8 @@ Output rules, in the top:
   A hold sent 3 or 4 cycles earlier has already kept one of these beats away, so each such hold
   counts as a free entry, except within 4 cycles after the owner's ``last_soon`` is in the
   input flop.
+  Each output registers its own hold, and the OR of the eight outputs' holds goes to the
+  source's ``hold`` input with no further register.
   The destination FIFO never overflows.
 
 Crossbar destination

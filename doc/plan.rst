@@ -17,23 +17,24 @@ partition ports and protocols in the integration notes.
 Levels
 ------
 
-============== ================================ ==================================================
-level          instances                        contents
-============== ================================ ==================================================
-``sdmx_slice`` ``u_slice0`` to ``u_slice3``     one uplink and one host lane: TPID parse, pop and
-                                                push, S-VID map, channel table, vport map, N2H
-                                                and H2N buffers, crossbar source and destination
-                                                ports, configuration target
-``sdmx_lookup`` ``u_lookup``                    hash, two pipes over two copies of the learned
-                                                table, learn queue, write engine, aging, notices
-``sdmx_top``   top                              crossbar arbiters and output registers, register
-                                                block on ``clk_reg``, notice FIFO, resets
-============== ================================ ==================================================
+=============== ================================ ==================================================
+level           instances                        contents
+=============== ================================ ==================================================
+``sdmx_slice``  ``u_slice0`` to ``u_slice3``     one uplink and one host lane: TPID parse, pop and
+                                                 push, S-VID map, channel table, vport map, N2H
+                                                 and H2N buffers, crossbar source and destination
+                                                 ports, configuration target
+``sdmx_lookup`` ``u_lookup``                     hash, two pipes over two copies of the learned
+                                                 table, learn queue, write engine, aging, notices
+``sdmx_top``    top                              crossbar arbiters and output registers, register
+                                                 block on ``clk_reg``, notice FIFO, resets
+=============== ================================ ==================================================
 
 The slice has one parameter, ``FRAMES``, the number of frames tracked per buffer.
-It is 16; 12 to 24 keep line rate (the descriptor queue only has to cover the frames in
-flight during one lookup round trip, about three 64-byte frames, plus the frames waiting
-behind a busy output).
+It is 16.
+The descriptor queue has to cover the frames in flight during one lookup round trip (about
+three 64-byte frames) and the uplink frames that wait behind a busy output.
+At 12 the testbench's limits run loses uplink frames for want of a descriptor, so 16 is kept.
 
 Clocks and modes
 ----------------

@@ -3,30 +3,166 @@ Runs
 
 Every run of the flow or of the sign-off command that decided something is listed here, failed
 ones too.
-Timing is at the slow corner with the derates of the constraints, ideal clocks and placement
-parasitics, so it is an estimate until the clock tree and routing exist.
+Timing is at the slow corner with the derates of the constraints; up to placement the clocks
+are ideal and the parasitics are estimated from placement, so those figures are estimates.
 Overflow is from a global route run on the placed database.
-No run has reached detailed routing, so no DRC count exists yet.
+No run has finished detailed routing; the DRC column gives the router's markers after its first
+iteration.
+From the clock tree on, hold is given at the slow (SS) and fast (FF) corners with the tree built.
 
-=============== ============ ============= ================= ========= ====== ========== ========== ===== ============================
-run             commit       level         stage reached     WNS (ps)  TNS    hold (ps,  overflow   DRC   area
-                                                                       (ps)   ideal)
-=============== ============ ============= ================= ========= ====== ========== ========== ===== ============================
-slice-synth-1   before       sdmx_slice    synthesis         --        --     --         --         --    58,832 cells
-                73d9dbd
-slice-place-1   before       sdmx_slice    global placement  +84.1     0      -11.3      --         --    224.8 x 150.1 um, 51.5%
-                73d9dbd
-slice-place-2   8355f99      sdmx_slice    detailed          +58.5     0      -11.9      0          --    232.9 x 155.5 um, 48.2%,
-                                           placement                                                      53,098 cells
-lookup-synth-1  before       sdmx_lookup   synthesis         --        --     --         --         --    27,007 cells
-                73d9dbd
-lookup-place-1  before       sdmx_lookup   global placement  +104.9    0      -16.0      --         --    179.1 x 179.3 um, 48.3%
-                73d9dbd
-lookup-place-2  8355f99      sdmx_lookup   detailed          +72.8     0      -8.0       0          --    183.3 x 183.3 um, 48.4%,
-                                           placement                                                      28,931 cells
-lookup-cts-1    trial        sdmx_lookup   clock tree        no setup  --     -103       --         --    hold repair stopped
-                                           (trial)           miss                        (RSZ-0060)
-=============== ============ ============= ================= ========= ====== ========== ========== ===== ============================
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC markers
+     - area and notes
+   * - slice-synth-1
+     - before 73d9dbd
+     - sdmx_slice
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 58,832 cells
+   * - slice-place-1
+     - before 73d9dbd
+     - sdmx_slice
+     - global placement
+     - +84.1
+     - 0
+     - -11.3 (ideal)
+     - --
+     - --
+     - 224.8 x 150.1 um, 51.5%
+   * - slice-place-2
+     - 8355f99
+     - sdmx_slice
+     - detailed placement
+     - +58.5
+     - 0
+     - -11.9 (ideal)
+     - 0
+     - --
+     - 232.9 x 155.5 um, 48.2%, 53,098 cells
+   * - lookup-synth-1
+     - before 73d9dbd
+     - sdmx_lookup
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 27,007 cells
+   * - lookup-place-1
+     - before 73d9dbd
+     - sdmx_lookup
+     - global placement
+     - +104.9
+     - 0
+     - -16.0 (ideal)
+     - --
+     - --
+     - 179.1 x 179.3 um, 48.3%
+   * - lookup-place-2
+     - 8355f99
+     - sdmx_lookup
+     - detailed placement
+     - +72.8
+     - 0
+     - -8.0 (ideal)
+     - 0
+     - --
+     - 183.3 x 183.3 um, 48.4%, 28,931 cells
+   * - lookup-cts-1
+     - trial
+     - sdmx_lookup
+     - clock tree
+     - no miss
+     - --
+     - -103
+     - --
+     - --
+     - hold repair stopped (RSZ-0060)
+   * - lookup-cts-2
+     - 0f80bae
+     - sdmx_lookup
+     - clock tree
+     - +2.1
+     - 0
+     - +26.0 SS, +9.0 FF
+     - --
+     - --
+     - 33,609 cells
+   * - lookup-grt-1
+     - 0f80bae
+     - sdmx_lookup
+     - global route
+     - +4.3
+     - 0
+     - +34.9 SS, +13.9 FF
+     - 0
+     - --
+     - 34,021 cells
+   * - lookup-drt-1
+     - 0f80bae
+     - sdmx_lookup
+     - detailed route, first iteration
+     - --
+     - --
+     - --
+     - --
+     - 13,699
+     - still running when the session ended
+   * - slice-cts-1
+     - 0f80bae
+     - sdmx_slice
+     - clock tree
+     - +2.0
+     - 0
+     - +28.7 SS, +10.4 FF
+     - --
+     - --
+     - 59,610 cells
+   * - slice-grt-1
+     - 0f80bae
+     - sdmx_slice
+     - global route
+     - +0.3
+     - 0
+     - +33.8 SS, +13.5 FF
+     - 0
+     - --
+     - 60,123 cells
+   * - slice-drt-1
+     - 0f80bae
+     - sdmx_slice
+     - detailed route, first iteration
+     - --
+     - --
+     - --
+     - --
+     - 25,556
+     - stopped by the out-of-memory killer at 27.3 GB
+   * - top-place-1
+     - 18185e5
+     - sdmx_top
+     - legalized placement
+     - -1,121
+     - -108,200
+     - --
+     - --
+     - --
+     - 695.4 x 345.1 um, regions 21.2% and 14.2%
 
 Testbench and sign-off runs:
 
@@ -46,4 +182,5 @@ mutants-2           after        with a sharper bench: sdmx_lookup 27 of 30 and 
                     9c3a7ff      sdmx_slice 26 and 16, sdmx_top 27 and 19; bench 12 runs in 10.8 s
 =================== ============ ======================================================================
 
-Records: :doc:`slice-floorplan`, :doc:`uplink-gap`, :doc:`frames`, :doc:`lookup-cts`, :doc:`mutants`.
+Records, one file each in this folder: slice-floorplan, uplink-gap, frames, lookup-cts, mutants,
+lookup-clock-tree and top-place.
