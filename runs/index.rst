@@ -182,5 +182,5 @@ mutants-2           after        with a sharper bench: sdmx_lookup 27 of 30 and 
                     9c3a7ff      sdmx_slice 26 and 16, sdmx_top 27 and 19; bench 12 runs in 10.8 s
 =================== ============ ======================================================================
 
-Records, one file each in this folder: slice-floorplan, uplink-gap, frames, lookup-cts, mutants,
-lookup-clock-tree and top-place.
+Records, one file each in this folder: slice-floorplan, uplink-gap, frames, lookup-cts (the
+partitions' clock trees), mutants and top-place.
