@@ -37,11 +37,11 @@ module sdmx_xbar (
   logic [7:0][7:0] grant_by_output;
   logic [7:0][7:0] drop_by_output;
   logic [7:0][7:0] hold_by_output;
-  logic [7:0]      hold_q;
   logic [7:0][7:0] first_due_by_output;
   logic [7:0][7:0] owner_by_output;
-  logic [7:0][7:0] taken_by_output;
+  logic [7:0][7:0] other_owners_by_output;
   logic [2:0][7:0] hold_history_q;
+  logic [7:0][7:0] grant_history_q;
 
   // uplink outputs leave their frame credit pins open
   /* verilator lint_off PINCONNECTEMPTY */
@@ -58,7 +58,7 @@ module sdmx_xbar (
     .src_req_dest   (src_req_dest),
     .src_accept     (src_accept),
     .src_last_soon  (src_last_soon),
-    .taken          (taken_by_output[0]),
+    .other_owners   (other_owners_by_output[0]),
     .src_tvalid     (src_tvalid),
     .src_tdata      (src_tdata),
     .src_tfirst     (src_tfirst),
@@ -71,7 +71,7 @@ module sdmx_xbar (
     .drop           (drop_by_output[0]),
     .first_due      (first_due_by_output[0]),
     .owner          (owner_by_output[0]),
-    .hold_request   (hold_by_output[0]),
+    .hold           (hold_by_output[0]),
     .xd_tvalid      (dst_tvalid[0]),
     .xd_tdata       (dst_tdata[0]),
     .xd_tfirst      (dst_tfirst[0]),
@@ -97,7 +97,7 @@ module sdmx_xbar (
     .src_req_dest   (src_req_dest),
     .src_accept     (src_accept),
     .src_last_soon  (src_last_soon),
-    .taken          (taken_by_output[1]),
+    .other_owners   (other_owners_by_output[1]),
     .src_tvalid     (src_tvalid),
     .src_tdata      (src_tdata),
     .src_tfirst     (src_tfirst),
@@ -110,7 +110,7 @@ module sdmx_xbar (
     .drop           (drop_by_output[1]),
     .first_due      (first_due_by_output[1]),
     .owner          (owner_by_output[1]),
-    .hold_request   (hold_by_output[1]),
+    .hold           (hold_by_output[1]),
     .xd_tvalid      (dst_tvalid[1]),
     .xd_tdata       (dst_tdata[1]),
     .xd_tfirst      (dst_tfirst[1]),
@@ -136,7 +136,7 @@ module sdmx_xbar (
     .src_req_dest   (src_req_dest),
     .src_accept     (src_accept),
     .src_last_soon  (src_last_soon),
-    .taken          (taken_by_output[4]),
+    .other_owners   (other_owners_by_output[4]),
     .src_tvalid     (src_tvalid),
     .src_tdata      (src_tdata),
     .src_tfirst     (src_tfirst),
@@ -149,7 +149,7 @@ module sdmx_xbar (
     .drop           (drop_by_output[4]),
     .first_due      (first_due_by_output[4]),
     .owner          (owner_by_output[4]),
-    .hold_request   (hold_by_output[4]),
+    .hold           (hold_by_output[4]),
     .xd_tvalid      (dst_tvalid[4]),
     .xd_tdata       (dst_tdata[4]),
     .xd_tfirst      (dst_tfirst[4]),
@@ -175,7 +175,7 @@ module sdmx_xbar (
     .src_req_dest   (src_req_dest),
     .src_accept     (src_accept),
     .src_last_soon  (src_last_soon),
-    .taken          (taken_by_output[5]),
+    .other_owners   (other_owners_by_output[5]),
     .src_tvalid     (src_tvalid),
     .src_tdata      (src_tdata),
     .src_tfirst     (src_tfirst),
@@ -188,7 +188,7 @@ module sdmx_xbar (
     .drop           (drop_by_output[5]),
     .first_due      (first_due_by_output[5]),
     .owner          (owner_by_output[5]),
-    .hold_request   (hold_by_output[5]),
+    .hold           (hold_by_output[5]),
     .xd_tvalid      (dst_tvalid[5]),
     .xd_tdata       (dst_tdata[5]),
     .xd_tfirst      (dst_tfirst[5]),
@@ -215,7 +215,7 @@ module sdmx_xbar (
     .src_req_dest   (src_req_dest),
     .src_accept     (src_accept),
     .src_last_soon  (src_last_soon),
-    .taken          (taken_by_output[2]),
+    .other_owners   (other_owners_by_output[2]),
     .src_tvalid     (src_tvalid),
     .src_tdata      (src_tdata),
     .src_tfirst     (src_tfirst),
@@ -228,7 +228,7 @@ module sdmx_xbar (
     .drop           (drop_by_output[2]),
     .first_due      (first_due_by_output[2]),
     .owner          (owner_by_output[2]),
-    .hold_request   (hold_by_output[2]),
+    .hold           (hold_by_output[2]),
     .xd_tvalid      (dst_tvalid[2]),
     .xd_tdata       (dst_tdata[2]),
     .xd_tfirst      (dst_tfirst[2]),
@@ -254,7 +254,7 @@ module sdmx_xbar (
     .src_req_dest   (src_req_dest),
     .src_accept     (src_accept),
     .src_last_soon  (src_last_soon),
-    .taken          (taken_by_output[3]),
+    .other_owners   (other_owners_by_output[3]),
     .src_tvalid     (src_tvalid),
     .src_tdata      (src_tdata),
     .src_tfirst     (src_tfirst),
@@ -267,7 +267,7 @@ module sdmx_xbar (
     .drop           (drop_by_output[3]),
     .first_due      (first_due_by_output[3]),
     .owner          (owner_by_output[3]),
-    .hold_request   (hold_by_output[3]),
+    .hold           (hold_by_output[3]),
     .xd_tvalid      (dst_tvalid[3]),
     .xd_tdata       (dst_tdata[3]),
     .xd_tfirst      (dst_tfirst[3]),
@@ -293,7 +293,7 @@ module sdmx_xbar (
     .src_req_dest   (src_req_dest),
     .src_accept     (src_accept),
     .src_last_soon  (src_last_soon),
-    .taken          (taken_by_output[6]),
+    .other_owners   (other_owners_by_output[6]),
     .src_tvalid     (src_tvalid),
     .src_tdata      (src_tdata),
     .src_tfirst     (src_tfirst),
@@ -306,7 +306,7 @@ module sdmx_xbar (
     .drop           (drop_by_output[6]),
     .first_due      (first_due_by_output[6]),
     .owner          (owner_by_output[6]),
-    .hold_request   (hold_by_output[6]),
+    .hold           (hold_by_output[6]),
     .xd_tvalid      (dst_tvalid[6]),
     .xd_tdata       (dst_tdata[6]),
     .xd_tfirst      (dst_tfirst[6]),
@@ -332,7 +332,7 @@ module sdmx_xbar (
     .src_req_dest   (src_req_dest),
     .src_accept     (src_accept),
     .src_last_soon  (src_last_soon),
-    .taken          (taken_by_output[7]),
+    .other_owners   (other_owners_by_output[7]),
     .src_tvalid     (src_tvalid),
     .src_tdata      (src_tdata),
     .src_tfirst     (src_tfirst),
@@ -345,7 +345,7 @@ module sdmx_xbar (
     .drop           (drop_by_output[7]),
     .first_due      (first_due_by_output[7]),
     .owner          (owner_by_output[7]),
-    .hold_request   (hold_by_output[7]),
+    .hold           (hold_by_output[7]),
     .xd_tvalid      (dst_tvalid[7]),
     .xd_tdata       (dst_tdata[7]),
     .xd_tfirst      (dst_tfirst[7]),
@@ -375,30 +375,27 @@ module sdmx_xbar (
   // sources granted by other outputs
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      taken_by_output[k] = '0;
+      other_owners_by_output[k] = '0;
       for (int j = 0; j < 8; j++) begin
         if (j != k) begin
-          taken_by_output[k] = taken_by_output[k] | owner_by_output[j];
+          other_owners_by_output[k] = other_owners_by_output[k] | owner_by_output[j];
         end
       end
     end
   end
 
   // per-source hold
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_q <= '0;
-    end else begin
-      hold_q <= hold_by_output[0] | hold_by_output[1] | hold_by_output[2] | hold_by_output[3]
-              | hold_by_output[4] | hold_by_output[5] | hold_by_output[6] | hold_by_output[7];
+  always_comb begin
+    src_hold = '0;
+    for (int k = 0; k < 8; k++) begin
+      src_hold = src_hold | hold_by_output[k];
     end
   end
 
-  assign src_hold = hold_q;
-
   // transit checks
   always_ff @(posedge clk) begin
-    hold_history_q <= {hold_history_q[1:0], hold_q};
+    hold_history_q <= {hold_history_q[1:0], src_hold};
+    grant_history_q <= src_grant;
   end
 
   // Three cycles after its grant flop an output sees the owner's accept in its input flop. The
@@ -407,6 +404,13 @@ module sdmx_xbar (
     first_beat_with_accept: assert property (@(posedge clk) disable iff (!rst_n)
       (first_due_by_output[k] & ~hold_history_q[2]) == '0 || (dst_tvalid[k] && dst_tfirst[k]))
       else $error("output %0d: first beat not in the output register with its accept", k);
+  end
+
+  // Withdrawal leaves the grants that reach one source in a single cycle.
+  for (genvar s = 0; s < 8; s++) begin : g_grant_check
+    grants_together: assert property (@(posedge clk) disable iff (!rst_n)
+      grant_history_q[s] == '0 || (src_grant[s] & ~grant_history_q[s]) == '0)
+      else $error("source %0d: granted by a second output one cycle after the first", s);
   end
 
 endmodule

@@ -13,13 +13,13 @@ module sdmx_xbar_arbiter #(
   input  logic [7:0][7:0] src_req_dest,
   input  logic [7:0][7:0] src_accept,
   input  logic [7:0]      src_last_soon,
-  input  logic [7:0]      taken,
+  input  logic [7:0]      other_owners,
   input  logic            beat_sent,
   input  logic            dest_credit,
   output logic            crd_ready,
   output logic [7:0]      grant,
   output logic [7:0]      drop,
-  output logic [7:0]      hold_request,
+  output logic [7:0]      hold,
   output logic [7:0]      first_due,
   output logic [7:0]      owner,
   output logic [6:0]      frame_credits,
@@ -37,6 +37,7 @@ module sdmx_xbar_arbiter #(
   logic [7:0] request_q;
   logic [7:0] accept_q;
   logic [7:0] last_soon_q;
+  logic [7:0] others_q;
   logic [7:0] owner_q;
   logic       owned_q;
   logic [2:0] wait_q;
@@ -54,6 +55,12 @@ module sdmx_xbar_arbiter #(
   logic       accepted;
   logic       owner_last;
   logic       refused;
+  logic       returned;
+  logic [7:0] others_next;
+  logic [7:0] taken;
+  logic [7:0] withdrawn;
+  logic       withdraw;
+  logic [7:0] drop_sent;
   logic       released;
   logic       decide;
   logic       has_credit;
@@ -61,32 +68,53 @@ module sdmx_xbar_arbiter #(
   logic [7:0] drop_next;
   logic [7:0] owner_next;
   logic       space_low;
-  logic [3:0] held_q;
+  logic [7:0] hold_next;
+  logic [7:0] hold_q;
+  logic [2:0] held_q;
   logic [2:0] soon_seen_q;
   logic       tail_near;
   logic [1:0] relief;
 
   // input flops
+  // Only the last_soon bits of this output's owner and of the other owners are kept. The mask
+  // also stops synthesis from merging the eight outputs' copies into one flop that feeds both
+  // regions.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_q <= '0;
       accept_q <= '0;
       last_soon_q <= '0;
+      others_q <= '0;
     end else begin
       for (int s = 0; s < 8; s++) begin
         request_q[s] <= src_req[s] & src_req_dest[s][OUTPUT];
         accept_q[s] <= src_accept[s][OUTPUT];
       end
-      last_soon_q <= src_last_soon;
+      last_soon_q <= src_last_soon & (owner_next | others_next);
+      others_q <= others_next;
     end
   end
+
+  // other outputs' owners
+  // The other owner flops are registered again here, so that no arbiter logic spans two outputs,
+  // which may lie a region apart. Owners released by last_soon in that cycle or in this one are
+  // cleared with this output's own last_soon_q.
+  assign others_next = other_owners & ~last_soon_q;
+  assign taken = others_q & ~last_soon_q;
+
+  // A grant or drop decided with that view can meet another output's grant of the cycle before.
+  // It is withdrawn at the grant flop before it reaches the source, and the output is free again.
+  assign withdrawn = grant_q & others_q;
+  assign withdraw = |withdrawn;
+  assign drop_sent = drop_q & ~others_q;
 
   // owner state
   assign accept_check = wait_q[2];
   assign accepted = |(accept_q & owner_q);
   assign owner_last = |(last_soon_q & owner_q);
   assign refused = accept_check & ~accepted;
-  assign released = refused | ((owned_q | accept_check) & owner_last);
+  assign returned = refused | withdraw;
+  assign released = returned | ((owned_q | accept_check) & owner_last);
   assign decide = (~|owner_q | released) & |eligible;
 
   // priority select
@@ -140,7 +168,7 @@ module sdmx_xbar_arbiter #(
     end else begin
       owner_q <= owner_next;
       owned_q <= (owned_q | (accept_check & accepted)) & ~released & ~|grant_next;
-      wait_q <= {wait_q[1:0], |grant_q};
+      wait_q <= {wait_q[1:0], |grant_q & ~withdraw};
       grant_q <= grant_next;
       drop_q <= drop_next;
       if (decide) begin
@@ -149,9 +177,9 @@ module sdmx_xbar_arbiter #(
     end
   end
 
-  assign grant = grant_q;
-  assign drop = drop_q;
-  assign owner = released ? '0 : owner_q;
+  assign grant = grant_q & ~others_q;
+  assign drop = drop_sent;
+  assign owner = owner_q;
   assign first_due = accept_check ? (accept_q & owner_q) : '0;
 
   // destination fifo space
@@ -169,19 +197,31 @@ module sdmx_xbar_arbiter #(
       held_q <= '0;
       soon_seen_q <= '0;
     end else begin
-      held_q <= {held_q[2:0], |hold_request};
+      held_q <= {held_q[1:0], |hold};
       soon_seen_q <= {soon_seen_q[1:0], owner_last};
     end
   end
 
-  // Each hold sent 3 or 4 cycles ago has already kept one of the 7 uncounted beats away, and
-  // counts as a free entry. Without this a hold stays up for the whole loop and cuts 5 beats
-  // where 1 or 2 would do. Those slots may carry tail beats that ignored the hold, so nothing is
-  // counted within 4 cycles of the owner's last_soon.
+  // Each hold decided 3 or 4 cycles ago and not withdrawn has already kept one of the 7
+  // uncounted beats away, and counts as a free entry. Without this a hold stays up for the whole
+  // loop and cuts 5 beats where 1 or 2 would do. Those slots may carry tail beats that ignored
+  // the hold, so nothing is counted within 4 cycles of the owner's last_soon.
   assign tail_near = owner_last | |soon_seen_q;
-  assign relief = tail_near ? 2'd0 : {1'b0, held_q[3]} + {1'b0, held_q[2]};
+  assign relief = tail_near ? 2'd0 : {1'b0, held_q[2]} + {1'b0, held_q[1]};
   assign space_low = space_q < HOLD_BELOW - {3'd0, relief};
-  assign hold_request = space_low ? owner_next : '0;
+  assign hold_next = space_low ? owner_next : '0;
+
+  // The hold is registered next to the output, and the OR over the eight outputs goes straight
+  // to the source's hold input flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_q <= '0;
+    end else begin
+      hold_q <= hold_next;
+    end
+  end
+
+  assign hold = hold_q & ~withdrawn;
 
   // host lane frame credits
   if (HOST_LANE) begin : g_host
@@ -203,10 +243,10 @@ module sdmx_xbar_arbiter #(
       end else begin
         ready_q <= init_done;
         credit_in_q <= crd_valid & ready_q;
-        credits_q <= credits_q + {6'd0, credit_in_q} + {6'd0, refused} - {6'd0, |grant_next};
-        drop_d1_q <= drop_q;
+        credits_q <= credits_q + {6'd0, credit_in_q} + {6'd0, returned} - {6'd0, |grant_next};
+        drop_d1_q <= drop_sent;
         drop_d2_q <= drop_d1_q;
-        if (|drop_q) begin
+        if (|drop_sent) begin
           nocredit_q <= nocredit_q + 32'd1;
         end
       end
@@ -214,8 +254,8 @@ module sdmx_xbar_arbiter #(
 
     // A dropped source still shows its request for three cycles, until its new req_dest is
     // back in request_q. Masking it avoids a second drop of the frame behind it.
-    assign recent_drop = drop_q | drop_d1_q | drop_d2_q;
-    assign has_credit = (credits_q != '0) | credit_in_q | refused;
+    assign recent_drop = drop_sent | drop_d1_q | drop_d2_q;
+    assign has_credit = (credits_q != '0) | credit_in_q | returned;
     assign crd_ready = ready_q;
     assign frame_credits = credits_q;
     assign nocredit_count = nocredit_q;
