@@ -163,6 +163,16 @@ From the clock tree on, hold is given at the slow (SS) and fast (FF) corners wit
      - --
      - --
      - 695.4 x 345.1 um, regions 21.2% and 14.2%
+   * - top-place-2
+     - f4d8d6a
+     - sdmx_top
+     - global placement, then wire buffering in a scratch run
+     - -792.5 (global), -303.4 (buffered)
+     - -292,162 (global), -25,601 (buffered)
+     - --
+     - --
+     - --
+     - crossbar paths met; the core reset fan-out and scan_in to u_slice1 fail
 
 Testbench and sign-off runs:
 

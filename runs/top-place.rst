@@ -34,7 +34,31 @@ The skip rule and the hold accounting added for the uplink gaps (uplink-gap) mad
 decision depend on the other region's outputs in the same cycle.
 No placement setting can close a path that crosses the lookup partition five times in one
 cycle; the crossbar must register every signal that passes from one region to the other.
-That RTL change was in progress when this record was written.
+The crossbar now registers each output's owner and hold beside the output, so every crossing is
+register to register; a grant that a one-cycle-old view lets through to a source taken
+elsewhere is withdrawn at the grant flop, and an assertion checks that no second output grants a
+source one cycle after the first.
+Synthesis had also merged the eight outputs' identical ``last_soon`` registers into the one of
+output 0, which put region B's logic behind a register in region A; each output now keeps only
+the bits it uses.
+
+=================================== ============ ============= =============
+run                                 WNS (ps)     TNS (ns)      failing ends
+=================================== ============ ============= =============
+top-place-1, global placement       -1,711       -196.3        371
+top-place-2, global placement       -792.5       -292.2        1,042
+top-place-2, after wire buffering   -303.4       -25.6         193
+=================================== ============ ============= =============
+
+After the change the crossbar's crossings pass once the wires are buffered (owner to the other
+outputs' view +68.7 ps, grant to the slice 3 hold input +47.7 ps).
+The failures left are the unbuffered synchronous core reset from one flop (946 ends at global
+placement, -295 ps after buffering) and the path from ``scan_in`` across the die to
+``u_slice1`` (-303 ps in the functional mode, where the chain is idle).
+The four host lanes' ``crd_ready`` registers were merged into one in region A and miss by 5 to
+17 ps.
+The buffered figures come from a scratch run of the repair step and are not reproduced by the
+flow yet.
 
 Other findings of the run:
 
