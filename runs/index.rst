@@ -190,6 +190,8 @@ mutants-1           8355f99      sdmx_lookup 21 of 30 (control passes), sdmx_sli
                                  at least 90% at all three levels
 mutants-2           after        with a sharper bench: sdmx_lookup 27 of 30 and 19 of 20 in control,
                     9c3a7ff      sdmx_slice 26 and 16, sdmx_top 27 and 19; bench 12 runs in 10.8 s
+mutants-3           f4d8d6a      after the crossbar register change, in CI: sdmx_lookup 27 and 19,
+                                 sdmx_slice 26 and 16, sdmx_top 26 and 19; bench 12 of 12
 =================== ============ ======================================================================
 
 Records, one file each in this folder: slice-floorplan, uplink-gap, frames, lookup-cts (the

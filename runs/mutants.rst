@@ -31,6 +31,11 @@ Survivors that remain, with the reason each survives:
   These are weaknesses of the testbench.
 - top 8: round-robin order at one output, which no run measures.
 
+After the crossbar was made register to register (mutants-3, f4d8d6a) the top caught 26 of 30.
+A new survivor, top 11, drops the hold of one output toward source 2: no run fills a
+destination FIFO while that source streams to it, so the lost hold is never seen; this is a
+weakness of the testbench.
+
 The top's mutant 0 (an inverted test enable on one clock gate) is caught only through the
 simulator's random start values, so that catch may come and go as the bench changes.
 The slice meets its bar with no margin.

@@ -17,7 +17,8 @@ partition in the centre column, and regions A and B of the top's own logic below
 Pictures of the placed partitions are in `doc/images/`.
 
 **Status: not signed off.** Figures come from the runs named below, made on commits 8355f99 to
-f4d8d6a (the run table gives each run's commit). Every level is synthesized at full size. Both
+f4d8d6a (the run table gives each run's commit); the RTL and testbench figures are those of
+f4d8d6a. Every level is synthesized at full size. Both
 partitions are through the clock tree and global route with setup and hold met and no overflow;
 detailed routing, GDS and sign-off are open. The top is placed but misses 1.0 GHz by 303 ps after
 buffering (core reset fan-out and one scan input).
@@ -45,7 +46,7 @@ typical-only views are estimates.
 | static IR | 1.2% a partition, 0.8% top | not measured | | open |
 | cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 53,098, lookup 28,931 (placed), top 19,113 (synthesized) | slice-place-2, lookup-place-2, top-place-1 | over the estimate |
 | coverage | 90% of lines and branches | passes at all three levels | mutants-1 | met |
-| mutants | 26 of 30, 14 of 20 in control | lookup 27 and 19, slice 26 and 16, top 27 and 19 | mutants-2 | met |
+| mutants | 26 of 30, 14 of 20 in control | lookup 27 and 19, slice 26 and 16, top 26 and 19 | mutants-3 | met |
 
 ## Layout of the repository
 
