@@ -189,6 +189,18 @@ level            cells    SRAM area (um2) outline area   outline
 ``sdmx_top``     13,000   none            155,000        about 563 x 276 um
 ================ ======== =============== ============== ====================================
 
+Trial synthesis gave far more cells than the planning figures, mostly flops of the frame
+buffers, the destination FIFOs and the lookup's request queues, so the outlines were re-derived
+at the same utilization, each flop counted at the size of its scan flop:
+
+=============== ============================ ===================== =========================
+level           cells, placed or synthesized outline (um)          utilization
+=============== ============================ ===================== =========================
+``sdmx_slice``  53,098                       232.9 x 155.5 (1.50)  48.2% after placement
+``sdmx_lookup`` 28,931                       183.3 x 183.3         48.4% after placement
+``sdmx_top``    19,113 (synthesized)         695.4 x 345.1 die     regions A and B only
+=============== ============================ ===================== =========================
+
 The slices stand in a 2x2 array with the lookup partition in a centre column: slice 0 south-west
 (R0), slice 1 south-east (MY), slice 2 north-west (MX), slice 3 north-east (R180).
 The lookup partition is centred vertically, which leaves region A below it and region B above
@@ -228,8 +240,9 @@ Power
 
 Partitions: M1 and M2 rails, M5 and M6 straps, supply pins on M6, SRAM grids joined on M4 and
 M5.
-Top: M8 and M9 straps over the whole die, joined down to the partitions' M6 pins, and a local
-grid in regions A and B.
+Top: M8 and M9 straps over the whole die, joined down to the partitions' M6 pins through
+sparse M7 straps (about 5% of the M7 tracks, since a direct M6 to M9 connection could not be
+built), and a local grid in regions A and B.
 The static IR limit of 2% a rail is shared: 1.2% inside a partition and 0.8% at the top,
 counting 4 mW for each 256x128 or 64x256 SRAM and 1 mW for each smaller one.
 
