@@ -220,8 +220,8 @@ The fakeram pins all sit on one vertical edge on M4, and the SRAMs block M1 to M
 stand in columns on the west side: each buffer's two banks face each other across a channel
 that holds that buffer's logic (N2H pair to the south, H2N pair to the north), and the S-VID
 map, vport map and channel table stand in a column facing the datapath.
-The SRAM area takes about 125 um of the width, and each SRAM input has room for about five
-hold buffers.
+The SRAM area takes 141 um of the slice's 233 um width, because each buffer channel is sized
+for its buffer's logic, and each SRAM input has room for about five hold buffers.
 
 Lookup pins face the slices: requesters of slices 0 and 2 on the west edge, of slices 1 and 3
 on the east edge, configuration and notices on the south edge toward region A.
