@@ -36,6 +36,7 @@
       "rtl/top/sdmx_notice_fifo.sv",
       "rtl/top/sdmx_regs.sv",
       "rtl/top/sdmx_reset.sv",
+      "rtl/top/sdmx_scan_pipe.sv",
       "rtl/top/sdmx_top.sv",
       "rtl/top/sdmx_xbar.sv",
       "rtl/top/sdmx_xbar_arbiter.sv",

@@ -4,7 +4,7 @@ module sdmx_reset (
   input  logic       rst_core_n,
   input  logic       rst_reg_n,
   input  logic       test_mode,
-  output logic       core_rst_n,
+  output logic [1:0] core_rst_n,
   output logic       core_cross_rst_n,
   output logic       reg_rst_n,
   output logic [4:0] partition_rst_n
@@ -12,7 +12,7 @@ module sdmx_reset (
 
   logic [1:0] core_sync;
   logic [1:0] reg_sync;
-  logic       core_rst_q;
+  logic [1:0] core_rst_q;
   logic       core_cross_rst_q;
 
   // A 40 ns reset spans 8 clk_reg cycles. Up to 3 pass before the register side is cleared, and
@@ -37,13 +37,15 @@ module sdmx_reset (
   );
 
   // clk_core resets, one flop after the synchronizer
+  // Each region of the top's logic and each partition has its own copy of the last flop, placed
+  // beside its loads, so that no reset wire crosses the die within a cycle.
   always_ff @(posedge clk_core) begin
-    core_rst_q <= core_sync[1];
+    core_rst_q <= {2{core_sync[1]}};
     core_cross_rst_q <= &core_sync;
     partition_rst_n <= {5{core_sync[1] | test_mode}};
   end
 
-  assign core_rst_n = core_rst_q | test_mode;
+  assign core_rst_n = core_rst_q | {2{test_mode}};
   assign core_cross_rst_n = core_cross_rst_q | test_mode;
 
   // The register side takes its reset straight from the synchronizer. It then sees a reset no

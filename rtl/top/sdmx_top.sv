@@ -123,9 +123,11 @@ module sdmx_top (
 );
 
   logic [4:0]        partition_rst_n;
-  logic              core_rst_n;
+  logic [1:0]        core_rst_n;
   logic              core_cross_rst_n;
   logic              reg_rst_n;
+  logic [9:0]        chain_in;
+  logic [9:0]        chain_out;
 
   logic [4:0]        cfg_req;
   logic [4:0]        cfg_we;
@@ -227,8 +229,8 @@ module sdmx_top (
     .rst_n            (partition_rst_n[0]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[1:0]),
-    .scan_out         (scan_out[1:0]),
+    .scan_in          (chain_in[1:0]),
+    .scan_out         (chain_out[1:0]),
     .cfg_req          (cfg_req[0]),
     .cfg_we           (cfg_we[0]),
     .cfg_addr         (cfg_addr[0]),
@@ -338,8 +340,8 @@ module sdmx_top (
     .rst_n            (partition_rst_n[1]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[3:2]),
-    .scan_out         (scan_out[3:2]),
+    .scan_in          (chain_in[3:2]),
+    .scan_out         (chain_out[3:2]),
     .cfg_req          (cfg_req[1]),
     .cfg_we           (cfg_we[1]),
     .cfg_addr         (cfg_addr[1]),
@@ -449,8 +451,8 @@ module sdmx_top (
     .rst_n            (partition_rst_n[2]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[5:4]),
-    .scan_out         (scan_out[5:4]),
+    .scan_in          (chain_in[5:4]),
+    .scan_out         (chain_out[5:4]),
     .cfg_req          (cfg_req[2]),
     .cfg_we           (cfg_we[2]),
     .cfg_addr         (cfg_addr[2]),
@@ -560,8 +562,8 @@ module sdmx_top (
     .rst_n            (partition_rst_n[3]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[7:6]),
-    .scan_out         (scan_out[7:6]),
+    .scan_in          (chain_in[7:6]),
+    .scan_out         (chain_out[7:6]),
     .cfg_req          (cfg_req[3]),
     .cfg_we           (cfg_we[3]),
     .cfg_addr         (cfg_addr[3]),
@@ -670,8 +672,8 @@ module sdmx_top (
     .rst_n             (partition_rst_n[4]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[9:8]),
-    .scan_out          (scan_out[9:8]),
+    .scan_in           (chain_in[9:8]),
+    .scan_out          (chain_out[9:8]),
     .cfg_req           (cfg_req[4]),
     .cfg_we            (cfg_we[4]),
     .cfg_addr          (cfg_addr[4]),
@@ -786,6 +788,15 @@ module sdmx_top (
     .lk3_h2n_rsp_hit   (h2n_rsp_hit[3]),
     .lk3_h2n_rsp_dest  (h2n_rsp_dest[3])
   );
+  // scan pipeline
+  sdmx_scan_pipe u_scan_pipe (
+    .clk       (clk_core),
+    .scan_in   (scan_in[9:0]),
+    .chain_in  (chain_in),
+    .chain_out (chain_out),
+    .scan_out  (scan_out[9:0])
+  );
+
   // chains 10 and 11 are stitched through the top's own flops later
   assign scan_out[11:10] = 2'b00;
 
@@ -847,7 +858,7 @@ module sdmx_top (
   // register decode and configuration masters, clk_core
   sdmx_core_regs u_core_regs (
     .clk            (clk_core),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_rst_n[0]),
     .cross_rst_n    (core_cross_rst_n),
     .access_toggle  (access_toggle),
     .access_we      (access_we),

@@ -1,6 +1,6 @@
 module sdmx_xbar (
   input  logic              clk,
-  input  logic              rst_n,
+  input  logic [1:0]        rst_n,
   input  logic              init_done,
 
   input  logic [7:0]        src_req,
@@ -52,7 +52,7 @@ module sdmx_xbar (
     .HOST_LANE (1'b1)
   ) u_out0 (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n[0]),
     .init_done      (init_done),
     .src_req        (src_req),
     .src_req_dest   (src_req_dest),
@@ -91,7 +91,7 @@ module sdmx_xbar (
     .HOST_LANE (1'b1)
   ) u_out1 (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n[0]),
     .init_done      (init_done),
     .src_req        (src_req),
     .src_req_dest   (src_req_dest),
@@ -130,7 +130,7 @@ module sdmx_xbar (
     .HOST_LANE (1'b0)
   ) u_out4 (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n[0]),
     .init_done      (init_done),
     .src_req        (src_req),
     .src_req_dest   (src_req_dest),
@@ -169,7 +169,7 @@ module sdmx_xbar (
     .HOST_LANE (1'b0)
   ) u_out5 (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n[0]),
     .init_done      (init_done),
     .src_req        (src_req),
     .src_req_dest   (src_req_dest),
@@ -209,7 +209,7 @@ module sdmx_xbar (
     .HOST_LANE (1'b1)
   ) u_out2 (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n[1]),
     .init_done      (init_done),
     .src_req        (src_req),
     .src_req_dest   (src_req_dest),
@@ -248,7 +248,7 @@ module sdmx_xbar (
     .HOST_LANE (1'b1)
   ) u_out3 (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n[1]),
     .init_done      (init_done),
     .src_req        (src_req),
     .src_req_dest   (src_req_dest),
@@ -287,7 +287,7 @@ module sdmx_xbar (
     .HOST_LANE (1'b0)
   ) u_out6 (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n[1]),
     .init_done      (init_done),
     .src_req        (src_req),
     .src_req_dest   (src_req_dest),
@@ -326,7 +326,7 @@ module sdmx_xbar (
     .HOST_LANE (1'b0)
   ) u_out7 (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n[1]),
     .init_done      (init_done),
     .src_req        (src_req),
     .src_req_dest   (src_req_dest),
@@ -401,14 +401,14 @@ module sdmx_xbar (
   // Three cycles after its grant flop an output sees the owner's accept in its input flop. The
   // first beat left the source with the accept, so it must be in the output register now.
   for (genvar k = 0; k < 8; k++) begin : g_check
-    first_beat_with_accept: assert property (@(posedge clk) disable iff (!rst_n)
+    first_beat_with_accept: assert property (@(posedge clk) disable iff (!rst_n[0])
       (first_due_by_output[k] & ~hold_history_q[2]) == '0 || (dst_tvalid[k] && dst_tfirst[k]))
       else $error("output %0d: first beat not in the output register with its accept", k);
   end
 
   // Withdrawal leaves the grants that reach one source in a single cycle.
   for (genvar s = 0; s < 8; s++) begin : g_grant_check
-    grants_together: assert property (@(posedge clk) disable iff (!rst_n)
+    grants_together: assert property (@(posedge clk) disable iff (!rst_n[0])
       grant_history_q[s] == '0 || (src_grant[s] & ~grant_history_q[s]) == '0)
       else $error("source %0d: granted by a second output one cycle after the first", s);
   end
