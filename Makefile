@@ -197,9 +197,9 @@ ci:
 
 ci-bench:
 	signoff lock
-	signoff run signoff/sdmx_top.toml --only lock,design,bench -j 4 --out $(CI_OUT)/sdmx_top.bench
-	signoff run signoff/sdmx_slice.toml --only lock,design,mutants -j 4 --out $(CI_OUT)/sdmx_slice.mutants
-	signoff run signoff/sdmx_lookup.toml --only lock,design,mutants -j 4 --out $(CI_OUT)/sdmx_lookup.mutants
+	signoff run signoff/sdmx_top.toml --only lock,design,bench,coverage -j 4 --out $(CI_OUT)/sdmx_top.bench
+	signoff run signoff/sdmx_slice.toml --only lock,design,coverage,mutants -j 4 --out $(CI_OUT)/sdmx_slice.mutants
+	signoff run signoff/sdmx_lookup.toml --only lock,design,coverage,mutants -j 4 --out $(CI_OUT)/sdmx_lookup.mutants
 	signoff run signoff/sdmx_top.toml --only mutants -j 4 --out $(CI_OUT)/sdmx_top.mutants
 
 ci-flow:
@@ -218,6 +218,24 @@ check-floorplan:
 	! SDMX_CHECK_DAMAGE=1 $(call CHECK_FLOORPLAN,$(BLOCK),placed,placed) > $(BUILD)/check_damaged.log
 	grep -q "^FAIL  macro_orientation" $(BUILD)/check_damaged.log
 	grep -q "^FAIL  pin_sides" $(BUILD)/check_damaged.log
+
+# whole build and sign-off of every level, outside CI
+# Every step runs, and the target fails if any did.
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff
+
+signoff:
+	status=0; \
+	$(MAKE) final BLOCK=sdmx_slice || status=1; \
+	$(MAKE) final BLOCK=sdmx_lookup || status=1; \
+	$(MAKE) abstract || status=1; \
+	$(MAKE) top || status=1; \
+	for level in sdmx_slice sdmx_lookup sdmx_top; do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) checks CHECK_STAGE=final || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	exit $$status
 
 include flow/sdmx_top/top.mk
 include flow/checks.mk

@@ -67,6 +67,9 @@ Inside each clock domain the synchronized reset is used synchronously, because t
 flip-flops have no asynchronous reset.
 The core reset reaches the partitions through one top register and the partition's input
 register, so the whole core is in reset 4 cycles after ``rst_core_n`` falls.
+That last top register is copied for each partition and for each of the top's two logic
+regions, and each copy is placed beside its loads, so that no reset wire crosses the die in one
+cycle.
 
 The minimum length of either reset is 40 ns: 2 cycles of ``clk_reg`` for its synchronizer,
 2 more for the toggle synchronizers of the crossings to be cleared from the other side, and
@@ -263,6 +266,9 @@ Test
 Every level has scan chains stitched by location (two per partition, two for the top's own
 registers, twelve at the top ports), clock gates with a test enable, and resets held inactive
 in ``test_mode``.
+Each partition chain passes a plain pipeline flop in the top at either end, placed in the
+region next to the partition, because the scan ports sit on the die edge far from most
+partition pins.
 The chains are checked by a shift simulation through every chain.
 
 Late changes

@@ -37,3 +37,25 @@ check-targets:
 	! SDMX_TARGETS_DAMAGE=1 $(call CHECK_TARGETS,build/sdmx_slice/$(CHECK_STAGE).odb) \
 		> $(TARGETS_OUT)/damaged.log
 	grep -q "^FAIL  slvt_share" $(TARGETS_OUT)/damaged.log
+
+# flat timing across the levels, from the sign-off runs' netlists and parasitics
+FLAT_OUT := build/flat
+SIGNOFF_OUT := build/signoff
+FLAT_RUN = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/sdmx_slice/config.mk \
+	SDMX_ROOT=$(CURDIR) \
+	WORK_HOME=$(CURDIR)/$(FLAT_OUT) \
+	SDMX_FLAT_TOP=$(CURDIR)/$(SIGNOFF_OUT)/sdmx_top \
+	SDMX_FLAT_SLICE=$(CURDIR)/$(SIGNOFF_OUT)/sdmx_slice \
+	SDMX_FLAT_LOOKUP=$(CURDIR)/$(SIGNOFF_OUT)/sdmx_lookup \
+	run RUN_SCRIPT=$(CURDIR)/flow/lib/flat_timing.tcl
+
+.PHONY: flat-timing
+
+flat-timing:
+	mkdir -p $(FLAT_OUT)
+	for mode in func shift; do for corner in slow fast; do \
+		$(FLAT_RUN) SDMX_FLAT_MODE=$$mode SDMX_FLAT_CORNER=$$corner RUN_LOG_NAME_STEM=flat_$${mode}_$$corner \
+			SDMX_FLAT_REPORT=$(CURDIR)/$(FLAT_OUT)/$${mode}_$$corner.txt || exit 1; \
+		head -4 $(FLAT_OUT)/$${mode}_$$corner.txt; \
+	done; done

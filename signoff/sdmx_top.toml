@@ -30,13 +30,20 @@ model = ["sim/fakeram7_256x32.sv"]
 name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.sv"]
 
-# The partitions are hardened blocks; their views are added here once they are routed.
+# hardened partitions
+# Each view is written from the routed partition in a session with its corner alone loaded.
 [[macro]]
 name = "sdmx_slice"
+lef = "build/abstract/sdmx_slice.lef"
+gds = "build/sdmx_slice/final.gds"
+lib = { slow = "build/abstract/sdmx_slice_slow.lib", typical = "build/abstract/sdmx_slice_typical.lib", fast = "build/abstract/sdmx_slice_fast.lib" }
 model = ["rtl/slice/sdmx_slice.sv"]
 
 [[macro]]
 name = "sdmx_lookup"
+lef = "build/abstract/sdmx_lookup.lef"
+gds = "build/sdmx_lookup/final.gds"
+lib = { slow = "build/abstract/sdmx_lookup_slow.lib", typical = "build/abstract/sdmx_lookup_typical.lib", fast = "build/abstract/sdmx_lookup_fast.lib" }
 model = ["rtl/lookup/sdmx_lookup.sv"]
 
 # Shift mode keeps the functional budgets of each interface at the 10 ns shift clock.

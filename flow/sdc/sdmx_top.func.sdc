@@ -19,10 +19,6 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# The partition views rest on the typical-only SRAM views, so they take the SRAM derate. Their
-# arcs already carry the partitions' own derates, so this counts twice and errs on the slow side.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/sdmx_slice */sdmx_lookup}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/sdmx_slice */sdmx_lookup}]
 
 # port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -7,6 +7,9 @@ export SRAMS =
 
 include $(SDMX_ROOT)/flow/common.mk
 
+# The clk_reg flops need their own multicycle hold on scan_en.
+export SDMX_FLOW_SDC = $(SDMX_BLOCK)/flow.sdc
+
 # partitions
 # The partitions are black boxes, whose views give timing and layout, each corner its own.
 # Their RTL is read for the ports, and slang still wants every module that it names, down to
@@ -23,6 +26,7 @@ export SYNTH_BLACKBOXES = $(PARTITIONS)
 export SYNTH_CANONICALIZE_TCL = $(SDMX_BLOCK)/canonicalize.tcl
 export ADDITIONAL_LEFS = $(foreach block,$(PARTITIONS),$(SDMX_VIEWS)/$(block).lef)
 export ADDITIONAL_LIBS =
+export ADDITIONAL_GDS = $(foreach block,$(PARTITIONS),$(SDMX_ROOT)/build/$(block)/final.gds)
 # Synthesis runs before the views exist (CI has none), so they are read only where present;
 # the floorplan stage depends on them.
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(wildcard $(foreach block,$(PARTITIONS),$(SDMX_VIEWS)/$(block)_slow.lib))
@@ -40,6 +44,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_RESIZE_TCL = $(SDMX_BLOCK)/wire_rc.tcl
 export POST_RESIZE_TCL = $(SDMX_BLOCK)/groups.tcl
 # The placement improver stops on the fences (DPL-0400), so legalization alone is kept.
 export ENABLE_DPO = 0

@@ -45,6 +45,32 @@ foreach {side first second} $gaps {
 # scan flops
 source $::env(SDMX_FLOW)/lib/scan.tcl
 
+# The scan pipeline carries the partitions' chains to and from the ports, so its flops go back
+# to plain flops, which join no chain.
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match u_scan_pipe.* $name]} {
+    continue
+  }
+  regexp {^SDFHx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavour
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx${drive}_ASAP7_75t_$flavour] $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$flop findITerm $pin] connect $net
+    }
+  }
+  incr restored
+}
+if {$restored != 20} {
+  utl::error FLW 922 "$restored scan pipeline flops found, 20 expected"
+}
+
 # top pins facing partition pins
 # A top port goes on the die edge at the track of the slice pin that it feeds, so that the wire
 # runs straight north or south. Where two slices of a column use the same tracks, the second
@@ -90,10 +116,11 @@ place_facing_pins north 0 host 3
 place_facing_pins north 1 host 3
 
 # other pins
-# Host credits go to the output logic, above region B. The register port enters region A along
-# the south strip, and clocks, resets and test take the middle channel, where the clock trunk
-# starts.
-place_edge_pins north [expr {$lk_x0 + 10}] [expr {$lk_x1 - 10}] {host*_crd_*}
+# Host credits go to their lane's output logic, lanes 0 and 1 below region A and lanes 2 and 3
+# above region B. The register port enters region A along the south strip, and clocks, resets
+# and test take the middle channel, where the clock trunk starts.
+place_edge_pins south [expr {$lk_x0 + 10}] [expr {$lk_x1 - 10}] {host0_crd_* host1_crd_*}
+place_edge_pins north [expr {$lk_x0 + 10}] [expr {$lk_x1 - 10}] {host2_crd_* host3_crd_*}
 place_edge_pins west $bottom [expr {$s0_y0 - 1}] {reg_*}
 place_edge_pins west $s0_y1 $s2_y0 {clk_core clk_reg rst_core_n rst_reg_n test_mode scan_en scan_in* scan_out*}
 
@@ -108,17 +135,19 @@ set region_boxes [dict create \
 
 # Flops keep their unit's name, so they are assigned by name. The outputs of lanes and uplinks
 # 0 and 1, the register block, the notice FIFO and the resets go to region A, those of 2 and 3
-# to region B.
+# to region B. Region B has its own core reset flop, and slices 2 and 3 their own reset and
+# scan pipeline flops there.
 set members [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] isBlock]} {
     continue
   }
-  if {[regexp {^u_xbar\.u_out[0145]\.} $name] || [regexp {^u_(regs|core_regs|notice_fifo|reset)\.} $name]} {
-    dict set members $inst A
-  } elseif {[regexp {^u_xbar\.u_out[2367]\.} $name]} {
+  if {[regexp {^u_xbar\.u_out[2367]\.} $name] || [regexp {^u_reset\.(core_rst_q\[1\]|partition_rst_n\[[23]\])} $name] ||
+      [regexp {^u_scan_pipe\.(chain_in|scan_out)\[[4-7]\]} $name]} {
     dict set members $inst B
+  } elseif {[regexp {^u_xbar\.u_out[0145]\.} $name] || [regexp {^u_(regs|core_regs|notice_fifo|reset|scan_pipe)\.} $name]} {
+    dict set members $inst A
   }
 }
 set named [dict size $members]

@@ -8,7 +8,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The partitions block M1 to M6, so the local rails and straps stay in the regions and
 # channels, while M7 to M9 run over the whole core. M7 carries only a sparse strap, to leave it
 # to the wires that cross the partitions.
-define_pdn_grid -name core -voltage_domains CORE
+# The M9 straps are the die's supply pins, where the bumps land.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3

@@ -1,0 +1,56 @@
+# Flat timing of the chip: the final netlist and parasitics of every level, linked at the top
+# and timed in one session for one mode and corner. The runs of each level's sign-off give the
+# netlists and the extracted parasitics.
+set mode $::env(SDMX_FLAT_MODE)
+set corner $::env(SDMX_FLAT_CORNER)
+set runs [dict create top $::env(SDMX_FLAT_TOP) slice $::env(SDMX_FLAT_SLICE) lookup $::env(SDMX_FLAT_LOOKUP)]
+set report $::env(SDMX_FLAT_REPORT)
+
+proc need {path} {
+  if {![file exists $path]} {
+    utl::error FLW 930 "missing $path"
+  }
+  return $path
+}
+
+# Only this corner is loaded, as in sign-off.
+set libraries [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)]
+foreach library [dict get $libraries $corner] {
+  read_liberty $library
+}
+
+foreach level {slice lookup top} {
+  read_verilog [need [dict get $runs $level]/layout/final.v]
+}
+link_design sdmx_top
+
+# parasitics
+# Each partition's SPEF is read once for every copy of it.
+set spef_name [dict create slow $::env(SDMX_FLAT_SLOW_SPEF) fast $::env(SDMX_FLAT_FAST_SPEF)]
+set name [dict get $spef_name $corner]
+read_spef [need [dict get $runs top]/parasitics/$name.spef]
+foreach instance {u_slice0 u_slice1 u_slice2 u_slice3} {
+  read_spef -path $instance [need [dict get $runs slice]/parasitics/$name.spef]
+}
+read_spef -path u_lookup [need [dict get $runs lookup]/parasitics/$name.spef]
+
+set ::clock_tree_built 1
+read_sdc $::env(SDMX_ROOT)/flow/sdc/sdmx_top.$mode.sdc
+set_propagated_clock [all_clocks]
+
+set out [open $report w]
+puts $out [format "flat timing      %s, %s corner" $mode $corner]
+foreach {side check} {max setup min hold} {
+  set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  puts $out [format "%-16s WNS %.1f ps, TNS %.1f ps, failing ends %d" $check $slack $total \
+    [sta::endpoint_violation_count $side]]
+}
+
+close $out
+report_parasitic_annotation >> $report
+
+report_checks -path_delay max -group_path_count 10 -format end >> $report
+report_checks -path_delay min -group_path_count 10 -format end >> $report
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $report
