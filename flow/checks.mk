@@ -15,13 +15,20 @@ xcheck:
 	! python3 tests/xcheck/run_xcheck.py --run-only --reset-ns 0 > build/xcheck/no_reset.log
 	grep -q "^FAIL .* unknown" build/xcheck/no_reset.log
 
-# scan shift through both chains of each partition, Verilator on the placed netlist
+# scan shift through every chain of each partition and of the top, Verilator on the netlists
+# The top is checked once it has a database of the stage.
+SCAN_TOP = python3 tests/scan/run_scan.py sdmx_top --database build/sdmx_top/$(CHECK_STAGE).odb \
+	--slice-database build/sdmx_slice/$(CHECK_STAGE).odb --lookup-database build/sdmx_lookup/$(CHECK_STAGE).odb
+
 scan-check:
 	python3 tests/scan/run_scan.py sdmx_slice --database build/sdmx_slice/$(CHECK_STAGE).odb
 	python3 tests/scan/run_scan.py sdmx_lookup --database build/sdmx_lookup/$(CHECK_STAGE).odb
 	! python3 tests/scan/run_scan.py sdmx_lookup --database build/sdmx_lookup/$(CHECK_STAGE).odb \
 		--damage > build/scan/damaged.log
 	grep -q "^FAIL  chain 0" build/scan/damaged.log
+	$(if $(wildcard build/sdmx_top/$(CHECK_STAGE).odb),$(SCAN_TOP),echo "note  no build/sdmx_top/$(CHECK_STAGE).odb, top chains not checked")
+	$(if $(wildcard build/sdmx_top/$(CHECK_STAGE).odb),! $(SCAN_TOP) --damage > build/scan/top_damaged.log)
+	$(if $(wildcard build/sdmx_top/$(CHECK_STAGE).odb),grep -q "^FAIL  chain 10" build/scan/top_damaged.log)
 
 # SLVT share, outlines and top channels
 # The top is checked once it has a database of the stage.
@@ -38,7 +45,8 @@ check-targets:
 		> $(TARGETS_OUT)/damaged.log
 	grep -q "^FAIL  slvt_share" $(TARGETS_OUT)/damaged.log
 
-# flat timing across the levels, from the sign-off runs' netlists and parasitics
+# flat timing across the levels, from the sign-off runs' netlists and parasitics, in sta with
+# the slice's libraries, which hold every SRAM
 FLAT_OUT := build/flat
 SIGNOFF_OUT := build/signoff
 FLAT_RUN = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -48,6 +56,7 @@ FLAT_RUN = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	SDMX_FLAT_TOP=$(CURDIR)/$(SIGNOFF_OUT)/sdmx_top \
 	SDMX_FLAT_SLICE=$(CURDIR)/$(SIGNOFF_OUT)/sdmx_slice \
 	SDMX_FLAT_LOOKUP=$(CURDIR)/$(SIGNOFF_OUT)/sdmx_lookup \
+	OPENROAD_CMD="sta -no_init -exit" \
 	run RUN_SCRIPT=$(CURDIR)/flow/lib/flat_timing.tcl
 
 .PHONY: flat-timing
