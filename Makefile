@@ -1,5 +1,7 @@
 BLOCK ?= sdmx_slice
 THREADS ?= 8
+# The detailed router's memory grows with its threads; two partitions route side by side at 4.
+DROUTE_THREADS ?= $(THREADS)
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(CURDIR)/build/$(BLOCK)
@@ -152,7 +154,7 @@ droute: $(STAMPS)/droute.$(DROUTE_KEY)
 
 $(STAMPS)/droute.$(DROUTE_KEY): $(STAMPS)/route.$(GRT_KEY)
 	rm -f $(STAMPS)/droute.* $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
-	$(ORFS_ROUTE) do-5_2_route
+	$(ORFS_ROUTE) NUM_CORES=$(DROUTE_THREADS) do-5_2_route
 	$(ORFS_ROUTE) do-5_3_fillcell
 	$(ORFS_ROUTE) do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(BUILD)/routed.odb

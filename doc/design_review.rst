@@ -202,3 +202,25 @@ Specification work
      - The minimum is stated: values 1 to 7 act as 8. The check runs at ``AGE_PERIOD`` 1 against
        that rate.
      - ``test=learn``
+   * - P5
+     - The core reset left the top through one flop in region A and reached region B, the far
+       slices and about 950 top flops in the same cycle; after placement repair the path from
+       that flop to region B's arbiters took 1,234 ps.
+     - serious
+     - The last reset flop is copied for each region and each partition, and each copy is
+       placed beside its loads.
+     - top placement and clock tree runs
+   * - P6
+     - The scan ports sit on the west edge, so a partition chain's first and last flops were
+       up to 450 um from their port, beyond one 1.0 GHz cycle with the ports' budget.
+     - moderate
+     - A plain pipeline flop in the top at each end of every partition chain, placed in the
+       region next to the partition.
+     - top placement runs; scan shift simulation
+   * - P7
+     - The slices drive some lookup request bits as constants (the N2H destination and the upper
+       tag bits). A partition output with no clock arc left 56 lookup pins without a timing check
+       at the top.
+     - minor
+     - The top ties those lookup pins to the same constants.
+     - testbench (all runs), top early sign-off

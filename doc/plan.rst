@@ -257,6 +257,11 @@ the register tree.
 The top's ``clk_core`` tree runs a trunk from the west edge along the middle channel and the
 centre column to the partitions' clock pins and the region registers, balanced to the
 partitions' insertion delays from their timing views.
+The top's registers are clocked about 40 ps ahead of the partitions' internal registers at the
+slow corner, because the paths from a partition register to a top register are the shortest
+across a boundary and need the hold margin, while the other direction has the larger budget.
+Chain 10 holds the top's ``clk_core`` flops and chain 11 its ``clk_reg`` flops, so that no chain
+shifts between the two trees.
 Paths between levels go register to register, with a register on both sides of every
 partition boundary.
 

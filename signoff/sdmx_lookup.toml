@@ -38,3 +38,10 @@ input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# The flow swaps the flops for scan flops and stitches the chains after synthesis.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow's scan swap and stitch after synthesis"

@@ -31,19 +31,20 @@ name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.sv"]
 
 # hardened partitions
-# Each view is written from the routed partition in a session with its corner alone loaded.
+# Each view is written from the routed partition in a session with its corner alone loaded
+# (make abstract) and committed under views/ (make views).
 [[macro]]
 name = "sdmx_slice"
-lef = "build/abstract/sdmx_slice.lef"
+lef = "views/sdmx_slice.lef"
 gds = "build/sdmx_slice/final.gds"
-lib = { slow = "build/abstract/sdmx_slice_slow.lib", typical = "build/abstract/sdmx_slice_typical.lib", fast = "build/abstract/sdmx_slice_fast.lib" }
+lib = { slow = "views/sdmx_slice_slow.lib", typical = "views/sdmx_slice_typical.lib", fast = "views/sdmx_slice_fast.lib" }
 model = ["rtl/slice/sdmx_slice.sv"]
 
 [[macro]]
 name = "sdmx_lookup"
-lef = "build/abstract/sdmx_lookup.lef"
+lef = "views/sdmx_lookup.lef"
 gds = "build/sdmx_lookup/final.gds"
-lib = { slow = "build/abstract/sdmx_lookup_slow.lib", typical = "build/abstract/sdmx_lookup_typical.lib", fast = "build/abstract/sdmx_lookup_fast.lib" }
+lib = { slow = "views/sdmx_lookup_slow.lib", typical = "views/sdmx_lookup_typical.lib", fast = "views/sdmx_lookup_fast.lib" }
 model = ["rtl/lookup/sdmx_lookup.sv"]
 
 # Shift mode keeps the functional budgets of each interface at the 10 ns shift clock.
@@ -72,3 +73,19 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# The flow swaps the flops for scan flops and stitches the chains after synthesis.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow's scan swap and stitch after synthesis"
+
+# committed partition views
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/abstract/*.lib"
+
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/abstract/*.lef"

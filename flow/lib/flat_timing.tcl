@@ -8,7 +8,7 @@ set report $::env(SDMX_FLAT_REPORT)
 
 proc need {path} {
   if {![file exists $path]} {
-    utl::error FLW 930 "missing $path"
+    error "missing $path"
   }
   return $path
 }
@@ -26,13 +26,19 @@ link_design sdmx_top
 
 # parasitics
 # Each partition's SPEF is read once for every copy of it.
-set spef_name [dict create slow $::env(SDMX_FLAT_SLOW_SPEF) fast $::env(SDMX_FLAT_FAST_SPEF)]
-set name [dict get $spef_name $corner]
-read_spef [need [dict get $runs top]/parasitics/$name.spef]
-foreach instance {u_slice0 u_slice1 u_slice2 u_slice3} {
-  read_spef -path $instance [need [dict get $runs slice]/parasitics/$name.spef]
+proc spef {run corner} {
+  foreach name [dict get {slow {SS WC slow} fast {FF BC fast}} $corner] {
+    if {[file exists $run/parasitics/$name.spef]} {
+      return $run/parasitics/$name.spef
+    }
+  }
+  error "no $corner SPEF in $run/parasitics"
 }
-read_spef -path u_lookup [need [dict get $runs lookup]/parasitics/$name.spef]
+read_spef [spef [dict get $runs top] $corner]
+foreach instance {u_slice0 u_slice1 u_slice2 u_slice3} {
+  read_spef -path $instance [spef [dict get $runs slice] $corner]
+}
+read_spef -path u_lookup [spef [dict get $runs lookup] $corner]
 
 set ::clock_tree_built 1
 read_sdc $::env(SDMX_ROOT)/flow/sdc/sdmx_top.$mode.sdc

@@ -54,12 +54,19 @@ set_output_delay {*}$reg_outside -max 2250 $register_outputs
 set_output_delay {*}$reg_outside -min 0 $register_outputs
 
 # test
-set test_inputs [get_ports {test_mode scan_en scan_in*}]
-set test_outputs [get_ports scan_out*]
+# Chain 11 holds the clk_reg flops, so its ports are timed against clk_reg.
+set test_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+  scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+  scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set_input_delay {*}$core_outside -max 500 $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
 set_output_delay {*}$core_outside -max 500 $test_outputs
 set_output_delay {*}$core_outside -min 0 $test_outputs
+set_input_delay {*}$reg_outside -max 500 [get_ports {scan_in[11]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[11]}]
+set_output_delay {*}$reg_outside -max 500 [get_ports {scan_out[11]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[11]}]
 
 # resets
 # Both resets are asynchronous and each goes to a synchronizer in both clocks. The wire to the
@@ -67,7 +74,9 @@ set_output_delay {*}$core_outside -min 0 $test_outputs
 # and hold is not checked.
 set reset_inputs [get_ports {rst_core_n rst_reg_n}]
 set reset_first_stages [get_cells {u_reset.u_core_sync.stage1* u_reset.u_reg_sync.stage1*}]
-set_input_delay {*}$core_outside 0 $reset_inputs
+# Their delay counts from the clock's source, since the bound leaves out the clock latency that
+# a reference pin would add to the launch.
+set_input_delay -clock [lindex $core_outside 1] 0 $reset_inputs
 set_max_delay 500 -ignore_clock_latency -from $reset_inputs -to $reset_first_stages
 set_false_path -hold -from $reset_inputs
 

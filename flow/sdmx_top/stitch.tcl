@@ -1,31 +1,26 @@
-# The top's own scan flops form chains 10 and 11. The clk_core flops are taken first and the
-# clk_reg flops last, so that each chain changes clock at most once. Within a clock they are
-# taken in horizontal bands of 10 um, alternately west to east and east to west. Each QN
-# drives the next SI, so a chain inverts at every stage.
+# The top's own scan flops form chain 10, on clk_core, and chain 11, on clk_reg, so that no chain
+# crosses between the clocks and each scan port is timed against its chain's clock. Within a
+# chain the flops are taken in horizontal bands of 10 um, alternately west to east and east to
+# west. Each QN drives the next SI, so a chain inverts at every stage.
 set block [ord::get_db_block]
 set band [expr {10 * [$block getDbUnitsPerMicron]}]
 set register_clock [[$block findBTerm clk_reg] getNet]
-set flops {}
+set flops [dict create 10 {} 11 {}]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
     set row [expr {$y / $band}]
-    set domain [expr {[[$inst findITerm CLK] getNet] eq $register_clock}]
-    lappend flops [list $domain $row [expr {$row % 2 ? -$x : $x}] $inst]
+    set chain [expr {[[$inst findITerm CLK] getNet] eq $register_clock ? 11 : 10}]
+    dict lappend flops $chain [list $row [expr {$row % 2 ? -$x : $x}] $inst]
   }
 }
-set flops [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $flops]]]
 
 # A chain must not end on the first stage of a synchronizer, so such a flop changes places
 # with the one before it.
-set chains {10 11}
-set length [expr {([llength $flops] + [llength $chains] - 1) / [llength $chains]}]
-set first 0
-foreach chain $chains {
-  set members [lrange $flops $first [expr {$first + $length - 1}]]
-  incr first $length
+foreach chain {10 11} {
+  set members [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $chain]]]
   set last [expr {[llength $members] - 1}]
-  if {[string match *sync.stage1* [[lindex $members end 3] getName]]} {
+  if {[string match *sync.stage1* [[lindex $members end 2] getName]]} {
     set members [lreplace $members $last-1 $last [lindex $members $last] [lindex $members $last-1]]
   }
 
@@ -36,7 +31,7 @@ foreach chain $chains {
     $scan_in connect $previous
   }
   foreach member $members {
-    set inst [lindex $member 3]
+    set inst [lindex $member 2]
     [$inst findITerm SI] connect $previous
     set qn [$inst findITerm QN]
     set previous [$qn getNet]

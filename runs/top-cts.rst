@@ -1,0 +1,60 @@
+Top clock tree
+==============
+
+The top's tree was first built on views written from the partitions after their own clock
+trees (``make abstract PARTITION_STAGE=clocked``), so that the top could start while the
+partitions were still being routed.
+The views carry each partition's insertion delay at the slow corner as ``max_clock_tree_path``
+(slice 400 and 429 ps rise and fall, lookup 369 and 409 ps), and their clock-to-output and
+setup arcs include it.
+
+Runs top-cts-1 to top-cts-3 failed in timing repair, each on a different cause.
+
+=============== ========================================== =======================================
+run             failure                                    fix
+=============== ========================================== =======================================
+top-cts-1       hold repair stopped at 6,492 buffers       ``flow/sdmx_top/flow.sdc``: the hold
+                (RSZ-0060); scan_en to the clk_reg flops'  multicycle on scan_en counts clk_reg
+                SE pins missed hold by 35 ns               cycles for the clk_reg flops (``-end``)
+top-cts-2       setup repair stuck at -1,062 ps on         ``flow/sdmx_top/clocked.sdc``: scan_en
+                scan_en to the clk_reg SE pins; hold       to clk_reg bounded to the 10 ns shift
+                repair stopped at 6,492 buffers with       cycle; the register trunk is trimmed
+                -400 ps from partition outputs to top      (below); chains 10 and 11 take one
+                flops and on ``scan_out[11]``              clock each
+top-cts-3       resets: -905 ps against their 500 ps       reset input delay counts from the
+                bound; hold still short of buffers         clock source, not from the mean arrival
+=============== ========================================== =======================================
+
+Register trunk
+--------------
+
+The tree builder hung the five partition clock pins on a macro tree at about 470 ps (slow
+corner) and delayed the register tree with a chain of twenty delay buffers, so that the top's
+registers came at 1,221 ps, about 350 ps after the partitions' internal registers (pin plus
+insertion).
+Partition to top paths then missed hold by up to 313 ps, and top to partition paths setup:
+
+::
+
+  u_lookup/clk (sdmx_lookup)                                    472.7
+  u_lookup/cfg_rdata[8] (sdmx_lookup)                           905.3
+  u_core_regs.cfg_rdata_q[136]$_DFF_P_/CLK, clock arrival      1221.0
+  slack (hold, slow corner)                                    -306.6
+
+``flow/sdmx_top/partition_latency.tcl`` measures the top's mean register arrival and each
+partition's pin arrival plus the insertion delay of its slow view after the tree is built, and
+takes delay buffers out of the register trunk, one at a time, until the registers come at least
+40 ps ahead of the partitions' registers.
+The lead protects hold on the partition to top paths, which are the shortest across the boundary;
+top to partition paths have the larger budget.
+In top-cts-3, which still took the buffers out in one step, seven of twenty moved the registers
+from 1,181.8 to 1,061.1 ps against 990.3 ps inside the partitions.
+
+Chains and clocks
+-----------------
+
+Chains 10 and 11 first held both clocks' flops, clk_core first.
+A chain that changes clock shifts across two trees whose latencies differ by about 800 ps, and the
+clk_reg flop at the end of chain 11 drove ``scan_out[11]``, which is timed against clk_core.
+Chain 10 now holds the clk_core flops and chain 11 the clk_reg flops, and the constraints time
+``scan_in[11]`` and ``scan_out[11]`` against clk_reg.
