@@ -6,9 +6,10 @@ ones too.
 Timing is at the slow corner with the derates of the constraints; up to placement the clocks
 are ideal and the parasitics are estimated from placement, so those figures are estimates.
 Overflow is from a global route run on the placed database.
-No run has finished detailed routing; the DRC column gives the router's markers after its first
-iteration.
-From the clock tree on, hold is given at the slow (SS) and fast (FF) corners with the tree built.
+The DRC column gives the detailed router's markers, after its first iteration where the route
+did not finish.
+From the clock tree on, hold is given at the slow (SS) and fast (FF) corners with the tree built;
+routed figures use extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -174,6 +175,87 @@ From the clock tree on, hold is given at the slow (SS) and fast (FF) corners wit
      - --
      - crossbar paths met; the core reset fan-out and scan_in to u_slice1 fail
 
+   * - slice-drt-2
+     - 0722042
+     - sdmx_slice
+     - detailed route, third iteration
+     - --
+     - --
+     - --
+     - --
+     - 3,135 after the second iteration
+     - stopped by the out-of-memory killer at 29.0 GB beside a simulation build
+   * - slice-drt-3
+     - 0722042
+     - sdmx_slice
+     - detailed route, fill
+     - -24.4
+     - -24.4
+     - +13.4 SS, +0.1 FF
+     - --
+     - 0
+     - 60,123 cells, 118.8 minutes of routing with 8 threads
+   * - lookup-grt-2
+     - 0722042
+     - sdmx_lookup
+     - global route, rebuilt from the floorplan
+     - +4.3
+     - 0
+     - +34.9 SS, +13.9 FF
+     - 0
+     - --
+     - the same figures as lookup-grt-1
+   * - lookup-drt-2
+     - 0722042
+     - sdmx_lookup
+     - detailed route, fill
+     - +1.5
+     - 0
+     - +35.3 SS, +6.5 FF
+     - --
+     - 0
+     - 34,021 cells; 4 threads beside slice-drt-3
+   * - top-place-3
+     - 0722042
+     - sdmx_top
+     - detailed placement, views from the partitions' clock trees
+     - -630.4
+     - -133,707
+     - -34.4 (ideal)
+     - --
+     - --
+     - 27,339 cells; placement repair at M7 resistance, report at the platform's; legalized without fences
+   * - top-cts-1 to top-cts-3
+     - 0722042
+     - sdmx_top
+     - clock tree, timing repair
+     - --
+     - --
+     - --
+     - --
+     - --
+     - each stopped in repair on a different cause (top-cts)
+   * - top-cts-4
+     - 079e2f9
+     - sdmx_top
+     - clock tree, timing repair, views from the partitions' clock trees
+     - -12.3 at repair, -357.5 at the platform's wire resistance
+     - -222,711
+     - -150.2 SS, -176.2 FF at the platform's wire resistance; -1.1 at repair
+     - --
+     - --
+     - 31,126 cells; register latency 823 to 1,049 ps at SS
+   * - top-cts-5
+     - 079e2f9
+     - sdmx_top
+     - clock tree on the routed partitions' views
+     - see top-cts
+     - --
+     - --
+     - --
+     - --
+     - registers 674 ps against 819 ps inside the partitions after the trunk trim
+
 Testbench and sign-off runs:
 
 =================== ============ ======================================================================
@@ -192,7 +274,19 @@ mutants-2           after        with a sharper bench: sdmx_lookup 27 of 30 and 
                     9c3a7ff      sdmx_slice 26 and 16, sdmx_top 27 and 19; bench 12 runs in 10.8 s
 mutants-3           f4d8d6a      after the crossbar register change, in CI: sdmx_lookup 27 and 19,
                                  sdmx_slice 26 and 16, sdmx_top 26 and 19; bench 12 of 12
+mutants-4           f7f15b4      sdmx_top after the reset and scan pipeline changes: 26 of 30, 19 of 20
+bench-4             65f1a73      12 of 12 pass with the lookup's constant request bits tied at the top
+coverage-1          65f1a73      lines and branches: slice 99.5 and 98.5%, lookup 99.5 and 99.4%, top
+                                 99.6 and 98.8%
+slice-signoff-1     079e2f9      whole run on the routed slice: see signoff/pending; setup -24.4 ps on
+                                 one path, IR 1.2003%, slew on the test-mode net, gate simulation
+                                 stopped by RTL assertions before the first reset
+lookup-signoff-1    079e2f9      whole run on the routed lookup: setup and hold met at every corner;
+                                 slew on the test-mode net, one port register 60 ps from the mean,
+                                 gate simulation as for the slice
+bench-5             after        12 of 12 pass with the RTL's assertions off until the first core reset
+                    079e2f9
 =================== ============ ======================================================================
 
 Records, one file each in this folder: slice-floorplan, uplink-gap, frames, lookup-cts (the
-partitions' clock trees), mutants and top-place.
+partitions' clock trees), mutants, top-place, partition-route and top-cts.

@@ -45,3 +45,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow's scan swap and stitch after synthesis"
+
+# Every partition port has the width that the integration notes give it. The N2H requests always
+# name the uplink destination (0x80) and the tags use only their low bits. A frame's metadata holds
+# the host delivery fields in bits 0 to 14 and the tag control field for the push in bits 15 to 30:
+# N2H frames leave the tag control field constant, the host destination does not read it, and
+# the uplink destination reads only the tag control field.
+[[allow]]
+what = "constant_output"
+names = ["lk_h2n_req_dest[7]", "lk_h2n_req_tag[3]", "lk_h2n_req_tag[4]", "lk_h2n_req_tag[5]",
+  "lk_n2h_req_dest", "lk_n2h_req_tag[4]", "lk_n2h_req_tag[5]", "xs_n2h_tmeta[15]",
+  "xs_n2h_tmeta[16]", "xs_n2h_tmeta[17]", "xs_n2h_tmeta[18]", "xs_n2h_tmeta[19]",
+  "xs_n2h_tmeta[20]", "xs_n2h_tmeta[21]", "xs_n2h_tmeta[22]", "xs_n2h_tmeta[23]",
+  "xs_n2h_tmeta[24]", "xs_n2h_tmeta[25]", "xs_n2h_tmeta[26]", "xs_n2h_tmeta[27]",
+  "xs_n2h_tmeta[28]", "xs_n2h_tmeta[29]", "xs_n2h_tmeta[30]"]
+reason = "fields that the N2H source never sets: the fixed uplink destination, the unused tag bits and the tag control field"
+
+[[allow]]
+what = "unread_input"
+names = ["lk_h2n_rsp_tag[3]", "lk_h2n_rsp_tag[4]", "lk_h2n_rsp_tag[5]", "lk_n2h_rsp_tag[4]",
+  "lk_n2h_rsp_tag[5]", "xd_host_tmeta[15]", "xd_host_tmeta[16]", "xd_host_tmeta[17]",
+  "xd_host_tmeta[18]", "xd_host_tmeta[19]", "xd_host_tmeta[20]", "xd_host_tmeta[21]",
+  "xd_host_tmeta[22]", "xd_host_tmeta[23]", "xd_host_tmeta[24]", "xd_host_tmeta[25]",
+  "xd_host_tmeta[26]", "xd_host_tmeta[27]", "xd_host_tmeta[28]", "xd_host_tmeta[29]",
+  "xd_host_tmeta[30]", "xd_upl_tmeta[0]", "xd_upl_tmeta[1]", "xd_upl_tmeta[2]", "xd_upl_tmeta[3]",
+  "xd_upl_tmeta[4]", "xd_upl_tmeta[5]", "xd_upl_tmeta[6]", "xd_upl_tmeta[7]", "xd_upl_tmeta[8]",
+  "xd_upl_tmeta[9]", "xd_upl_tmeta[10]", "xd_upl_tmeta[11]", "xd_upl_tmeta[12]",
+  "xd_upl_tmeta[13]", "xd_upl_tmeta[14]"]
+reason = "fields that the receiver does not use: the unused response tag bits, the tag control field at the host and the delivery fields at the uplink"

@@ -43,6 +43,14 @@ module sdmx_tb;
     rst_reg_n = reg_reset_value;
   end
 
+  // The flops start at random values, and the RTL's checks hold only from the first core reset on.
+  initial begin
+    $assertoff;
+    @(negedge rst_core_n);
+    @(posedge rst_core_n);
+    $asserton;
+  end
+
   // register clock, offset by a fraction of a core period
   initial begin
     #1.37;

@@ -16,37 +16,39 @@ The top after global placement (run top-place-2): the four slices in a 2x2 array
 partition in the centre column, and regions A and B of the top's own logic below and above it.
 Pictures of the placed partitions are in `doc/images/`.
 
-**Status: not signed off.** Figures come from the runs named below, made on commits 8355f99 to
-f4d8d6a (the run table gives each run's commit); the RTL and testbench figures are those of
-f4d8d6a. Every level is synthesized at full size. Both
-partitions are through the clock tree and global route with setup and hold met and no overflow;
-detailed routing, GDS and sign-off are open. The top is placed but misses 1.0 GHz by 303 ps after
-buffering (core reset fan-out and one scan input).
+**Status: not signed off.** RTL freeze is declared at commit 65f1a73; a later RTL change needs a
+reason from a report, a review or a failing test. Both partitions are routed with no router
+markers and have a GDS and a whole `signoff run` (runs slice-signoff-1 and lookup-signoff-1,
+commit 079e2f9); the lookup meets setup and hold at every corner, the slice misses setup by
+24.4 ps on one path, and both fail the slew limit on the test-mode net (see Open). The top is
+placed and through its clock tree on views of the partitions; its routing, GDS and sign-off are
+open. Figures come from the runs named in the table, on the commit that the
+[run table](runs/index.rst) gives for each.
 
 ## Targets
 
-Figures are from the runs named, on the commit given in the [run table](runs/index.rst).
 Setup is at the slow corner and hold at the fast corner, with the constraints' derates.
-Placement figures use ideal clocks and placement parasitics, global-route figures the built
-tree and global-route parasitics; none is a sign-off figure, and figures that rest on the SRAMs'
-typical-only views are estimates.
+Placement figures use ideal clocks and placement parasitics, clock-tree figures the built tree
+and placement parasitics, and routed figures extracted parasitics. Figures that rest on the
+SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | slice +0.3 ps, lookup +4.3 ps at global route; top -303 ps after buffering | slice-grt-1, lookup-grt-1, top-place-2 | open: no detailed route; top misses |
-| hold at FF | slack >= 0 | slice +13.5 ps, lookup +13.9 ps at global route | slice-grt-1, lookup-grt-1 | partitions met at global route |
-| workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-3 | met on RTL |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +1.5 ps, slice -24.4 ps (one path) routed and signed off; top -12.3 ps at its clock-tree repair | lookup-signoff-1, slice-signoff-1, top-cts-4 | lookup met; slice and top open |
+| hold at FF | slack >= 0 | lookup and slice met at sign-off | lookup-signoff-1, slice-signoff-1 | partitions met |
+| routing | no DRC marker | slice 0, lookup 0 after detailed routing | slice-drt-3, lookup-drt-2 | partitions met; top not routed |
+| workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-4 | met on RTL |
 | lookup round trip | at most 11 cycles | 8 cycles | lookup unit bench, RTL assertion | met on RTL |
 | crossbar transit | at most 6 cycles | 6 cycles, near and far | top unit bench, RTL assertions | met on RTL |
 | slice outline | 3:2 at 48% | 1.50 at 48.2% (232.9 x 155.5 um) | slice-place-2 | met at placement |
 | lookup outline | square at 48% | 1.00 at 48.4% (183.3 x 183.3 um) | lookup-place-2 | met at placement |
 | top channels | at most 10 um | 9.79 to 9.98 um | top-place-1 | met at placement |
-| routing layers | partitions M6, top M7 | partition pins on M5 and M6, routing limit M6; top limit M7 | check-floorplan | met at placement; routes not checked |
-| SLVT share | at most 28% at each level | slice 7.3%, lookup 12.4% | slice-place-2, lookup-place-2 | met at placement |
-| static IR | 1.2% a partition, 0.8% top | not measured | | open |
-| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 53,098, lookup 28,931 (placed), top 19,113 (synthesized) | slice-place-2, lookup-place-2, top-place-1 | over the estimate |
-| coverage | 90% of lines and branches | passes at all three levels | mutants-1 | met |
-| mutants | 26 of 30, 14 of 20 in control | lookup 27 and 19, slice 26 and 16, top 26 and 19 | mutants-3 | met |
+| routing layers | partitions M6, top M7 | partitions routed to M6 | slice-signoff-1, lookup-signoff-1 | partitions met |
+| SLVT share | at most 28% at each level | slice 7.3%, lookup 12.4%, top 9.4% | slice-place-2, lookup-place-2, top-place-3 | met at placement |
+| static IR | 1.2% a partition, 0.8% top | see the sign-off runs | slice-signoff-1, lookup-signoff-1 | open at the top |
+| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,123, lookup 34,021 (routed), top 27,339 (placed) | slice-drt-3, lookup-drt-2, top-place-3 | over the estimate |
+| coverage | 90% of lines and branches | slice 99.5 and 98.5%, lookup 99.5 and 99.4%, top 99.6 and 98.8% | coverage-1 | met |
+| mutants | 26 of 30, 14 of 20 in control | lookup 27 and 19, slice 26 and 16, top 26 and 19 | mutants-3, mutants-4 | met |
 
 ## Layout of the repository
 
@@ -57,6 +59,7 @@ typical-only views are estimates.
 | `tb/`, `model/` | the self-checking top-level testbench and the reference model of the frame flow |
 | `flow/` | constraints by level and mode (`sdc/`), the Tcl flow library (`lib/`) and each level's setup, floorplan, power grid and clock files |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `views/` | the partitions' LEF and Liberty views, generated by `make abstract views` from the routed partitions |
 | `designs/` | the design descriptions that the sign-off command reads |
 | `doc/` | the plan, the interface manual, the integration notes, the slice units and the design review |
 | `runs/` | the run table and the records of the runs that decided something |
@@ -69,27 +72,33 @@ KLayout.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and testbench at the top, mutants at every level, the slice flow through detailed placement with the floorplan and scan checks, and early sign-off of every level |
+| `make ci` | the test command: lock, design, testbench and coverage at the top, coverage and mutants at every level, the slice flow through detailed placement with the floorplan and scan checks, and early sign-off of every level |
 | `make dplace BLOCK=sdmx_slice` | one partition through synthesis, floorplan, power grid, scan and detailed placement (`synth`, `floorplan`, `place` stop earlier) |
 | `make check-floorplan BLOCK=...` | the floorplan and scan targets on the placed database, and the same check failing on a damaged copy |
 | `signoff run signoff/sdmx_top.toml --only bench` | the twelve runs of the testbench |
 | `make cts route droute final BLOCK=...` | the partition stages after placement: clock tree, global route, detailed route, fill and GDS |
-| `make top-place` | the top's views of the partitions, synthesis, floorplan, power grid and global placement |
-| `make xcheck scan-check check-targets` | the project's own checks: four-state simulation after reset, scan shift through every chain, SLVT, outline and channel targets |
+| `make abstract`, `make views` | the partitions' LEF and Liberty views, one corner a session, from the routed databases; `views` copies them to `views/` |
+| `make top-place`, `make top` | the top's synthesis, floorplan, power grid and placement; `top` goes on through clock tree, routes, fill and GDS |
+| `make signoff` | every level from synthesis to GDS, `signoff run` at every level, the project's own checks and flat timing; runs outside CI |
+| `make flat-timing` | setup and hold across the hierarchy in sta, from the sign-off runs' netlists and parasitics |
+| `make xcheck scan-check check-targets` | the project's own checks: four-state simulation after reset, scan shift through every chain of every level, SLVT, outline and channel targets |
 
 A stage reruns when the content of its inputs changes; results go to `build/`.
 
 ## Open
 
-- Detailed routing, GDS and the hand-off views of every level, and the whole `signoff run`.
-  The slice's detailed route ran out of memory beside the lookup's (runs/lookup-cts).
-- Top timing: the synchronous core reset leaves one flop unbuffered and `scan_in` crosses the die
-  to slice 1 (runs/top-place); the top's detailed placement step crashes in `check_placement`.
-- The register latency spread in the partitions (70 to 100 ps) is likely to fail the sign-off
-  window for port registers.
-- The slice holds about 53,000 cells against the plan's estimate of 19,000; `FRAMES` = 12 saves
-  about 2,200 cells but loses uplink frames in the limits run, so it stays at 16 (runs/frames).
-- RTL assertions fire before the first reset when flops start at random values; the netlist
-  simulations have no assertions, but RTL runs from random starts cannot pass until they are
-  qualified by reset.
-- RTL freeze is not declared, and the two late functional changes are not started.
+Every miss of the sign-off runs stands in `signoff/pending` with its figure.
+
+- The top is placed and through its clock tree on the routed partitions' views, but not routed:
+  no GDS, no `signoff run` and no flat timing at the top yet (runs/top-cts). Its global route
+  needs extra iterations to remove overflow, and the register tree's latency spreads over 276 ps
+  at the slow corner.
+- Slice: setup misses by 24.4 ps on one path and the static IR drop is 1.2003% against 1.2%.
+- Both partitions: the test-mode net to the clock gates' test enables has slews up to 1.1 ns,
+  because the flow holds it by case analysis and never buffered it.
+- Lookup: one port register is clocked 60 ps from the mean arrival, against 50 ps.
+- The slice holds about 60,000 cells against the plan's estimate of 19,000 (`FRAMES` stays 16,
+  runs/frames).
+- The two late functional changes are not started, and no spare cells are placed yet.
+- The slice's detailed route takes 29 GB and two hours on 8 threads; it ran out of memory twice
+  beside other jobs (runs/partition-route).
