@@ -58,3 +58,33 @@ A chain that changes clock shifts across two trees whose latencies differ by abo
 clk_reg flop at the end of chain 11 drove ``scan_out[11]``, which is timed against clk_core.
 Chain 10 now holds the clk_core flops and chain 11 the clk_reg flops, and the constraints time
 ``scan_in[11]`` and ``scan_out[11]`` against clk_reg.
+
+Runs on the routed partitions' views
+------------------------------------
+
+The routed partitions' views give less insertion delay than the views from their clock trees
+(slice 269 and 301 ps rise and fall at SS, against 400 and 429 ps), so the top was placed and
+its tree built again on them (top-cts-5).
+
+======================================== ================== ==================
+figure                                   top-cts-4          top-cts-5
+                                         (clocked views)    (routed views)
+======================================== ================== ==================
+partitions' internal registers, SS       990.3 ps           818.7 ps
+top registers before the trim            1,181.8 ps         967.8 ps
+delay buffers taken out                  14 of 20           11 of 11
+top registers after the trim             938.0 ps           674.3 ps
+setup WNS at the end of repair           -12.3 ps           +0.6 ps
+hold WNS at the end of repair            -1.1 ps            +15.0 ps
+hold buffers                             1,050              3,693
+register latency spread, SS              226 ps             276 ps
+======================================== ================== ==================
+
+The repair figures use placement parasitics at M7's wire resistance; the stage report, at the
+platform's average resistance, reads -495.6 ps for top-cts-5, and only the global route will
+tell which is nearer.
+In top-cts-5 the whole delay chain went and the registers still came 144 ps ahead of the
+partitions' registers, more than the 40 ps wanted: the register tree's own latency is now the
+limit, and its 276 ps spread between regions A and B is the next thing to close.
+The global route of top-cts-5 needed extra iterations to remove overflow, which had not ended
+when this record was written.

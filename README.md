@@ -10,11 +10,13 @@ or are relayed back to the host in a VEB channel.
 The block has four slice partitions (`sdmx_slice`), a lookup partition (`sdmx_lookup`) and a top
 (`sdmx_top`) with the crossbar and the register block.
 
-![top level after global placement](doc/images/sdmx_top_placed.png)
+![routed slice partition](doc/images/sdmx_slice_routed.png)
 
-The top after global placement (run top-place-2): the four slices in a 2x2 array with the lookup
-partition in the centre column, and regions A and B of the top's own logic below and above it.
-Pictures of the placed partitions are in `doc/images/`.
+The routed slice partition (run slice-drt-3): the H2N and N2H buffer SRAMs in facing pairs on the
+west side, the S-VID map in the middle column, and the logic toward the east edge, where the
+crossbar and lookup pins face the centre column of the top.
+The top's floorplan (four slices in a 2x2 array with the lookup partition in the centre column)
+and the placed partitions are pictured in `doc/images/`.
 
 **Status: not signed off.** RTL freeze is declared at commit 65f1a73; a later RTL change needs a
 reason from a report, a review or a failing test. Both partitions are routed with no router
