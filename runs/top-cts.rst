@@ -86,5 +86,8 @@ tell which is nearer.
 In top-cts-5 the whole delay chain went and the registers still came 144 ps ahead of the
 partitions' registers, more than the 40 ps wanted: the register tree's own latency is now the
 limit, and its 276 ps spread between regions A and B is the next thing to close.
-The global route of top-cts-5 needed extra iterations to remove overflow, which had not ended
-when this record was written.
+The global route of top-cts-5 (top-grt-1) went into the router's extra iterations to remove
+overflow and had not converged after 12 of 30 (40 minutes), so it was stopped.
+Most top nets cross or skirt a partition, whose own routing blocks M1 to M6, so above the
+partitions only M7 is left, in one direction; the crossing wires' layer plan and the repeater
+strips along the lookup's edges are the next work.

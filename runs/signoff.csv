@@ -1,0 +1,15 @@
+name,figure,value
+sdmx_lookup,bench_cycles,13009
+sdmx_lookup,bench_line_rate_pct,100
+sdmx_lookup,cell_area_um2,5765.6
+sdmx_lookup,core_area_um2,33609.9
+sdmx_lookup,die_area_um2,34406.5
+sdmx_lookup,excepted_endpoints,0
+sdmx_lookup,exceptions,4
+sdmx_lookup,hold_slack_ns,0.000179
+sdmx_lookup,period_ns,1
+sdmx_lookup,power_mw,63.532
+sdmx_lookup,setup_slack_ns,0.015203
+sdmx_lookup,synth_cells,27981
+sdmx_lookup,timed_endpoints,35400
+sdmx_lookup,wire_length_um,392522
