@@ -284,8 +284,13 @@ slice-signoff-1     079e2f9      whole run on the routed slice: see signoff/pend
 lookup-signoff-1    079e2f9      whole run on the routed lookup: setup and hold met at every corner;
                                  slew on the test-mode net, one port register 60 ps from the mean,
                                  gate simulation as for the slice
-bench-5             after        12 of 12 pass with the RTL's assertions off until the first core reset
-                    079e2f9
+bench-5             a3e6b2b      12 of 12 pass with the RTL's assertions off until the first core reset
+slice-signoff-2     a3e6b2b      whole run, 24 checks pass; fails ir (1.2003%), slack (setup -24.4 ps on
+                                 one path) and electrical (test-mode net slew); gate simulation 24 of
+                                 24, mutants 26 of 30 and 16 of 20; figures recorded
+lookup-signoff-2    a3e6b2b      whole run, 25 checks pass (setup +15.2 ps, hold +0.18 ps, IR 0.48%);
+                                 fails clocks (one port register 60 ps from the mean) and electrical
+                                 (test-mode net slew); mutants 27 of 30 and 19 of 20; figures recorded
 =================== ============ ======================================================================
 
 Records, one file each in this folder: slice-floorplan, uplink-gap, frames, lookup-cts (the

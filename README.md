@@ -20,11 +20,12 @@ and the placed partitions are pictured in `doc/images/`.
 
 **Status: not signed off.** RTL freeze is declared at commit 65f1a73; a later RTL change needs a
 reason from a report, a review or a failing test. Both partitions are routed with no router
-markers and have a GDS and a whole `signoff run` (runs slice-signoff-1 and lookup-signoff-1,
-commit 079e2f9); the lookup meets setup and hold at every corner, the slice misses setup by
-24.4 ps on one path, and both fail the slew limit on the test-mode net (see Open). The top is
-placed and through its clock tree on views of the partitions; its routing, GDS and sign-off are
-open. Figures come from the runs named in the table, on the commit that the
+markers and have a GDS and a whole `signoff run` in both modes (runs slice-signoff-2 and
+lookup-signoff-2, commit a3e6b2b): 24 and 25 checks pass. The lookup meets setup and hold at
+every corner; the slice misses setup by 24.4 ps on one path and its IR limit by 0.0003 points,
+and both fail the slew limit on the test-mode net (see Open). The top is placed and through its
+clock tree on the routed partitions' views; its global route did not converge, and its GDS and
+sign-off are open. Figures come from the runs named in the table, on the commit that the
 [run table](runs/index.rst) gives for each.
 
 ## Targets
@@ -36,8 +37,8 @@ SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +1.5 ps, slice -24.4 ps (one path) routed and signed off; top -12.3 ps at its clock-tree repair | lookup-signoff-1, slice-signoff-1, top-cts-4 | lookup met; slice and top open |
-| hold at FF | slack >= 0 | lookup and slice met at sign-off | lookup-signoff-1, slice-signoff-1 | partitions met |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +15.2 ps, slice -24.4 ps (one path) at sign-off; top +0.6 ps at its clock-tree repair (placement parasitics) | lookup-signoff-2, slice-signoff-2, top-cts-5 | lookup met; slice and top open |
+| hold at FF | slack >= 0 | lookup +0.18 ps, slice +0.06 ps at sign-off; top +15.0 ps at its clock-tree repair | lookup-signoff-2, slice-signoff-2, top-cts-5 | partitions met |
 | routing | no DRC marker | slice 0, lookup 0 after detailed routing | slice-drt-3, lookup-drt-2 | partitions met; top not routed |
 | workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-4 | met on RTL |
 | lookup round trip | at most 11 cycles | 8 cycles | lookup unit bench, RTL assertion | met on RTL |
@@ -45,12 +46,12 @@ SRAMs' typical-only views are estimates.
 | slice outline | 3:2 at 48% | 1.50 at 48.2% (232.9 x 155.5 um) | slice-place-2 | met at placement |
 | lookup outline | square at 48% | 1.00 at 48.4% (183.3 x 183.3 um) | lookup-place-2 | met at placement |
 | top channels | at most 10 um | 9.79 to 9.98 um | top-place-1 | met at placement |
-| routing layers | partitions M6, top M7 | partitions routed to M6 | slice-signoff-1, lookup-signoff-1 | partitions met |
+| routing layers | partitions M6, top M7 | partitions routed to M6 | slice-signoff-2, lookup-signoff-2 | partitions met |
 | SLVT share | at most 28% at each level | slice 7.3%, lookup 12.4%, top 9.4% | slice-place-2, lookup-place-2, top-place-3 | met at placement |
-| static IR | 1.2% a partition, 0.8% top | see the sign-off runs | slice-signoff-1, lookup-signoff-1 | open at the top |
+| static IR | 1.2% a partition, 0.8% top | slice 1.2003%, lookup 0.48% | slice-signoff-2, lookup-signoff-2 | slice misses; top open |
 | cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,123, lookup 34,021 (routed), top 27,339 (placed) | slice-drt-3, lookup-drt-2, top-place-3 | over the estimate |
 | coverage | 90% of lines and branches | slice 99.5 and 98.5%, lookup 99.5 and 99.4%, top 99.6 and 98.8% | coverage-1 | met |
-| mutants | 26 of 30, 14 of 20 in control | lookup 27 and 19, slice 26 and 16, top 26 and 19 | mutants-3, mutants-4 | met |
+| mutants | 26 of 30, 14 of 20 in control | lookup 27 and 19, slice 26 and 16, top 26 and 19 | lookup-signoff-2, slice-signoff-2, mutants-4 | met |
 
 ## Layout of the repository
 
