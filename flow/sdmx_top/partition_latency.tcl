@@ -50,22 +50,48 @@ set target [expr {[partition_target] - 40.0}]
 puts [format "clock: registers %.1f ps, partitions' internal registers %.1f ps, %d delay buffers on the trunk" \
   $registers [expr {$target + 40.0}] [llength $chain]]
 
-# One buffer at a time, since a removed buffer leaves its wire behind.
+# One buffer at a time, since a removed buffer leaves its wire behind. A removal does not always
+# take the same time out: in top-cts-5 the first ten took 17 to 18 ps each and the last 118 ps,
+# which left the registers 144 ps ahead (3,693 hold buffers, against 1,050 in top-cts-4 at 52 ps
+# ahead). So a removal that leaves the registers further from the target than they were is undone.
 set removed 0
 set sink [[$block findInst clkbuf_regs_0_clk_core] findITerm A]
 while {[llength $chain] && $registers > $target} {
   set inst [lindex $chain 0]
   set chain [lrange $chain 1 end]
+  set master [$inst getMaster]
+  set location [$inst getLocation]
+  set name [$inst getName]
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
+  set output_name [$output getName]
   $sink disconnect
   odb::dbInst_destroy $inst
   if {[llength [$output getITerms]] == 0} {
     odb::dbNet_destroy $output
   }
   $sink connect $input
-  incr removed
   estimate_parasitics -placement
+  set before $registers
   set registers [mean_clock_arrival clk_core slow]
+  puts [format "clock: %s removed, registers %.1f ps" $name $registers]
+  if {$target - $registers > $before - $target} {
+    # undo: the buffer goes back where it was
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $output_name]
+    $sink disconnect
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $sink connect $output
+    estimate_parasitics -placement
+    set registers [mean_clock_arrival clk_core slow]
+    puts [format "clock: %s put back, as it left the registers further from the target, registers %.1f ps" \
+      $name $registers]
+    break
+  }
+  incr removed
 }
-puts [format "clock: %d delay buffers removed, registers now %.1f ps" $removed $registers]
+puts [format "clock: %d delay buffers removed, registers now %.1f ps, %.1f ps ahead of the partitions' registers" \
+  $removed $registers [expr {$target + 40.0 - $registers}]]

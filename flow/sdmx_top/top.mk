@@ -95,16 +95,23 @@ $(TOP_STAMPS)/floorplan.$(TOP_FLOORPLAN_KEY): $(TOP_STAMPS)/synth.$(TOP_SYNTH_KE
 # The lookup view has no check on the request bits that the lookup does not read, which the
 # report lists as unconstrained endpoints. Its exit status therefore does not stop the top, and
 # the report's problem lines are to be read.
+#
+# At the configuration's density of 0.60 the regions' cells packed into the 20 um beside the lookup
+# (67% of the row area in region A, under 2% in its south half), where every crossing wire and
+# the repeaters moved off the partitions come down from M7, and the global route overflowed
+# there (runs/top-route). The placer's target is lowered here for the top's regions, which are
+# otherwise about 20% full.
+TOP_PLACE_DENSITY := 0.30
 TOP_PLACE_INPUTS := flow/$(TOP)/stitch.tcl flow/lib/report.tcl
-TOP_PLACE_KEY := $(call digest,$(TOP_FLOORPLAN_KEY),$(TOP_PLACE_INPUTS))
+TOP_PLACE_KEY := $(call digest,$(TOP_FLOORPLAN_KEY) $(TOP_PLACE_DENSITY),$(TOP_PLACE_INPUTS))
 
 top-place: $(TOP_STAMPS)/place.$(TOP_PLACE_KEY)
 
 $(TOP_STAMPS)/place.$(TOP_PLACE_KEY): $(TOP_STAMPS)/floorplan.$(TOP_FLOORPLAN_KEY)
 	rm -f $(TOP_STAMPS)/place.*
-	$(TOP_ORFS) do-3_1_place_gp_skip_io
-	$(TOP_ORFS) do-3_2_place_iop
-	$(TOP_ORFS) do-3_3_place_gp
+	$(TOP_ORFS) PLACE_DENSITY=$(TOP_PLACE_DENSITY) do-3_1_place_gp_skip_io
+	$(TOP_ORFS) PLACE_DENSITY=$(TOP_PLACE_DENSITY) do-3_2_place_iop
+	$(TOP_ORFS) PLACE_DENSITY=$(TOP_PLACE_DENSITY) do-3_3_place_gp
 	cp $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_BUILD)/global_place.odb
 	-$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/report.tcl RUN_LOG_NAME_STEM=3_3_report \
 		SDMX_STAGE=3_3_place_gp SDMX_REPORT=$(TOP_BUILD)/global_place
@@ -135,7 +142,8 @@ $(TOP_STAMPS)/dplace.$(TOP_DPLACE_KEY): $(TOP_STAMPS)/place.$(TOP_PLACE_KEY)
 TOP_CLOCKED_SDC := flow/$(TOP)/clocked.sdc
 TOP_ORFS_ROUTE = $(TOP_ORFS) DONT_USE_CELLS='$(ROUTE_DONT_USE)' SKIP_REPORT_METRICS=1 \
 	PRE_CTS_TCL=$(CURDIR)/flow/$(TOP)/clock_prepare.tcl \
-	POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lib/route_parasitics.tcl \
+	PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/$(TOP)/route_prepare.tcl \
+	POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/$(TOP)/route_restore.tcl \
 	SDMX_CLOCKED_SDC=$(CURDIR)/$(TOP_CLOCKED_SDC)
 TOP_STAGE_REPORT = -$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/stage_report.tcl \
 	SDMX_CLOCKED_SDC=$(CURDIR)/$(TOP_CLOCKED_SDC)
@@ -159,13 +167,19 @@ $(TOP_STAMPS)/cts.$(TOP_CTS_KEY): $(TOP_STAMPS)/dplace.$(TOP_DPLACE_KEY)
 	touch $@
 
 # global route
-TOP_GRT_KEY := $(call digest,$(TOP_CTS_KEY),flow/lib/route_parasitics.tcl)
+# The channels beside the lookup carry its request wires, which meet the lookup's pins 40 to
+# 50 um away along the edge, and the crossbar pins that face the lookup rather than a region;
+# their overflow fell by only 10% from the 5th to the 10th extra iteration (runs/top-route), so
+# the global route stops after 12 and the detailed router takes what is left.
+TOP_GRT_ARGS := -congestion_iterations 12 -congestion_report_iter_step 4 -allow_congestion -verbose
+TOP_GRT_KEY := $(call digest,$(TOP_CTS_KEY) $(TOP_GRT_ARGS),flow/lib/route_parasitics.tcl flow/$(TOP)/route_prepare.tcl \
+	flow/$(TOP)/route_restore.tcl)
 
 top-route: $(TOP_STAMPS)/route.$(TOP_GRT_KEY)
 
 $(TOP_STAMPS)/route.$(TOP_GRT_KEY): $(TOP_STAMPS)/cts.$(TOP_CTS_KEY)
 	rm -f $(TOP_STAMPS)/route.* $(TOP_RESULTS)/5_*
-	$(TOP_ORFS_ROUTE) do-5_1_grt
+	$(TOP_ORFS_ROUTE) GLOBAL_ROUTE_ARGS='$(TOP_GRT_ARGS)' do-5_1_grt
 	cp $(TOP_CLOCKED_SDC) $(TOP_RESULTS)/5_1_grt.sdc
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_BUILD)/global_route.odb
 	$(TOP_STAGE_REPORT) RUN_LOG_NAME_STEM=5_1_report SDMX_STAGE=5_1_grt SDMX_STEPS=5_1_grt \
@@ -173,13 +187,16 @@ $(TOP_STAMPS)/route.$(TOP_GRT_KEY): $(TOP_STAMPS)/cts.$(TOP_CTS_KEY)
 	touch $@
 
 # detailed route and fill cells
-TOP_DROUTE_KEY := $(call digest,$(TOP_GRT_KEY),)
+# The router's iterations are capped, so that a top with markers left still reaches its GDS and
+# sign-off run in one sitting.
+TOP_DROUTE_ITERATIONS := 24
+TOP_DROUTE_KEY := $(call digest,$(TOP_GRT_KEY) $(TOP_DROUTE_ITERATIONS),)
 
 top-droute: $(TOP_STAMPS)/droute.$(TOP_DROUTE_KEY)
 
 $(TOP_STAMPS)/droute.$(TOP_DROUTE_KEY): $(TOP_STAMPS)/route.$(TOP_GRT_KEY)
 	rm -f $(TOP_STAMPS)/droute.* $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.*
-	$(TOP_ORFS_ROUTE) do-5_2_route
+	$(TOP_ORFS_ROUTE) DETAILED_ROUTE_END_ITERATION=$(TOP_DROUTE_ITERATIONS) do-5_2_route
 	$(TOP_ORFS_ROUTE) do-5_3_fillcell
 	$(TOP_ORFS_ROUTE) do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/routed.odb

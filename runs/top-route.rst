@@ -1,0 +1,105 @@
+Top route
+=========
+
+The top's first global route (top-grt-1, on the clock tree of top-cts-5) did not converge, and
+its congestion report gave no capacity at all to the vertical layers over the partitions:
+
+::
+
+  violation type: Vertical congestion      (every gcell over the lookup partition)
+      comment: capacity:0 usage:2 overflow:2
+
+  Layer     Direction    Original      Derated      Reduction
+  M6        Horizontal   1408508       961041       31.77%
+  M7        Vertical     1469292       991926       32.49%
+
+The partitions' views block M1 to M6 and nothing above, yet M7 had about 22% of its die-wide
+tracks, the share of the die outside the partitions, just as M2 to M6 had.
+
+Global router and hardened blocks
+---------------------------------
+
+A probe placed one lookup view in an empty 300 um die with three nets across it and ran the
+global router alone.
+With the view as written, M7 counted 1,516,425 resources, the same as M6, and the nets went
+round the block (520 um each, against 300 um straight).
+With the M6 obstruction taken out of a copy of the view, M7 rose to 2,461,200 and the nets went
+straight over it; with the view's class changed from BLOCK to CORE, M7 was free as well while
+M1 to M6 stayed blocked.
+The global router therefore takes away the layer above the topmost obstruction of a hardened
+block, which on this floorplan leaves the crossing wires nothing.
+
+``flow/sdmx_top/route_prepare.tcl`` now sets both partition masters to CORE for the global route
+stage alone, and ``route_restore.tcl`` sets them back before the database and guides are
+written; the detailed router reads the views' own obstructions.
+The same hook keeps 10% of M7 in reserve in place of the platform's 25%, since M7 over the
+partitions carries only straight wires.
+The next global route counted 6,179,724 M7 resources (5,461,130 after the reserve).
+
+Register trunk
+--------------
+
+The trunk trim of top-cts-5 took out all eleven delay buffers and left the top's registers
+144 ps ahead of the partitions' registers, which cost 3,693 hold buffers.
+Stepping through the trim on the same tree showed the first ten removals taking 17 to 18 ps
+each and the last one 118 ps:
+
+::
+
+  clock: delaybuf_40_clk_core removed, registers 792.0 ps
+  clock: delaybuf_39_clk_core removed, registers 674.3 ps
+  clock: delaybuf_39_clk_core put back, as it left the registers further from the target, registers 772.0 ps
+
+The trim now undoes a removal that leaves the registers further from the target than before.
+
+Region density
+--------------
+
+With M7 open, the second global route (top-grt-2) still overflowed, by about 28,800 at the fifth
+extra iteration, in the rows of regions A and B next to the lookup.
+The placer had packed the regions' cells there at the configuration's density of 0.60: in
+region A the 10 um row beside the lookup held 67% cell area and the south half under 2%, with
+2,378 of the repeaters that were moved off the partitions.
+The crossing wires all come down from M7 into that row.
+The top's placement now runs at a target density of 0.30 (top-place-3), which spread region A
+over its north 50 um with 49% in the row next to the lookup.
+
+Sums of the overflow figures in the router's congestion reports:
+
+======================================== =============== =============== ===============
+figure                                   top-grt-2       top-grt-3       top-grt-5
+======================================== =============== =============== ===============
+placement density                        0.60            0.30            0.30
+tree (run)                               top-cts-6       top-cts-7       top-cts-7
+top registers ahead of the partitions'   46.7 ps         43.8 ps         43.8 ps
+hold buffers at the tree                 not kept        61              61
+horizontal, 5th extra iteration          9,356           8,984           --
+vertical, 5th extra iteration            19,426          2,437           --
+horizontal, 10th extra iteration         --              8,052           --
+vertical, 10th extra iteration           --              1,952           --
+horizontal, end                          stopped         stopped         4,750
+vertical, end                            stopped         stopped         1,386
+======================================== =============== =============== ===============
+
+top-grt-2 and top-grt-3 were stopped in their extra iterations, after 8 and 13.
+top-grt-4, with twelve extra iterations, went back to the first one after the eleventh: the router
+drops the tree's double-spacing rule from a congested clock net and starts over, once for each
+such net.
+The stage now clears that rule from the 58 clock nets before the global route (top-grt-5).
+The router's own summary at the end of top-grt-5:
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M6              960748        314694           32.76%             6 /  1 / 5001
+  M7             5461130       1427969           26.15%             2 / 15 / 12979
+  Total         13131641       3413023           25.99%            12 / 24 / 18313
+
+What remains lies in the channels beside the lookup and at the partition pins along them.
+Each slice's 272 lookup request and response pins span 38 um of its edge while the lookup's
+matching pins span 91 um, so those wires turn and run 40 to 50 um along a 10 um channel.
+The slices' crossbar pins beside the lookup rather than a region (the H2N source in slice 0,
+for example, at 87 to 116 um) run along the same channels.
+Overflow fell by only 10% from the fifth to the tenth extra iteration, so the global route
+stops after twelve (top-grt-5) and the detailed router takes the rest, with its iterations
+capped at 24 so that the top reaches GDS and sign-off.
