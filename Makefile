@@ -32,7 +32,7 @@ FLOW_SDC := flow/sdc/flow.sdc
 # A stage reruns when the content of its inputs or of an earlier stage's inputs changes.
 digest = $(shell (echo $(1); cd $(CURDIR) && sha1sum $(2) </dev/null) | sha1sum | cut -c1-16)
 
-.PHONY: all synth floorplan place dplace cts route droute final report clean
+.PHONY: all synth floorplan place dplace cts route droute final eco report clean
 
 all: dplace
 
@@ -175,6 +175,33 @@ $(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/droute.$(DROUTE_KEY)
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
 	$(STAGE_REPORT) RUN_LOG_NAME_STEM=6_final_report SDMX_STAGE=6_final SDMX_STEPS="6_1_fill 6_report" \
 		SDMX_REPORT=$(BUILD)/final
+	touch $@
+
+# engineering change on the routed database
+# The block's edits are placed and routed incrementally in a variant of their own, and ORFS then
+# writes the final database and GDS from it as usual. The pre-change database is kept beside.
+# The stage is mostly detailed routing, so it runs at the router's thread count.
+ECO_KEY := $(call digest,$(FINAL_KEY),flow/lib/eco.tcl flow/$(BLOCK)/eco.tcl)
+ECO_RESULTS := $(BUILD)/results/asap7/$(BLOCK)/eco
+ORFS_ECO = $(ORFS_ROUTE) FLOW_VARIANT=eco NUM_CORES=$(DROUTE_THREADS)
+
+eco: $(STAMPS)/eco.$(ECO_KEY)
+
+$(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/final.$(FINAL_KEY)
+	rm -f $(STAMPS)/eco.*
+	rm -rf $(ECO_RESULTS)
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
+		RUN_LOG_NAME_STEM=6_eco SDMX_ECO_BASE=$(RESULTS)
+	cp $(CLOCKED_SDC) $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(CLOCKED_SDC) $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report
+	$(ORFS_ECO) do-gds
+	cp $(RESULTS)/6_final.odb $(BUILD)/final_pre_eco.odb
+	cp $(RESULTS)/6_final.gds $(BUILD)/final_pre_eco.gds
+	cp $(ECO_RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(ECO_RESULTS)/6_final.gds $(BUILD)/final.gds
+	$(STAGE_REPORT) FLOW_VARIANT=eco NUM_CORES=$(DROUTE_THREADS) RUN_LOG_NAME_STEM=6_eco_report SDMX_STAGE=6_final \
+		SDMX_STEPS="6_eco 6_report" SDMX_REPORT=$(BUILD)/eco
 	touch $@
 
 # reports on the latest placement, without rerunning it

@@ -101,5 +101,18 @@ matching pins span 91 um, so those wires turn and run 40 to 50 um along a 10 um 
 The slices' crossbar pins beside the lookup rather than a region (the H2N source in slice 0,
 for example, at 87 to 116 um) run along the same channels.
 Overflow fell by only 10% from the fifth to the tenth extra iteration, so the global route
-stops after twelve (top-grt-5) and the detailed router takes the rest, with its iterations
-capped at 24 so that the top reaches GDS and sign-off.
+stops after twelve and the detailed router takes the rest, with its iterations capped at 24 so
+that the top reaches GDS and sign-off.
+
+The repair that the stage runs on global-route parasitics took 30 minutes for 22,000 of the
+37,000 nets in top-grt-5 (design repair alone, timing repair still to come), so top-grt-5 was
+stopped and the stage now skips it.
+top-grt-6 then stopped at the stage's incremental route after power recovery, which has no
+``-allow_congestion``:
+
+::
+
+  global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+  [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The hook adds the flag to that call (top-grt-7).

@@ -1,5 +1,8 @@
 include = "signoff/sdmx_top.limits.toml"
 design = "designs/sdmx_top.json"
+# The flat top holds five partitions, 36 SRAMs and about 110,000 cells, so every tool gets four
+# times its usual time.
+patience = 4
 
 [files]
 synth = "build/sdmx_top/synth.v"

@@ -35,3 +35,4 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "route: non-default rule cleared on $cleared clock nets"
+

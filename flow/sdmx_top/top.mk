@@ -173,13 +173,14 @@ $(TOP_STAMPS)/cts.$(TOP_CTS_KEY): $(TOP_STAMPS)/dplace.$(TOP_DPLACE_KEY)
 # the global route stops after 12 and the detailed router takes what is left.
 TOP_GRT_ARGS := -congestion_iterations 12 -congestion_report_iter_step 4 -allow_congestion -verbose
 TOP_GRT_KEY := $(call digest,$(TOP_CTS_KEY) $(TOP_GRT_ARGS),flow/lib/route_parasitics.tcl flow/$(TOP)/route_prepare.tcl \
-	flow/$(TOP)/route_restore.tcl)
+	flow/$(TOP)/route_restore.tcl flow/$(TOP)/global_route.tcl)
 
 top-route: $(TOP_STAMPS)/route.$(TOP_GRT_KEY)
 
 $(TOP_STAMPS)/route.$(TOP_GRT_KEY): $(TOP_STAMPS)/cts.$(TOP_CTS_KEY)
 	rm -f $(TOP_STAMPS)/route.* $(TOP_RESULTS)/5_*
-	$(TOP_ORFS_ROUTE) GLOBAL_ROUTE_ARGS='$(TOP_GRT_ARGS)' do-5_1_grt
+	$(TOP_ORFS_ROUTE) SDMX_GRT_ARGS='$(TOP_GRT_ARGS)' run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/global_route.tcl \
+		RUN_LOG_NAME_STEM=5_1_grt
 	cp $(TOP_CLOCKED_SDC) $(TOP_RESULTS)/5_1_grt.sdc
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_BUILD)/global_route.odb
 	$(TOP_STAGE_REPORT) RUN_LOG_NAME_STEM=5_1_report SDMX_STAGE=5_1_grt SDMX_STEPS=5_1_grt \

@@ -1,0 +1,132 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set started [clock seconds]
+
+# routed database and its parasitics
+set base $::env(SDMX_ECO_BASE)
+read_db $base/6_final.odb
+read_sdc $::env(SDMX_CLOCKED_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $base/6_final.spef
+}
+
+set block [ord::get_db_block]
+
+proc eco_report {title} {
+  puts "== $title"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# cells and connections before the edits
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] [$inst getLocation]]
+  }
+  return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+eco_report "before the edits"
+
+# port buffer and tree for an input held by case analysis
+# buffer_ports skips such an input and placement repair never sees its load, so the case analysis
+# is lifted while the net is repaired and set back to 0, as the flow SDC has it. repair_design
+# has no net filter and would redo hold buffers elsewhere, so only this net is repaired.
+proc buffer_held_input {name} {
+  set block [ord::get_db_block]
+  set box [[$block findBTerm $name] getBBox]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  unset_case_analysis [get_ports $name]
+  estimate_parasitics -placement
+  set port_buffer [insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_L -buffer_name input_$name \
+    -net_name ${name}_buffered -location [list $x $y]]
+  set tree_net [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction == output"]]
+  rsz::repair_net_cmd $tree_net [rsz::find_max_wire_length] 20 20
+  set_case_analysis 0 [get_ports $name]
+}
+
+# A block script adds nets to reroute_nets whose untouched pins the routed wires around them
+# leave without access, which stops the detailed router (DRT-1231).
+set reroute_nets {}
+remove_fillers
+global_route -start_incremental
+
+source $::env(SDMX_BLOCK)/eco.tcl
+
+# Only new and resized cells are legalized, so the routed cells around them stay where they are.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "new or resized cells: [llength $changed]"
+foreach inst $changed {
+  puts "  [$inst getName] [[$inst getMaster] getName]"
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of nets whose pins changed or moved are rebuilt from fresh guides.
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]
+      && $name ni $reroute_nets} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set rerouted $name 1
+}
+puts "nets to route: [dict size $rerouted]"
+estimate_parasitics -placement
+eco_report "after the edits, placement estimates"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+if {![design_is_routed]} {
+  error "the ECO left unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+set seconds [expr {[clock seconds] - $started}]
+puts [format "Elapsed time: %d:%02d:%02d" [expr {$seconds / 3600}] [expr {$seconds / 60 % 60}] [expr {$seconds % 60}]]
