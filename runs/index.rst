@@ -255,6 +255,76 @@ routed figures use extracted parasitics.
      - --
      - --
      - registers 674 ps against 819 ps inside the partitions after the trunk trim
+   * - top-cts-6, top-grt-2
+     - 21d26a9
+     - sdmx_top
+     - placement again at density 0.60, clock tree with the trim undone at overshoot, global route with M7 open
+     - --
+     - --
+     - --
+     - 28,800 at the 5th extra iteration
+     - --
+     - registers 46.7 ps ahead of the partitions; stopped in the route's extra iterations (top-route)
+   * - top-place-5
+     - 21d26a9
+     - sdmx_top
+     - detailed placement at density 0.30
+     - -513.5
+     - -147,478
+     - -16.2 (ideal)
+     - --
+     - --
+     - 27,415 cells; region A's row beside the lookup 49% full instead of 67%
+   * - top-cts-7
+     - 21d26a9
+     - sdmx_top
+     - clock tree, timing repair
+     - +0.6 at repair, -491.0 at the platform's wire resistance
+     - -322,386
+     - -42.8 FF at the platform's wire resistance; +9.4 at repair
+     - --
+     - --
+     - 31,457 cells, 61 hold buffers; registers 43.8 ps ahead of the partitions
+   * - top-grt-3 to top-grt-7
+     - 27a5aaf
+     - sdmx_top
+     - global route
+     - --
+     - --
+     - --
+     - 11,000 at the 10th extra iteration
+     - --
+     - stopped or failed: slow convergence, clock-rule restarts, repair time, stock stage's incremental routes (top-route)
+   * - top-grt-8
+     - 27a5aaf
+     - sdmx_top
+     - global route, 12 extra iterations
+     - -1,548.1
+     - -936,528
+     - -214.6 FF
+     - 18,313
+     - --
+     - register clock latency 1,052 ps mean, 357 ps spread at SS
+   * - top-drt-1
+     - 27a5aaf
+     - sdmx_top
+     - detailed route, stopped
+     - --
+     - --
+     - --
+     - --
+     - 25,134 at 30% of the first iteration
+     - stopped after 7 minutes at 16.6 GB
+   * - lookup-eco-1 to lookup-eco-5
+     - 27a5aaf
+     - sdmx_lookup
+     - incremental detailed route after the ECO edits
+     - --
+     - --
+     - --
+     - --
+     - about 510 to 550 left after each iteration
+     - none finished (partition-eco)
 
 Testbench and sign-off runs:
 
@@ -291,7 +361,12 @@ slice-signoff-2     a3e6b2b      whole run, 24 checks pass; fails ir (1.2003%), 
 lookup-signoff-2    a3e6b2b      whole run, 25 checks pass (setup +15.2 ps, hold +0.18 ps, IR 0.48%);
                                  fails clocks (one port register 60 ps from the mean) and electrical
                                  (test-mode net slew); mutants 27 of 30 and 19 of 20; figures recorded
+checks-final-1      27a5aaf      the project's checks on the partitions' final databases: scan shift
+                                 passes through every chain of both (and fails on a damaged chain);
+                                 SLVT 7.0% and 11.1%, aspect met; utilization 51.7% and 51.0%
+                                 against 48 +/- 2% (the tree and repair cells added after placement)
 =================== ============ ======================================================================
 
 Records, one file each in this folder: slice-floorplan, uplink-gap, frames, lookup-cts (the
-partitions' clock trees), mutants, top-place, partition-route and top-cts.
+partitions' clock trees), mutants, top-place, partition-route, top-cts, top-route and
+partition-eco.

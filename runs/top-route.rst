@@ -61,7 +61,7 @@ The placer had packed the regions' cells there at the configuration's density of
 region A the 10 um row beside the lookup held 67% cell area and the south half under 2%, with
 2,378 of the repeaters that were moved off the partitions.
 The crossing wires all come down from M7 into that row.
-The top's placement now runs at a target density of 0.30 (top-place-3), which spread region A
+The top's placement now runs at a target density of 0.30 (top-place-5), which spread region A
 over its north 50 um with 49% in the row next to the lookup.
 
 Sums of the overflow figures in the router's congestion reports:
@@ -115,4 +115,41 @@ top-grt-6 then stopped at the stage's incremental route after power recovery, wh
   global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
-The hook adds the flag to that call (top-grt-7).
+With the flag added to that call (top-grt-7), the stage's antenna step that follows left no
+global routes for the parasitic estimate (EST-0005, "Run global_route before estimating
+parasitics for global routing").
+The top's global route is now a script of its own, ``flow/sdmx_top/global_route.tcl``: pin
+access, the route, the parasitic estimate and the guides, with no repair.
+
+Result
+------
+
+top-grt-8 finished with the same overflow as top-grt-5, 18,313, of which 12,979 on M7 and
+5,001 on M6, most of it in the east channel beside the lookup (x 420 to 460 um, y 160 to
+280 um).
+Its parasitic estimate reads far worse than the tree's repair had, because the overflowed wires
+take long detours, the clock nets among them:
+
+==================================== ================ =================
+figure                               top-cts-7        top-grt-8
+==================================== ================ =================
+setup WNS, slow                      -491.0 ps        -1,548.1 ps
+hold WNS, fast                       -42.8 ps         -214.6 ps
+setup failing ends                   1,858            2,413
+hold failing ends                    63               2,604
+register clock latency, slow, mean   763.3 ps         1,051.9 ps
+register clock latency spread, slow  140.2 ps         357.1 ps
+==================================== ================ =================
+
+The worst setup paths start at the reset inputs: ``rst_core_n`` carries 81.5 fF and takes
+638.7 ps from the port to its input buffer.
+
+The detailed route on these guides (top-drt-1) counted 25,134 violations at 30% of its first
+iteration after 7 minutes and 16.6 GB, and was stopped; at that pace 24 iterations would not
+end within the session.
+top-drt-2, capped at three iterations, counted 30,382 at 40% of its first after 13 minutes,
+and was stopped as well.
+top-drt-3 keeps only the router's first iteration, so that the top reaches a database and GDS
+with its markers, and the floorplan's channel plan is the next work: the lookup's request pins must
+face the slices' (or the slices' must spread to match), and the crossbar pins beside the lookup
+must move into the rows that face the regions.

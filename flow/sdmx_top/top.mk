@@ -188,9 +188,11 @@ $(TOP_STAMPS)/route.$(TOP_GRT_KEY): $(TOP_STAMPS)/cts.$(TOP_CTS_KEY)
 	touch $@
 
 # detailed route and fill cells
-# The router's iterations are capped, so that a top with markers left still reaches its GDS and
-# sign-off run in one sitting.
-TOP_DROUTE_ITERATIONS := 24
+# The router's iterations are capped, so that a top with markers left still reaches its GDS in
+# one sitting. On the guides of top-grt-8 its first iteration had 25,000 violations at 30%
+# after 7 minutes (top-drt-1), and 30,382 at 40% after 13 minutes (top-drt-2, capped at three
+# and stopped), so the first pass keeps only the router's first iteration.
+TOP_DROUTE_ITERATIONS := 1
 TOP_DROUTE_KEY := $(call digest,$(TOP_GRT_KEY) $(TOP_DROUTE_ITERATIONS),)
 
 top-droute: $(TOP_STAMPS)/droute.$(TOP_DROUTE_KEY)
