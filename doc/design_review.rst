@@ -224,3 +224,15 @@ Specification work
      - minor
      - The top ties those lookup pins to the same constants.
      - testbench (all runs), top early sign-off
+   * - P8
+     - The slices' 272 lookup request and response pins span 38 um of their east edge, while the
+       lookup's matching pins span 91 um of its west or east edge, and the slices' pins more than
+       about 70 um from their south edge (the H2N source, configuration and scan pins) face the
+       lookup rather than a region.
+       Those wires run along the 10 um channels beside the lookup, and the top's global route
+       left 18,313 overflow there.
+     - serious
+     - Open. The facing edges need one pin plan: the lookup's request pins at the slices'
+       pitch and height, and the crossbar pins within the rows that face regions A and B. Both
+       partitions must be placed and routed again.
+     - top global route (top-grt-8)

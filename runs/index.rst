@@ -315,6 +315,26 @@ routed figures use extracted parasitics.
      - --
      - 25,134 at 30% of the first iteration
      - stopped after 7 minutes at 16.6 GB
+   * - top-drt-2
+     - 660507f
+     - sdmx_top
+     - detailed route capped at three iterations, stopped
+     - --
+     - --
+     - --
+     - --
+     - 30,382 at 40% of the first iteration
+     - stopped after 13 minutes
+   * - top-drt-3
+     - 660507f
+     - sdmx_top
+     - detailed route capped at the router's first iterations
+     - --
+     - --
+     - --
+     - --
+     - 74,367 after the first iteration, 34,541 after the second
+     - 29 minutes and 22.8 GB an iteration; 1,956,850 um of wire after the first, 41% on M7
    * - lookup-eco-1 to lookup-eco-5
      - 27a5aaf
      - sdmx_lookup

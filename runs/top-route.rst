@@ -149,7 +149,30 @@ iteration after 7 minutes and 16.6 GB, and was stopped; at that pace 24 iteratio
 end within the session.
 top-drt-2, capped at three iterations, counted 30,382 at 40% of its first after 13 minutes,
 and was stopped as well.
-top-drt-3 keeps only the router's first iteration, so that the top reaches a database and GDS
-with its markers, and the floorplan's channel plan is the next work: the lookup's request pins must
+top-drt-3 ends after the router's iteration 1, its second, so that the top reaches a database
+and GDS with its markers, and the floorplan's channel plan is the next work: the lookup's request pins must
 face the slices' (or the slices' must spread to match), and the crossbar pins beside the lookup
 must move into the rows that face the regions.
+
+top-drt-3 ended its first iteration after 29 minutes (22.8 GB peak) with 74,367 violations,
+most of them shorts and end-of-line keep-outs on M2 and M6, and 1,956,850 um of wire, 41% of it
+on M7:
+
+::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  Short                0   5358    487   3700    194   3139    255   2867    271   8460    396   3631
+  eolKeepOut           0  10158      0   2894      0   4367      0   2855      0   5345      0    870
+
+The second iteration brought them to 34,541 (M6 shorts 5,576 the largest group), and the router
+wrote the database (``build/sdmx_top/routed.odb``), still far from clean:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 34541.
+  Short                0   2174    240   1920    172   1400    172   1229    171   5576    180    886
+  eolKeepOut           0   4326      0   2093      0   2656      0   2230      0   1867      0    552
+
+Not run in this session: the top's fill, final database and GDS (the final stage was stopped at
+the session's end), its sign-off run and flat timing.
+

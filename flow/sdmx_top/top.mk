@@ -191,7 +191,7 @@ $(TOP_STAMPS)/route.$(TOP_GRT_KEY): $(TOP_STAMPS)/cts.$(TOP_CTS_KEY)
 # The router's iterations are capped, so that a top with markers left still reaches its GDS in
 # one sitting. On the guides of top-grt-8 its first iteration had 25,000 violations at 30%
 # after 7 minutes (top-drt-1), and 30,382 at 40% after 13 minutes (top-drt-2, capped at three
-# and stopped), so the first pass keeps only the router's first iteration.
+# and stopped), so the first pass ends after the router's iteration 1, its second.
 TOP_DROUTE_ITERATIONS := 1
 TOP_DROUTE_KEY := $(call digest,$(TOP_GRT_KEY) $(TOP_DROUTE_ITERATIONS),)
 
@@ -208,13 +208,14 @@ $(TOP_STAMPS)/droute.$(TOP_DROUTE_KEY): $(TOP_STAMPS)/route.$(TOP_GRT_KEY)
 	touch $@
 
 # metal fill, final database and GDS
-TOP_FINAL_KEY := $(call digest,$(TOP_DROUTE_KEY),)
+TOP_FINAL_KEY := $(call digest,$(TOP_DROUTE_KEY),flow/$(TOP)/final_prepare.tcl)
 
 top-final: $(TOP_STAMPS)/final.$(TOP_FINAL_KEY)
 
 $(TOP_STAMPS)/final.$(TOP_FINAL_KEY): $(TOP_STAMPS)/droute.$(TOP_DROUTE_KEY)
 	rm -f $(TOP_STAMPS)/final.* $(TOP_RESULTS)/6_*
-	$(TOP_ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TOP_ORFS_ROUTE) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/$(TOP)/final_prepare.tcl \
+		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(TOP_ORFS_ROUTE) do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds

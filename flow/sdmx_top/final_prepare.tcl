@@ -1,0 +1,5 @@
+# The platform gives M8 and M9 no resistance, which stops the final report's drop analysis
+# (PSM-0021) now that the top's straps and supply pins are on them. The values are the
+# extraction rules'.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -23,9 +23,12 @@ reason from a report, a review or a failing test. Both partitions are routed wit
 markers and have a GDS and a whole `signoff run` in both modes (runs slice-signoff-2 and
 lookup-signoff-2, commit a3e6b2b): 24 and 25 checks pass. The lookup meets setup and hold at
 every corner; the slice misses setup by 24.4 ps on one path and its IR limit by 0.0003 points,
-and both fail the slew limit on the test-mode net (see Open). The top is placed and through its
-clock tree on the routed partitions' views; its global route did not converge, and its GDS and
-sign-off are open. Figures come from the runs named in the table, on the commit that the
+and both fail the slew limit on the test-mode net; the scripted ECO for these did not finish its
+incremental route (runs/partition-eco). The top is placed, clocked and globally routed on the
+routed partitions' views, with 18,313 overflow left in the channels beside the lookup
+(top-grt-8, commit 27a5aaf, runs/top-route), and its detailed route, capped at two
+iterations, ends with 34,541 violations (top-drt-3, commit 660507f). Its GDS, sign-off run and
+flat timing are open. Figures come from the runs named in the table, on the commit that the
 [run table](runs/index.rst) gives for each.
 
 ## Targets
@@ -37,14 +40,14 @@ SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +15.2 ps, slice -24.4 ps (one path) at sign-off; top +0.6 ps at its clock-tree repair (placement parasitics) | lookup-signoff-2, slice-signoff-2, top-cts-5 | lookup met; slice and top open |
-| hold at FF | slack >= 0 | lookup +0.18 ps, slice +0.06 ps at sign-off; top +15.0 ps at its clock-tree repair | lookup-signoff-2, slice-signoff-2, top-cts-5 | partitions met |
-| routing | no DRC marker | slice 0, lookup 0 after detailed routing | slice-drt-3, lookup-drt-2 | partitions met; top not routed |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +15.2 ps, slice -24.4 ps (one path) at sign-off; top +0.6 ps at its clock-tree repair (M7 wire estimate), -1,548 ps on its global route's parasitics | lookup-signoff-2, slice-signoff-2, top-cts-7, top-grt-8 | lookup met; slice and top open |
+| hold at FF | slack >= 0 | lookup +0.18 ps, slice +0.06 ps at sign-off; top +9.4 ps at its clock-tree repair, -214.6 ps on its global route's parasitics | lookup-signoff-2, slice-signoff-2, top-cts-7, top-grt-8 | partitions met; top open |
+| routing | no DRC marker | slice 0, lookup 0 after detailed routing; top global route overflow 18,313, 34,541 violations after two detailed-route iterations | slice-drt-3, lookup-drt-2, top-grt-8, top-drt-3 | partitions met; top open |
 | workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-4 | met on RTL |
 | lookup round trip | at most 11 cycles | 8 cycles | lookup unit bench, RTL assertion | met on RTL |
 | crossbar transit | at most 6 cycles | 6 cycles, near and far | top unit bench, RTL assertions | met on RTL |
-| slice outline | 3:2 at 48% | 1.50 at 48.2% (232.9 x 155.5 um) | slice-place-2 | met at placement |
-| lookup outline | square at 48% | 1.00 at 48.4% (183.3 x 183.3 um) | lookup-place-2 | met at placement |
+| slice outline | 3:2 at 48% | 1.50 at 48.2% (232.9 x 155.5 um) at placement, 51.7% in the final database | slice-place-2, checks-final-1 | met at placement |
+| lookup outline | square at 48% | 1.00 at 48.4% (183.3 x 183.3 um) at placement, 51.0% in the final database | lookup-place-2, checks-final-1 | met at placement |
 | top channels | at most 10 um | 9.79 to 9.98 um | top-place-1 | met at placement |
 | routing layers | partitions M6, top M7 | partitions routed to M6 | slice-signoff-2, lookup-signoff-2 | partitions met |
 | SLVT share | at most 28% at each level | slice 7.3%, lookup 12.4%, top 9.4% | slice-place-2, lookup-place-2, top-place-3 | met at placement |
@@ -80,6 +83,7 @@ KLayout.
 | `make check-floorplan BLOCK=...` | the floorplan and scan targets on the placed database, and the same check failing on a damaged copy |
 | `signoff run signoff/sdmx_top.toml --only bench` | the twelve runs of the testbench |
 | `make cts route droute final BLOCK=...` | the partition stages after placement: clock tree, global route, detailed route, fill and GDS |
+| `make eco BLOCK=...` | the scripted ECO on a routed partition (its edits in `flow/<block>/eco.tcl`); its incremental route does not finish yet |
 | `make abstract`, `make views` | the partitions' LEF and Liberty views, one corner a session, from the routed databases; `views` copies them to `views/` |
 | `make top-place`, `make top` | the top's synthesis, floorplan, power grid and placement; `top` goes on through clock tree, routes, fill and GDS |
 | `make signoff` | every level from synthesis to GDS, `signoff run` at every level, the project's own checks and flat timing; runs outside CI |
@@ -94,14 +98,26 @@ A stage reruns when the content of its inputs changes; results go to `build/`.
 
 Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 
-- The top is placed and through its clock tree on the routed partitions' views, but not routed:
-  no GDS, no `signoff run` and no flat timing at the top yet (runs/top-cts). Its global route
-  needs extra iterations to remove overflow, and the register tree's latency spreads over 276 ps
-  at the slow corner.
+- Top: the global route leaves 18,313 overflow, nearly all in the 10 um channels beside the
+  lookup. Each slice's 272 lookup request and response pins span 38 um of its edge against the
+  lookup's 91 um, and the slices' crossbar pins beside the lookup (rather than a region) run
+  along the same channels, so the pin plan of the partitions' facing edges must change (a
+  partition rerun). On the global route's parasitics the top misses setup by 1,548 ps and hold
+  by 214.6 ps, and its register tree spreads 357 ps (top-grt-8). No `signoff run` and no flat
+  timing at the top yet.
+- The global router gives no capacity on the layer above a hardened block's topmost obstruction,
+  so the top's global route reads the partitions as core cells (`flow/sdmx_top/route_prepare.tcl`,
+  runs/top-route).
 - Slice: setup misses by 24.4 ps on one path and the static IR drop is 1.2003% against 1.2%.
 - Both partitions: the test-mode net to the clock gates' test enables has slews up to 1.1 ns,
-  because the flow holds it by case analysis and never buffered it.
-- Lookup: one port register is clocked 60 ps from the mean arrival, against 50 ps.
+  because the flow holds it by case analysis and never buffered it; in the slice 40 more pins
+  (hold buffers and long-wire drivers) are over the limit. Lookup: one port register is clocked
+  60 ps from the mean arrival, against 50 ps. The `eco` stage with the edits for all three
+  exists, but its incremental detailed route did not finish in five runs on the lookup and was
+  not run on the slice (runs/partition-eco); `make signoff` does not call it.
+- The partitions' utilization in their final databases is 51.7% and 51.0% against the 48%
+  outline target, which `make check-targets CHECK_STAGE=final` reports as missed; the target is
+  met at placement.
 - The slice holds about 60,000 cells against the plan's estimate of 19,000 (`FRAMES` stays 16,
   runs/frames).
 - The two late functional changes are not started, and no spare cells are placed yet.
