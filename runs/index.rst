@@ -335,6 +335,16 @@ routed figures use extracted parasitics.
      - --
      - 74,367 after the first iteration, 34,541 after the second
      - 29 minutes and 22.8 GB an iteration; 1,956,850 um of wire after the first, 41% on M7
+   * - top-final-1
+     - 51b10c6
+     - sdmx_top
+     - fill, final database, GDS
+     - -1,868.5
+     - -1,276,380
+     - -297.6 FF
+     - --
+     - 27,632
+     - extracted parasitics; GDS merged with both partitions'
    * - lookup-eco-1 to lookup-eco-5
      - 27a5aaf
      - sdmx_lookup

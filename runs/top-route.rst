@@ -173,6 +173,22 @@ wrote the database (``build/sdmx_top/routed.odb``), still far from clean:
   Short                0   2174    240   1920    172   1400    172   1229    171   5576    180    886
   eolKeepOut           0   4326      0   2093      0   2656      0   2230      0   1867      0    552
 
-Not run in this session: the top's fill, final database and GDS (the final stage was stopped at
-the session's end), its sign-off run and flat timing.
+The final stage (top-final-1) first stopped in its report's drop analysis, since the platform
+gives M8 and M9 no resistance (PSM-0021); ``flow/sdmx_top/final_prepare.tcl`` sets the
+extraction rules' values.
+It then wrote the final database and a 249 MB GDS merged with both partitions' GDS, and read on
+extracted parasitics:
+
+================================= ==============
+figure                            top-final-1
+================================= ==============
+setup WNS, slow                   -1,868.5 ps
+hold WNS, fast                    -297.6 ps
+setup failing ends                2,688
+hold failing ends                 3,231
+register latency spread, slow     456.0 ps
+markers in the flow's report      27,632
+================================= ==============
+
+Not run: the top's sign-off run and flat timing.
 

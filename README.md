@@ -27,8 +27,9 @@ and both fail the slew limit on the test-mode net; the scripted ECO for these di
 incremental route (runs/partition-eco). The top is placed, clocked and globally routed on the
 routed partitions' views, with 18,313 overflow left in the channels beside the lookup
 (top-grt-8, commit 27a5aaf, runs/top-route), and its detailed route, capped at two
-iterations, ends with 34,541 violations (top-drt-3, commit 660507f). Its GDS, sign-off run and
-flat timing are open. Figures come from the runs named in the table, on the commit that the
+iterations, ends with 34,541 violations (top-drt-3, commit 660507f). Its final database and GDS,
+merged with the partitions' GDS, exist (top-final-1, commit 51b10c6): setup -1,868.5 ps at SS
+and hold -297.6 ps at FF on extracted parasitics. Its sign-off run and flat timing are open. Figures come from the runs named in the table, on the commit that the
 [run table](runs/index.rst) gives for each.
 
 ## Targets
