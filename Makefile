@@ -118,7 +118,8 @@ CLOCKED_SDC := flow/lib/clocked.sdc
 ROUTE_INPUTS := $(CLOCKED_SDC) flow/lib/stage_report.tcl
 
 # clock tree and timing repair
-CTS_INPUTS := flow/$(BLOCK)/clock.tcl flow/lib/clock_prepare.tcl flow/lib/sram_clocks.tcl flow/lib/scan_order.tcl
+CTS_INPUTS := flow/$(BLOCK)/clock.tcl flow/lib/clock_prepare.tcl flow/lib/sram_clocks.tcl flow/lib/scan_order.tcl \
+	flow/lib/held_input.tcl
 CTS_KEY := $(call digest,$(DPLACE_KEY) $(ROUTE_DONT_USE),$(CTS_INPUTS) $(ROUTE_INPUTS))
 
 cts: $(STAMPS)/cts.$(CTS_KEY)
@@ -181,7 +182,7 @@ $(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/droute.$(DROUTE_KEY)
 # The block's edits are placed and routed incrementally in a variant of their own, and ORFS then
 # writes the final database and GDS from it as usual. The pre-change database is kept beside.
 # The stage is mostly detailed routing, so it runs at the router's thread count.
-ECO_KEY := $(call digest,$(FINAL_KEY),flow/lib/eco.tcl flow/$(BLOCK)/eco.tcl)
+ECO_KEY := $(call digest,$(FINAL_KEY),flow/lib/eco.tcl flow/lib/held_input.tcl flow/$(BLOCK)/eco.tcl)
 ECO_RESULTS := $(BUILD)/results/asap7/$(BLOCK)/eco
 ORFS_ECO = $(ORFS_ROUTE) FLOW_VARIANT=eco NUM_CORES=$(DROUTE_THREADS)
 

@@ -37,6 +37,9 @@ export PDN_TCL = $(SDMX_BLOCK)/pdn.tcl
 export SDMX_TAP_DISTANCE = 25
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
+# The channel between partitions at the top. The lookup's requester pins are placed by it, to
+# face the slices' lookup pins across it.
+export SDMX_GAP = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 

@@ -31,13 +31,27 @@ place_sram [find_macro u_bank_e2.*] $outer [expr {$top - $sram_height}] R0
 place_sram [find_macro u_bank_e3.*] $inner [expr {$top - $sram_height}] MY
 
 # pins
-# Requesters face their slices: 0 south-west, 2 north-west, 1 south-east, 3 north-east.
+# Requesters face their slices: 0 south-west, 2 north-west, 1 south-east, 3 north-east, each
+# pin at the height of its slice pin by the plan shared with the slices. The lookup straddles
+# the top's middle channel, so a south requester's pin stands below the lookup's middle by
+# half the channel and its distance from the slice's edge, and a north requester's above.
 # Configuration, notices, clock and test face region A below, between the inner columns.
-set middle [expr {($bottom + $top) / 2}]
-place_edge_pins west $bottom $middle {lk0_n2h_* lk0_h2n_*}
-place_edge_pins west $middle $top {lk2_n2h_* lk2_h2n_*}
-place_edge_pins east $bottom $middle {lk1_n2h_* lk1_h2n_*}
-place_edge_pins east $middle $top {lk3_n2h_* lk3_h2n_*}
+set die [[ord::get_db_block] getDieArea]
+set middle [expr {([microns [$die yMin]] + [microns [$die yMax]]) / 2}]
+set half_gap [expr {$::env(SDMX_GAP) / 2.0}]
+foreach {requester edge side} {0 west -1 2 west 1 1 east -1 3 east 1} {
+  set slice_names {}
+  foreach name [port_names [list lk${requester}_n2h_* lk${requester}_h2n_*]] {
+    regsub "^lk${requester}_" $name lk_ slice_name
+    lappend slice_names $slice_name
+  }
+  set positions [dict create]
+  dict for {slice_name offset} [facing_offsets $slice_names] {
+    regsub {^lk_} $slice_name lk${requester}_ name
+    dict set positions $name [expr {$middle + $side * ($half_gap + $offset)}]
+  }
+  place_pins_at $edge M4 $positions
+}
 place_edge_pins south [expr {$left + 2 * $sram_width + $channel + $halo}] \
   [expr {$right - 2 * $sram_width - $channel - $halo}] \
   {scan_in* scan_en test_mode rst_n cfg_req cfg_we cfg_addr* cfg_wdata* clk

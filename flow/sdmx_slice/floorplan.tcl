@@ -50,24 +50,27 @@ puts [format "SRAMs take %.1f of %.1f um width" [expr {$sram_edge - $left}] [exp
 
 # pins
 # Uplink pins on the south edge and host pins on the north edge, both in front of the datapath.
-# On the east edge the crossbar takes the lower part and the lookup requesters the upper part,
-# with configuration, clock and test between them, each part in proportion to its pins.
+# On the east edge the lookup pins face the lookup partition, by the plan shared with it, and
+# the crossbar, configuration, clock and test pins take the part below them, which faces the
+# top's region below or above the lookup. They are too many for one layer there and alternate
+# between M4 and M6.
 place_edge_pins south $sram_edge $right {upl_rx_* upl_tx_*}
 place_edge_pins north $sram_edge $right {host_rx_* host_tx_*}
+
+set die [[ord::get_db_block] getDieArea]
+set die_top [microns [$die yMax]]
+set positions [dict create]
+dict for {name offset} [facing_offsets [port_names {lk_n2h_* lk_h2n_*}]] {
+  dict set positions $name [expr {$die_top - $offset}]
+}
+place_pins_at east M4 $positions
 
 set crossbar {xs_n2h_* xd_upl_* xd_host_* xs_h2n_*}
 set control {scan_in* scan_en test_mode slice_id* rst_n cfg_req cfg_we cfg_addr* cfg_wdata* clk
   cfg_ack cfg_rdata* init_done scan_out*}
-set lookup {lk_n2h_* lk_h2n_*}
-set crossbar_pins [llength [get_ports $crossbar]]
-set control_pins [llength [get_ports $control]]
-set lookup_pins [llength [get_ports $lookup]]
-set pitch [expr {($top - $bottom) / ($crossbar_pins + $control_pins + $lookup_pins)}]
-set lower [expr {$bottom + $crossbar_pins * $pitch}]
-set upper [expr {$lower + $control_pins * $pitch}]
-place_edge_pins east $bottom $lower $crossbar
-place_edge_pins east $lower $upper $control
-place_edge_pins east $upper $top $lookup
+lassign $::facing_span near far
+place_edge_pins east [expr {[microns [$die yMin]] + 1}] [expr {$die_top - $far - 5}] \
+  [concat $crossbar $control] M4
 
 # scan flops
 source $::env(SDMX_FLOW)/lib/scan.tcl

@@ -33,7 +33,6 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(wildcard $(foreach block,$(PARTIT
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(foreach block,$(PARTITIONS),$(SDMX_VIEWS)/$(block)_fast.lib))
 
 # floorplan
-export SDMX_GAP = 10
 export MAX_ROUTING_LAYER = M7
 
 # placement

@@ -133,6 +133,39 @@ set region_boxes [dict create \
   A [list [expr {$s0_x1 + $halo_x}] $bottom [expr {$s1_x0 - $halo_x}] [expr {$lk_y0 - $halo_y}]] \
   B [list [expr {$s0_x1 + $halo_x}] [expr {$lk_y1 + $halo_y}] [expr {$s1_x0 - $halo_x}] $top]]
 
+# facing pins
+# Each slice's lookup pins must meet the lookup's pins of its requester at the same height,
+# and its crossbar, configuration and test pins must face a region, not the channel beside
+# the lookup (design review P8).
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set lookup [$block findInst u_lookup]
+set worst_offset 0.0
+set outside {}
+foreach slice {0 1 2 3} {
+  foreach iterm [[$block findInst u_slice$slice] getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || [string match V* $name]} {
+      continue
+    }
+    lassign [pin_centre $iterm] x y
+    if {[string match lk_* $name]} {
+      regsub {^lk_} $name lk${slice}_ lookup_name
+      lassign [pin_centre [$lookup findITerm $lookup_name]] lookup_x lookup_y
+      set worst_offset [expr {max($worst_offset, abs($y - $lookup_y))}]
+    } elseif {[regexp {^(xs|xd|cfg|scan|test|rst|clk|init|slice_id)} $name] && $y > $lk_y0 && $y < $lk_y1} {
+      lappend outside "u_slice$slice/$name"
+    }
+  }
+}
+puts [format "facing pins: lookup pins at most %.3f um apart, %d other pins beside the lookup" \
+  $worst_offset [llength $outside]]
+if {$worst_offset > 0.2 || [llength $outside]} {
+  utl::error FLW 923 "the partitions' pin plans do not face each other: [lrange $outside 0 3]"
+}
+
 # Flops keep their unit's name, so they are assigned by name. The outputs of lanes and uplinks
 # 0 and 1, the register block, the notice FIFO and the resets go to region A, those of 2 and 3
 # to region B. Region B has its own core reset flop, and slices 2 and 3 their own reset and

@@ -15,14 +15,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A chain must not end on the first stage of a synchronizer, so such a flop changes places
-# with the one before it.
+# A chain must not end on the first stage of a synchronizer, whose output would then reach the
+# scan port too. The last flop that is no such stage moves to the end; the synchronizers of
+# clk_reg's chain lie side by side, so the one before the end can be a first stage as well.
 foreach chain {10 11} {
   set members [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $chain]]]
-  set last [expr {[llength $members] - 1}]
-  if {[string match *sync.stage1* [[lindex $members end 2] getName]]} {
-    set members [lreplace $members $last-1 $last [lindex $members $last] [lindex $members $last-1]]
+  for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match *sync.stage1* [[lindex $members $index 2] getName]]} {
+      break
+    }
   }
+  if {$index < 0} {
+    utl::error FLW 924 "chain $chain holds only synchronizer first stages"
+  }
+  set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set previous [$scan_in getNet]

@@ -150,7 +150,7 @@ TOP_STAGE_REPORT = -$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/stage_report.t
 
 # clock tree and timing repair
 # The tree takes the partitions' insertion delays from their views.
-TOP_CTS_INPUTS := flow/$(TOP)/clock.tcl flow/$(TOP)/clock_prepare.tcl flow/$(TOP)/partition_latency.tcl \
+TOP_CTS_INPUTS := flow/lib/held_input.tcl flow/$(TOP)/clock.tcl flow/$(TOP)/clock_prepare.tcl flow/$(TOP)/partition_latency.tcl \
 	$(TOP_CLOCKED_SDC)
 TOP_CTS_KEY := $(call digest,$(TOP_DPLACE_KEY) $(ROUTE_DONT_USE),$(TOP_CTS_INPUTS) $(ROUTE_INPUTS))
 
