@@ -84,6 +84,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow's scan swap and stitch after synthesis"
 
+# clock-domain crossings (interface manual, register port and notices)
+# The register port runs on clk_reg and the datapath on clk_core, with no fixed phase.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.access_toggle", "u_core_regs.done_toggle", "u_notice_fifo.write_gray_q",
+  "u_notice_fifo.read_gray_q", "rst_core_n", "rst_reg_n"]
+reason = "request and completion toggles of the register handshake, the notice FIFO's Gray pointers, and both reset inputs, each taken into the other domain by a two-flop synchroniser (sdmx_sync); the resets are synchronised as levels into both domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_addr", "u_regs.access_wdata", "u_regs.access_we", "u_core_regs.done_rdata",
+  "u_notice_fifo.g_entry[*].data_q"]
+reason = "held by the sending side from the toggle until the far side's synchronised copy of it has come back (register request and completion), or written before the Gray write pointer that exposes the entry (notice FIFO)"
+
+# The uplink receiver has no tag control to carry, so each slice drives bits 30 to 15 of
+# xs_n2h_tmeta as constant 0 and its timing view has no arc for them.
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.xs_n2h_tmeta"]
+to = ["u_xbar.u_out*.u_outmux.xd_tmeta"]
+reason = "constant outputs of the slices (tag control bits of a frame from the uplink, always 0); the crossbar registers capture them unchanged"
+
 # committed partition views
 [[rebuilt]]
 committed = "views/*.lib"
