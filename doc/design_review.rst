@@ -232,7 +232,14 @@ Specification work
        Those wires run along the 10 um channels beside the lookup, and the top's global route
        left 18,313 overflow there.
      - serious
-     - Open. The facing edges need one pin plan: the lookup's request pins at the slices'
-       pitch and height, and the crossbar pins within the rows that face regions A and B. Both
-       partitions must be placed and routed again.
-     - top global route (top-grt-8)
+     - One pin plan for the facing edges. Both partitions place the lookup pins by their
+       distance from the middle channel, spread over 1 to 84 um from it, so that each slice
+       pin meets its lookup pin at the same height (0.144 um apart at most at the top, under
+       three tracks). The slices' crossbar, configuration and test pins take the part of the
+       east edge below that, which faces a region. The pins are on M4: a mirrored slice can
+       bring the pins of only one horizontal layer onto the top's tracks (M4 and M6 have no
+       common offset under MX), and the top's M6 straps cross the channels. The top's
+       floorplan stops (FLW 923) when a lookup pin is more than 0.2 um from its partner or a
+       slice pin of another kind faces the lookup.
+     - top floorplan (check in flow/sdmx_top/floorplan.tcl); top global route with the
+       partitions' clocked views (top-grt-9)

@@ -212,11 +212,13 @@ Gaps between partitions, and between a partition and the die edge, are at most 1
 Region A holds the output logic of lanes and uplinks 0 and 1, the register block and the notice
 FIFO; region B that of lanes and uplinks 2 and 3.
 
-Slice pins: uplink on the south edge of the master, host lane on the north edge, crossbar pins
-on the lower part of the east edge, lookup pins on the upper part, configuration and clock
-between them.
+Slice pins: uplink on the south edge of the master, host lane on the north edge, lookup pins
+on the upper part of the east edge, from 1 to 84 um below the north edge, and crossbar,
+configuration, clock and test pins below them, up to 89 um below the north edge.
 With the mirrored placements every slice's crossbar pins face region A or B and its lookup pins
-face the lookup partition.
+face the lookup partition, each at the height of its lookup pin (design review P8).
+The east edge pins are on M4: under MX the tracks of M4 and M6 cannot both match the top's, and
+the top's M6 straps cross the channels.
 Inside the slice the uplink logic lies along the south edge and the host logic along the north
 edge.
 The fakeram pins all sit on one vertical edge on M4, and the SRAMs block M1 to M4, so the SRAMs
@@ -227,7 +229,8 @@ The SRAM area takes 141 um of the slice's 233 um width, because each buffer chan
 for its buffer's logic, and each SRAM input has room for about five hold buffers.
 
 Lookup pins face the slices: requesters of slices 0 and 2 on the west edge, of slices 1 and 3
-on the east edge, configuration and notices on the south edge toward region A.
+on the east edge, each pin as far from the lookup's middle as its slice pin is from the middle
+channel, and configuration and notices on the south edge toward region A.
 Copy W and pipe W take the west half, copy E and pipe E the east half, each copy's four SRAMs
 as two stacked pairs with pins toward its compare logic, and learning, aging and registers in
 the middle.

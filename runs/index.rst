@@ -355,6 +355,36 @@ routed figures use extracted parasitics.
      - --
      - about 510 to 550 left after each iteration
      - none finished (partition-eco)
+   * - lookup-grt-p8
+     - b5f54ba
+     - sdmx_lookup
+     - global route on the facing pin plan
+     - +3.5
+     - 0
+     - +29.0 SS, +3.0 FF
+     - 0
+     - --
+     - clock tree +16.4 ps; register latency 341 ps mean at SS; 34,500 cells; detailed route stopped twice by the kernel's memory limit (top-route)
+   * - slice-grt-p8
+     - b5f54ba
+     - sdmx_slice
+     - global route on the facing pin plan
+     - -1.0
+     - -1.0
+     - +34.1 SS, -5.8 FF
+     - 0
+     - --
+     - clock tree -5.9 ps; 60,403 cells; 51.6% utilization
+   * - top-grt-9
+     - b5f54ba
+     - sdmx_top
+     - global route, probe on the partitions' clocked views
+     - -1,563.2
+     - -693,294
+     - -210.6 FF
+     - 4,158
+     - --
+     - facing pin plan; 3,939 of the overflow on M6, over the lookup's east edge; register latency spread 410 ps at SS (top-route)
 
 Testbench and sign-off runs:
 
@@ -395,8 +425,28 @@ checks-final-1      27a5aaf      the project's checks on the partitions' final d
                                  passes through every chain of both (and fails on a damaged chain);
                                  SLVT 7.0% and 11.1%, aspect met; utilization 51.7% and 51.0%
                                  against 48 +/- 2% (the tree and repair cells added after placement)
+top-signoff-1       7456464      whole run on top-final-1, stopped by the kernel after 28 minutes with
+                                 the sign-off process at 40.0 GB (while flat-1 ran beside it)
+flat-1              7456464      flat timing on the netlists and parasitics of top-signoff-1,
+                                 slice-signoff-2 and lookup-signoff-2: func setup -2,014.8 ps (SS),
+                                 hold -327.0 ps (FF); shift setup -60.8 ps (SS), hold -327.0 ps (FF);
+                                 5,395 drivers without parasitics
+crossings-1         1ef0f3f      the top's crossings listed: 4 of 5 pass; the clk_reg chain ends on a
+                                 synchroniser's first stage
+top-signoff-2       1ef0f3f      whole run, stopped by the kernel in its DRC (34 of 490 windows after
+                                 16 minutes) with the sign-off process at 43.9 GB
+top-signoff-3       1ef0f3f      every check but drc; stopped by the kernel after routing and rtl with
+                                 the process at 46.7 GB; 25 checks reported: 10 failed only on pending
+                                 rows under which nothing fails any more (placement, macros, grid,
+                                 structure, equiv, rtl, gatesim, corners, parasitics, power), 6 open
+                                 (crossings, electrical, slack, clocks, ir, routing), 9 passed;
+                                 lvs, levels, mutants, goals, faults and record not reached
+top-lvs-1           1ef0f3f      lvs alone on top-final-1: 16.0 GB after 18 minutes, still in its routing
+                                 step; stopped to leave the memory to the partitions' detailed routes
+top-power           1ef0f3f      the top grid's variants on top-signoff-3's layout with sign-off's own
+                                 drop script: 10.675% down to 1.31% (top-power)
 =================== ============ ======================================================================
 
 Records, one file each in this folder: slice-floorplan, uplink-gap, frames, lookup-cts (the
-partitions' clock trees), mutants, top-place, partition-route, top-cts, top-route and
-partition-eco.
+partitions' clock trees), mutants, top-place, partition-route, top-cts, top-route,
+partition-eco and top-power.

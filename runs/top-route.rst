@@ -192,3 +192,80 @@ markers in the flow's report      27,632
 
 Not run: the top's sign-off run and flat timing.
 
+
+Facing pin plan (top-grt-9)
+---------------------------
+
+Design review P8 traced the overflow of top-grt-8 to the partitions' pin plans. Both partitions
+now place their lookup pins by the distance from the middle channel, and the slices' crossbar,
+configuration and test pins lie below them, facing the regions (``flow/lib/floorplan.tcl``,
+``place_pins_at`` and ``facing_offsets``). The first try put the crossbar pins on M4 and M6 in
+turn; the top's floorplan then stopped on the mirrored slices:
+
+::
+
+  [ERROR MPL-0005] Couldn't align pin u_slice2/lk_h2n_rsp_valid from the RightWayOnGridOnly
+  layer M6 with the track-grid.
+
+Under MX a pin's height becomes the partition's height less its own, and the M4 tracks (offset
+0.012, pitch 0.048 um) and the M6 tracks (0.016, 0.064) can then not both meet the top's: the
+sum would have to be 0.024 modulo 0.048 and 0.032 modulo 0.064 at once, which no length is.
+The east edge pins went onto M4 alone, which the top's M6 straps do not cross in the channels.
+The top's floorplan reported:
+
+::
+
+  facing pins: lookup pins at most 0.144 um apart, 0 other pins beside the lookup
+
+top-grt-9 is a probe: the partitions were placed and given their clock trees on the new pin
+plan (their global routes had 0 overflow, lookup setup +3.5 ps, slice -1.0 ps), and their
+views were written from those clocked databases (``make abstract PARTITION_STAGE=clocked``)
+before they were routed. The top then ran from its floorplan to its global route as before.
+
+============================== ================ ================
+figure                         top-grt-8        top-grt-9
+============================== ================ ================
+overflow, total                18,313           4,158
+overflow, M6                   5,001            3,939
+overflow, M7                   12,979           142
+setup WNS, slow                -1,548.1 ps      -1,563.2 ps
+hold WNS, fast                 -214.6 ps        -210.6 ps
+register latency spread, slow  357.1 ps         410.5 ps
+============================== ================ ================
+
+The remaining overflow lies over the lookup's east edge and the channel beside it (x 420 to
+460 um), where wires between regions A and B turn: the router reports horizontal demand where
+the partitions leave no horizontal layer.
+
+The setup figure did not move with the overflow. Its worst paths run from a slice's source
+valid to the output registers' select logic:
+
+::
+
+     1   11.7   57.9  487.8 1213.5 v u_slice2/xs_h2n_tvalid (sdmx_slice)
+    12  117.7   25.7   43.7 1463.4 v wire4756/Y (BUFx16f_ASAP7_75t_R)
+    10  118.5  263.7  717.3 2180.7 v _20454_/Y (BUFx3_ASAP7_75t_SL)
+    10   16.5  134.2  920.1 3100.8 v _22647_/Y (BUFx2_ASAP7_75t_R)
+     1   27.1  229.3  116.7 3304.0 v _22962_/Y (OR4x1_ASAP7_75t_SL)
+               250.1   38.2 3342.2 v u_xbar.u_out2.u_outmux.xd_tmeta[2]$_DFF_P_/D
+                            -1563.2   slack (VIOLATED)
+
+Each source's valid and destination bits select its beat at all eight outputs, about 170 gate
+inputs an output, in both regions. Placement repair buffered those trees for the M7 wire
+estimate of ``flow/sdmx_top/wire_rc.tcl``; the global router puts their branches inside the
+regions on M2 to M6, where a BUFx3 then takes 717 ps for 118 fF. So the top's placed slack
+(-537.8 ps at the platform's estimate in this probe) says little of the route:
+these trees need repair on the global route's parasitics, as the partitions get it.
+
+The partitions on the new pin plan were routed globally with no overflow (lookup-grt-p8,
+slice-grt-p8). Their detailed routes (about 19 GB each at four threads) were stopped twice by
+the kernel when the top's sign-off runs took the machine's memory (the sign-off process reached
+40.0 to 46.7 GB on the top, runs/index), and were started again side by side at four threads
+each; the top waits for their final views.
+
+The top's sign-off runs on top-final-1 (top-signoff-1 to -3) measured the first top layout:
+setup -1,868.5 ps at SS and hold -297.6 ps at FF, 4,852 pins over the slew limit (mostly the
+test-mode net, which the flow now buffers at every level), a register tree spread of 456 ps, and
+10.675% of static drop (runs/top-power). Flat timing over the three levels (flat-1) read func
+setup -2,014.8 ps at SS and hold -327.0 ps at FF; 5,395 drivers had no parasitics in that
+session, which is not yet traced.

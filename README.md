@@ -23,13 +23,20 @@ reason from a report, a review or a failing test. Both partitions are routed wit
 markers and have a GDS and a whole `signoff run` in both modes (runs slice-signoff-2 and
 lookup-signoff-2, commit a3e6b2b): 24 and 25 checks pass. The lookup meets setup and hold at
 every corner; the slice misses setup by 24.4 ps on one path and its IR limit by 0.0003 points,
-and both fail the slew limit on the test-mode net; the scripted ECO for these did not finish its
-incremental route (runs/partition-eco). The top is placed, clocked and globally routed on the
-routed partitions' views, with 18,313 overflow left in the channels beside the lookup
-(top-grt-8, commit 27a5aaf, runs/top-route), and its detailed route, capped at two
-iterations, ends with 34,541 violations (top-drt-3, commit 660507f). Its final database and GDS,
-merged with the partitions' GDS, exist (top-final-1, commit 51b10c6): setup -1,868.5 ps at SS
-and hold -297.6 ps at FF on extracted parasitics. Its sign-off run and flat timing are open. Figures come from the runs named in the table, on the commit that the
+and both fail the slew limit on the test-mode net. The top has a routed database and a GDS merged
+with the partitions' (top-final-1, commit 51b10c6), still dirty: 34,541 router violations after
+two detailed-route iterations on a global route with 18,313 overflow. Its sign-off runs
+(top-signoff-1 to -3, commit 1ef0f3f) were each stopped by the kernel when the sign-off process
+reached 40 to 47 GB of the machine's 47 GB, so no whole run of the top has ended; the last one
+reported 25 checks (setup -1,868.5 ps at SS, hold -297.6 ps at FF, static drop 10.675%), and drc,
+lvs and levels were not reached. Flat timing over the three levels ran (flat-1): setup
+-2,014.8 ps, hold -327.0 ps.
+The partitions' facing pin plan (design review P8) is changed in the flow (commit b5f54ba): on
+the partitions' clocked views the top's global route overflow fell from 18,313 to 4,158
+(top-grt-9, a probe), while its setup stayed at -1,563 ps, set by the crossbar's select trees,
+which placement buffered for M7 wires (runs/top-route). The partitions are being routed again on
+that plan; the committed views and the partitions' sign-off figures are still those of the
+previous layouts. Figures come from the runs named in the table, on the commit that the
 [run table](runs/index.rst) gives for each.
 
 ## Targets
@@ -41,9 +48,9 @@ SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +15.2 ps, slice -24.4 ps (one path) at sign-off; top +0.6 ps at its clock-tree repair (M7 wire estimate), -1,548 ps on its global route's parasitics | lookup-signoff-2, slice-signoff-2, top-cts-7, top-grt-8 | lookup met; slice and top open |
-| hold at FF | slack >= 0 | lookup +0.18 ps, slice +0.06 ps at sign-off; top +9.4 ps at its clock-tree repair, -214.6 ps on its global route's parasitics | lookup-signoff-2, slice-signoff-2, top-cts-7, top-grt-8 | partitions met; top open |
-| routing | no DRC marker | slice 0, lookup 0 after detailed routing; top global route overflow 18,313, 34,541 violations after two detailed-route iterations | slice-drt-3, lookup-drt-2, top-grt-8, top-drt-3 | partitions met; top open |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +15.2 ps, slice -24.4 ps (one path) at sign-off; top -1,868.5 ps at sign-off, -2,014.8 ps flat, -1,563.2 ps on the facing pin plan's global route | lookup-signoff-2, slice-signoff-2, top-signoff-3, flat-1, top-grt-9 | lookup met; slice and top open |
+| hold at FF | slack >= 0 | lookup +0.18 ps, slice +0.06 ps at sign-off; top -297.6 ps at sign-off, -327.0 ps flat | lookup-signoff-2, slice-signoff-2, top-signoff-3, flat-1 | partitions met; top open |
+| routing | no DRC marker | slice 0, lookup 0 after detailed routing; top global route overflow 18,313, 34,541 violations after two detailed-route iterations; overflow 4,158 on the facing pin plan | slice-drt-3, lookup-drt-2, top-grt-8, top-drt-3, top-grt-9 | partitions met; top open |
 | workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-4 | met on RTL |
 | lookup round trip | at most 11 cycles | 8 cycles | lookup unit bench, RTL assertion | met on RTL |
 | crossbar transit | at most 6 cycles | 6 cycles, near and far | top unit bench, RTL assertions | met on RTL |
@@ -52,7 +59,7 @@ SRAMs' typical-only views are estimates.
 | top channels | at most 10 um | 9.79 to 9.98 um | top-place-1 | met at placement |
 | routing layers | partitions M6, top M7 | partitions routed to M6 | slice-signoff-2, lookup-signoff-2 | partitions met |
 | SLVT share | at most 28% at each level | slice 7.3%, lookup 12.4%, top 9.4% | slice-place-2, lookup-place-2, top-place-3 | met at placement |
-| static IR | 1.2% a partition, 0.8% top | slice 1.2003%, lookup 0.48% | slice-signoff-2, lookup-signoff-2 | slice misses; top open |
+| static IR | 1.2% a partition, 0.8% top | slice 1.2003%, lookup 0.48%, top 10.675% (1.31% with the new top grid on the same layout, not a sign-off run) | slice-signoff-2, lookup-signoff-2, top-signoff-3, top-power | lookup met; slice and top open |
 | cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,123, lookup 34,021 (routed), top 27,339 (placed) | slice-drt-3, lookup-drt-2, top-place-3 | over the estimate |
 | coverage | 90% of lines and branches | slice 99.5 and 98.5%, lookup 99.5 and 99.4%, top 99.6 and 98.8% | coverage-1 | met |
 | mutants | 26 of 30, 14 of 20 in control | lookup 27 and 19, slice 26 and 16, top 26 and 19 | lookup-signoff-2, slice-signoff-2, mutants-4 | met |
@@ -84,7 +91,7 @@ KLayout.
 | `make check-floorplan BLOCK=...` | the floorplan and scan targets on the placed database, and the same check failing on a damaged copy |
 | `signoff run signoff/sdmx_top.toml --only bench` | the twelve runs of the testbench |
 | `make cts route droute final BLOCK=...` | the partition stages after placement: clock tree, global route, detailed route, fill and GDS |
-| `make eco BLOCK=...` | the scripted ECO on a routed partition (its edits in `flow/<block>/eco.tcl`); its incremental route does not finish yet |
+| `make eco BLOCK=...` | the scripted ECO on a routed partition (its edits in `flow/<block>/eco.tcl`, none for the current layouts); its incremental route did not finish on the previous layouts |
 | `make abstract`, `make views` | the partitions' LEF and Liberty views, one corner a session, from the routed databases; `views` copies them to `views/` |
 | `make top-place`, `make top` | the top's synthesis, floorplan, power grid and placement; `top` goes on through clock tree, routes, fill and GDS |
 | `make signoff` | every level from synthesis to GDS, `signoff run` at every level, the project's own checks and flat timing; runs outside CI |
@@ -99,28 +106,41 @@ A stage reruns when the content of its inputs changes; results go to `build/`.
 
 Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 
-- Top: the global route leaves 18,313 overflow, nearly all in the 10 um channels beside the
-  lookup. Each slice's 272 lookup request and response pins span 38 um of its edge against the
-  lookup's 91 um, and the slices' crossbar pins beside the lookup (rather than a region) run
-  along the same channels, so the pin plan of the partitions' facing edges must change (a
-  partition rerun). On the global route's parasitics the top misses setup by 1,548 ps and hold
-  by 214.6 ps, and its register tree spreads 357 ps (top-grt-8). No `signoff run` and no flat
-  timing at the top yet.
+- Top, sign-off: no whole run has ended. Three runs on top-final-1 were stopped by the kernel
+  when the sign-off process reached 40.0, 43.9 and 46.7 GB (with other jobs beside it in the
+  first two); its DRC splits the top into 490 windows (34 ended in 16 minutes), and drc, lvs and
+  levels were never reached. The next run needs the machine to itself, and drc left out until
+  the rest passes.
+- Top, timing: setup -1,868.5 ps and hold -297.6 ps at sign-off. The worst paths run from a
+  slice's source valid through the crossbar's select trees, which placement repair buffered for
+  M7 wires and the router put on M2 to M6; these need repair on the global route's parasitics
+  (runs/top-route). The register tree spreads 410 to 456 ps once routed.
+- Top, routing: the facing pin plan (design review P8) took the global route's overflow from
+  18,313 to 4,158 in a probe on clocked partition views (top-grt-9); the rest lies over the
+  lookup's east edge. The partitions are being routed again on that plan; the top then reruns
+  from its floorplan on their final views.
+- Top, power: 10.675% static drop against 0.8%. The partitions' macro grid kept the rows' halo
+  free of straps, which cut the middle channel's outer rows off, and the M7 straps over the
+  partitions were sparse. The grid now has no halo there and M7 at 5.4 um: 1.31% on the same
+  layout (runs/top-power), still over 0.8%.
+- Top, electrical and scan: the test-mode net had slews up to 4.85 ns and the clk_reg chain
+  ended on a synchroniser's first stage; the flow now buffers the test-mode net at every level
+  and the stitch moves such a flop off the chain's end, neither yet in a top layout.
+- Flat timing (flat-1) left 5,395 drivers without parasitics, not yet traced.
 - The global router gives no capacity on the layer above a hardened block's topmost obstruction,
   so the top's global route reads the partitions as core cells (`flow/sdmx_top/route_prepare.tcl`,
   runs/top-route).
-- Slice: setup misses by 24.4 ps on one path and the static IR drop is 1.2003% against 1.2%.
-- Both partitions: the test-mode net to the clock gates' test enables has slews up to 1.1 ns,
-  because the flow holds it by case analysis and never buffered it; in the slice 40 more pins
-  (hold buffers and long-wire drivers) are over the limit. Lookup: one port register is clocked
-  60 ps from the mean arrival, against 50 ps. The `eco` stage with the edits for all three
-  exists, but its incremental detailed route did not finish in five runs on the lookup and was
-  not run on the slice (runs/partition-eco); `make signoff` does not call it.
+- Slice: setup misses by 24.4 ps on one path and the static IR drop is 1.2003% against 1.2%
+  (previous layout).
+- Both partitions, previous layouts: the test-mode net had slews up to 1.1 ns; in the slice 40
+  more pins (hold buffers and long-wire drivers) were over the limit; in the lookup one port
+  register is clocked 60 ps from the mean arrival, against 50 ps. The ECO for them never routed
+  (runs/partition-eco); its edits named instances of those layouts and were retired.
 - The partitions' utilization in their final databases is 51.7% and 51.0% against the 48%
   outline target, which `make check-targets CHECK_STAGE=final` reports as missed; the target is
   met at placement.
 - The slice holds about 60,000 cells against the plan's estimate of 19,000 (`FRAMES` stays 16,
   runs/frames).
 - The two late functional changes are not started, and no spare cells are placed yet.
-- The slice's detailed route takes 29 GB and two hours on 8 threads; it ran out of memory twice
-  beside other jobs (runs/partition-route).
+- The partitions' detailed routes take 19 to 29 GB and about two hours; beside the top's
+  sign-off runs they were stopped by the kernel (runs/partition-route, runs/top-route).
