@@ -268,4 +268,8 @@ setup -1,868.5 ps at SS and hold -297.6 ps at FF, 4,852 pins over the slew limit
 test-mode net, which the flow now buffers at every level), a register tree spread of 456 ps, and
 10.675% of static drop (runs/top-power). Flat timing over the three levels (flat-1) read func
 setup -2,014.8 ps at SS and hold -327.0 ps at FF; 5,395 drivers had no parasitics in that
-session, which is not yet traced.
+session. By count they match the nets that cross a partition pin: 4 x 995 slice outputs, 237
+lookup outputs and the top's inputs wired straight to a partition (every netlist wire of each
+level has a net in its own SPEF, except 56 tied top wires); the session reads each level's SPEF
+apart and does not join the halves at the pins. This is inferred, not traced, and those nets'
+wire delay is missing from flat-1's figures.

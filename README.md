@@ -126,7 +126,9 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 - Top, electrical and scan: the test-mode net had slews up to 4.85 ns and the clk_reg chain
   ended on a synchroniser's first stage; the flow now buffers the test-mode net at every level
   and the stitch moves such a flop off the chain's end, neither yet in a top layout.
-- Flat timing (flat-1) left 5,395 drivers without parasitics, not yet traced.
+- Flat timing (flat-1) left 5,395 drivers without parasitics; by count they match the nets that
+  cross a partition pin, whose SPEF halves the session does not join (not proven), so those
+  nets' wire delay is missing from its figures.
 - The global router gives no capacity on the layer above a hardened block's topmost obstruction,
   so the top's global route reads the partitions as core cells (`flow/sdmx_top/route_prepare.tcl`,
   runs/top-route).
