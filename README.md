@@ -99,8 +99,8 @@ KLayout.
 | `make xcheck scan-check check-targets` | the project's own checks: four-state simulation after reset, scan shift through every chain of every level, SLVT, outline and channel targets |
 
 A stage reruns when the content of its inputs changes; results go to `build/`.
-`make ci` took 22 minutes in a clean clone with an empty home folder and an empty `build/`
-(commit b63b082).
+`make ci` took 20 minutes in a clean clone with an empty home folder and an empty `build/`
+(commit bc17709, on seven cores beside two detailed routes).
 
 ## Open
 
