@@ -385,6 +385,16 @@ routed figures use extracted parasitics.
      - 4,158
      - --
      - facing pin plan; 3,939 of the overflow on M6, over the lookup's east edge; register latency spread 410 ps at SS (top-route)
+   * - top-grt-10
+     - a0a7520
+     - sdmx_top
+     - global route on top-grt-9's clock tree, routed by resistance, critical nets first
+     - -1,058.5
+     - -424,196
+     - -103.3 (worst corner)
+     - 4,157
+     - --
+     - a probe outside the make flow (its script is in the record); repair after it stopped for memory (top-route)
 
 Testbench and sign-off runs:
 

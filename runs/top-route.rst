@@ -273,3 +273,17 @@ lookup outputs and the top's inputs wired straight to a partition (every netlist
 level has a net in its own SPEF, except 56 tied top wires); the session reads each level's SPEF
 apart and does not join the halves at the pins. This is inferred, not traced, and those nets'
 wire delay is missing from flat-1's figures.
+
+Routing by resistance (top-grt-10)
+----------------------------------
+
+The same probe database (top-grt-9's clock tree) was routed again with the router's
+``-resistance_aware`` and ``-critical_nets_percentage 10``, which route the critical tenth of the
+nets first and weigh the layers' resistance. The overflow stayed (4,157), and the worst setup on
+the global route's parasitics went from -1,563.2 to -1,058.5 ps, setup TNS from -693,294 to
+-424,196 ps, and the worst hold of both corners from -210.6 to -103.3 ps. Both options are now in
+the top's global route (``TOP_GRT_ARGS``).
+The run went on into timing repair on those parasitics (2,140 endpoints to repair) and was
+stopped before its first pass ended, since the two partitions' detailed routes beside it had
+left less than 1 GB of memory. Repair on the global route remains the next step for the
+select trees.

@@ -167,11 +167,13 @@ $(TOP_STAMPS)/cts.$(TOP_CTS_KEY): $(TOP_STAMPS)/dplace.$(TOP_DPLACE_KEY)
 	touch $@
 
 # global route
-# The channels beside the lookup carry its request wires, which meet the lookup's pins 40 to
-# 50 um away along the edge, and the crossbar pins that face the lookup rather than a region;
-# their overflow fell by only 10% from the 5th to the 10th extra iteration (runs/top-route), so
-# the global route stops after 12 and the detailed router takes what is left.
-TOP_GRT_ARGS := -congestion_iterations 12 -congestion_report_iter_step 4 -allow_congestion -verbose
+# The overflow left over the lookup's east edge fell by only 10% from the 5th to the 10th extra
+# iteration (runs/top-route), so the global route stops after 12 and the detailed router takes
+# what is left. The crossbar's select trees span both regions, and the router put their branches
+# on the lower layers: routing the critical tenth of the nets first and by resistance took the
+# worst setup on the global route's parasitics from -1,563 to -1,058 ps (top-grt-10).
+TOP_GRT_ARGS := -congestion_iterations 12 -congestion_report_iter_step 4 -allow_congestion -verbose \
+	-resistance_aware -critical_nets_percentage 10
 TOP_GRT_KEY := $(call digest,$(TOP_CTS_KEY) $(TOP_GRT_ARGS),flow/lib/route_parasitics.tcl flow/$(TOP)/route_prepare.tcl \
 	flow/$(TOP)/route_restore.tcl flow/$(TOP)/global_route.tcl)
 
