@@ -283,6 +283,21 @@ nets first and weigh the layers' resistance. The overflow stayed (4,157), and th
 the global route's parasitics went from -1,563.2 to -1,058.5 ps, setup TNS from -693,294 to
 -424,196 ps, and the worst hold of both corners from -210.6 to -103.3 ps. Both options are now in
 the top's global route (``TOP_GRT_ARGS``).
+The probe ran in ORFS's ``run`` target on the top's build, with the top's route settings:
+
+::
+
+  load_design 4_cts.odb 4_cts.sdc
+  source $::env(SDMX_BLOCK)/route_prepare.tcl
+  pin_access
+  global_route -congestion_iterations 12 -congestion_report_iter_step 4 -allow_congestion \
+    -verbose -resistance_aware -critical_nets_percentage 10
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  report_worst_slack -max ; report_worst_slack -min ; report_tns
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -max_passes 10 -verbose
+
 The run went on into timing repair on those parasitics (2,140 endpoints to repair) and was
 stopped before its first pass ended, since the two partitions' detailed routes beside it had
 left less than 1 GB of memory. Repair on the global route remains the next step for the
