@@ -375,6 +375,16 @@ routed figures use extracted parasitics.
      - 0
      - --
      - clock tree -5.9 ps; 60,403 cells; 51.6% utilization
+   * - lookup-drt-p8
+     - bc17709
+     - sdmx_lookup
+     - detailed route, fill, final database and GDS on the facing pin plan
+     - +2.5
+     - 0
+     - +13.7 SS, -3.3 FF
+     - --
+     - 0
+     - 13,657 violations after the first iteration, 0 after the seventh; four threads, about 95 minutes and 19 GB; picture doc/images/sdmx_lookup_routed.png
    * - top-grt-9
      - b5f54ba
      - sdmx_top
@@ -453,6 +463,10 @@ top-signoff-3       1ef0f3f      every check but drc; stopped by the kernel afte
                                  lvs, levels, mutants, goals, faults and record not reached
 top-lvs-1           1ef0f3f      lvs alone on top-final-1: 16.0 GB after 18 minutes, still in its routing
                                  step; stopped to leave the memory to the partitions' detailed routes
+lookup-signoff-3    bc17709      whole run on the lookup routed on the facing pin plan: 24 checks pass,
+                                 electrical and port skew now among them (49.0 ps against 50), IR
+                                 0.756%; setup -7.4 ps at SS on 6 ends from an input, hold -3.3 ps at
+                                 FF on one scan path, and record (setup below the recorded +15.2 ps)
 top-power           1ef0f3f      the top grid's variants on top-signoff-3's layout with sign-off's own
                                  drop script: 10.675% down to 1.31% (top-power)
 =================== ============ ======================================================================

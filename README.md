@@ -34,9 +34,12 @@ lvs and levels were not reached. Flat timing over the three levels ran (flat-1):
 The partitions' facing pin plan (design review P8) is changed in the flow (commit b5f54ba): on
 the partitions' clocked views the top's global route overflow fell from 18,313 to 4,158
 (top-grt-9, a probe), while its setup stayed at -1,563 ps, set by the crossbar's select trees,
-which placement buffered for M7 wires (runs/top-route). The partitions are being routed again on
-that plan; the committed views and the partitions' sign-off figures are still those of the
-previous layouts. Figures come from the runs named in the table, on the commit that the
+which placement buffered for M7 wires (runs/top-route). On that plan the lookup is routed again with no
+router marker and a whole sign-off run (lookup-signoff-3, commit bc17709): 24 checks pass, the
+test-mode slews and the port register skew of the previous layout are gone, and it misses setup
+by 7.4 ps on six paths from an input and hold by 3.3 ps on one scan path; its views in `views/`
+come from that layout. The slice is being routed again; its views and sign-off figures are still
+those of the previous layout. Figures come from the runs named in the table, on the commit that the
 [run table](runs/index.rst) gives for each.
 
 ## Targets
@@ -48,9 +51,9 @@ SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +15.2 ps, slice -24.4 ps (one path) at sign-off; top -1,868.5 ps at sign-off, -2,014.8 ps flat, -1,563.2 ps on the facing pin plan's global route | lookup-signoff-2, slice-signoff-2, top-signoff-3, flat-1, top-grt-9 | lookup met; slice and top open |
-| hold at FF | slack >= 0 | lookup +0.18 ps, slice +0.06 ps at sign-off; top -297.6 ps at sign-off, -327.0 ps flat | lookup-signoff-2, slice-signoff-2, top-signoff-3, flat-1 | partitions met; top open |
-| routing | no DRC marker | slice 0, lookup 0 after detailed routing; top global route overflow 18,313, 34,541 violations after two detailed-route iterations; overflow 4,158 on the facing pin plan | slice-drt-3, lookup-drt-2, top-grt-8, top-drt-3, top-grt-9 | partitions met; top open |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup -7.4 ps (six paths), slice -24.4 ps (one path) at sign-off; top -1,868.5 ps at sign-off, -2,014.8 ps flat, -1,563.2 ps on the facing pin plan's global route | lookup-signoff-3, slice-signoff-2, top-signoff-3, flat-1, top-grt-9 | open at every level |
+| hold at FF | slack >= 0 | lookup -3.3 ps (one scan path), slice +0.06 ps at sign-off; top -297.6 ps at sign-off, -327.0 ps flat | lookup-signoff-3, slice-signoff-2, top-signoff-3, flat-1 | slice met; lookup and top open |
+| routing | no DRC marker | slice 0, lookup 0 (both layouts) after detailed routing; top global route overflow 18,313, 34,541 violations after two detailed-route iterations; overflow 4,158 on the facing pin plan | slice-drt-3, lookup-drt-p8, top-grt-8, top-drt-3, top-grt-9 | partitions met; top open |
 | workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-4 | met on RTL |
 | lookup round trip | at most 11 cycles | 8 cycles | lookup unit bench, RTL assertion | met on RTL |
 | crossbar transit | at most 6 cycles | 6 cycles, near and far | top unit bench, RTL assertions | met on RTL |
@@ -59,8 +62,8 @@ SRAMs' typical-only views are estimates.
 | top channels | at most 10 um | 9.79 to 9.98 um | top-place-1 | met at placement |
 | routing layers | partitions M6, top M7 | partitions routed to M6 | slice-signoff-2, lookup-signoff-2 | partitions met |
 | SLVT share | at most 28% at each level | slice 7.3%, lookup 12.4%, top 9.4% | slice-place-2, lookup-place-2, top-place-3 | met at placement |
-| static IR | 1.2% a partition, 0.8% top | slice 1.2003%, lookup 0.48%, top 10.675% (1.31% with the new top grid on the same layout, not a sign-off run) | slice-signoff-2, lookup-signoff-2, top-signoff-3, top-power | lookup met; slice and top open |
-| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,123, lookup 34,021 (routed), top 27,339 (placed) | slice-drt-3, lookup-drt-2, top-place-3 | over the estimate |
+| static IR | 1.2% a partition, 0.8% top | slice 1.2003%, lookup 0.756%, top 10.675% (1.31% with the new top grid on the same layout, not a sign-off run) | slice-signoff-2, lookup-signoff-3, top-signoff-3, top-power | lookup met; slice and top open |
+| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,123, lookup 34,500 (routed), top 27,339 (placed) | slice-drt-3, lookup-drt-p8, top-place-3 | over the estimate |
 | coverage | 90% of lines and branches | slice 99.5 and 98.5%, lookup 99.5 and 99.4%, top 99.6 and 98.8% | coverage-1 | met |
 | mutants | 26 of 30, 14 of 20 in control | lookup 27 and 19, slice 26 and 16, top 26 and 19 | lookup-signoff-2, slice-signoff-2, mutants-4 | met |
 
@@ -134,10 +137,11 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
   runs/top-route).
 - Slice: setup misses by 24.4 ps on one path and the static IR drop is 1.2003% against 1.2%
   (previous layout).
-- Both partitions, previous layouts: the test-mode net had slews up to 1.1 ns; in the slice 40
-  more pins (hold buffers and long-wire drivers) were over the limit; in the lookup one port
-  register is clocked 60 ps from the mean arrival, against 50 ps. The ECO for them never routed
-  (runs/partition-eco); its edits named instances of those layouts and were retired.
+- Lookup on the facing pin plan: setup -7.4 ps on six paths from the input lk3_n2h_req_tag[0]
+  and hold -3.3 ps on one scan path (lookup-signoff-3), for a scripted ECO.
+- Slice, previous layout: the test-mode net had slews up to 1.1 ns and 40 more pins (hold
+  buffers and long-wire drivers) were over the limit. The ECO for the previous layouts never
+  routed (runs/partition-eco); its edits named instances of those layouts and were retired.
 - The partitions' utilization in their final databases is 51.7% and 51.0% against the 48%
   outline target, which `make check-targets CHECK_STAGE=final` reports as missed; the target is
   met at placement.
