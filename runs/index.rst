@@ -385,6 +385,16 @@ routed figures use extracted parasitics.
      - --
      - 0
      - 13,657 violations after the first iteration, 0 after the seventh; four threads, about 95 minutes and 19 GB; picture doc/images/sdmx_lookup_routed.png
+   * - slice-drt-p8
+     - bc17709
+     - sdmx_slice
+     - detailed route, fill, final database and GDS on the facing pin plan
+     - -11.1
+     - -24.6
+     - +34.9 SS, -1.6 FF
+     - --
+     - 0
+     - 25,578 violations after the first iteration, 0 after the eighth; four threads, 157 minutes and 25.9 GB; 60,403 cells; picture doc/images/sdmx_slice_routed.png
    * - top-grt-9
      - b5f54ba
      - sdmx_top
@@ -467,6 +477,11 @@ lookup-signoff-3    bc17709      whole run on the lookup routed on the facing pi
                                  electrical and port skew now among them (49.0 ps against 50), IR
                                  0.756%; setup -7.4 ps at SS on 6 ends from an input, hold -3.3 ps at
                                  FF on one scan path, and record (setup below the recorded +15.2 ps)
+slice-signoff-3     bc17709      whole run on the slice routed on the facing pin plan: 24 checks pass,
+                                 the test-mode net among them; setup -11.1 ps (2 ends), hold -4.2 ps
+                                 at FF (7 ends from upl_tx_tready), IR 1.2004%, 9 pins up to 0.403 ns
+                                 of slew, scan_out[0] without a port buffer, wire length 3.1% over
+                                 the recorded figure
 top-power           1ef0f3f      the top grid's variants on top-signoff-3's layout with sign-off's own
                                  drop script: 10.675% down to 1.31% (top-power)
 =================== ============ ======================================================================

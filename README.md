@@ -12,34 +12,32 @@ The block has four slice partitions (`sdmx_slice`), a lookup partition (`sdmx_lo
 
 ![routed slice partition](doc/images/sdmx_slice_routed.png)
 
-The routed slice partition (run slice-drt-3): the H2N and N2H buffer SRAMs in facing pairs on the
-west side, the S-VID map in the middle column, and the logic toward the east edge, where the
-crossbar and lookup pins face the centre column of the top.
+The routed slice partition on the facing pin plan (run slice-drt-p8): the H2N and N2H buffer
+SRAMs in facing pairs on the west side, the S-VID map in the middle column, and the logic toward
+the east edge, where the lookup pins (upper part) and the crossbar pins (lower part) face the
+centre column of the top.
 The top's floorplan (four slices in a 2x2 array with the lookup partition in the centre column)
 and the placed partitions are pictured in `doc/images/`.
 
 **Status: not signed off.** RTL freeze is declared at commit 65f1a73; a later RTL change needs a
-reason from a report, a review or a failing test. Both partitions are routed with no router
-markers and have a GDS and a whole `signoff run` in both modes (runs slice-signoff-2 and
-lookup-signoff-2, commit a3e6b2b): 24 and 25 checks pass. The lookup meets setup and hold at
-every corner; the slice misses setup by 24.4 ps on one path and its IR limit by 0.0003 points,
-and both fail the slew limit on the test-mode net. The top has a routed database and a GDS merged
-with the partitions' (top-final-1, commit 51b10c6), still dirty: 34,541 router violations after
-two detailed-route iterations on a global route with 18,313 overflow. Its sign-off runs
+reason from a report, a review or a failing test. Both partitions are routed on the facing pin
+plan of design review P8 (commit b5f54ba, flow at bc17709) with no router marker, and each has a
+GDS and a whole `signoff run` in both modes (runs slice-signoff-3 and lookup-signoff-3): 24
+checks pass at each. The test-mode slews and the lookup's port register skew of the previous
+layouts are gone; the slice misses setup by 11.1 ps on two paths, hold by 4.2 ps on seven input
+paths and its IR limit by 0.0004 points, the lookup setup by 7.4 ps and hold by 3.3 ps; their
+views in `views/` come from these layouts. The top has a routed database and a GDS merged with
+the previous partitions' (top-final-1, commit 51b10c6), still dirty: 34,541 router violations
+after two detailed-route iterations on a global route with 18,313 overflow. Its sign-off runs
 (top-signoff-1 to -3, commit 1ef0f3f) were each stopped by the kernel when the sign-off process
 reached 40 to 47 GB of the machine's 47 GB, so no whole run of the top has ended; the last one
-reported 25 checks (setup -1,868.5 ps at SS, hold -297.6 ps at FF, static drop 10.675%), and drc,
-lvs and levels were not reached. Flat timing over the three levels ran (flat-1): setup
--2,014.8 ps, hold -327.0 ps.
-The partitions' facing pin plan (design review P8) is changed in the flow (commit b5f54ba): on
-the partitions' clocked views the top's global route overflow fell from 18,313 to 4,158
-(top-grt-9, a probe), while its setup stayed at -1,563 ps, set by the crossbar's select trees,
-which placement buffered for M7 wires (runs/top-route). On that plan the lookup is routed again with no
-router marker and a whole sign-off run (lookup-signoff-3, commit bc17709): 24 checks pass, the
-test-mode slews and the port register skew of the previous layout are gone, and it misses setup
-by 7.4 ps on six paths from an input and hold by 3.3 ps on one scan path; its views in `views/`
-come from that layout. The slice is being routed again; its views and sign-off figures are still
-those of the previous layout. Figures come from the runs named in the table, on the commit that the
+reported 25 checks (setup -1,868.5 ps at SS, hold -297.6 ps at FF, static drop 10.675%), and
+drc, lvs and levels were not reached. Flat timing over the three levels ran (flat-1, on the
+previous layouts): setup -2,014.8 ps, hold -327.0 ps. On the new partitions' clocked views the
+top's global route overflow fell from 18,313 to 4,158 (top-grt-9, a probe), and routing by
+resistance took its setup from -1,563 to -1,058 ps (top-grt-10); the crossbar's select trees,
+buffered at placement for M7 wires, set it (runs/top-route). The top is not yet rerun on the new
+partitions' final views. Figures come from the runs named in the table, on the commit that the
 [run table](runs/index.rst) gives for each.
 
 ## Targets
@@ -51,9 +49,9 @@ SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup -7.4 ps (six paths), slice -24.4 ps (one path) at sign-off; top -1,868.5 ps at sign-off, -2,014.8 ps flat, -1,563.2 ps on the facing pin plan's global route | lookup-signoff-3, slice-signoff-2, top-signoff-3, flat-1, top-grt-9 | open at every level |
-| hold at FF | slack >= 0 | lookup -3.3 ps (one scan path), slice +0.06 ps at sign-off; top -297.6 ps at sign-off, -327.0 ps flat | lookup-signoff-3, slice-signoff-2, top-signoff-3, flat-1 | slice met; lookup and top open |
-| routing | no DRC marker | slice 0, lookup 0 (both layouts) after detailed routing; top global route overflow 18,313, 34,541 violations after two detailed-route iterations; overflow 4,158 on the facing pin plan | slice-drt-3, lookup-drt-p8, top-grt-8, top-drt-3, top-grt-9 | partitions met; top open |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup -7.4 ps (six paths), slice -11.1 ps (two paths) at sign-off; top -1,868.5 ps at sign-off, -2,014.8 ps flat, -1,563.2 ps on the facing pin plan's global route | lookup-signoff-3, slice-signoff-3, top-signoff-3, flat-1, top-grt-9, top-grt-10 | open at every level |
+| hold at FF | slack >= 0 | lookup -3.3 ps (one scan path), slice -4.2 ps (seven input paths) at sign-off; top -297.6 ps at sign-off, -327.0 ps flat | lookup-signoff-3, slice-signoff-3, top-signoff-3, flat-1 | open at every level |
+| routing | no DRC marker | slice 0, lookup 0 (both layouts) after detailed routing; top global route overflow 18,313, 34,541 violations after two detailed-route iterations; overflow 4,158 on the facing pin plan | slice-drt-3, slice-drt-p8, lookup-drt-p8, top-grt-8, top-drt-3, top-grt-9 | partitions met; top open |
 | workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-4 | met on RTL |
 | lookup round trip | at most 11 cycles | 8 cycles | lookup unit bench, RTL assertion | met on RTL |
 | crossbar transit | at most 6 cycles | 6 cycles, near and far | top unit bench, RTL assertions | met on RTL |
@@ -62,10 +60,10 @@ SRAMs' typical-only views are estimates.
 | top channels | at most 10 um | 9.79 to 9.98 um | top-place-1 | met at placement |
 | routing layers | partitions M6, top M7 | partitions routed to M6 | slice-signoff-2, lookup-signoff-2 | partitions met |
 | SLVT share | at most 28% at each level | slice 7.3%, lookup 12.4%, top 9.4% | slice-place-2, lookup-place-2, top-place-3 | met at placement |
-| static IR | 1.2% a partition, 0.8% top | slice 1.2003%, lookup 0.756%, top 10.675% (1.31% with the new top grid on the same layout, not a sign-off run) | slice-signoff-2, lookup-signoff-3, top-signoff-3, top-power | lookup met; slice and top open |
-| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,123, lookup 34,500 (routed), top 27,339 (placed) | slice-drt-3, lookup-drt-p8, top-place-3 | over the estimate |
+| static IR | 1.2% a partition, 0.8% top | slice 1.2004%, lookup 0.756%, top 10.675% (1.31% with the new top grid on the same layout, not a sign-off run) | slice-signoff-3, lookup-signoff-3, top-signoff-3, top-power | lookup met; slice and top open |
+| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,403, lookup 34,500 (routed), top 27,339 (placed) | slice-drt-p8, lookup-drt-p8, top-place-3 | over the estimate |
 | coverage | 90% of lines and branches | slice 99.5 and 98.5%, lookup 99.5 and 99.4%, top 99.6 and 98.8% | coverage-1 | met |
-| mutants | 26 of 30, 14 of 20 in control | lookup 27 and 19, slice 26 and 16, top 26 and 19 | lookup-signoff-2, slice-signoff-2, mutants-4 | met |
+| mutants | 26 of 30, 14 of 20 in control | lookup 27 and 19, slice 26 and 16, top 26 and 19 | lookup-signoff-2, slice-signoff-2, mutants-4; passed again in lookup-signoff-3 and slice-signoff-3 | met |
 
 ## Layout of the repository
 
@@ -120,8 +118,8 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
   (runs/top-route). The register tree spreads 410 to 456 ps once routed.
 - Top, routing: the facing pin plan (design review P8) took the global route's overflow from
   18,313 to 4,158 in a probe on clocked partition views (top-grt-9); the rest lies over the
-  lookup's east edge. The partitions are being routed again on that plan; the top then reruns
-  from its floorplan on their final views.
+  lookup's east edge. Both partitions are now routed on that plan; the top reruns from its
+  floorplan on their final views (not yet run).
 - Top, power: 10.675% static drop against 0.8%. The partitions' macro grid kept the rows' halo
   free of straps, which cut the middle channel's outer rows off, and the M7 straps over the
   partitions were sparse. The grid now has no halo there and M7 at 5.4 um: 1.31% on the same
@@ -135,18 +133,19 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 - The global router gives no capacity on the layer above a hardened block's topmost obstruction,
   so the top's global route reads the partitions as core cells (`flow/sdmx_top/route_prepare.tcl`,
   runs/top-route).
-- Slice: setup misses by 24.4 ps on one path and the static IR drop is 1.2003% against 1.2%
-  (previous layout).
+- Slice on the facing pin plan: setup -11.1 ps on two paths from the N2H select flop, hold -4.2 ps
+  on seven paths from the input upl_tx_tready, IR 1.2004% against 1.2%, nine pins up to 0.403 ns
+  of slew, scan_out[0] without a port buffer, and its wire length 3.1% over the recorded figure
+  (slice-signoff-3).
 - Lookup on the facing pin plan: setup -7.4 ps on six paths from the input lk3_n2h_req_tag[0]
-  and hold -3.3 ps on one scan path (lookup-signoff-3), for a scripted ECO.
-- Slice, previous layout: the test-mode net had slews up to 1.1 ns and 40 more pins (hold
-  buffers and long-wire drivers) were over the limit. The ECO for the previous layouts never
+  and hold -3.3 ps on one scan path (lookup-signoff-3).
+- These are for a scripted ECO on the routed partitions. The ECO of the previous layouts never
   routed (runs/partition-eco); its edits named instances of those layouts and were retired.
-- The partitions' utilization in their final databases is 51.7% and 51.0% against the 48%
-  outline target, which `make check-targets CHECK_STAGE=final` reports as missed; the target is
-  met at placement.
+- The partitions' utilization in their final databases was 51.7% and 51.0% on the previous
+  layouts (51.6% and 50.7% in the flow's reports of the new ones) against the 48% outline target,
+  which `make check-targets CHECK_STAGE=final` reports as missed; the target is met at placement.
 - The slice holds about 60,000 cells against the plan's estimate of 19,000 (`FRAMES` stays 16,
   runs/frames).
 - The two late functional changes are not started, and no spare cells are placed yet.
-- The partitions' detailed routes take 19 to 29 GB and about two hours; beside the top's
-  sign-off runs they were stopped by the kernel (runs/partition-route, runs/top-route).
+- The partitions' detailed routes take 19 to 26 GB at four threads, 93 and 157 minutes; beside
+  the top's sign-off runs they were stopped by the kernel (runs/partition-route, runs/top-route).
