@@ -182,7 +182,7 @@ $(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/droute.$(DROUTE_KEY)
 # The block's edits are placed and routed incrementally in a variant of their own, and ORFS then
 # writes the final database and GDS from it as usual. The pre-change database is kept beside.
 # The stage is mostly detailed routing, so it runs at the router's thread count.
-ECO_KEY := $(call digest,$(FINAL_KEY),flow/lib/eco.tcl flow/lib/held_input.tcl flow/$(BLOCK)/eco.tcl)
+ECO_KEY := $(call digest,$(FINAL_KEY),flow/lib/eco.tcl flow/lib/held_input.tcl flow/lib/vt_swap.tcl flow/$(BLOCK)/eco.tcl)
 ECO_RESULTS := $(BUILD)/results/asap7/$(BLOCK)/eco
 ORFS_ECO = $(ORFS_ROUTE) FLOW_VARIANT=eco NUM_CORES=$(DROUTE_THREADS)
 

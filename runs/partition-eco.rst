@@ -128,3 +128,51 @@ after the ECO   not run                                   not run
 Left open: an incremental detailed route that finishes (for example the scratch-session route
 of only the changed nets from the DEF), the slice's edits, which were never run, and the
 lookup's hold margin of 0.18 ps at FF, which any reroute near the lk3 requester inputs can take.
+
+
+Threshold-voltage swaps (lookup-eco-6, slice-eco-6)
+---------------------------------------------------
+
+The layouts on the facing pin plan left small misses in sign-off (lookup-signoff-3 and
+slice-signoff-3). Every library cell comes in three flavours (R, L and SL) whose LEF macros
+differ only in the threshold-voltage obstruction layers (``RVTN``/``SLVTN`` and so on), with the
+same outline and pins, so a swap needs no new placement or wire. ``flow/lib/vt_swap.tcl`` mends a
+setup miss by swapping the cells that drive its data path to SL, a hold miss by swapping them to
+R, and the drivers of pins over the slew limit to SL; a swap is undone where the other check's
+slack at the cell's pins falls below a margin. It reads the routed database with the flow's own
+extracted parasitics at both corners.
+
+A first run stopped with a segmentation fault in ``sta::Path::vertex``: the path objects lapse
+once timing changes, so the cells of every failing end are now listed before the first swap.
+The second left the design unrouted: ``global_route -end_incremental`` takes the wires of every
+net on a cell whose master changed, swapped ones too:
+
+::
+
+  swap: routed 1 nets without wire 0
+  no wire: net801
+  no wire: net10054
+  end: routed 0 nets without wire 2
+
+``flow/lib/eco.tcl`` therefore opens the incremental route only for edits that add, move or
+resize cells (a procedure ``eco_edits`` in the block's script); a block with swaps alone keeps
+its wires and fill, and its router report is the routed database's.
+
+============================ ============================ ============================
+figure                       sdmx_lookup                  sdmx_slice
+============================ ============================ ============================
+swaps                        76                           87
+setup at SS, flow before     +2.55 ps                     -11.14 ps
+setup at SS, flow after      +19.07 ps                    +20.13 ps
+hold at FF, flow before      -3.27 ps                     -1.59 ps
+hold at FF, flow after       +1.54 ps                     -1.59 ps
+pins over the slew limit     none before or after         9 before, 1 after
+setup, sign-off after        +10.3 ps (lookup-signoff-4)  see slice-signoff-4
+hold, sign-off after         +1.5 ps (lookup-signoff-4)   -4.2 ps (slice-signoff-4)
+============================ ============================ ============================
+
+The slice's hold misses start at the input ``upl_tx_tready``: its input buffer (BUFx2, L) has
+14.5 ps of setup slack, under the 25 ps that the script keeps, and the two gates after it are R
+already, so no swap is left; the fix needs a hold buffer and a detailed route. The last slew
+(``u_n2h_buf.tdata[29]`` D, 0.329 ns) is driven by a cell that is SL already. ``scan_out[0]``
+still has no port buffer, which also needs a new cell.

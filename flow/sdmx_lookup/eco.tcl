@@ -1,5 +1,7 @@
 # Edits of the scripted ECO on the routed partition, sourced by flow/lib/eco.tcl.
-# The edits of the first routed layout named its instances (hold buffers, long-wire drivers, a
-# port register's leaf buffer; runs/partition-eco), and those names went with the placement on
-# the facing pin plan (design review P8). The test-mode tree is built by the flow's clock stage
-# now. The edits for the new layout follow from its sign-off run; until then there are none.
+# lookup-signoff-3 left setup -7.4 ps at SS on six paths from the input lk3_n2h_req_tag[0], which
+# the flow's parasitics read as +2.5 ps, and hold -3.3 ps at FF on one scan path. Every edit is
+# a threshold-voltage swap (flow/lib/vt_swap.tcl), so no wire changes; the setup target leaves
+# room for the 10 ps between the flow's parasitics and sign-off's.
+vt_repair hold 10 40
+vt_repair setup 20 10

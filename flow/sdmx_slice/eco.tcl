@@ -1,5 +1,10 @@
 # Edits of the scripted ECO on the routed partition, sourced by flow/lib/eco.tcl.
-# The edits of the first routed layout named its instances (hold buffers, long-wire drivers, a
-# port register's leaf buffer; runs/partition-eco), and those names went with the placement on
-# the facing pin plan (design review P8). The test-mode tree is built by the flow's clock stage
-# now. The edits for the new layout follow from its sign-off run; until then there are none.
+# slice-signoff-3 left setup -11.1 ps at SS on two paths from u_n2h_buf.fifo_rd[1], hold -4.2 ps
+# at FF on seven paths from the input upl_tx_tready, and nine pins over the slew limit at SS (up
+# to 0.403 ns, the N2H gates that drive repeaters about 100 um away). Every edit is a
+# threshold-voltage swap (flow/lib/vt_swap.tcl), so no wire changes. The targets leave margin
+# for the difference between the flow's parasitics and sign-off's (hold read -1.6 ps here and
+# -4.2 ps in sign-off).
+vt_repair hold 10 25
+vt_repair_slew 10
+vt_repair setup 20 10
