@@ -302,3 +302,67 @@ The run went on into timing repair on those parasitics (2,140 endpoints to repai
 stopped before its first pass ended, since the two partitions' detailed routes beside it had
 left less than 1 GB of memory. Repair on the global route remains the next step for the
 select trees.
+
+
+Top on the partitions' final views (top-cts-8 to top-grt-13)
+-------------------------------------------------------------
+
+The top ran again from its floorplan on the routed partitions' views (bc17709 layouts), with
+the top's power grid of runs/top-power, the stitch that keeps the clk_reg chain off a
+synchroniser's first stage, and the test-mode buffer at the clock stage. Floorplan to placement
+took 8 minutes at eight threads and the clock stage 5 (top-cts-8). Its global route with the
+options of top-grt-10 (top-grt-11) ended with 6,410 overflow and read, on its own parasitics:
+
+::
+
+  == global route
+  worst slack max -1708.55
+  worst slack min -223.82
+  tns max -456775.06
+
+against -476.6 ps after the tree on the placement estimate. Design repair on the global route's
+parasitics, which the stage then ran, had reached 2,000 of 37,489 nets after 3 minutes, and the
+run was stopped.
+
+The worst paths are those of top-grt-9: the select trees of the crossbar branch inside the
+regions on M2 to M6, where their buffers, sized for the M7 estimate of ``wire_rc.tcl``, are too
+weak. ``wire_rc.tcl`` now estimates signal wires at the mean of M4 and M5 (19.8 ohm and
+0.181 fF a micron, against M7's 12.5 and 0.147) for placement and clock-stage repair. The
+partitions' views had meanwhile been written again after their threshold-voltage swaps
+(partition-eco), so two inputs changed between top-cts-8 and top-cts-9; the views moved by a few
+picoseconds at the ports, the estimate by 58% in resistance.
+
+================================= ============== ============== ==============
+figure                            top-cts-8      top-cts-9      top-grt-12
+================================= ============== ============== ==============
+wire estimate                     M7             M4/M5 mean     --
+setup WNS at placement            -562.2 ps      -512.8 ps      --
+setup WNS, slow                   -476.6 ps      -424.3 ps      -406.4 ps
+setup TNS, slow                   -247,926 ps    -99,205 ps     -207,773 ps
+hold WNS (worst corner)           -40.3 ps       -0.5 ps        -307.7 ps
+buffers                           14,193         18,312         --
+clock stage time                  4.5 min        13.9 min       --
+global route overflow             6,410 (grt-11) --             7,369
+setup WNS on the global route     -1,708.6 ps    --             -406.4 ps
+================================= ============== ============== ==============
+
+With the new estimate the global route's setup (top-grt-12) stayed within 20 ps of the clock
+stage's, where top-grt-11 lost 1.2 ns. The overflow, 5,741 of it on M6, is again over the
+lookup's east edge.
+Timing repair on the global route's parasitics (the worst fifth of 1,982 failing ends) had not
+finished its first move after 9 minutes, since each move reroutes its nets in the incremental
+global route, and top-grt-12 was stopped. The stage now repairs only when ``TOP_GRT_REPAIR`` is
+1 (off), and top-grt-13 is the same global route without it, which the detailed route takes.
+
+top-grt-13 (the same route as top-grt-12, with no repair) read setup -404.5 ps at SS and hold
+-307.7 ps at FF (2,356 ends), and the register tree's arrivals spread from 757 to 1,168 ps at SS
+(410.6 ps), against 167.3 ps after the tree. The worst hold path (``u_slice0`` to
+``u_xbar.u_out0.u_outmux.xd_tdata[108]``) has its capture clock at 950 ps at FF, where the tree
+stage gave about 570; in the expanded clock path three buffers of the register trunk take 160 to
+192 ps each at FF, mostly wire (``clkbuf_0_clk_core_regs`` 159.8 ps for 6.6 fF of load,
+``clkbuf_leaf_127_clk_core_regs`` 169.7 ps for 13.8 fF). The route guides of those clock nets
+lie in the channel east of the lookup, the overflow's place: ``clknet_3_7_0_clk_core_regs``
+holds 210 um of M6 and 134 um of M7 guides inside a box of 38 by 111 um (x 412 to 451 um), so
+it zigzags where the channel is full. The tree's wire estimate (M5) cannot see that. The next
+fix is to keep the register trunk and the crossbar's crossing wires out of that channel; it was
+not run in this session, and the detailed route went on from top-grt-13.

@@ -174,14 +174,16 @@ $(TOP_STAMPS)/cts.$(TOP_CTS_KEY): $(TOP_STAMPS)/dplace.$(TOP_DPLACE_KEY)
 # worst setup on the global route's parasitics from -1,563 to -1,058 ps (top-grt-10).
 TOP_GRT_ARGS := -congestion_iterations 12 -congestion_report_iter_step 4 -allow_congestion -verbose \
 	-resistance_aware -critical_nets_percentage 10
-TOP_GRT_KEY := $(call digest,$(TOP_CTS_KEY) $(TOP_GRT_ARGS),flow/lib/route_parasitics.tcl flow/$(TOP)/route_prepare.tcl \
+# Timing repair inside the global route stage is left off (global_route.tcl).
+TOP_GRT_REPAIR := 0
+TOP_GRT_KEY := $(call digest,$(TOP_CTS_KEY) $(TOP_GRT_ARGS) $(TOP_GRT_REPAIR),flow/lib/route_parasitics.tcl flow/$(TOP)/route_prepare.tcl \
 	flow/$(TOP)/route_restore.tcl flow/$(TOP)/global_route.tcl)
 
 top-route: $(TOP_STAMPS)/route.$(TOP_GRT_KEY)
 
 $(TOP_STAMPS)/route.$(TOP_GRT_KEY): $(TOP_STAMPS)/cts.$(TOP_CTS_KEY)
 	rm -f $(TOP_STAMPS)/route.* $(TOP_RESULTS)/5_*
-	$(TOP_ORFS_ROUTE) SDMX_GRT_ARGS='$(TOP_GRT_ARGS)' run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/global_route.tcl \
+	$(TOP_ORFS_ROUTE) SDMX_GRT_ARGS='$(TOP_GRT_ARGS)' SDMX_GRT_REPAIR=$(TOP_GRT_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/global_route.tcl \
 		RUN_LOG_NAME_STEM=5_1_grt
 	cp $(TOP_CLOCKED_SDC) $(TOP_RESULTS)/5_1_grt.sdc
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_BUILD)/global_route.odb
