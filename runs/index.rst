@@ -415,6 +415,76 @@ routed figures use extracted parasitics.
      - 4,157
      - --
      - a probe outside the make flow (its script is in the record); repair after it stopped for memory (top-route)
+   * - lookup-eco-6
+     - 9df3c56
+     - sdmx_lookup
+     - threshold-voltage swaps on the routed database, no new wire
+     - +19.1
+     - 0
+     - +16.6 SS, +1.5 FF
+     - --
+     - 0 (the routed database's)
+     - 76 swaps; sign-off setup +10.3 ps, hold +1.5 ps (partition-eco)
+   * - slice-eco-6
+     - 9df3c56
+     - sdmx_slice
+     - threshold-voltage swaps on the routed database, no new wire
+     - +20.1
+     - 0
+     - +34.9 SS, -1.6 FF
+     - --
+     - 0 (the routed database's)
+     - 87 swaps; slews over the limit 9 to 1; the input hold miss has no swap left (partition-eco)
+   * - top-cts-8
+     - 1aaf674
+     - sdmx_top
+     - floorplan to clock tree on the partitions' final views (before their swaps)
+     - -476.6
+     - -247,926
+     - -16.1 SS, -40.3 FF
+     - --
+     - --
+     - placement -562.2 ps at the M7 wire estimate; 14,193 buffers (top-route)
+   * - top-grt-11
+     - 1aaf674, with a repair step not kept
+     - sdmx_top
+     - global route on top-cts-8
+     - -1,708.6
+     - -456,775
+     - -223.8 (worst corner)
+     - 6,410
+     - --
+     - design repair on its parasitics stopped after 2,000 of 37,489 nets in 3 minutes (top-route)
+   * - top-cts-9
+     - faec05e
+     - sdmx_top
+     - floorplan to clock tree on the swapped partitions' views, signal wires estimated at the M4/M5 mean
+     - -424.3
+     - -99,205
+     - +1.9 SS, -0.5 FF
+     - --
+     - --
+     - placement -512.8 ps; 18,312 buffers; register latency spread 167 ps at SS; 13.9 minutes (top-route)
+   * - top-grt-12
+     - faec05e, with the repair on
+     - sdmx_top
+     - global route on top-cts-9, with timing repair in an incremental route
+     - -406.4
+     - -207,773
+     - -307.7 FF
+     - 7,369
+     - --
+     - repair had not ended its first move after 9 minutes; stopped (top-route)
+   * - top-grt-13
+     - faec05e
+     - sdmx_top
+     - global route on top-cts-9, no repair
+     - -404.5
+     - -202,402
+     - -130.9 SS, -307.7 FF
+     - 7,369
+     - --
+     - register latency spread 410.6 ps at SS; the register trunk zigzags in the channel east of the lookup; 6,065 of the overflow is horizontal over partitions, nearly all on the east side (top-route)
 
 Testbench and sign-off runs:
 
@@ -484,6 +554,13 @@ slice-signoff-3     bc17709      whole run on the slice routed on the facing pin
                                  the recorded figure
 top-power           1ef0f3f      the top grid's variants on top-signoff-3's layout with sign-off's own
                                  drop script: 10.675% down to 1.31% (top-power)
+lookup-signoff-4    9df3c56      whole run after the swaps: setup +10.3 ps, hold +1.5 ps; fails only
+                                 on the pending rows slack and record, under which nothing fails
+lookup-signoff-5    9df3c56      whole run with those rows removed: SIGNOFF PASS, 28 checks pass
+slice-signoff-4     9df3c56      whole run after the swaps: setup +22.3 ps; open: hold -4.2 ps at FF
+                                 (7 ends from upl_tx_tready), one slew (0.329 ns), scan_out[0] port
+                                 buffer, IR 1.2004%, record (wire length and setup changed)
+slice-signoff-5     afb3e8b      the same layout with --record: its figures written to runs/signoff.csv
 =================== ============ ======================================================================
 
 Records, one file each in this folder: slice-floorplan, uplink-gap, frames, lookup-cts (the

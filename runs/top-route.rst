@@ -366,3 +366,25 @@ holds 210 um of M6 and 134 um of M7 guides inside a box of 38 by 111 um (x 412 t
 it zigzags where the channel is full. The tree's wire estimate (M5) cannot see that. The next
 fix is to keep the register trunk and the crossbar's crossing wires out of that channel; it was
 not run in this session, and the detailed route went on from top-grt-13.
+
+Where the overflow of top-grt-13 lies, from its congestion report (sums of the overflow figures
+in 10 um bins of x; the lookup spans x 255 to 440 um, slices 0 and 2 end at 245 um, slices 1
+and 3, mirrored, start at 450 um):
+
+======================== ============================================================
+x (um)                   overflow
+======================== ============================================================
+250 to 260 (west)        63
+350 to 410               720
+410 to 440               2,178
+440 to 450 (channel)     609
+450 to 470               3,382
+other                    417
+======================== ============================================================
+
+6,065 of the 7,369 is horizontal demand in gcells with no horizontal capacity at all, that is
+over a partition, where only M7 (vertical) is free. The east side, beside the mirrored slices,
+holds nearly all of it, and the west side, with the same pin plan on unmirrored slices, 63. Why
+the router puts horizontal wires over the lookup's east third and over the mirrored slices'
+west edges was not found in this session; the mirrored pins' places against the gcell grid
+are the first suspect.
