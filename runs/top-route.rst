@@ -388,3 +388,49 @@ holds nearly all of it, and the west side, with the same pin plan on unmirrored 
 the router puts horizontal wires over the lookup's east third and over the mirrored slices'
 west edges was not found in this session; the mirrored pins' places against the gcell grid
 are the first suspect.
+
+The placement leans the same way. Standard cells of top-grt-13's database (taps and fill aside)
+by 10 um column of x: about 700 to 1,600 in each column from 240 to 340 um, 1,800 to 2,300 from
+350 to 430 um, and 2,810 in the east channel (440 to 450 um) against 737 in the west one (240 to
+250 um). What pulls the regions' logic east was not traced.
+
+Detailed route and final database (top-drt-4, top-final-2)
+-----------------------------------------------------------
+
+The detailed route on top-grt-13's guides ran its two iterations in 74 minutes at eight threads
+(24.3 GB peak) and left 44,968 violations (77,902 after the first), against 34,541 in top-drt-3,
+most of them M6 shorts and M2 to M4 end-of-line keep-outs:
+
+::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  Short                0   2967    323   2715    181   2354    139   1186    113   6181    298   1319
+  eolKeepOut           0   5533      0   3048      0   4593      0   1901      0   1828      0    888
+
+The final stage wrote the database and a GDS merged with both partitions' (after their swaps).
+On extracted parasitics the flow's report read:
+
+================================= ============== ==============
+figure                            top-final-1    top-final-2
+================================= ============== ==============
+setup WNS, slow                   -1,868.5 ps    -727.5 ps
+setup TNS, slow                   -1,276,380 ps  -392,243 ps
+hold WNS, fast                    -297.6 ps      -421.3 ps
+setup failing ends                2,688          2,455
+hold failing ends                 3,231          2,533
+register latency spread, slow     456.0 ps       563.4 ps
+markers in the flow's report      27,632         30,455
+================================= ============== ==============
+
+The layout pictures (``doc/images/sdmx_top_routed.png``, ``sdmx_top_congestion.png`` and
+``sdmx_top_clocks.png``, from ORFS's final report) show what the tables above say: the
+crossbar's logic sits in the east halves of regions A and B and in the channel east of the
+lookup, the router's markers cover that area and the east third of the lookup, and the register
+tree's trunks run down the east channel, while the regions' west halves and the west channel
+stay nearly empty. The clock enters on the west edge (``clk_core``) and runs along the channel
+between slices 0 and 2 to the lookup before it reaches them. Setup gained 1.1 ns on top-final-1,
+from the facing pin plan, the route by resistance and the wire estimate together; hold and the
+register tree's spread got worse, and both follow the clock nets' detours through that area.
+The next work is to find what pulls the logic east (the placement's pins, fences or the clock
+root), spread it over both halves of the regions, and keep the register trunk out of the east
+channel.

@@ -16,29 +16,27 @@ The routed slice partition on the facing pin plan (run slice-drt-p8): the H2N an
 SRAMs in facing pairs on the west side, the S-VID map in the middle column, and the logic toward
 the east edge, where the lookup pins (upper part) and the crossbar pins (lower part) face the
 centre column of the top.
-The top's floorplan (four slices in a 2x2 array with the lookup partition in the centre column)
-and the placed partitions are pictured in `doc/images/`.
+The top's floorplan (four slices in a 2x2 array with the lookup partition in the centre column),
+the placed partitions and the routed top (run top-final-2: layout, congestion and clock nets,
+from ORFS's final report) are pictured in `doc/images/`.
 
 **Status: not signed off.** RTL freeze is declared at commit 65f1a73; a later RTL change needs a
 reason from a report, a review or a failing test. Both partitions are routed on the facing pin
-plan of design review P8 (commit b5f54ba, flow at bc17709) with no router marker, and each has a
-GDS and a whole `signoff run` in both modes (runs slice-signoff-3 and lookup-signoff-3): 24
-checks pass at each. The test-mode slews and the lookup's port register skew of the previous
-layouts are gone; the slice misses setup by 11.1 ps on two paths, hold by 4.2 ps on seven input
-paths and its IR limit by 0.0004 points, the lookup setup by 7.4 ps and hold by 3.3 ps; their
-views in `views/` come from these layouts. The top has a routed database and a GDS merged with
-the previous partitions' (top-final-1, commit 51b10c6), still dirty: 34,541 router violations
-after two detailed-route iterations on a global route with 18,313 overflow. Its sign-off runs
-(top-signoff-1 to -3, commit 1ef0f3f) were each stopped by the kernel when the sign-off process
-reached 40 to 47 GB of the machine's 47 GB, so no whole run of the top has ended; the last one
-reported 25 checks (setup -1,868.5 ps at SS, hold -297.6 ps at FF, static drop 10.675%), and
-drc, lvs and levels were not reached. Flat timing over the three levels ran (flat-1, on the
-previous layouts): setup -2,014.8 ps, hold -327.0 ps. On the new partitions' clocked views the
-top's global route overflow fell from 18,313 to 4,158 (top-grt-9, a probe), and routing by
-resistance took its setup from -1,563 to -1,058 ps (top-grt-10); the crossbar's select trees,
-buffered at placement for M7 wires, set it (runs/top-route). The top is not yet rerun on the new
-partitions' final views. Figures come from the runs named in the table, on the commit that the
-[run table](runs/index.rst) gives for each.
+plan of design review P8 with no router marker, and their last misses were mended by a scripted
+ECO of threshold-voltage swaps that keeps every wire (runs/partition-eco, commit 9df3c56). The
+lookup is signed off: SIGNOFF PASS, 28 checks (lookup-signoff-5). The slice passes 24 checks
+and is open on hold (-4.2 ps at FF on seven paths from the input upl_tx_tready), one slew (0.329
+ns against 0.32), the port buffer of scan_out[0] and its IR limit (1.2004% against 1.2%)
+(slice-signoff-4). The top was rerun on those partitions' views from its floorplan to a routed
+database and a GDS (top-final-2, commit 48ba782): setup -727.5 ps at SS, hold -421.3 ps at FF,
+44,968 router violations after two detailed-route iterations, static drop 1.31%. Its sign-off
+run with every check but drc (top-signoff-4) was again killed by the kernel when the sign-off
+process reached 40.5 GB, after 26 of its checks had reported (19 pass; open: slack, clocks,
+electrical, ir); routing and lvs were then run apart (top-signoff-7 and -8, see the run table),
+and drc was never run on the top. Flat timing over the three levels (flat-2) reads func setup
+-970.1 ps and hold -420.4 ps. The crossbar's logic and the register tree sit in the east halves
+of the top's regions, where the routes detour (runs/top-route). Figures come from the runs named
+in the table, on the commit that the [run table](runs/index.rst) gives for each.
 
 ## Targets
 
@@ -49,9 +47,9 @@ SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup -7.4 ps (six paths), slice -11.1 ps (two paths) at sign-off; top -1,868.5 ps at sign-off, -2,014.8 ps flat, -1,563.2 ps on the facing pin plan's global route | lookup-signoff-3, slice-signoff-3, top-signoff-3, flat-1, top-grt-9, top-grt-10 | open at every level |
-| hold at FF | slack >= 0 | lookup -3.3 ps (one scan path), slice -4.2 ps (seven input paths) at sign-off; top -297.6 ps at sign-off, -327.0 ps flat | lookup-signoff-3, slice-signoff-3, top-signoff-3, flat-1 | open at every level |
-| routing | no DRC marker | slice 0, lookup 0 (both layouts) after detailed routing; top global route overflow 18,313, 34,541 violations after two detailed-route iterations; overflow 4,158 on the facing pin plan | slice-drt-3, slice-drt-p8, lookup-drt-p8, top-grt-8, top-drt-3, top-grt-9 | partitions met; top open |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps, slice +22.3 ps at sign-off after the swaps; top -727.5 ps at sign-off, -970.1 ps flat | lookup-signoff-5, slice-signoff-4, top-signoff-4, flat-2 | partitions met; top open |
+| hold at FF | slack >= 0 | lookup +1.5 ps, slice -4.2 ps (seven paths from one input) at sign-off; top -421.3 ps at sign-off, -420.4 ps flat | lookup-signoff-5, slice-signoff-4, top-signoff-4, flat-2 | lookup met; slice and top open |
+| routing | no DRC marker | slice 0, lookup 0 after detailed routing; top global route overflow 7,369, 44,968 violations after two detailed-route iterations | slice-drt-p8, lookup-drt-p8, top-grt-13, top-drt-4 | partitions met; top open |
 | workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-4 | met on RTL |
 | lookup round trip | at most 11 cycles | 8 cycles | lookup unit bench, RTL assertion | met on RTL |
 | crossbar transit | at most 6 cycles | 6 cycles, near and far | top unit bench, RTL assertions | met on RTL |
@@ -60,8 +58,8 @@ SRAMs' typical-only views are estimates.
 | top channels | at most 10 um | 9.79 to 9.98 um | top-place-1 | met at placement |
 | routing layers | partitions M6, top M7 | partitions routed to M6 | slice-signoff-2, lookup-signoff-2 | partitions met |
 | SLVT share | at most 28% at each level | slice 7.3%, lookup 12.4%, top 9.4% | slice-place-2, lookup-place-2, top-place-3 | met at placement |
-| static IR | 1.2% a partition, 0.8% top | slice 1.2004%, lookup 0.756%, top 10.675% (1.31% with the new top grid on the same layout, not a sign-off run) | slice-signoff-3, lookup-signoff-3, top-signoff-3, top-power | lookup met; slice and top open |
-| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,403, lookup 34,500 (routed), top 27,339 (placed) | slice-drt-p8, lookup-drt-p8, top-place-3 | over the estimate |
+| static IR | 1.2% a partition, 0.8% top | slice 1.2004%, lookup 0.756%, top 1.3111% (VDD) and 1.3314% (VSS) | slice-signoff-4, lookup-signoff-5, top-signoff-4 | lookup met; slice and top open |
+| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,403, lookup 34,500 (routed), top 36,090 (routed) | slice-drt-p8, lookup-drt-p8, top-final-2 | over the estimate |
 | coverage | 90% of lines and branches | slice 99.5 and 98.5%, lookup 99.5 and 99.4%, top 99.6 and 98.8% | coverage-1 | met |
 | mutants | 26 of 30, 14 of 20 in control | lookup 27 and 19, slice 26 and 16, top 26 and 19 | lookup-signoff-2, slice-signoff-2, mutants-4; passed again in lookup-signoff-3 and slice-signoff-3 | met |
 
@@ -92,7 +90,7 @@ KLayout.
 | `make check-floorplan BLOCK=...` | the floorplan and scan targets on the placed database, and the same check failing on a damaged copy |
 | `signoff run signoff/sdmx_top.toml --only bench` | the twelve runs of the testbench |
 | `make cts route droute final BLOCK=...` | the partition stages after placement: clock tree, global route, detailed route, fill and GDS |
-| `make eco BLOCK=...` | the scripted ECO on a routed partition (its edits in `flow/<block>/eco.tcl`, none for the current layouts); its incremental route did not finish on the previous layouts |
+| `make eco BLOCK=...` | the scripted ECO on a routed partition (its edits in `flow/<block>/eco.tcl`): threshold-voltage swaps that keep every wire (`flow/lib/vt_swap.tcl`), and new or resized cells in an incremental route, which did not finish on the previous layouts |
 | `make abstract`, `make views` | the partitions' LEF and Liberty views, one corner a session, from the routed databases; `views` copies them to `views/` |
 | `make top-place`, `make top` | the top's synthesis, floorplan, power grid and placement; `top` goes on through clock tree, routes, fill and GDS |
 | `make signoff` | every level from synthesis to GDS, `signoff run` at every level, the project's own checks and flat timing; runs outside CI |
@@ -101,51 +99,49 @@ KLayout.
 
 A stage reruns when the content of its inputs changes; results go to `build/`.
 `make ci` took 20 minutes in a clean clone with an empty home folder and an empty `build/`
-(commit bc17709, on seven cores beside two detailed routes).
+(commit afb3e8b, on seven cores beside the top's detailed route).
 
 ## Open
 
 Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 
-- Top, sign-off: no whole run has ended. Three runs on top-final-1 were stopped by the kernel
-  when the sign-off process reached 40.0, 43.9 and 46.7 GB (with other jobs beside it in the
-  first two); its DRC splits the top into 490 windows (34 ended in 16 minutes), and drc, lvs and
-  levels were never reached. The next run needs the machine to itself, and drc left out until
-  the rest passes.
-- Top, timing: setup -1,868.5 ps and hold -297.6 ps at sign-off. The worst paths run from a
-  slice's source valid through the crossbar's select trees, which placement repair buffered for
-  M7 wires and the router put on M2 to M6; these need repair on the global route's parasitics
-  (runs/top-route). The register tree spreads 410 to 456 ps once routed.
-- Top, routing: the facing pin plan (design review P8) took the global route's overflow from
-  18,313 to 4,158 in a probe on clocked partition views (top-grt-9); the rest lies over the
-  lookup's east edge. Both partitions are now routed on that plan; the top reruns from its
-  floorplan on their final views (not yet run).
-- Top, power: 10.675% static drop against 0.8%. The partitions' macro grid kept the rows' halo
-  free of straps, which cut the middle channel's outer rows off, and the M7 straps over the
-  partitions were sparse. The grid now has no halo there and M7 at 5.4 um: 1.31% on the same
-  layout (runs/top-power), still over 0.8%.
-- Top, electrical and scan: the test-mode net had slews up to 4.85 ns and the clk_reg chain
-  ended on a synchroniser's first stage; the flow now buffers the test-mode net at every level
-  and the stitch moves such a flop off the chain's end, neither yet in a top layout.
-- Flat timing (flat-1) left 5,395 drivers without parasitics; by count they match the nets that
+- Top, sign-off: no whole run has ended. The run on top-final-2 with every check but drc
+  (top-signoff-4) was killed by the kernel after 26 minutes, when the sign-off process grew from
+  21 to 40.5 GB within a minute, as three runs on the first layout were. Its 26 reported checks
+  stand; routing and lvs were run apart (top-signoff-7, -8), mutants, levels, goals, faults and
+  record in a run of their own (top-signoff-6, where goals has no bench figure to read and record
+  none to compare). drc has never run on the top: its 490 windows took 16 minutes for 34.
+- Top, timing: setup -727.5 ps at SS and hold -421.3 ps at FF at sign-off; the register tree
+  spreads 563 ps once routed, against 167 ps after the tree stage. The crossbar's logic lies in
+  the east halves of regions A and B and in the channel east of the lookup, the routes and the
+  register trunk detour there, and 6,065 of the global route's 7,369 overflow is horizontal
+  demand over the partitions on that side (runs/top-route). What pulls the logic east is not yet
+  traced; spreading it over both halves and keeping the trunk out of the east channel is the next
+  work. The wire estimate at the M4/M5 mean for placement repair took the global route's setup
+  from -1,708.6 to -404.5 ps (top-grt-11, top-grt-13). Timing repair on the global route's
+  parasitics is too slow in an incremental route and is left off.
+- Top, routing: 44,968 router violations after two iterations (top-drt-4), mostly M6 shorts and
+  M2 to M4 end-of-line keep-outs, in the same east area.
+- Top, power: 1.3111% (VDD) and 1.3314% (VSS) static drop against 0.8%, worst over slice 1, with
+  the grid of runs/top-power (10.675% on the first layout).
+- Top, electrical: 3,845 pins over the slew limit (worst 2.19 ns at crossbar mux inputs) and 77
+  drivers over their capacitance limit, mostly output port buffers (108.6 fF against 92.16 fF).
+- Flat timing (flat-2) left 4,775 drivers without parasitics; by count they match the nets that
   cross a partition pin, whose SPEF halves the session does not join (not proven), so those
   nets' wire delay is missing from its figures.
 - The global router gives no capacity on the layer above a hardened block's topmost obstruction,
   so the top's global route reads the partitions as core cells (`flow/sdmx_top/route_prepare.tcl`,
   runs/top-route).
-- Slice on the facing pin plan: setup -11.1 ps on two paths from the N2H select flop, hold -4.2 ps
-  on seven paths from the input upl_tx_tready, IR 1.2004% against 1.2%, nine pins up to 0.403 ns
-  of slew, scan_out[0] without a port buffer, and its wire length 3.1% over the recorded figure
-  (slice-signoff-3).
-- Lookup on the facing pin plan: setup -7.4 ps on six paths from the input lk3_n2h_req_tag[0]
-  and hold -3.3 ps on one scan path (lookup-signoff-3).
-- These are for a scripted ECO on the routed partitions. The ECO of the previous layouts never
-  routed (runs/partition-eco); its edits named instances of those layouts and were retired.
-- The partitions' utilization in their final databases was 51.7% and 51.0% on the previous
-  layouts (51.6% and 50.7% in the flow's reports of the new ones) against the 48% outline target,
-  which `make check-targets CHECK_STAGE=final` reports as missed; the target is met at placement.
+- Slice: hold -4.2 ps at FF on seven paths from the input upl_tx_tready, whose input buffer keeps
+  14.5 ps of setup slack and whose two gates are R already, so no swap is left; one slew of
+  0.329 ns under an SL driver; scan_out[0] without a port buffer; IR 1.2004% against 1.2%. The
+  first three need a new or larger cell and an incremental detailed route, which did not finish
+  on the previous layouts (runs/partition-eco).
+- The partitions' utilization in their final databases is about 51% against the 48% outline
+  target, which `make check-targets CHECK_STAGE=final` reports as missed; the target is met at
+  placement.
 - The slice holds about 60,000 cells against the plan's estimate of 19,000 (`FRAMES` stays 16,
   runs/frames).
 - The two late functional changes are not started, and no spare cells are placed yet.
-- The partitions' detailed routes take 19 to 26 GB at four threads, 93 and 157 minutes; beside
-  the top's sign-off runs they were stopped by the kernel (runs/partition-route, runs/top-route).
+- Memory binds this machine: the partitions' detailed routes take 19 to 26 GB at four threads,
+  the top's 24 GB at eight, and the top's sign-off process reaches 40 GB.
