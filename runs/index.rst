@@ -485,6 +485,26 @@ routed figures use extracted parasitics.
      - 7,369
      - --
      - register latency spread 410.6 ps at SS; the register trunk zigzags in the channel east of the lookup; 6,065 of the overflow is horizontal over partitions, nearly all on the east side (top-route)
+   * - top-drt-4
+     - faec05e
+     - sdmx_top
+     - detailed route (two iterations) and fill on top-grt-13
+     - -727.5
+     - -392,243
+     - -276.0 SS, -421.3 FF
+     - --
+     - 77,902 after the first iteration, 44,968 after the second
+     - 74 minutes at eight threads, 24.3 GB; register latency spread 563 ps at SS (top-route)
+   * - top-final-2
+     - faec05e
+     - sdmx_top
+     - fill, final database, GDS
+     - -727.5
+     - -392,243
+     - -421.3 FF
+     - --
+     - 30,455 in the flow's report
+     - extracted parasitics; GDS merged with both partitions' after their swaps; pictures doc/images/sdmx_top_routed.png, sdmx_top_congestion.png, sdmx_top_clocks.png
 
 Testbench and sign-off runs:
 
@@ -561,6 +581,27 @@ slice-signoff-4     9df3c56      whole run after the swaps: setup +22.3 ps; open
                                  (7 ends from upl_tx_tready), one slew (0.329 ns), scan_out[0] port
                                  buffer, IR 1.2004%, record (wire length and setup changed)
 slice-signoff-5     afb3e8b      the same layout with --record: its figures written to runs/signoff.csv
+top-signoff-4       48ba782      every check but drc on top-final-2; killed by the kernel after 26
+                                 minutes (sign-off process 40.5 GB); 26 checks reported: 19 pass,
+                                 crossings passes (its pending row to be removed), open: slack
+                                 (setup -727.5 ps SS, hold -421.3 ps FF), clocks (port skew
+                                 312.1 ps), electrical (3,845 slew pins, 77 capacitance), ir
+                                 (1.3111% VDD, 1.3314% VSS); routing, lvs, levels, mutants, goals,
+                                 faults and record not reached
+top-signoff-6       48ba782      mutants, levels, goals, faults and record on top-final-2: mutants
+                                 pass; levels open on the slice; goals and record have no figures
+                                 in a run without the bench
+flat-2              48ba782      flat timing on top-signoff-4, slice-signoff-4 and lookup-signoff-4:
+                                 func setup -970.1 ps (SS), hold -420.4 ps (FF); shift setup met,
+                                 hold -327.0 ps (FF); 4,775 drivers without parasitics
+top-signoff-7       bacaa98      routing alone on top-final-2: 37 of 41 rule groups fail (5,536 M2
+                                 end-of-line keep-outs the most); 13 minutes, the sign-off process at
+                                 most 4.2 GB in 30-second samples
+checks-final-2      bacaa98      the project's scan check on the final databases of all three levels:
+                                 every chain shifts (twelve at the top, 202 to 7,886 flops), and the
+                                 damaged copies fail; targets on the same databases: SLVT 6.9%,
+                                 11.5% and 7.8%, channels 9.77 to 9.98 um, utilization 51.9% and
+                                 51.1% against 48 +/- 2% (missed, as in checks-final-1)
 =================== ============ ======================================================================
 
 Records, one file each in this folder: slice-floorplan, uplink-gap, frames, lookup-cts (the

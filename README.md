@@ -53,11 +53,11 @@ SRAMs' typical-only views are estimates.
 | workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-4 | met on RTL |
 | lookup round trip | at most 11 cycles | 8 cycles | lookup unit bench, RTL assertion | met on RTL |
 | crossbar transit | at most 6 cycles | 6 cycles, near and far | top unit bench, RTL assertions | met on RTL |
-| slice outline | 3:2 at 48% | 1.50 at 48.2% (232.9 x 155.5 um) at placement, 51.7% in the final database | slice-place-2, checks-final-1 | met at placement |
-| lookup outline | square at 48% | 1.00 at 48.4% (183.3 x 183.3 um) at placement, 51.0% in the final database | lookup-place-2, checks-final-1 | met at placement |
-| top channels | at most 10 um | 9.79 to 9.98 um | top-place-1 | met at placement |
+| slice outline | 3:2 at 48% | 1.50 at 48.2% (232.9 x 155.5 um) at placement, 51.9% in the final database | slice-place-2, checks-final-2 | met at placement |
+| lookup outline | square at 48% | 1.00 at 48.4% (183.3 x 183.3 um) at placement, 51.1% in the final database | lookup-place-2, checks-final-2 | met at placement |
+| top channels | at most 10 um | 9.77 to 9.98 um in the final database | checks-final-2 | met |
 | routing layers | partitions M6, top M7 | partitions routed to M6 | slice-signoff-2, lookup-signoff-2 | partitions met |
-| SLVT share | at most 28% at each level | slice 7.3%, lookup 12.4%, top 9.4% | slice-place-2, lookup-place-2, top-place-3 | met at placement |
+| SLVT share | at most 28% at each level | slice 6.9%, lookup 11.5%, top 7.8% in the final databases | checks-final-2 | met |
 | static IR | 1.2% a partition, 0.8% top | slice 1.2004%, lookup 0.756%, top 1.3111% (VDD) and 1.3314% (VSS) | slice-signoff-4, lookup-signoff-5, top-signoff-4 | lookup met; slice and top open |
 | cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,403, lookup 34,500 (routed), top 36,090 (routed) | slice-drt-p8, lookup-drt-p8, top-final-2 | over the estimate |
 | coverage | 90% of lines and branches | slice 99.5 and 98.5%, lookup 99.5 and 99.4%, top 99.6 and 98.8% | coverage-1 | met |
