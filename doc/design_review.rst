@@ -243,3 +243,22 @@ Specification work
        slice pin of another kind faces the lookup.
      - top floorplan (check in flow/sdmx_top/floorplan.tcl); top global route with the
        partitions' clocked views (top-grt-9)
+   * - P9
+     - The top's placement and clock-stage repair estimated signal wires at M7's resistance,
+       while the router puts the crossbar's select-tree branches inside the regions on M2 to
+       M6. The buffers sized for M7 were too weak for the routed wires, and setup fell from
+       -476.6 ps after the tree to -1,708.6 ps on the global route's parasitics.
+     - serious
+     - The top's wire estimate for repair is the mean of M4 and M5
+       (``flow/sdmx_top/wire_rc.tcl``); the global route then read -404.5 ps.
+     - top-grt-11 and top-grt-13 (runs/top-route)
+   * - P10
+     - The top's crossbar logic and its register tree's trunks sit in the east halves of
+       regions A and B and in the channel east of the lookup; the routes and the clock nets
+       detour there, the register tree spreads 563 ps once routed (167 ps after the tree), and
+       6,065 of the global route's 7,369 overflow is horizontal demand over the partitions on
+       that side.
+     - serious
+     - None yet: what pulls the logic east is not traced. Open in the pending list (top slack,
+       clocks, routing).
+     - top-grt-13, top-final-2, top-signoff-4 (runs/top-route, doc/images/sdmx_top_congestion.png)

@@ -597,6 +597,9 @@ flat-2              48ba782      flat timing on top-signoff-4, slice-signoff-4 a
 top-signoff-7       bacaa98      routing alone on top-final-2: 37 of 41 rule groups fail (5,536 M2
                                  end-of-line keep-outs the most); 13 minutes, the sign-off process at
                                  most 4.2 GB in 30-second samples
+top-signoff-8       79cd2a0      lvs alone on top-final-2: 6 of 7 items pass, 501 shorts (VDD to VSS
+                                 among them) from the router's shorts; 35 minutes, the sign-off
+                                 process at most 41.5 GB in 30-second samples
 checks-final-2      bacaa98      the project's scan check on the final databases of all three levels:
                                  every chain shifts (twelve at the top, 202 to 7,886 flops), and the
                                  damaged copies fail; targets on the same databases: SLVT 6.9%,

@@ -167,7 +167,7 @@ setup at SS, flow after      +19.07 ps                    +20.13 ps
 hold at FF, flow before      -3.27 ps                     -1.59 ps
 hold at FF, flow after       +1.54 ps                     -1.59 ps
 pins over the slew limit     none before or after         9 before, 1 after
-setup, sign-off after        +10.3 ps (lookup-signoff-4)  see slice-signoff-4
+setup, sign-off after        +10.3 ps (lookup-signoff-4)  +22.3 ps (slice-signoff-4)
 hold, sign-off after         +1.5 ps (lookup-signoff-4)   -4.2 ps (slice-signoff-4)
 ============================ ============================ ============================
 

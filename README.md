@@ -28,15 +28,17 @@ lookup is signed off: SIGNOFF PASS, 28 checks (lookup-signoff-5). The slice pass
 and is open on hold (-4.2 ps at FF on seven paths from the input upl_tx_tready), one slew (0.329
 ns against 0.32), the port buffer of scan_out[0] and its IR limit (1.2004% against 1.2%)
 (slice-signoff-4). The top was rerun on those partitions' views from its floorplan to a routed
-database and a GDS (top-final-2, commit 48ba782): setup -727.5 ps at SS, hold -421.3 ps at FF,
-44,968 router violations after two detailed-route iterations, static drop 1.31%. Its sign-off
-run with every check but drc (top-signoff-4) was again killed by the kernel when the sign-off
-process reached 40.5 GB, after 26 of its checks had reported (19 pass; open: slack, clocks,
-electrical, ir); routing and lvs were then run apart (top-signoff-7 and -8, see the run table),
-and drc was never run on the top. Flat timing over the three levels (flat-2) reads func setup
--970.1 ps and hold -420.4 ps. The crossbar's logic and the register tree sit in the east halves
-of the top's regions, where the routes detour (runs/top-route). Figures come from the runs named
-in the table, on the commit that the [run table](runs/index.rst) gives for each.
+database and a GDS (top-final-2, flow at commit faec05e): setup -727.5 ps at SS, hold -421.3 ps
+at FF, 44,968 router violations after two detailed-route iterations, static drop 1.31%. Its
+sign-off run with every check but drc (top-signoff-4) was killed by the kernel at 40.5 GB after
+26 checks had reported (19 pass; open: slack, clocks, electrical, ir). The rest ran apart:
+routing fails 37 of 41 rule groups (top-signoff-7), lvs finds 501 shorts from the router's
+(top-signoff-8, 41.5 GB for lvs alone), mutants pass and levels waits on the slice
+(top-signoff-6); drc has never run on the top, and no whole top run has ended. Flat timing over
+the three levels (flat-2) reads func setup -970.1 ps and hold -420.4 ps. The crossbar's logic and
+the register tree sit in the east halves of the top's regions, where the routes detour
+(runs/top-route). Figures come from the runs named in the table, on the commit that the
+[run table](runs/index.rst) gives for each.
 
 ## Targets
 
@@ -110,7 +112,9 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
   21 to 40.5 GB within a minute, as three runs on the first layout were. Its 26 reported checks
   stand; routing and lvs were run apart (top-signoff-7, -8), mutants, levels, goals, faults and
   record in a run of their own (top-signoff-6, where goals has no bench figure to read and record
-  none to compare). drc has never run on the top: its 490 windows took 16 minutes for 34.
+  none to compare). lvs alone held up to 41.5 GB, so a whole run did not fit this machine's
+  47 GB; whether a layout without the shorts needs less was not tried. drc has never run on the
+  top: its 490 windows took 16 minutes for 34.
 - Top, timing: setup -727.5 ps at SS and hold -421.3 ps at FF at sign-off; the register tree
   spreads 563 ps once routed, against 167 ps after the tree stage. The crossbar's logic lies in
   the east halves of regions A and B and in the channel east of the lookup, the routes and the
@@ -121,7 +125,8 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
   from -1,708.6 to -404.5 ps (top-grt-11, top-grt-13). Timing repair on the global route's
   parasitics is too slow in an incremental route and is left off.
 - Top, routing: 44,968 router violations after two iterations (top-drt-4), mostly M6 shorts and
-  M2 to M4 end-of-line keep-outs, in the same east area.
+  M2 to M4 end-of-line keep-outs, in the same east area; sign-off fails 37 of 41 rule groups
+  (top-signoff-7), and lvs traces 501 shorts, VDD to VSS among them (top-signoff-8).
 - Top, power: 1.3111% (VDD) and 1.3314% (VSS) static drop against 0.8%, worst over slice 1, with
   the grid of runs/top-power (10.675% on the first layout).
 - Top, electrical: 3,845 pins over the slew limit (worst 2.19 ns at crossbar mux inputs) and 77
