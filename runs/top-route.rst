@@ -434,3 +434,9 @@ register tree's spread got worse, and both follow the clock nets' detours throug
 The next work is to find what pulls the logic east (the placement's pins, fences or the clock
 root), spread it over both halves of the regions, and keep the register trunk out of the east
 channel.
+
+A read-only probe on top-final-2's global placement (``3_3_place_gp.odb``) found the top's ports
+balanced (1,396 west of the lookup's middle, 1,286 east) and the cells named after each crossbar
+output at a mean x of 333 to 353 um for outputs 0, 2, 4 and 6 and 374 to 401 um for outputs 1,
+3, 5 and 7, the regions' middle being 347.5 um. Most of the crossbar's gates carry no module
+name after synthesis, so this covers about 2,200 cells; it does not yet say what pulls the rest.
