@@ -31,7 +31,8 @@ ns against 0.32), the port buffer of scan_out[0] and its IR limit (1.2004% again
 database and a GDS (top-final-2, flow at commit faec05e): setup -727.5 ps at SS, hold -421.3 ps
 at FF, 44,968 router violations after two detailed-route iterations, static drop 1.31%. Its
 sign-off run with every check but drc (top-signoff-4) was killed by the kernel at 40.5 GB after
-26 checks had reported (19 pass; open: slack, clocks, electrical, ir). The rest ran apart:
+26 checks had reported: 19 pass, 2 are not applicable, crossings failed only on its
+pending row, since removed, and slack, clocks, electrical and ir are open. The rest ran apart:
 routing fails 37 of 41 rule groups (top-signoff-7), lvs finds 501 shorts from the router's
 (top-signoff-8, 41.5 GB for lvs alone), mutants pass and levels waits on the slice
 (top-signoff-6); drc has never run on the top, and no whole top run has ended. Flat timing over
@@ -100,8 +101,8 @@ KLayout.
 | `make xcheck scan-check check-targets` | the project's own checks: four-state simulation after reset, scan shift through every chain of every level, SLVT, outline and channel targets |
 
 A stage reruns when the content of its inputs changes; results go to `build/`.
-`make ci` took 20 minutes in a clean clone with an empty home folder and an empty `build/`
-(commit afb3e8b, on seven cores beside the top's detailed route).
+`make ci` took 19 to 21 minutes in clean clones with an empty home folder and an empty `build/`
+(commits afb3e8b, 79cd2a0 and 8a63f01, on seven cores).
 
 ## Open
 
