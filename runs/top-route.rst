@@ -365,7 +365,7 @@ lie in the channel east of the lookup, the overflow's place: ``clknet_3_7_0_clk_
 holds 210 um of M6 and 134 um of M7 guides inside a box of 38 by 111 um (x 412 to 451 um), so
 it zigzags where the channel is full. The tree's wire estimate (M5) cannot see that. The next
 fix is to keep the register trunk and the crossbar's crossing wires out of that channel; it was
-not run in this session, and the detailed route went on from top-grt-13.
+not run, and the detailed route went on from top-grt-13.
 
 Where the overflow of top-grt-13 lies, from its congestion report (sums of the overflow figures
 in 10 um bins of x; the lookup spans x 255 to 440 um, slices 0 and 2 end at 245 um, slices 1
@@ -386,7 +386,7 @@ other                    417
 over a partition, where only M7 (vertical) is free. The east side, beside the mirrored slices,
 holds nearly all of it, and the west side, with the same pin plan on unmirrored slices, 63. Why
 the router puts horizontal wires over the lookup's east third and over the mirrored slices'
-west edges was not found in this session; the mirrored pins' places against the gcell grid
+west edges was not found; the mirrored pins' places against the gcell grid
 are the first suspect.
 
 The placement leans the same way. Standard cells of top-grt-13's database (taps and fill aside)
