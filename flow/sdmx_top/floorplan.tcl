@@ -168,22 +168,66 @@ if {$worst_offset > 0.2 || [llength $outside]} {
 
 # Flops keep their unit's name, so they are assigned by name. The outputs of lanes and uplinks
 # 0 and 1, the register block, the notice FIFO and the resets go to region A, those of 2 and 3
-# to region B. Region B has its own core reset flop, and slices 2 and 3 their own reset and
-# scan pipeline flops there.
+# to region B. Region B has its own core reset flop, and slices 2 and 3 their own reset there.
 set members [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] isBlock]} {
     continue
   }
-  if {[regexp {^u_xbar\.u_out[2367]\.} $name] || [regexp {^u_reset\.(core_rst_q\[1\]|partition_rst_n\[[23]\])} $name] ||
-      [regexp {^u_scan_pipe\.(chain_in|scan_out)\[[4-7]\]} $name]} {
+  if {[regexp {^u_xbar\.u_out[2367]\.} $name] || [regexp {^u_reset\.(core_rst_q\[1\]|partition_rst_n\[[23]\])} $name]} {
     dict set members $inst B
-  } elseif {[regexp {^u_xbar\.u_out[0145]\.} $name] || [regexp {^u_(regs|core_regs|notice_fifo|reset|scan_pipe)\.} $name]} {
+  } elseif {[regexp {^u_xbar\.u_out[0145]\.} $name] || [regexp {^u_(regs|core_regs|notice_fifo|reset)\.} $name]} {
     dict set members $inst A
   }
 }
 set named [dict size $members]
+
+# scan pipeline
+# The scan pipeline's flops stand between a partition's scan pin and a port on the west edge.
+# Fenced in region A, chains 8 and 9 ran from there over the lookup to a port buffer in region B
+# and on to the west edge, 816 ps against 470 at placement. Left out of the regions, they were
+# placed over the lookup and moved to its edges. These flops, and the gates that touch nothing
+# else, go to region P at the west end of the middle channel, beside the scan ports, and the
+# partitions' scan pins have a whole cycle to reach them.
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {[string match u_scan_pipe.* [$inst getName]]} {
+    dict set free $inst 1
+  }
+}
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $free $inst] || [dict exists $members $inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set alone 1
+    set touches 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst || [[$neighbour getMaster] isBlock]} {
+          continue
+        }
+        if {[dict exists $free $neighbour]} {
+          set touches 1
+        } else {
+          set alone 0
+        }
+      }
+    }
+    if {$alone && $touches} {
+      dict set free $inst 1
+      set grown 1
+    }
+  }
+}
 
 # Gates lost their names in flat synthesis. A gate joins the region that most of its loads
 # are in, which pulls each output's mux and arbiter logic back from its flops, until no gate
@@ -214,7 +258,7 @@ foreach loads_only {1 0} {
   while {$passes < 100} {
     set changed 0
     foreach inst [$block getInsts] {
-      if {[dict exists $members $inst] || [[$inst getMaster] isBlock]} {
+      if {[dict exists $members $inst] || [dict exists $free $inst] || [[$inst getMaster] isBlock]} {
         continue
       }
       set votes [region_votes $inst $members $loads_only]
@@ -234,10 +278,15 @@ foreach loads_only {1 0} {
 }
 set left 0
 foreach inst [$block getInsts] {
-  if {![dict exists $members $inst] && ![[$inst getMaster] isBlock]} {
+  if {![dict exists $members $inst] && ![dict exists $free $inst] && ![[$inst getMaster] isBlock]} {
     dict set members $inst A
     incr left
   }
+}
+
+dict set region_boxes P [list [lindex [core_box] 0] [expr {$s0_y1 + $halo_y}] [expr {$s0_x0 + 40}] [expr {$s2_y0 - $halo_y}]]
+dict for {inst member} $free {
+  dict set members $inst P
 }
 
 set dbu [$block getDbUnitsPerMicron]
@@ -257,4 +306,4 @@ dict for {name corners} $region_boxes {
   }
   puts [format "region %s %.1f %.1f %.1f %.1f um: %d cells" $name $x0 $y0 $x1 $y1 $count]
 }
-puts "regions: $named cells by name, $left left over, the rest by neighbours in $passes passes"
+puts "regions: $named cells by name, $left left over, the rest by neighbours in $passes passes, [dict size $free] in region P"

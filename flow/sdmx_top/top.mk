@@ -27,6 +27,10 @@ view = taskset -c $(TOP_CPUS) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 
 abstract: $(VIEW_FILES)
 
+# The partitions' databases are found through the pattern rule below, so make would count them
+# as intermediate files and delete them after a run given -o for them.
+.SECONDARY: $(foreach block,sdmx_slice sdmx_lookup,build/$(block)/$(PARTITION_STAGE).odb)
+
 # Each corner's view is written in a session of its own.
 $(VIEWS)/%.lef $(VIEWS)/%_slow.lib $(VIEWS)/%_typical.lib $(VIEWS)/%_fast.lib: build/%/$(PARTITION_STAGE).odb \
 		flow/lib/abstract.tcl flow/lib/abstract.sdc flow/sdc/%.func.sdc
@@ -77,7 +81,12 @@ $(TOP_STAMPS)/synth.$(TOP_SYNTH_KEY):
 # floorplan, taps and power grid
 TOP_FLOORPLAN_INPUTS := flow/$(TOP)/setup.tcl flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl \
 	flow/lib/floorplan.tcl flow/lib/tapcell.tcl flow/lib/scan.tcl
-TOP_FLOORPLAN_KEY := $(call digest,$(TOP_SYNTH_KEY) $(THREADS),$(TOP_FLOORPLAN_INPUTS) $(VIEW_FILES))
+# The buffer trees that synthesis builds for the crossbar's select nets ignore where their loads
+# lie: the region votes then put the trees' levels in alternate regions, and the worst placed path
+# (top-cts-9) crossed the lookup four times through them. They are removed before the floorplan
+# assigns regions, and placement repair builds the trees on placed cells.
+TOP_REMOVE_ABC_BUFFERS := 1
+TOP_FLOORPLAN_KEY := $(call digest,$(TOP_SYNTH_KEY) $(THREADS) $(TOP_REMOVE_ABC_BUFFERS),$(TOP_FLOORPLAN_INPUTS) $(VIEW_FILES))
 
 top-floorplan: $(TOP_STAMPS)/floorplan.$(TOP_FLOORPLAN_KEY)
 
@@ -85,7 +94,7 @@ $(TOP_STAMPS)/floorplan.$(TOP_FLOORPLAN_KEY): $(TOP_STAMPS)/synth.$(TOP_SYNTH_KE
 	rm -f $(TOP_STAMPS)/floorplan.*
 	$(TOP_ORFS) do-1_synth
 	cp flow/$(TOP)/flow.sdc $(TOP_RESULTS)/1_synth.sdc
-	$(TOP_ORFS) do-floorplan
+	$(TOP_ORFS) REMOVE_ABC_BUFFERS=$(TOP_REMOVE_ABC_BUFFERS) do-floorplan
 	cp flow/$(TOP)/flow.sdc $(TOP_RESULTS)/2_1_floorplan.sdc
 	cp flow/$(TOP)/flow.sdc $(TOP_RESULTS)/2_floorplan.sdc
 	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/floorplan.odb
