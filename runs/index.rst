@@ -505,6 +505,66 @@ routed figures use extracted parasitics.
      - --
      - 30,455 in the flow's report
      - extracted parasitics; GDS merged with both partitions' after their swaps; pictures doc/images/sdmx_top_routed.png, sdmx_top_congestion.png, sdmx_top_clocks.png
+   * - slice-eco-7
+     - trial
+     - sdmx_slice
+     - threshold-voltage swaps with a recovery pass within 25 um of the channel table SRAM
+     - +14.8
+     - 0
+     - +2.1 FF
+     - --
+     - 0 (the routed database's)
+     - 1,539 swaps, 1,449 of them in the pass; 30 uW less power; drop 1.2003% by sign-off's scripts; not kept (partition-eco)
+   * - slice-eco-8
+     - trial
+     - sdmx_slice
+     - slice-eco-9's swaps, a BUFx5 slew driver and a scan_out[0] port buffer, incremental detailed route
+     - --
+     - --
+     - --
+     - --
+     - 347 at 40% of the first iteration
+     - 189 nets rerouted; stopped after 21 minutes of routing at 25 GB, beside a sign-off run (partition-eco)
+   * - slice-eco-9
+     - 5fd1a24
+     - sdmx_slice
+     - threshold-voltage swaps on the routed database, no new wire
+     - +12.7
+     - 0
+     - +34.9 SS, +3.8 FF
+     - --
+     - 0 (the routed database's)
+     - 90 swaps: input421 to R and two leaf buffers to SL for the input hold miss; sign-off hold +1.2 ps, setup +20.0 ps (slice-signoff-6, partition-eco)
+   * - slice-eco-10
+     - trial
+     - sdmx_slice
+     - as slice-eco-8, with the router stopped after its first iteration
+     - --
+     - --
+     - --
+     - --
+     - 347 at 50% of the first iteration
+     - DRT-1231 on the SE pin of u_host_tx.g_row[14].data[59] after 32 minutes of pin access and routing (partition-eco)
+   * - slice-eco-11
+     - 5fd1a24
+     - sdmx_slice
+     - slice-eco-9 again from the committed script
+     - +12.7
+     - 0
+     - +34.9 SS, +3.8 FF
+     - --
+     - 0 (the routed database's)
+     - the same 90 swaps and figures; the database of slice-signoff-7
+   * - slice-eco-12
+     - trial
+     - sdmx_slice
+     - as slice-eco-10, with the scan-enable net net9620 rerouted too
+     - --
+     - --
+     - --
+     - --
+     - 349 at 40% of the first iteration
+     - 190 nets rerouted; killed by the kernel at 25.9 GB after 15 minutes of routing, when another detailed route started (partition-eco)
 
 Testbench and sign-off runs:
 
@@ -605,6 +665,13 @@ checks-final-2      bacaa98      the project's scan check on the final databases
                                  damaged copies fail; targets on the same databases: SLVT 6.9%,
                                  11.5% and 7.8%, channels 9.77 to 9.98 um, utilization 51.9% and
                                  51.1% against 48 +/- 2% (missed, as in checks-final-1)
+slice-signoff-6     5fd1a24      whole run on slice-eco-9: hold +1.2 ps at FF and setup +20.0 ps at SS,
+                                 25 checks pass; fails only on the pending row slack, under which
+                                 nothing fails; open: electrical (one slew, scan_out[0] port buffer)
+                                 and ir (1.2004%)
+slice-signoff-7     cce0dfc      whole run on slice-eco-11 with the slack row removed: SIGNOFF OPEN, 26
+                                 checks pass; open: electrical (slew 0.329 ns, scan_out[0] port
+                                 buffer) and ir (1.2004%); no --record run, since it did not pass
 =================== ============ ======================================================================
 
 Records, one file each in this folder: slice-floorplan, uplink-gap, frames, lookup-cts (the

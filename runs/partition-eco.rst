@@ -176,3 +176,160 @@ The slice's hold misses start at the input ``upl_tx_tready``: its input buffer (
 already, so no swap is left; the fix needs a hold buffer and a detailed route. The last slew
 (``u_n2h_buf.tdata[29]`` D, 0.329 ns) is driven by a cell that is SL already. ``scan_out[0]``
 still has no port buffer, which also needs a new cell.
+
+
+Input hold, slew, port buffer and supply drop (slice-eco-7 to slice-eco-12)
+---------------------------------------------------------------------------
+
+slice-signoff-4 left four small misses on the slice:
+
+* hold -4.2 ps at FF on seven ends from the input ``upl_tx_tready``, in func and shift,
+* a slew of 0.329 ns against 0.32 ns at ``u_n2h_buf.tdata[29]`` D at SS,
+* no port buffer between ``scan_out[0]`` and the last flop of its chain,
+* a VDD drop of 1.2004% against 1.2% at the channel table SRAM ``u_tables.u_chan_table.u_mem``.
+
+Candidate swaps were timed apart from the flow in OpenSTA, with sign-off's libraries,
+constraints and SPEF of slice-signoff-4, one corner to a session as sign-off reads them.
+A swap keeps every wire, so that SPEF still holds for the swapped layout.
+The drop was measured in the same way with sign-off's own power and drop scripts, which give
+8.403 mV (1.2004%) on slice-signoff-4's layout, exactly as sign-off did.
+
+Hold
+~~~~
+
+The seven paths run from ``input421`` (BUFx2, L) through ``_68324_`` (OR2x2, R) and an AO21x1
+(R) to ``u_upl_tx`` flops, so the input buffer is the only cell left to slow.
+``vt_repair hold 10 25`` refused it because its setup path to ``u_upl_tx.upl_tx_tuser`` falls to
+12.6 ps on the flow's parasitics after the swap.
+The flow reads that path low (sign-off gives 20.0 ps in slice-signoff-6), so a second hold pass
+with a 10 ps margin now takes the swap:
+
+::
+
+  vt_repair hold round 1: 7 ends under 10 ps
+    input421          BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R (max slack 23.1 -> 12.6 ps)
+
+The swap alone gains 2.8 ps at FF.
+The two leaf buffers that clock the seven flops (``clkbuf_leaf_279_clk_regs`` and
+``clkbuf_leaf_280_clk_regs``) are therefore swapped from L to SL, which clocks their 39 flops
+2.9 ps earlier at FF.
+Those flops keep at least 36 ps of setup at SS.
+
+========================================================== ===================
+swaps, timed on slice-signoff-4's SPEF                     hold at FF (ps)
+========================================================== ===================
+none                                                       -4.2
+``input421`` to R                                          -1.4
+``input421`` and the seven flops to R                      -0.7
+``input421`` to R, both leaf buffers to SL                 +1.2
+the same, and the seven flops to R                         +1.3
+========================================================== ===================
+
+The OpenSTA session applied the swaps after reading the constraints, so its input delays kept
+the mean clock arrival of the old layout.
+Sign-off reads the constraints on the swapped layout, and its ``upl_tx_tuser`` path came out at
+20.0 ps instead of the session's 23.6 ps.
+The hold figure agreed to 0.01 ps.
+
+Slew and port buffer
+~~~~~~~~~~~~~~~~~~~~
+
+The slew driver ``place7575`` (BUFx3, SL) stands 141 um from the flop and drives 42 fF of wire,
+which sets most of the slew (0.159 ns at the driver's output, 0.329 ns at the D pin).
+Larger drivers on the same wire gave these slews at the D pin at SS on slice-signoff-4's SPEF:
+
+=========== ==========
+driver      slew (ns)
+=========== ==========
+BUFx3 (SL)  0.329
+BUFx4 (SL)  0.308
+BUFx5 (SL)  0.294
+BUFx6f (SL) 0.286
+BUFx10 (SL) 0.269
+=========== ==========
+
+A BUFx5 fits two sites to the left over fill, so no neighbour moves.
+``scan_out[0]`` is the QN output of ``u_cfg.g_counter[3].count_low[8]``, which also feeds four
+gates, and the port lies 75 um east of the flop.
+Both edits were tried in ``eco_edits`` of a scratch block script: ``place7575`` to BUFx5 at the
+same row, and a BUFx4 (L) port buffer beside the port on a net of its own.
+Legalization moved the two cells by 0.3 um in all, and 189 nets were routed again, since the
+incremental global route also takes the wires of every swapped cell.
+
+slice-eco-8 ran the detailed router with its default iterations.
+Pin access took 8 minutes, and the first iteration reached 40% twelve minutes later:
+
+::
+
+      Completing 30% with 347 violations.
+      elapsed time = 00:09:01, memory = 25219.59 (MB).
+      Completing 40% with 347 violations.
+      elapsed time = 00:11:48, memory = 25053.12 (MB).
+
+It was stopped there, because at 25 GB beside the sign-off run it left the machine 9 GB.
+slice-eco-10 ran the same edits with the router stopped after its first iteration, so that it
+would write its marker report.
+Pin access took 12 minutes beside the sign-off run, and at 50% of the first iteration, with the
+same 347 violations, the router stopped on a pin that no edit had touched, as in lookup-eco-2:
+
+::
+
+  [ERROR DRT-1231] Pin u_host_tx.g_row\[14\].data\[59\]$_DFF_P_/SE does not have access point
+
+slice-eco-12 also rerouted that pin's net, the scan-enable net ``net9620``, as lookup-eco-4 had
+done (190 nets).
+Its first iteration stood at 40% with 349 violations after 15 minutes of routing when the kernel
+killed it at 25.9 GB, as another detailed route started on the machine.
+Whether the rerouted scan-enable net gets past the pin was therefore not seen.
+None of the three trials finished, and each took about 25 GB, so the slew and the port buffer
+stay open.
+
+Supply drop
+~~~~~~~~~~~
+
+With the power of every standard cell set to zero, sign-off's drop script gives 8.383 mV at the
+SRAM, so the seven SRAMs (41.9 of the 64.9 mW, with their ``power.macro_mw``) cause all but
+0.020 mV of the 8.403 mV there.
+slice-eco-7 added a recovery pass that swapped every cell within 25 um of the SRAM one flavour
+slower wherever setup kept 60 ps, hold kept 10 ps or did not fall, and no output slew passed
+0.25 ns.
+It made 1,449 swaps (586 gates from SL to L, 863 gates, buffers and flops from L to R), which
+lowered the power by 30 uW and the drop by 1 uV, to 8.402 mV (1.2003%).
+The pass was not kept, since it cannot reach the limit.
+The drop needs a denser grid over the SRAM, which is a floorplan change.
+
+Results
+~~~~~~~
+
+slice-eco-9 is the scripted stage with the hold swaps alone (``make eco BLOCK=sdmx_slice
+THREADS=8 DROUTE_THREADS=4``), so its wires and fill are the routed database's.
+slice-eco-11 is the same stage run again from the committed script, with the same 90 swaps and
+figures, and slice-signoff-7 judged its database.
+
+=============================== =========================== ===========================
+figure                          before                      after
+=============================== =========================== ===========================
+swaps                           87 (slice-eco-6)            90 (slice-eco-9)
+setup at SS, flow               +20.1 ps (slice-eco-6)      +12.7 ps (slice-eco-9)
+hold at FF, flow                -1.6 ps (slice-eco-6)       +3.8 ps (slice-eco-9)
+setup at SS, sign-off           +22.3 ps (slice-signoff-4)  +20.0 ps (slice-signoff-6)
+hold at FF, sign-off            -4.2 ps (slice-signoff-4)   +1.2 ps (slice-signoff-6)
+slew at the N2H flop            0.329 ns (slice-signoff-4)  0.329 ns (slice-signoff-6)
+``scan_out[0]`` port buffer     none                        none
+VDD drop                        1.2004% (slice-signoff-4)   1.2004% (slice-signoff-6)
+power                           64.905 mW (slice-signoff-4) 64.919 mW (slice-signoff-6)
+=============================== =========================== ===========================
+
+The power rises by 14 uW, from the two leaf buffers in SL.
+
+slice-signoff-6 failed only on the pending row for slack, under which nothing failed any more,
+so the row was removed.
+slice-signoff-7 judged slice-eco-11, whose DEF is identical to slice-eco-9's, and ends with
+``SIGNOFF OPEN``: 26 checks pass, clocks among them, and electrical and ir stay open.
+Since no run passed, none was made with ``--record``.
+
+``flow/lib`` is unchanged, so the lookup's ECO was not run again.
+In slice-eco-7 the session's own ``report_worst_slack`` read -1,878 ps after the recovery pass,
+while ``report_checks`` in the same session read +12.7 ps and a fresh session on the written
+database +14.8 ps.
+The cause was not found, and that database was never judged by sign-off.
