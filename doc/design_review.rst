@@ -259,6 +259,32 @@ Specification work
        6,065 of the global route's 7,369 overflow is horizontal demand over the partitions on
        that side.
      - serious
-     - None yet: what pulls the logic east is not traced. Open in the pending list (top slack,
-       clocks, routing).
-     - top-grt-13, top-final-2, top-signoff-4 (runs/top-route, doc/images/sdmx_top_congestion.png)
+     - Traced to the crossbar's select trees (P11) and to one register tree over both regions.
+       With the selects kept and the synthesis buffers removed, the regions' cells spread evenly
+       over x (2,100 to 2,900 a 20 um column). Each region's registers now hang on a buffer at the
+       region's west end and get a tree of their own (``flow/sdmx_top/clock_prepare.tcl``): the
+       spread after the tree fell from 208 to 42 ps at SS. The global route still overflows by
+       5,958 on both sides of the lookup, and the register spread grows to 340 ps on its
+       parasitics, where the clock root net crosses the middle channel; open in the pending
+       list (top slack, clocks, routing).
+     - top-place-9, top-cts-11, top-grt-15 (runs/top-place, runs/top-cts, runs/top-route)
+   * - P11
+     - Synthesis folds each crossbar output's select (source valid AND destination bit) into the
+       AND-OR gate of every data bit, so one source valid fans out to 400 to 1,340 gates in both
+       regions, and its buffer tree, built by synthesis before placement, had levels in
+       alternate regions. The worst placed path crossed the lookup four times (-512.8 ps).
+     - serious
+     - The selects of each output are kept in a submodule through synthesis
+       (``flow/sdmx_top/canonicalize.tcl``), so a valid drives one gate an output, and the
+       synthesis buffers are removed before the floorplan's region votes
+       (``TOP_REMOVE_ABC_BUFFERS``). The netlist's function is unchanged. Placed setup went to
+       -17.2 ps with region P for the scan pipeline (P12).
+     - top-place-6 to top-place-10 (runs/top-place); design check of the sign-off runs
+   * - P12
+     - The scan pipeline's flops for chains 8 and 9 sat in region A, their port buffers in
+       region B and their ports on the west edge, 816 ps against a budget of 470 ps.
+     - minor
+     - The scan pipeline's flops and the gates that touch only them form region P at the west
+       end of the middle channel, beside the scan ports, and chain 10 starts and ends at the
+       regions' west ends (``flow/sdmx_top/floorplan.tcl``, ``stitch.tcl``).
+     - top-place-9, top-place-10 (runs/top-place)

@@ -91,3 +91,44 @@ overflow and had not converged after 12 of 30 (40 minutes), so it was stopped.
 Most top nets cross or skirt a partition, whose own routing blocks M1 to M6, so above the
 partitions only M7 is left, in one direction; the crossing wires' layer plan and the repeater
 strips along the lookup's edges are the next work.
+
+
+One tree a region (top-cts-10 to top-cts-12)
+--------------------------------------------
+
+On the placement of top-place-9, the tree of top-cts-10 spread the top's registers over 208 ps
+at SS and 200 ps at FF. One register tree served regions A and B and the scan pipeline's flops
+in region P, at the west end of the middle channel, so its branch points sat off-centre: a
+fourth-level buffer at (320, 15) um drove 24 leaf buffers between x 361 and 444 um, through
+105.6 fF of wire. That leaf net took 268 ps at SS and 242 ps at FF, so the top's registers came
+170 ps after a slice's registers at FF and 106 ps before them at SS. Hold repair then put 5,596
+hold buffers in, three of them (330 ps) on the D pin of the output register whose select path
+was setup-critical.
+
+``flow/sdmx_top/clock_prepare.tcl`` now puts each region's registers on a buffer of their own
+at the region's west end, beside the channel that the trunk comes down, before the tree is
+built. The tree builder then makes one tree for each region, and the root net keeps the
+partitions, the two region buffers and region P's flops.
+
+============================== ============== ============== ==============
+figure                         top-cts-10     top-cts-11     top-cts-12
+============================== ============== ============== ==============
+placement                      top-place-9    top-place-9    top-place-10
+region trees                   no             yes            yes
+setup WNS, SS                  -115.1 ps      -65.1 ps       -67.5 ps
+setup failing ends             953            551            512
+hold WNS, FF                   -22.5 ps       -19.6 ps       -17.9 ps
+register spread, SS            208.5 ps       42.7 ps        41.6 ps
+register spread, FF            200.5 ps       140.0 ps       141.6 ps
+buffers                        16,224         14,150         14,130
+============================== ============== ============== ==============
+
+The trunk trim found the registers 53 ps ahead of the partitions' with all 29 delay buffers in
+place, and removed none. top-place-10 differs from top-place-9 by the order of chain 10, which
+now starts at region A's west end beside scan_in[10] and ends at region B's west end (the first
+flop had been 420 um from its port, -115.1 ps in top-cts-10).
+The worst setup ends of top-cts-12 are a top input wired straight to slice 2 (upl2_tx_tready,
+-67.5 ps, whose port sits on the south edge below slice 0), the other-owner view between
+outputs 5 and 3, and slice 2's beats into output 5. Hold misses are top inputs wired straight
+to slice 1 and a host credit input (-17.9 ps at FF).
+The spread at FF stays at 140 ps, against 42 ps at SS; its cause was not traced.

@@ -72,3 +72,60 @@ Other findings of the run:
   have no check in its view and show as unconstrained endpoints at the top.
 
 Not run: clock tree, routing, IR drop.
+
+
+Beat selects and synthesis buffers (top-place-6 to top-place-9)
+---------------------------------------------------------------
+
+The top's placed setup had stood at about -510 ps since top-place-5 (-512.8 ps in top-cts-9).
+Its worst path ran from a slice's source valid to the output registers and crossed the lookup
+partition four times through five repeaters of 180 ps each:
+
+::
+
+  _17098_       BUFx3_ASAP7_75t_SL     248.3    56.2
+  load_slew3248 BUFx16f_ASAP7_75t_R    405.6    61.3
+  wire3247      BUFx16f_ASAP7_75t_R    407.7   267.6
+  wire3100      BUFx16f_ASAP7_75t_R    411.0    74.0
+  wire2969      BUFx16f_ASAP7_75t_R    424.3   266.5
+  _20581_       AO32x1_ASAP7_75t_R     386.6    70.7    slack -512.8
+
+The BUFx2 and BUFx3 cells of that tree came from synthesis, which had built it before placement.
+The floorplan's region votes sent each buffer to the region of most of its loads, so the levels
+of one tree alternated between regions A and B. The floorplan now removes the synthesis buffers
+before the votes (top-place-6). Placement repair then built the tree itself, but as a chain of
+14 load-slew buffers of about 20 loads each (-544.5 ps), because the valid reached about 1,300
+gates: synthesis folds each output's select (valid AND destination bit) into the AND-OR gate of
+every data bit, so one source valid drove between 400 and 1,340 gates in both regions. A keep
+attribute on the select wire did not stop it. The canonicalization script now moves the eight
+select AND gates of each output into a submodule that synthesis keeps (``u_beat_select``), so a
+valid drives one gate an output and each select feeds a tree of 170 loads beside its output.
+The netlist's function is unchanged, and the design check of the sign-off command compares it
+with the RTL.
+
+The 48 ends left were scan ports and the scan-enable tree. The scan pipeline's flops for chains
+8 and 9 sat in region A, and their port buffers in region B, with the ports at the west end of
+the middle channel (816 ps against 470). Out of the regions, the flops were placed over the
+lookup and moved to its edges (top-place-8). They now form region P at the west end of the
+middle channel, beside their ports (top-place-9).
+
+=================================== ============ ============= =============
+run                                 WNS (ps)     TNS (ps)      failing ends
+=================================== ============ ============= =============
+top-cts-9's placement               -512.8       -123,193      1,035
+top-place-6, no synthesis buffers   -544.5       -244,061      1,166
+top-place-7, kept beat selects      -513.7       -2,698        48
+top-place-8, scan pipeline free     -514.0       -3,028        24
+top-place-9, region P               -17.2        -17.2         1
+=================================== ============ ============= =============
+
+The last end in top-place-9 runs from one output's owner to another output's view of the
+other owners, across the lookup three times through the OR gates between them (-17.2 ps).
+Standard cells per 20 um column of x between 240 and 440 um now number 2,100 to 2,900, where
+top-grt-13's placement had 1,200 to 3,600, with its peak in the east half.
+
+A probe of ``repair_design -pre_placement`` (gain buffering) on top-place-6's global placement
+read -466.6 ps, with the load-slew chain on the valid still there, and ``-buffer_gain`` is
+deprecated in the installed OpenROAD and stopped with EST-0104; neither was kept.
+From top-place-9 on, the slice's views are those written from the database of slice-eco-9
+(runs/partition-eco), whose swaps mend the slice's input hold miss.

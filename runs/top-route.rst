@@ -440,3 +440,38 @@ balanced (1,396 west of the lookup's middle, 1,286 east) and the cells named aft
 output at a mean x of 333 to 353 um for outputs 0, 2, 4 and 6 and 374 to 401 um for outputs 1,
 3, 5 and 7, the regions' middle being 347.5 um. Most of the crossbar's gates carry no module
 name after synthesis, so this covers about 2,200 cells; it does not yet say what pulls the rest.
+
+
+Placement by region, tree by region (top-grt-14, top-grt-15)
+------------------------------------------------------------
+
+After the placement and tree changes of runs/top-place and runs/top-cts, two global routes were
+run with the settings of top-grt-13: top-grt-14 as a probe in a scratch copy of the build, on
+top-cts-10 (one register tree), and top-grt-15 in the flow, on top-cts-12 (a tree a region, chain
+10 reordered).
+
+================================= ============== ============== ==============
+figure                            top-grt-13     top-grt-14     top-grt-15
+================================= ============== ============== ==============
+tree (run)                        top-cts-9      top-cts-10     top-cts-12
+setup WNS, slow                   -404.5 ps      -272.2 ps      -219.4 ps
+setup failing ends                1,962          986            1,262
+hold WNS, slow                    -130.9 ps      -77.0 ps       -55.1 ps
+hold WNS, fast                    -307.7 ps      -71.3 ps       -153.7 ps
+register latency spread, slow     410.6 ps       174.0 ps       340.3 ps
+overflow                          7,369          6,081          5,958
+================================= ============== ============== ==============
+
+The overflow no longer leans east. In top-grt-14, 2,879 of it lies between x 220 and 280 um
+and 2,716 between 420 and 480 um, by rows at the middle channel (y 160 to 200 um) and along the
+lookup's north edge (y 240 to 280 um). Nearly all of it (5,976) is still horizontal demand in
+gcells with no horizontal capacity, at the partitions' edges beside the channels: the pins of
+the slices' east edges and of the lookup, whose gcells lie over the partitions. The nets named
+most often are slice 2's and slice 3's uplink transmit data, whose ports are on the south edge,
+so their wires come down the channels beside the lookup.
+
+On top-grt-15's parasitics the register tree's mean latency rose from 817 ps after the tree to
+1,069 ps, and its spread from 42 to 340 ps. The root net from the clk_core port to the tree's
+first buffer runs through the middle channel; its repair buffer wire11942 (BUFx6f) took 282 ps
+for 53.5 fF there, against 47 ps on the placement estimate. Where the spread below the region
+buffers comes from was not traced before the detailed route, which went on from top-grt-15.

@@ -2,17 +2,46 @@
 # crosses between the clocks and each scan port is timed against its chain's clock. Within a
 # chain the flops are taken in horizontal bands of 10 um, alternately west to east and east to
 # west. Each QN drives the next SI, so a chain inverts at every stage.
+# Chain 10 spans both regions and its ports sit at the west end of the middle channel. It starts
+# in region A's top band at the west end and works down, then goes on in region B from its top
+# band down, so that its last flop lies at region B's west end next to the lookup. Taken from
+# the south edge up, its first flop was 420 um from scan_in[10] (-115 ps at the clock stage).
 set block [ord::get_db_block]
 set band [expr {10 * [$block getDbUnitsPerMicron]}]
 set register_clock [[$block findBTerm clk_reg] getNet]
+set lookup [[$block findInst u_lookup] getBBox]
+set middle [expr {([$lookup yMin] + [$lookup yMax]) / 2}]
+set last_band [expr {[[$block getDieArea] yMax] / $band}]
 set flops [dict create 10 {} 11 {}]
+set core_bands [dict create]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
     set row [expr {$y / $band}]
-    set chain [expr {[[$inst findITerm CLK] getNet] eq $register_clock ? 11 : 10}]
-    dict lappend flops $chain [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    if {[[$inst findITerm CLK] getNet] eq $register_clock} {
+      dict lappend flops 11 [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    } elseif {$y < $middle} {
+      dict lappend core_bands [expr {$last_band - $row}] [list $x $inst]
+    } else {
+      dict lappend core_bands [expr {2 * $last_band + 1 - $row}] [list $x $inst]
+    }
   }
+}
+
+# Region A's bands run west to east first, and region B's last band east to west.
+set ranks [lsort -integer [dict keys $core_bands]]
+set index 0
+foreach rank $ranks {
+  if {$rank <= $last_band} {
+    set westward [expr {$index % 2}]
+  } else {
+    set westward [expr {([llength $ranks] - 1 - $index) % 2 == 0}]
+  }
+  foreach flop [dict get $core_bands $rank] {
+    lassign $flop x inst
+    dict lappend flops 10 [list $rank [expr {$westward ? -$x : $x}] $inst]
+  }
+  incr index
 }
 
 # A chain must not end on the first stage of a synchronizer, whose output would then reach the
