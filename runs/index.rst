@@ -565,6 +565,106 @@ routed figures use extracted parasitics.
      - --
      - 349 at 40% of the first iteration
      - 190 nets rerouted; killed by the kernel at 25.9 GB after 15 minutes of routing, when another detailed route started (partition-eco)
+   * - top-place-6
+     - f633278, before the select change
+     - sdmx_top
+     - floorplan to detailed placement, synthesis buffers removed
+     - -544.5
+     - -244,061
+     - --
+     - --
+     - --
+     - repair chained 14 load-slew buffers on a source valid with about 1,300 loads (top-place)
+   * - top-place-7
+     - f633278, before region P
+     - sdmx_top
+     - floorplan to detailed placement, beat selects kept in a submodule
+     - -513.7
+     - -2,698
+     - --
+     - --
+     - --
+     - 48 failing ends, scan ports and the scan-enable tree (top-place)
+   * - top-place-8
+     - trial
+     - sdmx_top
+     - as top-place-7, scan pipeline in no region
+     - -514.0
+     - -3,028
+     - --
+     - --
+     - --
+     - the free flops were placed over the lookup and moved to its edges (top-place)
+   * - top-place-9
+     - f633278
+     - sdmx_top
+     - as top-place-7, scan pipeline in region P
+     - -17.2
+     - -17.2
+     - -5.2 ideal
+     - --
+     - --
+     - 1 failing end; 29,431 cells; slice views from slice-eco-9 (top-place)
+   * - top-cts-10
+     - f633278, before the region trees
+     - sdmx_top
+     - clock tree on top-place-9
+     - -115.1
+     - -29,326
+     - +20.1 SS, -22.5 FF
+     - --
+     - --
+     - register spread 208.5 ps SS, 200.5 ps FF; 5,596 hold buffers (top-cts)
+   * - top-grt-14
+     - f633278, probe in a scratch build
+     - sdmx_top
+     - global route on top-cts-10
+     - -272.2
+     - -76,879
+     - -77.0 SS, -71.3 FF
+     - 6,081
+     - --
+     - overflow on both sides of the lookup; register spread 174.0 ps at SS (top-route)
+   * - top-cts-11
+     - f633278
+     - sdmx_top
+     - clock tree on top-place-9, one tree a region
+     - -65.1
+     - -9,206
+     - +7.5 SS, -19.6 FF
+     - --
+     - --
+     - register spread 42.7 ps SS, 140.0 ps FF; 14,150 buffers (top-cts)
+   * - top-place-10
+     - 90b320e
+     - sdmx_top
+     - floorplan to detailed placement, chain 10 reordered
+     - -32.3
+     - -51.0
+     - --
+     - --
+     - --
+     - 2 failing ends: other-owner view between outputs 5 and 3, scan_out[10] (top-place)
+   * - top-cts-12
+     - 90b320e
+     - sdmx_top
+     - clock tree on top-place-10
+     - -67.5
+     - -9,018
+     - +7.0 SS, -17.9 FF
+     - --
+     - --
+     - register spread 41.6 ps SS, 141.6 ps FF; 14,130 buffers (top-cts)
+   * - top-grt-15
+     - 90b320e
+     - sdmx_top
+     - global route on top-cts-12
+     - -219.4
+     - -111,826
+     - -55.1 SS, -153.7 FF
+     - 5,958
+     - --
+     - register spread 340.3 ps at SS on the route's parasitics (top-route)
 
 Testbench and sign-off runs:
 
