@@ -665,6 +665,26 @@ routed figures use extracted parasitics.
      - 5,958
      - --
      - register spread 340.3 ps at SS on the route's parasitics (top-route)
+   * - top-drt-5
+     - 90b320e
+     - sdmx_top
+     - detailed route (two iterations) and fill on top-grt-15
+     - --
+     - --
+     - --
+     - --
+     - 54,856 after the first iteration, 26,639 after the second
+     - 65 minutes at eight threads, 25.3 GB (top-route)
+   * - top-final-3
+     - 90b320e
+     - sdmx_top
+     - fill, final database, GDS
+     - -401.6
+     - -251,023
+     - -175.7 SS, -288.4 FF
+     - --
+     - 25,095 in the flow's report
+     - extracted parasitics; register spread 521.8 ps at SS; 31,855 cells; pictures doc/images/sdmx_top_routed.png, sdmx_top_congestion.png, sdmx_top_clocks.png
 
 Testbench and sign-off runs:
 
@@ -772,6 +792,17 @@ slice-signoff-6     5fd1a24      whole run on slice-eco-9: hold +1.2 ps at FF an
 slice-signoff-7     cce0dfc      whole run on slice-eco-11 with the slack row removed: SIGNOFF OPEN, 26
                                  checks pass; open: electrical (slew 0.329 ns, scan_out[0] port
                                  buffer) and ir (1.2004%); no --record run, since it did not pass
+top-signoff-9       90b320e      every check but drc and lvs on top-final-3: 22 pass, 3 not applicable;
+                                 open: slack (setup -304.5 ps at SS, hold -179.8 ps at FF), clocks
+                                 (port skew 408 ps, region P), electrical (2,512 slews), ir (1.3317%),
+                                 routing (36 of 40 rule groups), levels (slice), record (no row)
+flat-3              90b320e      flat timing on top-signoff-9, slice-signoff-7 and lookup-signoff-5:
+                                 func setup -886.5 ps at SS, hold -246.1 ps at FF; shift setup met,
+                                 hold -253.2 ps at FF; 4,742 drivers without parasitics
+checks-final-3      90b320e      scan shift through every chain of the three final databases (chain 10
+                                 of 3,722 flops in its new order) passes, and the damaged copy fails;
+                                 top targets 19 of 19 (SLVT 7.0%); partitions' utilization missed
+                                 as in checks-final-2
 =================== ============ ======================================================================
 
 Records, one file each in this folder: slice-floorplan, uplink-gap, frames, lookup-cts (the

@@ -422,8 +422,8 @@ register latency spread, slow     456.0 ps       563.4 ps
 markers in the flow's report      27,632         30,455
 ================================= ============== ==============
 
-The layout pictures (``doc/images/sdmx_top_routed.png``, ``sdmx_top_congestion.png`` and
-``sdmx_top_clocks.png``, from ORFS's final report) show what the tables above say: the
+The layout pictures of top-final-2 (from ORFS's final report, since replaced in ``doc/images``
+by those of top-final-3) showed what the tables above say: the
 crossbar's logic sits in the east halves of regions A and B and in the channel east of the
 lookup, the router's markers cover that area and the east third of the lookup, and the register
 tree's trunks run down the east channel, while the regions' west halves and the west channel
@@ -475,3 +475,47 @@ On top-grt-15's parasitics the register tree's mean latency rose from 817 ps aft
 first buffer runs through the middle channel; its repair buffer wire11942 (BUFx6f) took 282 ps
 for 53.5 fF there, against 47 ps on the placement estimate. Where the spread below the region
 buffers comes from was not traced before the detailed route, which went on from top-grt-15.
+
+
+Detailed route and final database (top-drt-5, top-final-3)
+----------------------------------------------------------
+
+The detailed route on top-grt-15's guides ran the same two iterations at eight threads, in 65
+minutes with 25.3 GB at most, and left 26,639 violations, M6 shorts the largest group:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 26639.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  Short                0    949    361   1417    373   1692    254   1151    251   5080    321   1131
+  eolKeepOut           0    837      0    763      0   2978      0   2325      0   2252      0    969
+
+================================= ============== ==============
+figure                            top-final-2    top-final-3
+================================= ============== ==============
+violations, first iteration       77,902         54,856
+violations, second iteration      44,968         26,639
+setup WNS, slow                   -727.5 ps      -401.6 ps
+hold WNS, fast                    -421.3 ps      -288.4 ps
+setup failing ends                2,455          1,789
+hold failing ends                 2,533          1,914
+register latency spread, slow     563.4 ps       521.8 ps
+markers in the flow's report      30,455         25,095
+cells                             36,090         31,855
+================================= ============== ==============
+
+The pictures in ``doc/images`` (``sdmx_top_routed.png``, ``sdmx_top_congestion.png``,
+``sdmx_top_clocks.png``) are now those of top-final-3. The router's markers lie on both sides of
+the lookup, in the channels at the middle heights and along its north and south edges, and over
+its interior on M7; the regions' cells fill both halves. The register spread comes mostly from
+region P: its flops hang on the root net and see the clock at 0.785 ns at SS, while the regions'
+registers, behind the region buffers, the delay buffers that the tree builder put there and
+their own trees, see it at 1.13 to 1.31 ns. The route took the root net from 0.22 ns (after the
+tree) to 0.63 ns at the tree's first buffer, through a BUFx6f repair buffer with 59 fF in the
+middle channel. The cells are 31,855, of which 14,130 buffers.
+
+The detailed route ran its stage's own commands outside make, because the slice's views were
+being written again meanwhile, and the final stage (GDS merged with both partitions') ran in
+make. The stage stamps before it were set by hand to their keys, which came out unchanged, since
+the views were written again with the same content. The floorplan stage now takes the views as
+order-only inputs, as their content is in its key, so a rewrite alone reruns nothing.

@@ -90,7 +90,8 @@ TOP_FLOORPLAN_KEY := $(call digest,$(TOP_SYNTH_KEY) $(THREADS) $(TOP_REMOVE_ABC_
 
 top-floorplan: $(TOP_STAMPS)/floorplan.$(TOP_FLOORPLAN_KEY)
 
-$(TOP_STAMPS)/floorplan.$(TOP_FLOORPLAN_KEY): $(TOP_STAMPS)/synth.$(TOP_SYNTH_KEY) $(VIEW_FILES)
+# The views' content is in the key, so a view written again with the same content reruns nothing.
+$(TOP_STAMPS)/floorplan.$(TOP_FLOORPLAN_KEY): $(TOP_STAMPS)/synth.$(TOP_SYNTH_KEY) | $(VIEW_FILES)
 	rm -f $(TOP_STAMPS)/floorplan.*
 	$(TOP_ORFS) do-1_synth
 	cp flow/$(TOP)/flow.sdc $(TOP_RESULTS)/1_synth.sdc

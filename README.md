@@ -17,28 +17,28 @@ SRAMs in facing pairs on the west side, the S-VID map in the middle column, and 
 the east edge, where the lookup pins (upper part) and the crossbar pins (lower part) face the
 centre column of the top.
 The top's floorplan (four slices in a 2x2 array with the lookup partition in the centre column),
-the placed partitions and the routed top (run top-final-2: layout, congestion and clock nets,
+the placed partitions and the routed top (run top-final-3: layout, congestion and clock nets,
 from ORFS's final report) are pictured in `doc/images/`.
 
 **Status: not signed off.** RTL freeze is declared at commit 65f1a73; a later RTL change needs a
 reason from a report, a review or a failing test. Both partitions are routed on the facing pin
-plan of design review P8 with no router marker, and their last misses were mended by a scripted
-ECO of threshold-voltage swaps that keeps every wire (runs/partition-eco, commit 9df3c56). The
-lookup is signed off: SIGNOFF PASS, 28 checks (lookup-signoff-5). The slice passes 24 checks
-and is open on hold (-4.2 ps at FF on seven paths from the input upl_tx_tready), one slew (0.329
-ns against 0.32), the port buffer of scan_out[0] and its IR limit (1.2004% against 1.2%)
-(slice-signoff-4). The top was rerun on those partitions' views from its floorplan to a routed
-database and a GDS (top-final-2, flow at commit faec05e): setup -727.5 ps at SS, hold -421.3 ps
-at FF, 44,968 router violations after two detailed-route iterations, static drop 1.31%. Its
-sign-off run with every check but drc (top-signoff-4) was killed by the kernel at 40.5 GB after
-26 checks had reported: 19 pass, 2 are not applicable, crossings failed only on its
-pending row, since removed, and slack, clocks, electrical and ir are open. The rest ran apart:
-routing fails 37 of 41 rule groups (top-signoff-7), lvs finds 501 shorts from the router's
-(top-signoff-8, 41.5 GB for lvs alone), mutants pass and levels waits on the slice
-(top-signoff-6); drc has never run on the top, and no whole top run has ended. Flat timing over
-the three levels (flat-2) reads func setup -970.1 ps and hold -420.4 ps. The crossbar's logic and
-the register tree sit in the east halves of the top's regions, where the routes detour
-(runs/top-route). Figures come from the runs named in the table, on the commit that the
+plan of design review P8 with no router marker, and their last misses were mended by scripted
+ECOs of threshold-voltage swaps that keep every wire (runs/partition-eco). The lookup is signed
+off: SIGNOFF PASS, 28 checks (lookup-signoff-5). The slice passes 26 checks, hold included
+since its second swap ECO (slice-eco-9), and is open on one slew (0.329 ns against 0.32), the
+port buffer of scan_out[0] and its IR limit (1.2004% against 1.2%) (slice-signoff-7); the first
+two need a new cell and an incremental detailed route, which did not finish in three tries, and
+the third a denser grid over the channel table SRAM. The top's crossbar selects are now kept in
+a submodule through synthesis, its synthesis buffers are removed before the region votes, the
+scan pipeline sits beside its ports and each region has its own clock tree (design review P10
+to P12): placed setup went from -512.8 to -32.3 ps (top-place-10), and the routed top
+(top-final-3, flow at commit 90b320e) reads setup -401.6 ps at SS and hold -288.4 ps at FF in
+the flow, with 26,639 router violations after two iterations. Its sign-off run of every check
+but drc and lvs (top-signoff-9) ended: 22 checks pass and 3 are not applicable, and slack
+(setup -304.5 ps at SS, hold -179.8 ps at FF), clocks, electrical, ir, routing, levels and record
+are open. lvs was run alone (top-signoff-10); drc has never run on the top, and no whole top
+run has ended. Flat timing over the three levels (flat-3) reads func setup -886.5 ps and hold
+-246.1 ps. Figures come from the runs named in the table, on the commit that the
 [run table](runs/index.rst) gives for each.
 
 ## Targets
@@ -50,19 +50,19 @@ SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps, slice +22.3 ps at sign-off after the swaps; top -727.5 ps at sign-off, -970.1 ps flat | lookup-signoff-5, slice-signoff-4, top-signoff-4, flat-2 | partitions met; top open |
-| hold at FF | slack >= 0 | lookup +1.5 ps, slice -4.2 ps (seven paths from one input) at sign-off; top -421.3 ps at sign-off, -420.4 ps flat | lookup-signoff-5, slice-signoff-4, top-signoff-4, flat-2 | lookup met; slice and top open |
-| routing | no DRC marker | slice 0, lookup 0 after detailed routing; top global route overflow 7,369, 44,968 violations after two detailed-route iterations | slice-drt-p8, lookup-drt-p8, top-grt-13, top-drt-4 | partitions met; top open |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps, slice +20.0 ps at sign-off after the swaps; top -32.3 ps placed, -304.5 ps at sign-off, -886.5 ps flat | lookup-signoff-5, slice-signoff-7, top-place-10, top-signoff-9, flat-3 | partitions met; top open |
+| hold at FF | slack >= 0 | lookup +1.5 ps, slice +1.2 ps at sign-off; top -179.8 ps at sign-off, -246.1 ps flat | lookup-signoff-5, slice-signoff-7, top-signoff-9, flat-3 | partitions met; top open |
+| routing | no DRC marker | slice 0, lookup 0 after detailed routing; top global route overflow 5,958, 26,639 violations after two detailed-route iterations | slice-drt-p8, lookup-drt-p8, top-grt-15, top-drt-5 | partitions met; top open |
 | workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-4 | met on RTL |
 | lookup round trip | at most 11 cycles | 8 cycles | lookup unit bench, RTL assertion | met on RTL |
 | crossbar transit | at most 6 cycles | 6 cycles, near and far | top unit bench, RTL assertions | met on RTL |
 | slice outline | 3:2 at 48% | 1.50 at 48.2% (232.9 x 155.5 um) at placement, 51.9% in the final database | slice-place-2, checks-final-2 | met at placement |
 | lookup outline | square at 48% | 1.00 at 48.4% (183.3 x 183.3 um) at placement, 51.1% in the final database | lookup-place-2, checks-final-2 | met at placement |
-| top channels | at most 10 um | 9.77 to 9.98 um in the final database | checks-final-2 | met |
+| top channels | at most 10 um | 9.77 to 9.98 um in the final database | checks-final-3 | met |
 | routing layers | partitions M6, top M7 | partitions routed to M6 | slice-signoff-2, lookup-signoff-2 | partitions met |
-| SLVT share | at most 28% at each level | slice 6.9%, lookup 11.5%, top 7.8% in the final databases | checks-final-2 | met |
-| static IR | 1.2% a partition, 0.8% top | slice 1.2004%, lookup 0.756%, top 1.3111% (VDD) and 1.3314% (VSS) | slice-signoff-4, lookup-signoff-5, top-signoff-4 | lookup met; slice and top open |
-| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,403, lookup 34,500 (routed), top 36,090 (routed) | slice-drt-p8, lookup-drt-p8, top-final-2 | over the estimate |
+| SLVT share | at most 28% at each level | slice 6.9%, lookup 11.5%, top 7.0% in the final databases | checks-final-3 | met |
+| static IR | 1.2% a partition, 0.8% top | slice 1.2004%, lookup 0.756%, top 1.3114% (VDD) and 1.3317% (VSS) | slice-signoff-7, lookup-signoff-5, top-signoff-9 | lookup met; slice and top open |
+| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,403, lookup 34,500 (routed), top 31,855 (routed) | slice-drt-p8, lookup-drt-p8, top-final-3 | over the estimate |
 | coverage | 90% of lines and branches | slice 99.5 and 98.5%, lookup 99.5 and 99.4%, top 99.6 and 98.8% | coverage-1 | met |
 | mutants | 26 of 30, 14 of 20 in control | lookup 27 and 19, slice 26 and 16, top 26 and 19 | lookup-signoff-2, slice-signoff-2, mutants-4; passed again in lookup-signoff-3 and slice-signoff-3 | met |
 
@@ -108,41 +108,39 @@ A stage reruns when the content of its inputs changes; results go to `build/`.
 
 Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 
-- Top, sign-off: no whole run has ended. The run on top-final-2 with every check but drc
-  (top-signoff-4) was killed by the kernel after 26 minutes, when the sign-off process grew from
-  21 to 40.5 GB within a minute, as three runs on the first layout were. Its 26 reported checks
-  stand; routing and lvs were run apart (top-signoff-7, -8), mutants, levels, goals, faults and
-  record in a run of their own (top-signoff-6, where goals has no bench figure to read and record
-  none to compare). lvs alone held up to 41.5 GB, so a whole run did not fit this machine's
-  47 GB; whether a layout without the shorts needs less was not tried. drc has never run on the
-  top: its 490 windows took 16 minutes for 34.
-- Top, timing: setup -727.5 ps at SS and hold -421.3 ps at FF at sign-off; the register tree
-  spreads 563 ps once routed, against 167 ps after the tree stage. The crossbar's logic lies in
-  the east halves of regions A and B and in the channel east of the lookup, the routes and the
-  register trunk detour there, and 6,065 of the global route's 7,369 overflow is horizontal
-  demand over the partitions on that side (runs/top-route). What pulls the logic east is not yet
-  traced; spreading it over both halves and keeping the trunk out of the east channel is the next
-  work. The wire estimate at the M4/M5 mean for placement repair took the global route's setup
-  from -1,708.6 to -404.5 ps (top-grt-11, top-grt-13). Timing repair on the global route's
-  parasitics is too slow in an incremental route and is left off.
-- Top, routing: 44,968 router violations after two iterations (top-drt-4), mostly M6 shorts and
-  M2 to M4 end-of-line keep-outs, in the same east area; sign-off fails 37 of 41 rule groups
-  (top-signoff-7), and lvs traces 501 shorts, VDD to VSS among them (top-signoff-8).
-- Top, power: 1.3111% (VDD) and 1.3314% (VSS) static drop against 0.8%, worst over slice 1, with
-  the grid of runs/top-power (10.675% on the first layout).
-- Top, electrical: 3,845 pins over the slew limit (worst 2.19 ns at crossbar mux inputs) and 77
-  drivers over their capacitance limit, mostly output port buffers (108.6 fF against 92.16 fF).
-- Flat timing (flat-2) left 4,775 drivers without parasitics; by count they match the nets that
+- Top, sign-off: no whole run has ended. The run of every check but drc and lvs on top-final-3
+  (top-signoff-9) ended, with 22 checks passing; lvs ran alone (top-signoff-10), since on
+  top-final-2 it held up to 41.5 GB of the machine's 47 GB by itself (top-signoff-8) and a run
+  with the other checks was killed by the kernel (top-signoff-4). drc has never run on the top:
+  its 490 windows took 16 minutes for 34.
+- Top, timing: setup -304.5 ps at SS and hold -179.8 ps at FF at sign-off (top-signoff-9). The
+  worst setup ends are top inputs wired straight to a slice (the uplink ports of slices 2 and 3
+  sit on the south edge, and their routed wires take up to 435 ps), and the worst hold ends the
+  scan pipeline's paths. The register tree spreads 42 ps at SS after the tree stage and 522 ps
+  once routed, mostly because region P's scan pipeline flops hang on the root net, 408 ps ahead
+  of the regions' registers (port skew, the clocks check); the root net itself slowed from 0.22
+  to 0.63 ns in the route, through the middle channel. Timing repair on the routed or globally
+  routed parasitics is not run (too slow in an incremental route).
+- Top, routing: 26,639 router violations after two iterations (top-drt-5), M6 shorts the largest
+  group, in the channels beside the lookup and along its north and south edges; sign-off fails 36
+  of 40 rule groups (top-signoff-9). The global route leaves 5,958 overflow, nearly all horizontal
+  demand in gcells over the partitions' edges at their pins (top-grt-15).
+- Top, power: 1.3114% (VDD) and 1.3317% (VSS) static drop against 0.8%, worst over slice 1, with
+  the grid of runs/top-power.
+- Top, electrical: 2,512 pins over the slew limit (worst 1.67 ns on routed nets that reach gates
+  in both regions, with no repair after the route) and 25 drivers over their capacitance limit,
+  mostly output port buffers (119.8 fF against 92.16 fF).
+- Flat timing (flat-3) left 4,742 drivers without parasitics; by count they match the nets that
   cross a partition pin, whose SPEF halves the session does not join (not proven), so those
   nets' wire delay is missing from its figures.
 - The global router gives no capacity on the layer above a hardened block's topmost obstruction,
   so the top's global route reads the partitions as core cells (`flow/sdmx_top/route_prepare.tcl`,
   runs/top-route).
-- Slice: hold -4.2 ps at FF on seven paths from the input upl_tx_tready, whose input buffer keeps
-  14.5 ps of setup slack and whose two gates are R already, so no swap is left; one slew of
-  0.329 ns under an SL driver; scan_out[0] without a port buffer; IR 1.2004% against 1.2%. The
-  first three need a new or larger cell and an incremental detailed route, which did not finish
-  on the previous layouts (runs/partition-eco).
+- Slice: one slew of 0.329 ns under an SL driver, scan_out[0] without a port buffer, and IR
+  1.2004% against 1.2% (slice-signoff-7). The first two need a new or larger cell and an
+  incremental detailed route, which stopped in all three tries (at 25 GB, or on a pin without
+  access); the SRAMs alone give 8.383 of the 8.403 mV, so the third needs a denser grid over the
+  channel table SRAM (runs/partition-eco).
 - The partitions' utilization in their final databases is about 51% against the 48% outline
   target, which `make check-targets CHECK_STAGE=final` reports as missed; the target is met at
   placement.
@@ -150,4 +148,4 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
   runs/frames).
 - The two late functional changes are not started, and no spare cells are placed yet.
 - Memory binds this machine: the partitions' detailed routes take 19 to 26 GB at four threads,
-  the top's 24 GB at eight, and the top's sign-off process reaches 40 GB.
+  the top's 25 GB at eight, and the top's lvs about 41 GB.
