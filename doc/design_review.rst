@@ -279,7 +279,8 @@ Specification work
        synthesis buffers are removed before the floorplan's region votes
        (``TOP_REMOVE_ABC_BUFFERS``). The netlist's function is unchanged. Placed setup went to
        -17.2 ps with region P for the scan pipeline (P12).
-     - top-place-6 to top-place-10 (runs/top-place); design check of the sign-off runs
+     - top-place-6 to top-place-10 (runs/top-place); the rtl, equiv and gatesim checks of
+       top-signoff-9
    * - P12
      - The scan pipeline's flops for chains 8 and 9 sat in region A, their port buffers in
        region B and their ports on the west edge, 816 ps against a budget of 470 ps.
@@ -288,3 +289,13 @@ Specification work
        end of the middle channel, beside the scan ports, and chain 10 starts and ends at the
        regions' west ends (``flow/sdmx_top/floorplan.tcl``, ``stitch.tcl``).
      - top-place-9, top-place-10 (runs/top-place)
+   * - P13
+     - With one tree a region, region P's scan pipeline flops stay on the clock root net, and the
+       tree builder balanced them against the region buffers' inputs, not against the registers
+       behind them. Once routed they see the clock 408 ps before the regions' registers at SS,
+       which fails the port register skew of the clocks check and leads the scan pipeline's
+       hold misses.
+     - serious
+     - None yet. A buffer of its own for region P, with the delay of a region tree, or the
+       pipeline flops moved behind a region buffer, is the next change.
+     - top-signoff-9 (runs/top-route)

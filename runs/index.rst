@@ -799,6 +799,9 @@ top-signoff-9       90b320e      every check but drc and lvs on top-final-3: 22 
 flat-3              90b320e      flat timing on top-signoff-9, slice-signoff-7 and lookup-signoff-5:
                                  func setup -886.5 ps at SS, hold -246.1 ps at FF; shift setup met,
                                  hold -253.2 ps at FF; 4,742 drivers without parasitics
+top-signoff-10      90b320e      lvs alone on top-final-3: 6 of 7 items pass, 254 shorts (VDD to VSS
+                                 among them) from the router's shorts; 32 minutes, the sign-off
+                                 process at most 36.0 GB in 30-second samples
 checks-final-3      90b320e      scan shift through every chain of the three final databases (chain 10
                                  of 3,722 flops in its new order) passes, and the damaged copy fails;
                                  top targets 19 of 19 (SLVT 7.0%); partitions' utilization missed

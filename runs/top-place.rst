@@ -100,8 +100,8 @@ every data bit, so one source valid drove between 400 and 1,340 gates in both re
 attribute on the select wire did not stop it. The canonicalization script now moves the eight
 select AND gates of each output into a submodule that synthesis keeps (``u_beat_select``), so a
 valid drives one gate an output and each select feeds a tree of 170 loads beside its output.
-The netlist's function is unchanged, and the design check of the sign-off command compares it
-with the RTL.
+The netlist's function is unchanged: the sign-off command's rtl, equiv and gatesim checks pass
+on it and on the routed netlist (top-signoff-9).
 
 The 48 ends left were scan ports and the scan-enable tree. The scan pipeline's flops for chains
 8 and 9 sat in region A, and their port buffers in region B, with the ports at the west end of

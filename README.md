@@ -36,8 +36,8 @@ to P12): placed setup went from -512.8 to -32.3 ps (top-place-10), and the route
 the flow, with 26,639 router violations after two iterations. Its sign-off run of every check
 but drc and lvs (top-signoff-9) ended: 22 checks pass and 3 are not applicable, and slack
 (setup -304.5 ps at SS, hold -179.8 ps at FF), clocks, electrical, ir, routing, levels and record
-are open. lvs was run alone (top-signoff-10); drc has never run on the top, and no whole top
-run has ended. Flat timing over the three levels (flat-3) reads func setup -886.5 ps and hold
+are open. lvs alone traces 254 shorts from the router's (top-signoff-10, 501 on the previous layout);
+drc has never run on the top, and no whole top run has ended. Flat timing over the three levels (flat-3) reads func setup -886.5 ps and hold
 -246.1 ps. Figures come from the runs named in the table, on the commit that the
 [run table](runs/index.rst) gives for each.
 
@@ -109,8 +109,8 @@ A stage reruns when the content of its inputs changes; results go to `build/`.
 Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 
 - Top, sign-off: no whole run has ended. The run of every check but drc and lvs on top-final-3
-  (top-signoff-9) ended, with 22 checks passing; lvs ran alone (top-signoff-10), since on
-  top-final-2 it held up to 41.5 GB of the machine's 47 GB by itself (top-signoff-8) and a run
+  (top-signoff-9) ended, with 22 checks passing; lvs ran alone (top-signoff-10, 254 shorts, up
+  to 36.0 GB), since on top-final-2 it held up to 41.5 GB by itself (top-signoff-8) and a run
   with the other checks was killed by the kernel (top-signoff-4). drc has never run on the top:
   its 490 windows took 16 minutes for 34.
 - Top, timing: setup -304.5 ps at SS and hold -179.8 ps at FF at sign-off (top-signoff-9). The
@@ -148,4 +148,4 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
   runs/frames).
 - The two late functional changes are not started, and no spare cells are placed yet.
 - Memory binds this machine: the partitions' detailed routes take 19 to 26 GB at four threads,
-  the top's 25 GB at eight, and the top's lvs about 41 GB.
+  the top's 25 GB at eight, and the top's lvs 36 to 41.5 GB.
