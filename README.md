@@ -36,10 +36,10 @@ to P12): placed setup went from -512.8 to -32.3 ps (top-place-10), and the route
 the flow, with 26,639 router violations after two iterations. Its sign-off run of every check
 but drc and lvs (top-signoff-9) ended: 22 checks pass and 3 are not applicable, and slack
 (setup -304.5 ps at SS, hold -179.8 ps at FF), clocks, electrical, ir, routing, levels and record
-are open. lvs alone traces 254 shorts from the router's (top-signoff-10, 501 on the previous layout);
-drc has never run on the top, and no whole top run has ended. Flat timing over the three levels (flat-3) reads func setup -886.5 ps and hold
--246.1 ps. Figures come from the runs named in the table, on the commit that the
-[run table](runs/index.rst) gives for each.
+are open. lvs alone traces 254 shorts from the router's (top-signoff-10, 501 on the previous
+layout); drc has never run on the top, and no whole top run has ended. Flat timing over the
+three levels (flat-3) reads func setup -886.5 ps and hold -246.1 ps. Figures come from the runs
+named in the table, on the commit that the [run table](runs/index.rst) gives for each.
 
 ## Targets
 
@@ -101,8 +101,9 @@ KLayout.
 | `make xcheck scan-check check-targets` | the project's own checks: four-state simulation after reset, scan shift through every chain of every level, SLVT, outline and channel targets |
 
 A stage reruns when the content of its inputs changes; results go to `build/`.
-`make ci` took 19 to 21 minutes in clean clones with an empty home folder and an empty `build/`
-(commits afb3e8b, 79cd2a0 and 8a63f01, on seven cores).
+`make ci` took 19 to 24 minutes in clean clones with an empty home folder and an empty `build/`
+(commits afb3e8b, 79cd2a0 and 8a63f01 on seven cores, 90b320e on seven cores beside a detailed
+route, and bcad2c1 in 19 minutes on fourteen cores).
 
 ## Open
 
