@@ -123,7 +123,7 @@ routed figures use extracted parasitics.
      - --
      - --
      - 13,699
-     - still running when the session ended
+     - stopped in its first iteration; later routes superseded it
    * - slice-cts-1
      - 0f80bae
      - sdmx_slice
