@@ -15,6 +15,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Region P's delay chain is set against the root's routed wire (region_p.tcl).
+source $::env(SDMX_BLOCK)/region_p.tcl
+region_p::balance
+
 # repair on the global route's parasitics
 # Design repair here took 3 minutes for each 2,000 of 37,489 nets (top-grt-11, stopped), and
 # timing repair of the worst fifth of the failing ends had not ended its first move after 9

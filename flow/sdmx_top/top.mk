@@ -86,7 +86,9 @@ TOP_FLOORPLAN_INPUTS := flow/$(TOP)/setup.tcl flow/$(TOP)/floorplan.tcl flow/$(T
 # (top-cts-9) crossed the lookup four times through them. They are removed before the floorplan
 # assigns regions, and placement repair builds the trees on placed cells.
 TOP_REMOVE_ABC_BUFFERS := 1
-TOP_FLOORPLAN_KEY := $(call digest,$(TOP_SYNTH_KEY) $(THREADS) $(TOP_REMOVE_ABC_BUFFERS),$(TOP_FLOORPLAN_INPUTS) $(VIEW_FILES))
+# The views are named from the checkout's root, so that the key is the same in every checkout.
+TOP_FLOORPLAN_KEY := $(call digest,$(TOP_SYNTH_KEY) $(THREADS) $(TOP_REMOVE_ABC_BUFFERS),$(TOP_FLOORPLAN_INPUTS) \
+	$(patsubst $(CURDIR)/%,%,$(VIEW_FILES)))
 
 top-floorplan: $(TOP_STAMPS)/floorplan.$(TOP_FLOORPLAN_KEY)
 
@@ -186,14 +188,17 @@ TOP_GRT_ARGS := -congestion_iterations 12 -congestion_report_iter_step 4 -allow_
 	-resistance_aware -critical_nets_percentage 10
 # Timing repair inside the global route stage is left off (global_route.tcl).
 TOP_GRT_REPAIR := 0
-TOP_GRT_KEY := $(call digest,$(TOP_CTS_KEY) $(TOP_GRT_ARGS) $(TOP_GRT_REPAIR),flow/lib/route_parasitics.tcl flow/$(TOP)/route_prepare.tcl \
-	flow/$(TOP)/route_restore.tcl flow/$(TOP)/global_route.tcl)
+# Region P's clock target over the other registers' mean on the global route (region_p.tcl).
+TOP_CLOCK_ROUTE_GROWTH := 1.115
+TOP_GRT_KEY := $(call digest,$(TOP_CTS_KEY) $(TOP_GRT_ARGS) $(TOP_GRT_REPAIR) $(TOP_CLOCK_ROUTE_GROWTH),flow/lib/route_parasitics.tcl flow/$(TOP)/route_prepare.tcl \
+	flow/$(TOP)/route_restore.tcl flow/$(TOP)/global_route.tcl flow/$(TOP)/region_p.tcl)
 
 top-route: $(TOP_STAMPS)/route.$(TOP_GRT_KEY)
 
 $(TOP_STAMPS)/route.$(TOP_GRT_KEY): $(TOP_STAMPS)/cts.$(TOP_CTS_KEY)
 	rm -f $(TOP_STAMPS)/route.* $(TOP_RESULTS)/5_*
-	$(TOP_ORFS_ROUTE) SDMX_GRT_ARGS='$(TOP_GRT_ARGS)' SDMX_GRT_REPAIR=$(TOP_GRT_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/global_route.tcl \
+	$(TOP_ORFS_ROUTE) SDMX_GRT_ARGS='$(TOP_GRT_ARGS)' SDMX_GRT_REPAIR=$(TOP_GRT_REPAIR) \
+		SDMX_CLOCK_ROUTE_GROWTH=$(TOP_CLOCK_ROUTE_GROWTH) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/global_route.tcl \
 		RUN_LOG_NAME_STEM=5_1_grt
 	cp $(TOP_CLOCKED_SDC) $(TOP_RESULTS)/5_1_grt.sdc
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_BUILD)/global_route.odb
