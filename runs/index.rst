@@ -806,6 +806,14 @@ checks-final-3      90b320e      scan shift through every chain of the three fin
                                  of 3,722 flops in its new order) passes, and the damaged copy fails;
                                  top targets 19 of 19 (SLVT 7.0%); partitions' utilization missed
                                  as in checks-final-2
+top-signoff-11      90b320e      whole run on top-final-3, both modes, every corner: SIGNOFF OPEN, 22
+                                 checks pass and 3 are not applicable; open: routing, ir, drc (21 of
+                                 24 items fail on 490 of the die's 2,450 windows, 393 'M6 may not
+                                 bend' and 290 V6 spacings the most), lvs (254 shorts), slack, clocks
+                                 (port skew 408 ps; clock pin slew 84.8 ps against 60 at TT on 15
+                                 pins), electrical, levels and record (no --record); 66 minutes, the
+                                 sign-off process at most 43.4 GB in 30-second samples, with a 20 GB
+                                 swap file on the machine
 =================== ============ ======================================================================
 
 Records, one file each in this folder: slice-floorplan, uplink-gap, frames, lookup-cts (the

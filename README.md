@@ -33,11 +33,11 @@ a submodule through synthesis, its synthesis buffers are removed before the regi
 scan pipeline sits beside its ports and each region has its own clock tree (design review P10
 to P12): placed setup went from -512.8 to -32.3 ps (top-place-10), and the routed top
 (top-final-3, flow at commit 90b320e) reads setup -401.6 ps at SS and hold -288.4 ps at FF in
-the flow, with 26,639 router violations after two iterations. Its sign-off run of every check
-but drc and lvs (top-signoff-9) ended: 22 checks pass and 3 are not applicable, and slack
-(setup -304.5 ps at SS, hold -179.8 ps at FF), clocks, electrical, ir, routing, levels and record
-are open. lvs alone traces 254 shorts from the router's (top-signoff-10, 501 on the previous
-layout); drc has never run on the top, and no whole top run has ended. Flat timing over the
+the flow, with 26,639 router violations after two iterations. Its whole sign-off run, both
+modes at every corner (top-signoff-11), ended SIGNOFF OPEN: 22 checks pass and 3 are not
+applicable; slack (setup -304.5 ps at SS, hold -179.8 ps at FF), clocks, electrical, ir,
+routing, drc (21 of 24 rule items), lvs (254 shorts from the router's), levels and record are
+open. Every level thus has a GDS and a whole sign-off run in both modes. Flat timing over the
 three levels (flat-3) reads func setup -886.5 ps and hold -246.1 ps. Figures come from the runs
 named in the table, on the commit that the [run table](runs/index.rst) gives for each.
 
@@ -109,11 +109,11 @@ route, and bcad2c1 in 19 minutes on fourteen cores).
 
 Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 
-- Top, sign-off: no whole run has ended. The run of every check but drc and lvs on top-final-3
-  (top-signoff-9) ended, with 22 checks passing; lvs ran alone (top-signoff-10, 254 shorts, up
-  to 36.0 GB), since on top-final-2 it held up to 41.5 GB by itself (top-signoff-8) and a run
-  with the other checks was killed by the kernel (top-signoff-4). drc has never run on the top:
-  its 490 windows took 16 minutes for 34.
+- Top, sign-off: the whole run on top-final-3 (top-signoff-11) took 66 minutes, and its sign-off
+  process held up to 43.4 GB in 30-second samples, so it needs the machine nearly to itself. It
+  finished with a 20 GB swap file added to the machine for it (not part of the repository);
+  a global route and two timing probes beside it brought free memory to zero for a while. drc fails 21 of 24 rule items on the 490 of 2,450 windows that it checks, where the
+  router left its shorts and end-of-line markers; lvs traces 254 shorts from the router's.
 - Top, timing: setup -304.5 ps at SS and hold -179.8 ps at FF at sign-off (top-signoff-9). The
   worst setup ends are top inputs wired straight to a slice (the uplink ports of slices 2 and 3
   sit on the south edge, and their routed wires take up to 435 ps), and the worst hold ends the
@@ -149,4 +149,4 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
   runs/frames).
 - The two late functional changes are not started, and no spare cells are placed yet.
 - Memory binds this machine: the partitions' detailed routes take 19 to 26 GB at four threads,
-  the top's 25 GB at eight, and the top's lvs 36 to 41.5 GB.
+  the top's 25 GB at eight, the top's lvs 36 to 41.5 GB alone, and a whole top run 43.4 GB.
