@@ -53,6 +53,31 @@ foreach {side check} {max setup min hold} {
     [sta::endpoint_violation_count $side]]
 }
 
+# Drivers without parasitics: the tree builder's dummy loads (clkload*) drive no net, so only
+# those with a net are wire delay missing from the figures above.
+with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
+set unannotated 0
+set with_net {}
+foreach line [split $listing \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  incr unannotated
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    if {[$pin net] ne "NULL"} {
+      lappend with_net $name
+    }
+  } elseif {[get_ports -quiet $name] ne ""} {
+    # a port always has its net
+    lappend with_net $name
+  } else {
+    error "flat timing: unannotated driver $name not found"
+  }
+}
+puts $out [format "%-16s %d unannotated drivers, %d of them on a net%s" parasitics $unannotated \
+  [llength $with_net] [expr {[llength $with_net] ? ": [lrange $with_net 0 9]" : ""}]]
 close $out
 report_parasitic_annotation >> $report
 
