@@ -814,6 +814,12 @@ top-signoff-11      90b320e      whole run on top-final-3, both modes, every cor
                                  pins), electrical, levels and record (no --record); 66 minutes, the
                                  sign-off process at most 43.4 GB in 30-second samples, with a 20 GB
                                  swap file on the machine
+flat-3b             1d8b4d2      flat timing on the same inputs as flat-3, with the report's new count
+                                 of drivers without parasitics: the same slacks (func setup -617.3 ps
+                                 at FF too); 4,742 unannotated drivers, 0 on a net, all outputs of
+                                 the tree builder's dummy loads (clkload*), and 0 partly annotated
+                                 in report_parasitic_annotation; with the lookup's SPEF left out (a
+                                 damaged copy of the script), 41,671 and 36,929 on a net
 =================== ============ ======================================================================
 
 Records, one file each in this folder: slice-floorplan, uplink-gap, frames, lookup-cts (the

@@ -131,9 +131,10 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 - Top, electrical: 2,512 pins over the slew limit (worst 1.67 ns on routed nets that reach gates
   in both regions, with no repair after the route) and 25 drivers over their capacitance limit,
   mostly output port buffers (119.8 fF against 92.16 fF).
-- Flat timing (flat-3) left 4,742 drivers without parasitics; by count they match the nets that
-  cross a partition pin, whose SPEF halves the session does not join (not proven), so those
-  nets' wire delay is missing from its figures.
+- Flat timing (flat-3b, the same inputs as flat-3): func setup -886.5 ps at SS, hold -246.1 ps
+  at FF. Its 4,742 drivers without parasitics are all outputs of the tree builder's dummy load
+  cells, which drive no net; the report now counts those on a net (none here, 36,929 with the
+  lookup's SPEF left out).
 - The global router gives no capacity on the layer above a hardened block's topmost obstruction,
   so the top's global route reads the partitions as core cells (`flow/sdmx_top/route_prepare.tcl`,
   runs/top-route).
