@@ -290,12 +290,18 @@ Specification work
        regions' west ends (``flow/sdmx_top/floorplan.tcl``, ``stitch.tcl``).
      - top-place-9, top-place-10 (runs/top-place)
    * - P13
-     - With one tree a region, region P's scan pipeline flops stay on the clock root net, and the
-       tree builder balanced them against the region buffers' inputs, not against the registers
-       behind them. Once routed they see the clock 408 ps before the regions' registers at SS,
-       which fails the port register skew of the clocks check and leads the scan pipeline's
-       hold misses.
+     - With one tree a region, region P's scan pipeline flops hang on a trunk of their own from
+       the clock port, whose delay chain the tree builder set on the placement estimate. The
+       route made the root wire and the region branches later (the root runs about 1 mm round
+       the lookup) and left region P's chain as it was, so its flops see the clock 408 ps
+       before the regions' registers at SS, which fails the port register skew of the clocks
+       check and leads the scan pipeline's hold misses.
      - serious
-     - None yet. A buffer of its own for region P, with the delay of a region tree, or the
-       pipeline flops moved behind a region buffer, is the next change.
-     - top-signoff-9 (runs/top-route)
+     - Region P's chain is set after the global route, on its parasitics, against the other
+       registers' mean times the growth that the detailed route gave them on the same tree
+       (``flow/sdmx_top/region_p.tcl``, ``TOP_CLOCK_ROUTE_GROWTH``): 16 buffers added in
+       top-grt-17. At SS region P's flops now read 1,164 ps against 1,208 and 1,154 ps in
+       regions A and B, but at FF 713 ps against 907 and 902 ps: a chain of buffers shrinks
+       with the corner more than the regions' wire does. Partly fixed; region P's clock is to
+       cross wire like the regions', behind a region or root buffer.
+     - top-signoff-9, top-grt-16, top-grt-17, top-final-4 with top-signoff-12's parasitics (runs/top-route)

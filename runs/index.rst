@@ -685,6 +685,46 @@ routed figures use extracted parasitics.
      - --
      - 25,095 in the flow's report
      - extracted parasitics; register spread 521.8 ps at SS; 31,855 cells; pictures doc/images/sdmx_top_routed.png, sdmx_top_congestion.png, sdmx_top_clocks.png
+   * - top-grt-16
+     - b7b593c with growth 1.0
+     - sdmx_top
+     - global route on top-cts-12, region P's chain set against the other registers' mean
+     - -212.0
+     - -103,212
+     - -55.1 SS, -68.0 FF
+     - 5,958
+     - --
+     - 11 buffers added; register spread 132.4 ps SS, 170.6 ps FF on the route's parasitics (top-route)
+   * - top-grt-17
+     - b7b593c
+     - sdmx_top
+     - global route on top-cts-12, region P's target the other registers' mean times 1.115
+     - -212.0
+     - -103,342
+     - -67.0 SS, -68.0 FF
+     - 5,958
+     - --
+     - 16 buffers added; region P 1,193.3 ps against 1,076.2 ps at SS on the route's parasitics (top-route)
+   * - top-drt-6
+     - b7b593c
+     - sdmx_top
+     - detailed route (two iterations) and fill on top-grt-17
+     - -382.9
+     - -227,457
+     - -87.3 SS, -110.6 FF
+     - --
+     - 54,708 after the first iteration, 25,999 after the second
+     - 64 minutes at eight threads, 25.0 GB (top-route)
+   * - top-final-4
+     - b7b593c
+     - sdmx_top
+     - fill, final database, GDS
+     - -382.9
+     - -227,457
+     - -87.3 SS, -110.6 FF
+     - --
+     - 24,764 in the flow's report
+     - register spread 171.6 ps SS, 229.7 ps FF; 31,871 cells; pictures in doc/images now of this run
 
 Testbench and sign-off runs:
 
@@ -820,6 +860,17 @@ flat-3b             1d8b4d2      flat timing on the same inputs as flat-3, with 
                                  the tree builder's dummy loads (clkload*), and 0 partly annotated
                                  in report_parasitic_annotation; with the lookup's SPEF left out (a
                                  damaged copy of the script), 41,671 and 36,929 on a net
+top-signoff-12      b7b593c      whole run on top-final-4 with --record, both modes, every corner:
+                                 SIGNOFF FAIL on the record check's pending row alone, made stale by
+                                 the recorded figures (row removed); 22 pass, 3 not applicable; open:
+                                 slack (setup -308.4 ps at SS, hold -110.6 ps at FF), clocks (port
+                                 skew 57.8 ps at SS, 132.1 at TT, 191.5 at FF), electrical (2,541
+                                 slews), ir (1.3317%), routing (36 of 40), drc (21 of 24 rule items),
+                                 lvs (266 shorts), levels (slice); 64 minutes
+flat-4              b7b593c      flat timing on top-signoff-12, slice-signoff-7 and lookup-signoff-5:
+                                 func setup -670.0 ps at SS and -392.1 ps at FF, hold -87.3 ps at SS
+                                 and -40.4 ps at FF; shift setup +111.6 ps, hold -0.7 ps at SS and
+                                 -33.8 ps at FF; 4,742 unannotated drivers, 0 on a net
 =================== ============ ======================================================================
 
 Records, one file each in this folder: slice-floorplan, uplink-gap, frames, lookup-cts (the

@@ -27,3 +27,18 @@ sdmx_slice,setup_slack_ns,0.022334
 sdmx_slice,synth_cells,52169
 sdmx_slice,timed_endpoints,67731
 sdmx_slice,wire_length_um,532290
+sdmx_top,bench_cycles,13009
+sdmx_top,bench_line_rate_pct,100
+sdmx_top,cell_area_um2,6220.98
+sdmx_top,core_area_um2,237716
+sdmx_top,die_area_um2,239959
+sdmx_top,excepted_endpoints,564
+sdmx_top,exceptions,16
+sdmx_top,hold_slack_ns,-0.11057
+sdmx_top,max_delays_ns,1.5
+sdmx_top,period_ns,1
+sdmx_top,power_mw,344.462
+sdmx_top,setup_slack_ns,-0.308429
+sdmx_top,synth_cells,19289
+sdmx_top,timed_endpoints,26095
+sdmx_top,wire_length_um,1.92833e+06

@@ -519,3 +519,97 @@ being written again meanwhile, and the final stage (GDS merged with both partiti
 make. The stage stamps before it were set by hand to their keys, which came out unchanged, since
 the views were written again with the same content. The floorplan stage now takes the views as
 order-only inputs, as their content is in its key, so a rewrite alone reruns nothing.
+
+
+Region P's clock on the global route (top-grt-16, top-grt-17)
+-------------------------------------------------------------
+
+Region P's twenty scan pipeline flops hang on a trunk of their own from the clk_core port: the
+tree builder put 29 delay buffers on it (delaybuf_20 to delaybuf_48, beside the port) to match
+the regions' registers on the placement estimate, with the clock wires at M5's resistance.
+Probes read the clock's arrival at SS along the root and the trunks: on top-cts-12 with the
+placement estimate and the clock at M5, on top-grt-15 with the global route's parasitics as the
+stage report reads them (region P's mean from top-grt-16's log before its change, on the same
+tree and route), and on top-final-3 with sign-off's parasitics from top-signoff-9:
+
+=================================== ============== ============== ==============
+pin or group (SS)                   top-cts-12     top-grt-15     top-final-3
+=================================== ============== ============== ==============
+clkbuf_0_clk_core/A (root buffer)   --             472.5 ps       523.1 ps
+clkbuf_region_a_clk_core/A          --             712.5 ps       809.2 ps
+clkbuf_region_b_clk_core/A          --             766.5 ps       887.5 ps
+delaybuf_48_clk_core/Y (region P)   --             725.0 ps       710.7 ps
+region P's flops, mean              795.2 ps       804.4 ps       785.3 ps
+region A's registers, mean          814.8 ps       --             1,211.5 ps
+region B's registers, mean          805.5 ps       --             1,158.3 ps
+=================================== ============== ============== ==============
+
+The root wire runs from the west edge along the middle channel and round the lookup to the
+root buffer on its east side (about 1 mm through three repair buffers), and the region branches
+come back west to the region buffers. Each step of it came out later once routed, while region
+P's chain of abutting buffers beside the port came out 14 ps earlier: its flops then saw the
+clock 408 ps before the regions' registers at SS, the port skew of the clocks check.
+
+``flow/sdmx_top/region_p.tcl`` now sets region P's chain after the global route, on the route's
+parasitics: it adds buffers at the chain's port end, or takes them away, until the flops' mean
+is within half a buffer of a target, legalizes them and routes their nets incrementally. With
+the other registers' mean as the target, top-grt-16 added 11 buffers (804.4 to 1,070.7 ps
+against 1,076.2 ps). Since the detailed route and extraction put the regions' registers 11.5%
+later than the global route's estimate on the same tree (1,072 ps on top-grt-15 against 1,195 ps
+on top-final-3) and region P's chain a little earlier, the target is the other registers' mean
+times ``TOP_CLOCK_ROUTE_GROWTH`` (1.115, in ``top.mk``): top-grt-17 added 16 buffers (24.4 ps
+each at SS), and region P's flops read 1,193.3 ps against 1,076.2 ps on the route's parasitics.
+
+================================= ============== ============== ==============
+figure (global route parasitics)  top-grt-15     top-grt-16     top-grt-17
+================================= ============== ============== ==============
+buffers added to region P         --             11             16
+register latency, SS              802.0 to       1,013.9 to     1,013.9 to
+                                  1,142.2 ps     1,146.3 ps     1,191.0 ps
+register spread, SS               340.3 ps       132.4 ps       177.1 ps
+register spread, FF               331.5 ps       170.6 ps       94.3 ps
+setup WNS, SS                     -219.4 ps      -212.0 ps      -212.0 ps
+hold WNS, FF                      -153.7 ps      -68.0 ps       -68.0 ps
+overflow                          5,958          5,958          5,958
+================================= ============== ============== ==============
+
+The same probe shows the partitions' side: on the placement estimate the top's registers were
+50 ps ahead of the partitions' internal registers at SS (the partitions' clock pins plus the
+insertion delay of their views), as the trunk trim intends; on top-final-3 region A's registers
+were about 75 ps and region B's about 20 ps behind them at SS, and both about 80 ps behind at
+FF. That skew works against the hold checks from a partition to a top register, 1,161 of which
+miss at FF in top-signoff-9 (worst -110.5 ps); how much of each miss it makes was not traced path
+by path. The partition trunks were left as they are in this round, since moving them trades
+those hold misses for the setup misses from partitions to top registers (604 ends at SS, worst
+-171.5 ps). The trunk trim of ``partition_latency.tcl`` now acts on region P's chain alone, which is
+too small to move the mean it measures, and removed no buffer in top-cts-12.
+
+
+Detailed route and final database on top-grt-17 (top-drt-6, top-final-4)
+-------------------------------------------------------------------------
+
+The detailed route ran the same two iterations at eight threads on top-grt-17's guides, in 64
+minutes with 25.0 GB at most, and left 25,999 violations (54,708 after the first iteration):
+
+================================= ============== ==============
+figure                            top-final-3    top-final-4
+================================= ============== ==============
+violations, second iteration      26,639         25,999
+setup WNS, slow                   -401.6 ps      -382.9 ps
+hold WNS, fast                    -288.4 ps      -110.6 ps
+setup failing ends                1,789          1,753
+hold failing ends                 1,914          1,866
+register latency spread, slow     521.8 ps       171.6 ps
+register latency spread, fast     466.5 ps       229.7 ps
+markers in the flow's report      25,095         24,764
+cells                             31,855         31,871
+================================= ============== ==============
+
+With sign-off's parasitics (top-signoff-12), region P's flops now see the clock at 1,164.3 ps at
+SS against region A's 1,207.6 ps and region B's 1,154.2 ps, but at 713.4 ps at FF against
+907.3 and 901.8 ps. The chain balances the slow corner only: its delay is the buffers' own and
+shrinks with them at FF, by 39%, while the regions' path is mostly routed wire, which shrinks
+less (region A's mean falls by 25%). A chain of buffers cannot match such a path at both
+corners; region P's clock has to cross wire like the others', from behind a region buffer or
+the root buffer, which is the next change. The pictures in ``doc/images`` are now those of
+top-final-4.

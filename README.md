@@ -17,7 +17,7 @@ SRAMs in facing pairs on the west side, the S-VID map in the middle column, and 
 the east edge, where the lookup pins (upper part) and the crossbar pins (lower part) face the
 centre column of the top.
 The top's floorplan (four slices in a 2x2 array with the lookup partition in the centre column),
-the placed partitions and the routed top (run top-final-3: layout, congestion and clock nets,
+the placed partitions and the routed top (run top-final-4: layout, congestion and clock nets,
 from ORFS's final report) are pictured in `doc/images/`.
 
 **Status: not signed off.** RTL freeze is declared at commit 65f1a73; a later RTL change needs a
@@ -31,14 +31,18 @@ two need a new cell and an incremental detailed route, which did not finish in t
 the third a denser grid over the channel table SRAM. The top's crossbar selects are now kept in
 a submodule through synthesis, its synthesis buffers are removed before the region votes, the
 scan pipeline sits beside its ports and each region has its own clock tree (design review P10
-to P12): placed setup went from -512.8 to -32.3 ps (top-place-10), and the routed top
-(top-final-3, flow at commit 90b320e) reads setup -401.6 ps at SS and hold -288.4 ps at FF in
-the flow, with 26,639 router violations after two iterations. Its whole sign-off run, both
-modes at every corner (top-signoff-11), ended SIGNOFF OPEN: 22 checks pass and 3 are not
-applicable; slack (setup -304.5 ps at SS, hold -179.8 ps at FF), clocks, electrical, ir,
-routing, drc (21 of 24 rule items), lvs (254 shorts from the router's), levels and record are
-open. Every level thus has a GDS and a whole sign-off run in both modes. Flat timing over the
-three levels (flat-3) reads func setup -886.5 ps and hold -246.1 ps. Figures come from the runs
+to P12): placed setup went from -512.8 to -32.3 ps (top-place-10). Region P's clock delay chain
+is now set on the global route (design review P13), and the routed top (top-final-4, flow at
+commit b7b593c) reads setup -382.9 ps at SS and hold -110.6 ps at FF in the flow, with 25,999
+router violations after two iterations. Its whole sign-off run, both modes at every corner, with
+--record (top-signoff-12), ended SIGNOFF FAIL on one item: the record check's pending row,
+which the recorded figures made stale and which is now removed; 22 checks pass and 3 are not
+applicable, and slack (setup -308.4 ps at SS, hold -110.6 ps at FF), clocks (port skew 57.8 ps
+at SS, 191.5 ps at FF), electrical, ir, routing, drc (21 of 24 rule items), lvs (266 shorts from
+the router's) and levels are open. The same whole run on top-final-3 (top-signoff-11) ended
+SIGNOFF OPEN. Every level thus has a GDS and a whole sign-off run in both modes. Flat timing over
+the three levels (flat-4) reads func setup -670.0 ps at SS and hold -40.4 ps at FF. Figures come
+from the runs
 named in the table, on the commit that the [run table](runs/index.rst) gives for each.
 
 ## Targets
@@ -50,9 +54,9 @@ SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps, slice +20.0 ps at sign-off after the swaps; top -32.3 ps placed, -304.5 ps at sign-off, -886.5 ps flat | lookup-signoff-5, slice-signoff-7, top-place-10, top-signoff-9, flat-3 | partitions met; top open |
-| hold at FF | slack >= 0 | lookup +1.5 ps, slice +1.2 ps at sign-off; top -179.8 ps at sign-off, -246.1 ps flat | lookup-signoff-5, slice-signoff-7, top-signoff-9, flat-3 | partitions met; top open |
-| routing | no DRC marker | slice 0, lookup 0 after detailed routing; top global route overflow 5,958, 26,639 violations after two detailed-route iterations | slice-drt-p8, lookup-drt-p8, top-grt-15, top-drt-5 | partitions met; top open |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps, slice +20.0 ps at sign-off after the swaps; top -32.3 ps placed, -308.4 ps at sign-off, -670.0 ps flat | lookup-signoff-5, slice-signoff-7, top-place-10, top-signoff-12, flat-4 | partitions met; top open |
+| hold at FF | slack >= 0 | lookup +1.5 ps, slice +1.2 ps at sign-off; top -110.6 ps at sign-off, -40.4 ps flat | lookup-signoff-5, slice-signoff-7, top-signoff-12, flat-4 | partitions met; top open |
+| routing | no DRC marker | slice 0, lookup 0 after detailed routing; top global route overflow 5,958, 25,999 violations after two detailed-route iterations | slice-drt-p8, lookup-drt-p8, top-grt-17, top-drt-6 | partitions met; top open |
 | workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-4 | met on RTL |
 | lookup round trip | at most 11 cycles | 8 cycles | lookup unit bench, RTL assertion | met on RTL |
 | crossbar transit | at most 6 cycles | 6 cycles, near and far | top unit bench, RTL assertions | met on RTL |
@@ -61,8 +65,8 @@ SRAMs' typical-only views are estimates.
 | top channels | at most 10 um | 9.77 to 9.98 um in the final database | checks-final-3 | met |
 | routing layers | partitions M6, top M7 | partitions routed to M6 | slice-signoff-2, lookup-signoff-2 | partitions met |
 | SLVT share | at most 28% at each level | slice 6.9%, lookup 11.5%, top 7.0% in the final databases | checks-final-3 | met |
-| static IR | 1.2% a partition, 0.8% top | slice 1.2004%, lookup 0.756%, top 1.3114% (VDD) and 1.3317% (VSS) | slice-signoff-7, lookup-signoff-5, top-signoff-9 | lookup met; slice and top open |
-| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,403, lookup 34,500 (routed), top 31,855 (routed) | slice-drt-p8, lookup-drt-p8, top-final-3 | over the estimate |
+| static IR | 1.2% a partition, 0.8% top | slice 1.2004%, lookup 0.756%, top 1.3114% (VDD) and 1.3317% (VSS) | slice-signoff-7, lookup-signoff-5, top-signoff-12 | lookup met; slice and top open |
+| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,403, lookup 34,500 (routed), top 31,871 (routed) | slice-drt-p8, lookup-drt-p8, top-final-4 | over the estimate |
 | coverage | 90% of lines and branches | slice 99.5 and 98.5%, lookup 99.5 and 99.4%, top 99.6 and 98.8% | coverage-1 | met |
 | mutants | 26 of 30, 14 of 20 in control | lookup 27 and 19, slice 26 and 16, top 26 and 19 | lookup-signoff-2, slice-signoff-2, mutants-4; passed again in lookup-signoff-3 and slice-signoff-3 | met |
 
@@ -109,32 +113,36 @@ route, and bcad2c1 in 19 minutes on fourteen cores).
 
 Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 
-- Top, sign-off: the whole run on top-final-3 (top-signoff-11) took 66 minutes, and its sign-off
-  process held up to 43.4 GB in 30-second samples, so it needs the machine nearly to itself. It
-  finished with a 20 GB swap file added to the machine for it (not part of the repository);
-  a global route and two timing probes beside it brought free memory to zero for a while. drc fails 21 of 24 rule items on the 490 of 2,450 windows that it checks, where the
-  router left its shorts and end-of-line markers; lvs traces 254 shorts from the router's.
-- Top, timing: setup -304.5 ps at SS and hold -179.8 ps at FF at sign-off (top-signoff-9). The
+- Top, sign-off: the whole runs on top-final-3 and top-final-4 (top-signoff-11 and -12) took 64
+  to 66 minutes, and their sign-off process held up to 43.4 GB in 30-second samples, so a run
+  needs the machine nearly to itself. They finished with a 20 GB swap file added to the machine
+  (not part of the repository); a global route and two timing probes beside the first brought
+  free memory to zero for a while. drc fails 21 of 24 rule items on the 490 of 2,450 windows
+  that it checks, where the router left its shorts and end-of-line markers; lvs traces 266
+  shorts from the router's.
+- Top, timing: setup -308.4 ps at SS and hold -110.6 ps at FF at sign-off (top-signoff-12). The
   worst setup ends are top inputs wired straight to a slice (the uplink ports of slices 2 and 3
-  sit on the south edge, and their routed wires take up to 435 ps), and the worst hold ends the
-  scan pipeline's paths. The register tree spreads 42 ps at SS after the tree stage and 522 ps
-  once routed, mostly because region P's scan pipeline flops hang on the root net, 408 ps ahead
-  of the regions' registers (port skew, the clocks check); the root net itself slowed from 0.22
-  to 0.63 ns in the route, through the middle channel. Timing repair on the routed or globally
+  sit on the south edge, and their routed wires take up to 435 ps), and the worst hold ends go
+  from a partition's output to a top register, whose clock the route made about 80 ps later
+  than the partitions' internal registers at FF. Region P's delay chain now balances the slow
+  corner, but at FF its flops see the clock 191 ps early (port skew, the clocks check), since a
+  chain of buffers shrinks with the corner more than the regions' routed wire does; its clock is
+  to cross wire like the regions' (design review P13). Timing repair on the routed or globally
   routed parasitics is not run (too slow in an incremental route).
-- Top, routing: 26,639 router violations after two iterations (top-drt-5), M6 shorts the largest
+- Top, routing: 25,999 router violations after two iterations (top-drt-6), M6 shorts the largest
   group, in the channels beside the lookup and along its north and south edges; sign-off fails 36
-  of 40 rule groups (top-signoff-9). The global route leaves 5,958 overflow, nearly all horizontal
-  demand in gcells over the partitions' edges at their pins (top-grt-15).
+  of 40 rule groups (top-signoff-12). The global route leaves 5,958 overflow, nearly all
+  horizontal demand in gcells over the partitions' edges at their pins (top-grt-15 to -17).
 - Top, power: 1.3114% (VDD) and 1.3317% (VSS) static drop against 0.8%, worst over slice 1, with
   the grid of runs/top-power.
-- Top, electrical: 2,512 pins over the slew limit (worst 1.67 ns on routed nets that reach gates
+- Top, electrical: 2,541 pins over the slew limit (worst 1.69 ns on routed nets that reach gates
   in both regions, with no repair after the route) and 25 drivers over their capacitance limit,
-  mostly output port buffers (119.8 fF against 92.16 fF).
-- Flat timing (flat-3b, the same inputs as flat-3): func setup -886.5 ps at SS, hold -246.1 ps
-  at FF. Its 4,742 drivers without parasitics are all outputs of the tree builder's dummy load
-  cells, which drive no net; the report now counts those on a net (none here, 36,929 with the
-  lookup's SPEF left out).
+  mostly output port buffers (119.7 fF against 92.16 fF).
+- Flat timing (flat-4): func setup -670.0 ps at SS, hold -40.4 ps at FF; shift hold -0.7 ps at
+  SS and -33.8 ps at FF. The flat hold at FF is 70 ps better than the top's sign-off with the
+  partitions' views (-110.6 ps); the difference was not traced. Its 4,742 drivers without
+  parasitics are all outputs of the tree builder's dummy load cells, which drive no net; the
+  report now counts those on a net (none here, 36,929 with the lookup's SPEF left out, flat-3b).
 - The global router gives no capacity on the layer above a hardened block's topmost obstruction,
   so the top's global route reads the partitions as core cells (`flow/sdmx_top/route_prepare.tcl`,
   runs/top-route).
