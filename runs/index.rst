@@ -871,6 +871,10 @@ flat-4              b7b593c      flat timing on top-signoff-12, slice-signoff-7 
                                  func setup -670.0 ps at SS and -392.1 ps at FF, hold -87.3 ps at SS
                                  and -40.4 ps at FF; shift setup +111.6 ps, hold -0.7 ps at SS and
                                  -33.8 ps at FF; 4,742 unannotated drivers, 0 on a net
+checks-final-4      5f9f462      scan shift through every chain of the three final databases, top-final-4
+                                 at the top: every chain passes and the damaged copies fail; top
+                                 targets 19 of 19 (SLVT 7.0%); partitions' utilization missed as in
+                                 checks-final-3
 =================== ============ ======================================================================
 
 Records, one file each in this folder: slice-floorplan, uplink-gap, frames, lookup-cts (the

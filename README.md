@@ -62,9 +62,9 @@ SRAMs' typical-only views are estimates.
 | crossbar transit | at most 6 cycles | 6 cycles, near and far | top unit bench, RTL assertions | met on RTL |
 | slice outline | 3:2 at 48% | 1.50 at 48.2% (232.9 x 155.5 um) at placement, 51.9% in the final database | slice-place-2, checks-final-2 | met at placement |
 | lookup outline | square at 48% | 1.00 at 48.4% (183.3 x 183.3 um) at placement, 51.1% in the final database | lookup-place-2, checks-final-2 | met at placement |
-| top channels | at most 10 um | 9.77 to 9.98 um in the final database | checks-final-3 | met |
+| top channels | at most 10 um | 9.77 to 9.98 um in the final database | checks-final-4 | met |
 | routing layers | partitions M6, top M7 | partitions routed to M6 | slice-signoff-2, lookup-signoff-2 | partitions met |
-| SLVT share | at most 28% at each level | slice 6.9%, lookup 11.5%, top 7.0% in the final databases | checks-final-3 | met |
+| SLVT share | at most 28% at each level | slice 6.9%, lookup 11.5%, top 7.0% in the final databases | checks-final-4 | met |
 | static IR | 1.2% a partition, 0.8% top | slice 1.2004%, lookup 0.756%, top 1.3114% (VDD) and 1.3317% (VSS) | slice-signoff-7, lookup-signoff-5, top-signoff-12 | lookup met; slice and top open |
 | cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,403, lookup 34,500 (routed), top 31,871 (routed) | slice-drt-p8, lookup-drt-p8, top-final-4 | over the estimate |
 | coverage | 90% of lines and branches | slice 99.5 and 98.5%, lookup 99.5 and 99.4%, top 99.6 and 98.8% | coverage-1 | met |
