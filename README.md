@@ -107,7 +107,8 @@ KLayout.
 A stage reruns when the content of its inputs changes; results go to `build/`.
 `make ci` took 19 to 24 minutes in clean clones with an empty home folder and an empty `build/`
 (commits afb3e8b, 79cd2a0 and 8a63f01 on seven cores, 90b320e on seven cores beside a detailed
-route, and bcad2c1 in 19 minutes on fourteen cores).
+route, bcad2c1 in 19 minutes on fourteen cores, and 5f9f462 in 20 minutes on fourteen cores
+beside the top's scan check and a clock-tree stage).
 
 ## Open
 
