@@ -302,6 +302,9 @@ Specification work
        (``flow/sdmx_top/region_p.tcl``, ``TOP_CLOCK_ROUTE_GROWTH``): 16 buffers added in
        top-grt-17. At SS region P's flops now read 1,164 ps against 1,208 and 1,154 ps in
        regions A and B, but at FF 713 ps against 907 and 902 ps: a chain of buffers shrinks
-       with the corner more than the regions' wire does. Partly fixed; region P's clock is to
-       cross wire like the regions', behind a region or root buffer.
-     - top-signoff-9, top-grt-16, top-grt-17, top-final-4 with top-signoff-12's parasitics (runs/top-route)
+       with the corner more than the regions' wire does. Partly fixed. A probe with region P's
+       flops on a buffer of their own on the root tree (top-grt-18) put them 94 ps late at SS
+       and 103 ps at FF, an offset of wire that a shorter branch can take out, and moved the
+       root buffer to the channel junction west of the lookup; that structure is the next run.
+     - top-signoff-9, top-grt-16, top-grt-17, top-final-4 with top-signoff-12's parasitics,
+       top-grt-18 (runs/top-route)

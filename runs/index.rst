@@ -725,6 +725,26 @@ routed figures use extracted parasitics.
      - --
      - 24,764 in the flow's report
      - register spread 171.6 ps SS, 229.7 ps FF; 31,871 cells; pictures in doc/images now of this run
+   * - top-cts-13
+     - 3d7a723 with region P on the root tree (not committed)
+     - sdmx_top
+     - clock tree on top-place-10, region P's flops on a root-tree buffer of their own (probe)
+     - -108.8
+     - -31,833
+     - +20.5 SS, +12.7 FF
+     - --
+     - --
+     - register spread 120.3 ps SS, 80.6 ps FF; root buffer at the channel junction west of the lookup (top-route)
+   * - top-grt-18
+     - 3d7a723 with region P on the root tree (not committed)
+     - sdmx_top
+     - global route on top-cts-13 (probe, not routed further)
+     - -238.8
+     - -81,002
+     - -69.4 SS, -66.6 FF
+     - 5,958
+     - --
+     - registers' mean 726.1 ps SS; region P 94 ps late at SS, 103 ps at FF (top-route)
 
 Testbench and sign-off runs:
 

@@ -613,3 +613,44 @@ less (region A's mean falls by 25%). A chain of buffers cannot match such a path
 corners; region P's clock has to cross wire like the others', from behind a region buffer or
 the root buffer, which is the next change. The pictures in ``doc/images`` are now those of
 top-final-4.
+
+
+Probe: region P on the root tree (top-cts-13, top-grt-18)
+---------------------------------------------------------
+
+A probe, not carried on to the detailed route, tried the other remedy of design review P13 on
+top-place-10: ``clock_prepare.tcl`` hung region P's twenty flops on a buffer of their own at
+their centre, (40.0, 171.7) um, on the root net like the region A and B buffers, so that the
+tree builder's root tree reaches it as its eighth sink; ``region_p.tcl`` only measured. The
+change was not committed: it is the loop over the root's sinks putting the sinks west of the
+lookup by 20 um or more into a third region, p, and a third entry in ``region_roots`` at their
+mean location.
+
+The root tree's first buffer then stood at (245.3, 172.5) um, the junction of the middle channel
+and the lookup's west side, in place of the lookup's east side, and the clock reached it at
+91 ps at SS on the global route's parasitics, against 472.5 ps on top-grt-15. The trunk trim
+removed the three delay buffers that it found and left the registers 23.5 ps ahead of the
+partitions on the placement estimate. On the global route:
+
+================================= ============== ==============
+figure (global route parasitics)  top-grt-17     top-grt-18
+================================= ============== ==============
+registers' mean latency, SS       1,075.4 ps     726.1 ps
+region P's flops, SS              1,193.3 ps     821.1 ps
+the other registers, SS           1,076.2 ps     727.3 ps
+region P's flops, FF              --             587.7 ps
+the other registers, FF           --             485.1 ps
+setup WNS, SS                     -212.0 ps      -238.8 ps
+setup TNS, SS                     -103,342 ps    -81,002 ps
+hold WNS, FF                      -68.0 ps       -66.6 ps
+hold TNS, FF                      -25,472 ps     -11,738 ps
+hold failing ends                 1,078          831
+overflow                          5,958          5,958
+================================= ============== ==============
+
+Region P's flops came out 94 ps late at SS and 103 ps late at FF: an offset that hardly moves with
+the corner, since it is wire. The root tree clustered region P's buffer with region B's: its
+branch climbs from the junction to (247.3, 267.0) um and comes back to the middle channel before
+it runs west (188 ps at SS on one 200 um stretch). A branch straight west from the junction, or
+a wire-length trim of it, is what the offset asks for; the next top run is to take this
+structure, since it also takes about 350 ps of insertion delay out of every register's clock.

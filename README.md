@@ -127,9 +127,12 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
   from a partition's output to a top register, whose clock the route made about 80 ps later
   than the partitions' internal registers at FF. Region P's delay chain now balances the slow
   corner, but at FF its flops see the clock 191 ps early (port skew, the clocks check), since a
-  chain of buffers shrinks with the corner more than the regions' routed wire does; its clock is
-  to cross wire like the regions' (design review P13). Timing repair on the routed or globally
-  routed parasitics is not run (too slow in an incremental route).
+  chain of buffers shrinks with the corner more than the regions' routed wire does. A probe with
+  region P on the root tree (top-grt-18, not routed further) left it 94 ps late at SS and 103 ps
+  at FF, an offset of wire, moved the root buffer to the channel junction west of the lookup and
+  took about 350 ps of insertion delay out of every register; that structure is the next run
+  (design review P13, runs/top-route). Timing repair on the routed or globally routed
+  parasitics is not run (too slow in an incremental route).
 - Top, routing: 25,999 router violations after two iterations (top-drt-6), M6 shorts the largest
   group, in the channels beside the lookup and along its north and south edges; sign-off fails 36
   of 40 rule groups (top-signoff-12). The global route leaves 5,958 overflow, nearly all
