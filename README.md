@@ -42,8 +42,8 @@ at SS, 191.5 ps at FF), electrical, ir, routing, drc (21 of 24 rule items), lvs 
 the router's) and levels are open. The same whole run on top-final-3 (top-signoff-11) ended
 SIGNOFF OPEN. Every level thus has a GDS and a whole sign-off run in both modes. Flat timing over
 the three levels (flat-4) reads func setup -670.0 ps at SS and hold -40.4 ps at FF. Figures come
-from the runs
-named in the table, on the commit that the [run table](runs/index.rst) gives for each.
+from the runs named in the table, on the commit that the [run table](runs/index.rst) gives for
+each.
 
 ## Targets
 
