@@ -122,8 +122,10 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
   that it checks, where the router left its shorts and end-of-line markers; lvs traces 266
   shorts from the router's.
 - Top, timing: setup -308.4 ps at SS and hold -110.6 ps at FF at sign-off (top-signoff-12). The
-  worst setup ends are top inputs wired straight to a slice (the uplink ports of slices 2 and 3
-  sit on the south edge, and their routed wires take up to 435 ps), and the worst hold ends go
+  worst setup ends are top inputs wired straight to a slice across another slice (the uplink
+  ports of slices 2 and 3 sit on the south edge and the host ports of slices 0 and 1 on the north
+  edge; host1_rx_tuser[10]'s BUFx2 port buffer drives 78.7 fF of routed wire, 0.69 ns of slew at
+  the slice's pin, with no repair after the route), and the worst hold ends go
   from a partition's output to a top register, whose clock the route made about 80 ps later
   than the partitions' internal registers at FF. Region P's delay chain now balances the slow
   corner, but at FF its flops see the clock 191 ps early (port skew, the clocks check), since a
