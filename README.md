@@ -39,8 +39,9 @@ router violations after two iterations. Its whole sign-off run, both modes at ev
 which the recorded figures made stale and which is now removed; 22 checks pass and 3 are not
 applicable, and slack (setup -308.4 ps at SS, hold -110.6 ps at FF), clocks (port skew 57.8 ps
 at SS, 191.5 ps at FF), electrical, ir, routing, drc (21 of 24 rule items), lvs (266 shorts from
-the router's) and levels are open. The same whole run on top-final-3 (top-signoff-11) ended
-SIGNOFF OPEN. Every level thus has a GDS and a whole sign-off run in both modes. Flat timing over
+the router's) and levels are open. Run again without the row (top-signoff-13), it ended SIGNOFF
+OPEN with 23 checks passing, record among them; the whole run on top-final-3 (top-signoff-11)
+had ended SIGNOFF OPEN too. Every level thus has a GDS and a whole sign-off run in both modes. Flat timing over
 the three levels (flat-4) reads func setup -670.0 ps at SS and hold -40.4 ps at FF. Figures come
 from the runs named in the table, on the commit that the [run table](runs/index.rst) gives for
 each.
