@@ -895,7 +895,7 @@ checks-final-4      5f9f462      scan shift through every chain of the three fin
                                  at the top: every chain passes and the damaged copies fail; top
                                  targets 19 of 19 (SLVT 7.0%); partitions' utilization missed as in
                                  checks-final-3
-top-signoff-13      17cb1ef      whole run on top-final-4 with the record row removed: SIGNOFF OPEN, 23
+top-signoff-13      85941ad      whole run on top-final-4 with the record row removed: SIGNOFF OPEN, 23
                                  checks pass (record 17 of 17 against top-signoff-12's figures), 3 not
                                  applicable; open: slack, clocks, electrical, ir, routing, drc, lvs
                                  and levels, with the figures of top-signoff-12; 63 minutes
