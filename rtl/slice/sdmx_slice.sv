@@ -1,5 +1,10 @@
+// the range runs of the testbench set FRAMES from the simulator's command line
+`ifndef SDMX_FRAMES
+`define SDMX_FRAMES 16
+`endif
+
 module sdmx_slice #(
-  parameter int FRAMES = 16
+  parameter int FRAMES = `SDMX_FRAMES
 ) (
   input  logic         clk,
   input  logic         rst_n,
