@@ -265,6 +265,7 @@ signoff:
 	done; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	$(MAKE) flat-timing || status=1; \
+	$(MAKE) frames-range || status=1; \
 	exit $$status
 
 include flow/sdmx_top/top.mk

@@ -68,3 +68,18 @@ flat-timing:
 			SDMX_FLAT_REPORT=$(CURDIR)/$(FLAT_OUT)/$${mode}_$$corner.txt || exit 1; \
 		head -4 $(FLAT_OUT)/$${mode}_$$corner.txt; \
 	done; done
+
+# testbench runs at both ends of the FRAMES range, with the parameter set through SDMX_FRAMES on
+# Verilator's command line. A value below the range must lose frames in the limits run.
+FRAMES_OUT := build/frames
+FRAMES_RUNS := "+test=limits" "+test=workload" "+test=limits +hairpin_bytes=2048"
+
+.PHONY: frames-range
+
+frames-range:
+	mkdir -p $(FRAMES_OUT)
+	! python3 tb/run_frames.py 8 "+test=limits" --out $(FRAMES_OUT) > $(FRAMES_OUT)/below_range.log
+	grep -q "^FAIL  FRAMES 8 test=limits" $(FRAMES_OUT)/below_range.log
+	status=0; for frames in 12 24; do \
+		python3 tb/run_frames.py $$frames $(FRAMES_RUNS) --out $(FRAMES_OUT) || status=1; \
+	done; exit $$status

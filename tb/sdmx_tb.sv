@@ -2173,6 +2173,7 @@ module sdmx_tb;
       bit [47:0] target;
       uplink_item item;
       host_item hitem;
+      int hairpin_bytes;
       bit [11:0] unused [6] = '{12'h003, 12'h0FF, 12'h3FF, 12'h4FF, 12'hC3F, 12'hFFF};
 
       // identification, status, reset values and addresses that decode nothing
@@ -2255,10 +2256,13 @@ module sdmx_tb;
       drain(4000);
 
       // a host pausing inside a hairpin frame while its lane takes line rate from the uplink
+      // +hairpin_bytes=2048 repeats it with the longest host frame
+      hairpin_bytes = 1000;
+      void'($value$plusargs("hairpin_bytes=%d", hairpin_bytes));
       set_channel(46, 1, 1, 1, 'h446, 0, random_members(5));
       target = net_mac(46, 3);
       lk_place(46, target, 9, ST_STATIC);
-      hitem = host_frame(46, 4, target, 1000, 0);
+      hitem = host_frame(46, 4, target, hairpin_bytes, 0);
       hitem.pause_at = 20;
       hitem.pause_len = 400;
       send_host(1, hitem);
