@@ -308,3 +308,27 @@ Specification work
        root buffer to the channel junction west of the lookup; that structure is the next run.
      - top-signoff-9, top-grt-16, top-grt-17, top-final-4 with top-signoff-12's parasitics,
        top-grt-18 (runs/top-route)
+
+After RTL freeze
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F4
+     - Line rate is not held at ``FRAMES`` = 12. Uplink 1 sends 64-byte frames at line rate to
+       host lane 1 while the lane sends a 1,000-byte hairpin frame, and the N2H buffer drops 3
+       uplink frames for want of a descriptor. Every held descriptor belongs to a frame waiting
+       for its lookup or behind the hairpin frame, so no earlier release or allocation in the
+       buffer can remove the loss. A 2,048-byte hairpin frame loses 8 uplink frames at 16.
+     - serious
+     - None in the RTL. ``FRAMES`` stays 16, the descriptors needed are derived in the plan
+       (Levels), and only 24 holds line rate against the longest host frame. Open.
+     - ``make frames-range`` (frames-range-1 in the FRAMES run record), ``test=limits`` at 12
+       and 24, also with ``+hairpin_bytes=2048``

@@ -31,10 +31,16 @@ level           instances                        contents
 =============== ================================ ==================================================
 
 The slice has one parameter, ``FRAMES``, the number of frames tracked per buffer.
-It is 16.
-The descriptor queue has to cover the frames in flight during one lookup round trip (about
-three 64-byte frames) and the uplink frames that wait behind a busy output.
-At 12 the testbench's limits run loses uplink frames for want of a descriptor, so 16 is kept.
+It is 16, and 12 to 24 are accepted.
+A frame holds its descriptor from its first beat until its last copy has left.
+At line rate an uplink frame holds it for about 31 cycles (22 to its decision, most of them the
+lookup round trip, 5 to the grant and 4 for the copy), so four or five are held.
+A hairpin frame of B bytes holds its host lane for about B/16 cycles, and every 6.72 cycles
+another 64-byte uplink frame for that lane is stored behind it.
+The N2H buffer therefore needs about 5 + B/107 descriptors to hold line rate, 15 for a
+1,000-byte hairpin frame and 24 for one of 2,048 bytes.
+Only 24 holds line rate against the longest host frame, and 16 holds it up to about 1,200
+bytes.
 
 Clocks and modes
 ----------------

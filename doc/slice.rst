@@ -42,6 +42,10 @@ signal              dir   width function
 =================== ===== ===== ==============================================================
 
 Frames start on a 256-bit word boundary.
+Each buffer has ``FRAMES`` descriptors, one for each stored frame, taken in order at its first
+beat.
+A frame keeps its descriptor until its last copy has sent its last beat, and a new frame can
+take it from the cycle after that beat leaves (``tlast``).
 The N2H buffer drops a frame at its first beat when no descriptor is free or no space is
 left.
 If space runs out in the middle of a frame it stores no further beat of it and marks it
