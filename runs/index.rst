@@ -757,6 +757,18 @@ bench-3             after        12 of 12 pass; aging minimum settled in the spe
                     8355f99
 frames-12           trial        FRAMES = 12: ``test=limits`` loses 3 uplink frames (RX_OVERFLOW);
                                  FRAMES stays 16
+frames-trace-12     19b4695      FRAMES = 12 traced: all 12 descriptors held by frames waiting for
+                                 their lookup or behind a 1,000-byte hairpin frame on host lane 1
+frames-alloc        trial        same-cycle reuse of a freed descriptor: limits passes at 14, loses
+                                 one frame at 13; not kept
+frames-13, -14      19b4695      ``test=limits`` loses 2 and 1 uplink frames
+frames-sweep        19b4695      FRAMES 15 to 24: limits passes from 15 (1,000-byte hairpin frame);
+                                 with 2,048 bytes it loses 8 at 16, 2 at 22, 1 at 23, none at 24
+frames-synth        19b4695      slice synthesis: 50,611 cells at 12, 52,176 at 16, 55,843 at 24
+frames-range-1      e9e4f6a      ``make frames-range``: FRAMES 8 fails as it must; at 12 limits loses
+                                 3 (1,000 bytes) and 12 (2,048 bytes), workload 100.0; at 24 all pass
+frames-bench        e9e4f6a      FRAMES 16: bench 16 of 16 and coverage pass
+frames-mutants      e9e4f6a      sdmx_slice 26 of 30 and 17 of 20 in control (survivors unchanged)
 mutants-1           8355f99      sdmx_lookup 21 of 30 (control passes), sdmx_slice 25 of 30
                                  (control passes), sdmx_top 25 of 30 (control passes); coverage
                                  at least 90% at all three levels
