@@ -269,3 +269,4 @@ signoff:
 
 include flow/sdmx_top/top.mk
 include flow/checks.mk
+include eco/eco.mk
