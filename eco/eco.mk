@@ -2,11 +2,15 @@
 # Each revision is a copy of rtl, tb, model and designs under build/rev/NAME with its patches
 # applied. The design descriptions in the copy are rewritten to name the copy's files, so that
 # the revision's sign-off configuration runs the copy's bench.
-REVISIONS := change1
+REVISIONS := change1 change2 rev2
 PATCHES_change1 := eco/change1.patch
+PATCHES_change2 := eco/change2.patch
+PATCHES_rev2 := eco/change1.patch eco/change2.patch
 
 # levels that each revision changes
 LEVELS_change1 := sdmx_top
+LEVELS_change2 := sdmx_slice sdmx_top
+LEVELS_rev2 := sdmx_slice sdmx_top
 
 REV_SOURCES := $(sort $(wildcard rtl/*/*.sv tb/* model/* designs/*.json))
 REV_THREADS ?= 3
