@@ -308,3 +308,42 @@ Specification work
        root buffer to the channel junction west of the lookup; that structure is the next run.
      - top-signoff-9, top-grt-16, top-grt-17, top-final-4 with top-signoff-12's parasitics,
        top-grt-18 (runs/top-route)
+
+Late changes
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F10
+     - The first late change applies "below a quarter" of a lane's 64 credits. A lane that
+       settles at exactly 16 credits could be read either way, and a hairpin frame that loses
+       at 15 credits had no stated fate: left waiting it starves host 0's queue (R9), and
+       dropped silently the DMA cannot tell it from a lost frame.
+     - moderate
+     - The rule is active while the arbiter holds 1 to 15 credits and not at 16. A hairpin
+       frame that loses to a granted uplink frame is dropped for that lane and counted in
+       ``HOST_NOCREDIT``. With no credit the uplink frame is dropped instead and the hairpin
+       frame waits. Both are stated in the interface manual's section on the second revision.
+     - ``test=credits,uplink_first`` on the change's RTL: one uplink and one hairpin frame
+       meet at 16 credits (both delivered) and at 15 (hairpin dropped and counted), then the
+       overload of R9 with lane 0 between 10 and 12 credits, with every frame of host 0 to the
+       network delivered
+   * - F11
+     - The second late change adds a compare of 0x9100, gated by the ``TPID_ALT`` bit, to the
+       TPID compare, whose registered result (``tpid_hit``) selects the realignment of every
+       uplink beat and enables its 128-bit registers. New gates placed by the ECO in that cone,
+       or a resized driver of its fan-out, can cost setup at the slow corner on a database that
+       was closed without them.
+     - moderate
+     - The compare stays in front of ``tpid_hit``, so the fan-out is still driven by the same
+       flop and only the logic in front of that flop grows. The enable is a flop
+       of its own in the configuration unit, on an existing clock leaf.
+     - ``test=limits,tpid_alt`` on the change's RTL; setup at SS on the changed slice database,
+       whose ECO run is still to come

@@ -277,3 +277,17 @@ Each reset is synchronized into both clocks.
 The handshake's and the FIFO's core side are cleared by the core reset or by the register reset
 synchronized into ``clk_core``; their register side by the register reset or by the core reset
 synchronized into ``clk_reg``.
+
+Revisions
+---------
+
+The block is delivered in two revisions.
+The base revision is the design as frozen at netlist freeze.
+The second revision adds the TPID 0x9100 enable in the slice and the priority of uplink frames
+at a host lane below 16 credits in the top, as the interface manual gives them.
+Neither change alters a partition port, a clock or a reset, so both revisions integrate alike.
+
+The uplink priority awaits the DMA team's approval.
+With it, a DMA that keeps fewer than 16 buffers free for a lane loses hairpin frames that the
+base revision would deliver, and ``HOST_NOCREDIT`` counts them.
+The base revision does not depend on either change and ships to first samples without them.

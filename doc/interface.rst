@@ -242,7 +242,7 @@ A read at 0x800 + offset returns slice 0's register.
 offset name                    access function
 ====== ======================= ====== ======================================================
 0x00   ``SLICE_ID``            RO     slice number
-0x01   ``TPID_ALT``            RO     reserved, reads 0
+0x01   ``TPID_ALT``            RO     reserved, reads 0 (RW in the second revision, below)
 0x02   ``SLICE_STATUS``        RO     bit 0 sweep done
 0x08   ``TBL_CMD``             WO     bits 1:0 table (0 S-VID map, 1 channel table,
                                       2 virtual-port map), bit 4 write; starts the access
@@ -402,3 +402,64 @@ frame are never interleaved with another's.
 Frames from one source to one output keep their order.
 The order between frames of different sources at one output is free.
 A multicast frame is sent to the outputs that grant it together, and later to the rest.
+
+Second revision
+---------------
+
+The second revision adds two functions to the base revision: a per-slice enable of TPID 0x9100
+on the uplink receive interface, and a priority of uplink frames at a host lane that is short
+of credits.
+Ports, timing and every other register are as above.
+
+TPID 0x9100 enable
+~~~~~~~~~~~~~~~~~~
+
+====== ============ ====== ===== ==================================================================
+offset name         access reset function
+====== ============ ====== ===== ==================================================================
+0x01   ``TPID_ALT`` RW     0     bit 0 ``enable``, TPID 0x9100 marks an S-tag on this slice's
+                                 uplink (bits 31:1 read 0 and ignore writes)
+====== ============ ====== ===== ==================================================================
+
+While ``enable`` is 1, an uplink frame whose bytes 12 and 13 are 0x91 and 0x00 is S-tagged and is
+handled exactly as a frame with TPID 0x88A8: its S-VID is read from bytes 14 and 15, its tag is
+removed, and it is counted in ``RX_FRAMES``.
+TPID 0x88A8 is accepted whatever the bit.
+While ``enable`` is 0, a frame with TPID 0x9100 is discarded and counted in ``RX_NOTAG``, as in
+the base revision.
+The tag pushed on ``upl<i>_tx_`` is always 0x88A8.
+
+Each slice has its own bit, and a write at 0x801 sets the bit of all four slices.
+The bit is read once for each frame, when the first beat is parsed.
+A frame whose first beat arrives after ``reg_ack`` of the write uses the new value, and one whose
+first beat arrived before ``reg_req`` rose uses the old value.
+A core reset clears the bit, and a register reset leaves it unchanged.
+
+Uplink frames first below a quarter of the credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the arbiter of host lane i, an uplink frame is a frame from an N2H buffer (any slice) and a
+hairpin frame is a frame from the H2N buffer of slice i.
+The arbiter compares the credits that it holds, as read in ``HOST_CREDITS[i]``, with 16 in each
+grant decision:
+
+============= ======================== ===================================================
+credits held  frames waiting           outcome of the decision
+============= ======================== ===================================================
+16 to 64      any                      round-robin order, as in the base revision
+1 to 15       uplink and hairpin       an uplink frame is granted, in round-robin order among
+                                       the uplink frames, and the hairpin frame is dropped for
+                                       lane i and counted in ``HOST_NOCREDIT[i]``
+1 to 15       hairpin alone            the hairpin frame is granted
+0             uplink and hairpin       an uplink frame is dropped for lane i and counted as a
+                                       frame without a credit, and the hairpin frame waits
+============= ======================== ===================================================
+
+At exactly 16 credits the rule is not active.
+The hairpin frame is dropped rather than left waiting because, while the lane stays below 16
+credits, an uplink frame could win every decision, and the host's frames to the network would
+stop behind the hairpin frame at the head of its H2N buffer.
+Dropping it lets the queue move.
+A dropped hairpin frame still goes to its other outputs, like a frame dropped for want of a
+credit, and ``HOST_NOCREDIT[i]`` counts both kinds of drop.
+The DMA sees the rule only as frames that do not arrive, and returns credits as before.
