@@ -333,8 +333,9 @@ Late changes
        frame waits. Both are stated in the interface manual's section on the second revision.
      - ``test=credits,uplink_first`` on the change's RTL: one uplink and one hairpin frame
        meet at 16 credits (both delivered) and at 15 (hairpin dropped and counted), then the
-       overload of R9 with lane 0 between 10 and 12 credits, with every frame of host 0 to the
-       network delivered
+       overload of R9 with the DMA's model keeping 10 to 12 credits posted to lane 0, where
+       host 0's frames to the network must all leave before the overload ends (59 of 60
+       hairpin frames dropped)
    * - F11
      - The second late change adds a compare of 0x9100, gated by the ``TPID_ALT`` bit, to the
        TPID compare, whose registered result (``tpid_hit``) selects the realignment of every
