@@ -141,65 +141,74 @@
      if (pending.exists(longint'(id) * 8 + copy.out)) fail($sformatf("frame id %0d offered twice", id));
      pending[longint'(id) * 8 + copy.out] = e;
    endfunction
-@@ -1745,6 +1746,102 @@
+@@ -1745,6 +1746,111 @@
        finish_run();
      endtask
  
-+    // Uplink frames first below a quarter of the credits, on lane 0. Uplinks 0 and 1 reach lane 0
-+    // through channels 36 and 37, and host 0 sends hairpin frames to vport 9 on channel 38 and
-+    // frames to uplink 3 on channel 39.
++    // Uplink frames first below a quarter of the credits. On lane L, channel 36 + L carries the
++    // frames of uplink L, channel 40 + L the long frames of the next uplink, and channel 44 + L
++    // host L's hairpin frames to vport 9. Channel 48 carries host 0's frames to uplink 3.
 +    task run_uplink_first();
-+      bit [47:0] target;
++      bit [47:0] target [4];
 +      int low;
 +      int high;
 +      longint dropped_before;
 +      longint host_sent;
 +      bit checked;
-+      set_channel(36, 0, 0, 0, 'h360, 0, random_members(4));
-+      set_channel(37, 0, 0, 1, 'h361, 0, random_members(4));
-+      set_channel(38, 1, 0, 2, 'h362, 0, random_members(4));
-+      set_channel(39, 0, 0, 3, 'h363, 0, random_members(4));
-+      target = net_mac(38, 1);
-+      lk_place(38, target, 9, ST_STATIC);
++      for (int lane = 0; lane < 4; lane++) begin
++        set_channel(36 + lane, 0, lane, lane, 'h360 + lane, 0, random_members(4));
++        set_channel(40 + lane, 0, lane, (lane + 1) % 4, 'h364 + lane, 0, random_members(4));
++        set_channel(44 + lane, 1, lane, (lane + 2) % 4, 'h368 + lane, 0, random_members(4));
++        target[lane] = net_mac(44 + lane, 1);
++        lk_place(44 + lane, target[lane], 9, ST_STATIC);
++      end
++      set_channel(48, 0, 0, 3, 'h36C, 0, random_members(4));
 +
 +      // One uplink and one hairpin frame wait behind a long uplink frame, so that they meet at
 +      // the grant that ends it. The long frame's credit stays out until then, and the lane holds
 +      // one credit less than the DMA's buffers at that grant: 16, then 15.
-+      for (int buffers = 17; buffers >= 16; buffers--) begin
-+        host_item hairpin;
-+        longint key;
-+        int credits;
-+        dma_buffers[0] = buffers;
-+        dma_delay_min[0] = 1;
-+        dma_delay_max[0] = 4;
-+        for (int n = 0; n < 48; n++) begin
-+          send_uplink(0, uplink_frame('h360, unknown_mac(), net_mac(36, 100 * buffers + n), 64, 2));
++      for (int lane = 0; lane < 4; lane++) begin
++        for (int buffers = 17; buffers >= 16; buffers--) begin
++          host_item hairpin;
++          longint key;
++          int credits;
++          dma_buffers[lane] = buffers;
++          dma_delay_min[lane] = 1;
++          dma_delay_max[lane] = 4;
++          for (int n = 0; n < 48; n++) begin
++            send_uplink(lane, uplink_frame('h360 + lane, unknown_mac(), net_mac(36 + lane, 100 * buffers + n), 64, 2));
++          end
++          drain();
++          check_range(12'h024 + 12'(lane), buffers, buffers, $sformatf("HOST_CREDITS[%0d] before the meeting", lane));
++          credits = buffers - 1;
++          hairpin_may_lose[lane] = model.hairpin_loses(credits, 1);
++          dma_delay_min[lane] = 300;
++          dma_delay_max[lane] = 300;
++          send_uplink((lane + 1) % 4, uplink_frame('h364 + lane, unknown_mac(), net_mac(40 + lane, buffers), 1500, 4));
++          wait_cycles(30);
++          hairpin = host_frame(44 + lane, 4, target[lane], 60, 4);
++          key = longint'(hairpin.id) * 8 + lane;
++          send_uplink(lane, uplink_frame('h360 + lane, unknown_mac(), net_mac(36 + lane, buffers), 64, 4));
++          send_host(lane, hairpin);
++          drain();
++          if (pending.exists(key) && !hairpin_may_lose[lane]) begin
++            fail($sformatf("hairpin frame lost on lane %0d at %0d credits", lane, credits));
++          end
++          if (!pending.exists(key) && hairpin_may_lose[lane]) begin
++            fail($sformatf("hairpin frame delivered on lane %0d at %0d credits", lane, credits));
++          end
++          check_counters();
++          hairpin_may_lose[lane] = 0;
 +        end
-+        drain();
-+        check_range(12'h024, buffers, buffers, "HOST_CREDITS[0] before the meeting");
-+        credits = buffers - 1;
-+        hairpin_may_lose[0] = model.hairpin_loses(credits, 1);
-+        dma_delay_min[0] = 300;
-+        dma_delay_max[0] = 300;
-+        send_uplink(1, uplink_frame('h361, unknown_mac(), net_mac(37, buffers), 1500, 4));
-+        wait_cycles(30);
-+        hairpin = host_frame(38, 4, target, 60, 4);
-+        key = longint'(hairpin.id) * 8;
-+        send_uplink(0, uplink_frame('h360, unknown_mac(), net_mac(36, buffers), 64, 4));
-+        send_host(0, hairpin);
-+        drain();
-+        if (pending.exists(key) && !hairpin_may_lose[0]) fail($sformatf("hairpin frame lost at %0d credits", credits));
-+        if (!pending.exists(key) && hairpin_may_lose[0]) fail($sformatf("hairpin frame delivered at %0d credits", credits));
-+        check_counters();
-+        hairpin_may_lose[0] = 0;
++        dma_buffers[lane] = DMA_BUFFERS;
++        dma_delay_min[lane] = 1;
++        dma_delay_max[lane] = 4;
 +      end
 +
 +      // Two uplinks overload lane 0 while host 0 alternates hairpin frames and frames to the
 +      // network. The network frames must all leave, so no hairpin frame may block the queue.
 +      dma_buffers[0] = 12;
-+      dma_delay_min[0] = 1;
-+      dma_delay_max[0] = 4;
-+      for (int n = 0; n < 8; n++) send_uplink(0, uplink_frame('h360, unknown_mac(), net_mac(36, 200 + n), 64, 2));
++      for (int n = 0; n < 56; n++) send_uplink(0, uplink_frame('h360, unknown_mac(), net_mac(36, 200 + n), 64, 2));
 +      drain();
 +      check_range(12'h024, 12, 12, "HOST_CREDITS[0] before the overload");
 +      hairpin_may_lose[0] = model.hairpin_loses(12, 1);
@@ -207,14 +216,14 @@
 +      for (int i = 0; i < 2; i++) begin
 +        for (int n = 0; n < 400; n++) begin
 +          uplink_item item;
-+          item = uplink_frame('h360 + i, unknown_mac(), net_mac(36 + i, 300 + n), 64, paced_gap(n, wire_cycles(64), 4));
++          item = uplink_frame('h360 + 4 * i, unknown_mac(), net_mac(36 + 4 * i, 300 + n), 64, paced_gap(n, wire_cycles(64), 4));
 +          item.may_overflow = 1;
 +          send_uplink(i, item);
 +        end
 +      end
 +      for (int n = 0; n < 60; n++) begin
-+        send_host(0, host_frame(38, 4, target, 60, 8));
-+        send_host(0, host_frame(39, n % 128, unknown_mac(), 60, 8));
++        send_host(0, host_frame(44, 4, target[0], 60, 8));
++        send_host(0, host_frame(48, n % 128, unknown_mac(), 60, 8));
 +      end
 +      low = DMA_BUFFERS;
 +      high = 0;
@@ -244,7 +253,7 @@
      // MAC stalls inside frames during VEB floods
      task run_stalls();
        for (int i = 0; i < 4; i++) begin
-@@ -2392,7 +2489,10 @@
+@@ -2392,7 +2498,10 @@
        "sweep": bench.run_sweep();
        "learn": bench.run_learn();
        "flood_err": bench.run_flood_err();
