@@ -270,3 +270,4 @@ signoff:
 
 include flow/sdmx_top/top.mk
 include flow/checks.mk
+include eco/eco.mk
