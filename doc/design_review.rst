@@ -83,7 +83,7 @@ Plan review
        while credits stayed below a quarter, and host 0's uplink traffic stopped.
      - serious
      - A hairpin frame that loses to an uplink frame under the change is dropped and counted.
-     - the late change's own run (not built yet)
+     - ``test=credits,uplink_first`` on the change's RTL (``make rev-bench``; F10)
    * - R10
      - The slice SRAMs did not fit the west half of the slice, leaving under 1 um for three pin
        channels.
