@@ -68,7 +68,8 @@ $(STAMPS)/floorplan.$(FLOORPLAN_KEY): $(STAMPS)/synth.$(SYNTH_KEY)
 	touch $@
 
 # global placement, scan stitching
-PLACE_INPUTS := flow/lib/stitch.tcl flow/lib/report.tcl
+PLACE_INPUTS_sdmx_slice := flow/sdmx_slice/place.tcl flow/lib/spares.tcl
+PLACE_INPUTS := flow/lib/stitch.tcl flow/lib/report.tcl $(PLACE_INPUTS_$(BLOCK))
 PLACE_KEY := $(call digest,$(FLOORPLAN_KEY),$(PLACE_INPUTS))
 
 place: $(STAMPS)/place.$(PLACE_KEY)

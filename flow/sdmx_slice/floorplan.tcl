@@ -48,6 +48,26 @@ place_sram $chan_table $chan_x $chan_y MY
 set sram_edge [expr {$column + $svid_width + $halo_x}]
 puts [format "SRAMs take %.1f of %.1f um width" [expr {$sram_edge - $left}] [expr {$right - $left}]]
 
+# edge strips
+# The south and north SRAM rows stand 1.1 um from the die edge. The global router ran long
+# east-west wires through that strip on M2 and M4, where the detailed route then added up to 42%
+# of capacitance (0.329 ns of slew at u_n2h_buf.tdata[29] in slice-signoff-7). The strip beside
+# each of these SRAMs is blocked up to M4, so that those wires cross the SRAMs on M6. It stops at
+# the SRAM's own width, since the rows beside it need their rail vias at the core edge.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach inst [list $n2h_bank0 $n2h_bank1 $h2n_bank0 $h2n_bank1 $svid_map $vport_map] {
+  set box [$inst getBBox]
+  if {[$box yMin] - [$die yMin] < [$die yMax] - [$box yMax]} {
+    set strip [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]]
+  } else {
+    set strip [list [$box xMin] [$box yMax] [$box xMax] [$die yMax]]
+  }
+  foreach layer {M2 M3 M4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$strip
+  }
+}
+
 # pins
 # Uplink pins on the south edge and host pins on the north edge, both in front of the datapath.
 # On the east edge the lookup pins face the lookup partition, by the plan shared with it, and
@@ -57,7 +77,6 @@ puts [format "SRAMs take %.1f of %.1f um width" [expr {$sram_edge - $left}] [exp
 place_edge_pins south $sram_edge $right {upl_rx_* upl_tx_*}
 place_edge_pins north $sram_edge $right {host_rx_* host_tx_*}
 
-set die [[ord::get_db_block] getDieArea]
 set die_top [microns [$die yMax]]
 set positions [dict create]
 dict for {name offset} [facing_offsets [port_names {lk_n2h_* lk_h2n_*}]] {
