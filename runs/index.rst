@@ -745,6 +745,30 @@ routed figures use extracted parasitics.
      - 5,958
      - --
      - registers' mean 726.1 ps SS; region P 94 ps late at SS, 103 ps at FF (top-route)
+   * - slice-grt-2
+     - 64e5c9e
+     - sdmx_slice
+     - global route with spare cells, scan port buffers, a 20% slew and capacitance margin, the
+       edge strips blocked and the channel table's grid
+     - +0.6
+     - 0
+     - +31.3 SS, +13.0 FF
+     - 0
+     - --
+     - clock tree -28.2 ps (56 input ends); 60,565 cells, 230 of them spare; 51.6% utilization;
+       slew at most 289.3 ps at SS (12 pins over 256 ps); drop 1.0327% at the channel table;
+       check-floorplan and the early sign-off run pass on its placed database (slice-floorplan)
+   * - slice-grt-3
+     - trial
+     - sdmx_slice
+     - as slice-grt-2, with a second repair_design at the end of the clock tree step
+     - +0.6
+     - 0
+     - +31.1 SS, +13.4 FF
+     - 0
+     - --
+     - one net repaired in the clock tree step; slew at most 299.6 ps at SS (8 pins over 256 ps);
+       not kept (slice-floorplan)
 
 Testbench and sign-off runs:
 
@@ -899,8 +923,12 @@ top-signoff-13      85941ad      whole run on top-final-4 with the record row re
                                  checks pass (record 17 of 17 against top-signoff-12's figures), 3 not
                                  applicable; open: slack, clocks, electrical, ir, routing, drc, lvs
                                  and levels, with the figures of top-signoff-12; 63 minutes
+slice-power         1442192      the slice grid's variants on slice-signoff-7's layout with PSM and the
+                                 run's instance powers: 1.2004% down to 0.6334% at the channel table;
+                                 the channel table's own M5 grid at 2.7 um taken, 1.0327% VDD and
+                                 1.0394% VSS (slice-power)
 =================== ============ ======================================================================
 
 Records, one file each in this folder: slice-floorplan, uplink-gap, frames, lookup-cts (the
 partitions' clock trees), mutants, top-place, partition-route, top-cts, top-route,
-partition-eco and top-power.
+partition-eco, top-power and slice-power.
