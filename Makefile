@@ -108,7 +108,7 @@ ROUTE_DONT_USE := $(filter-out *xp*_ASAP7*,$(DONT_USE)) *xp2_ASAP7* *xp25_ASAP7*
 	*xp5_ASAP7* *xp75_ASAP7* INVxp67* NAND2xp67* NOR2xp67* AOI31xp67* OAI31xp67*
 ORFS_ROUTE = $(ORFS) DONT_USE_CELLS='$(ROUTE_DONT_USE)' SKIP_REPORT_METRICS=1 \
 	PRE_CTS_TCL=$(CURDIR)/flow/lib/clock_prepare.tcl \
-	POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lib/route_parasitics.tcl \
+	POST_GLOBAL_ROUTE_TCL=$(CURDIR)/$(GRT_SCRIPT) \
 	SDMX_CLOCKED_SDC=$(CURDIR)/$(CLOCKED_SDC)
 STAGE_REPORT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/stage_report.tcl \
 	SDMX_CLOCKED_SDC=$(CURDIR)/$(CLOCKED_SDC)
@@ -136,7 +136,9 @@ $(STAMPS)/cts.$(CTS_KEY): $(STAMPS)/dplace.$(DPLACE_KEY)
 	touch $@
 
 # global route and antenna repair
-GRT_KEY := $(call digest,$(CTS_KEY),flow/lib/route_parasitics.tcl)
+# A block may run steps of its own after the stock repair, and then writes the parasitics itself.
+GRT_SCRIPT := $(firstword $(wildcard flow/$(BLOCK)/route.tcl) flow/lib/route_parasitics.tcl)
+GRT_KEY := $(call digest,$(CTS_KEY),flow/lib/route_parasitics.tcl $(wildcard flow/$(BLOCK)/route.tcl))
 
 route: $(STAMPS)/route.$(GRT_KEY)
 
