@@ -205,6 +205,63 @@ $(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/final.$(FINAL_KEY)
 		SDMX_STEPS="6_eco 6_report" SDMX_REPORT=$(BUILD)/eco
 	touch $@
 
+# engineering change with an incremental detailed route
+# ECO_ROUTE_EDITS is an edit script sourced on the final database, ECO_ROUTE_INPUT a changed
+# database made from it elsewhere. Only the nets whose pins changed are routed, in a scratch
+# session from DEF with every other net held as fixed special wiring, and their wires are spliced
+# into the changed design. The check must find every other net's wiring unchanged, and fail on a
+# copy with one point moved.
+# arguments: ORFS command, build folder, design results folder, final variant, stage report, key
+ECO_ROUTE_EDITS ?=
+ECO_ROUTE_INPUT ?=
+ECO_ROUTE_SCRIPTS := flow/lib/eco_route.tcl flow/lib/eco_route_check.tcl flow/lib/eco_route_edit.tcl \
+	flow/lib/eco_route_scratch.tcl flow/lib/eco_route_splice.tcl
+ECO_ROUTE_FILES := $(ECO_ROUTE_SCRIPTS) $(ECO_ROUTE_EDITS) $(ECO_ROUTE_INPUT)
+
+define eco_route_stage
+	$(if $(ECO_ROUTE_EDITS)$(ECO_ROUTE_INPUT),,$(error give ECO_ROUTE_EDITS or ECO_ROUTE_INPUT))
+	rm -f $(2)/stamps/eco_route.*
+	rm -rf $(3)/eco_route
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route_check.tcl RUN_LOG_NAME_STEM=6_eco_route_record \
+		SDMX_ECO_ROUTE_DB=$(3)/$(4)/6_final.odb SDMX_ECO_ROUTE_RECORD=$(3)/eco_route/eco_route_before.txt
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route_edit.tcl RUN_LOG_NAME_STEM=6_eco_route_edit \
+		SDMX_ECO_ROUTE_RECORD=$(3)/eco_route/eco_route_before.txt \
+		SDMX_ECO_ROUTE_INPUT=$(abspath $(or $(ECO_ROUTE_INPUT),$(3)/$(4)/6_final.odb)) \
+		SDMX_ECO_ROUTE_EDITS=$(if $(ECO_ROUTE_EDITS),$(abspath $(ECO_ROUTE_EDITS)))
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route_scratch.tcl RUN_LOG_NAME_STEM=6_eco_route_scratch
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route_splice.tcl RUN_LOG_NAME_STEM=6_eco_route_splice
+	cp $(3)/$(4)/6_final.sdc $(3)/eco_route/6_1_fill.sdc
+	cp $(3)/$(4)/6_final.sdc $(3)/eco_route/6_final.sdc
+	$(1) do-6_report
+	$(1) do-gds
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route_check.tcl RUN_LOG_NAME_STEM=6_eco_route_check \
+		SDMX_ECO_ROUTE_DB=$(3)/eco_route/6_final.odb SDMX_ECO_ROUTE_BEFORE=$(3)/eco_route/eco_route_before.txt \
+		SDMX_ECO_ROUTE_NETS=$(3)/eco_route/eco_route_nets.txt SDMX_ECO_ROUTE_REMOVED=$(3)/eco_route/eco_route_removed.txt
+	! $(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route_check.tcl RUN_LOG_NAME_STEM=6_eco_route_check_damaged \
+		SDMX_ECO_ROUTE_DB=$(3)/eco_route/6_final.odb SDMX_ECO_ROUTE_BEFORE=$(3)/eco_route/eco_route_before.txt \
+		SDMX_ECO_ROUTE_NETS=$(3)/eco_route/eco_route_nets.txt SDMX_ECO_ROUTE_REMOVED=$(3)/eco_route/eco_route_removed.txt \
+		SDMX_ECO_ROUTE_DAMAGE=1 > $(2)/eco_route_damaged.log
+	grep -q "^FAIL  wires" $(2)/eco_route_damaged.log
+	cp $(3)/$(4)/6_final.odb $(2)/final_pre_route_eco.odb
+	cp $(3)/$(4)/6_final.gds $(2)/final_pre_route_eco.gds
+	cp $(3)/eco_route/6_final.odb $(2)/final.odb
+	cp $(3)/eco_route/6_final.gds $(2)/final.gds
+	$(5) FLOW_VARIANT=eco_route RUN_LOG_NAME_STEM=6_eco_route_report SDMX_STAGE=6_final \
+		SDMX_STEPS="6_eco_route_edit 6_eco_route_scratch 6_eco_route_splice 6_report" SDMX_REPORT=$(2)/eco_route
+	touch $(2)/stamps/eco_route.$(6)
+endef
+
+# The partitions' final databases are those of the eco stage.
+ECO_ROUTE_KEY := $(call digest,$(ECO_KEY) $(ECO_ROUTE_EDITS) $(ECO_ROUTE_INPUT),$(ECO_ROUTE_FILES))
+ORFS_ECO_ROUTE = $(ORFS_ROUTE) FLOW_VARIANT=eco_route NUM_CORES=$(DROUTE_THREADS)
+
+.PHONY: eco-route
+
+eco-route: $(STAMPS)/eco_route.$(ECO_ROUTE_KEY)
+
+$(STAMPS)/eco_route.$(ECO_ROUTE_KEY): $(STAMPS)/eco.$(ECO_KEY)
+	$(call eco_route_stage,$(ORFS_ECO_ROUTE),$(BUILD),$(BUILD)/results/asap7/$(BLOCK),eco,$(STAGE_REPORT) NUM_CORES=$(DROUTE_THREADS),$(ECO_ROUTE_KEY))
+
 # reports on the latest placement, without rerunning it
 report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report \
@@ -269,3 +326,17 @@ signoff:
 
 include flow/sdmx_top/top.mk
 include flow/checks.mk
+
+# the top's route ECO, on its final database
+ifneq ($(filter top%,$(MAKECMDGOALS)),)
+TOP_ECO_ROUTE_KEY := $(call digest,$(TOP_FINAL_KEY) $(ECO_ROUTE_EDITS) $(ECO_ROUTE_INPUT),$(ECO_ROUTE_FILES))
+TOP_ORFS_ECO_ROUTE = $(TOP_ORFS_ROUTE) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/$(TOP)/final_prepare.tcl \
+	FLOW_VARIANT=eco_route NUM_CORES=$(DROUTE_THREADS)
+
+.PHONY: top-eco-route
+
+top-eco-route: $(TOP_STAMPS)/eco_route.$(TOP_ECO_ROUTE_KEY)
+
+$(TOP_STAMPS)/eco_route.$(TOP_ECO_ROUTE_KEY): $(TOP_STAMPS)/final.$(TOP_FINAL_KEY)
+	$(call eco_route_stage,$(TOP_ORFS_ECO_ROUTE),$(TOP_BUILD),$(TOP_RESULTS:/base=),base,$(TOP_STAGE_REPORT) NUM_CORES=$(DROUTE_THREADS),$(TOP_ECO_ROUTE_KEY))
+endif

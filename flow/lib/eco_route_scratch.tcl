@@ -1,0 +1,126 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SDMX_FLOW)/lib/eco_route.tcl
+set started [clock seconds]
+
+# The session starts from DEF, because one read from the database crashes.
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+if {[env_var_exists_and_non_empty ADDITIONAL_LEFS]} {
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+}
+read_def $::env(RESULTS_DIR)/6_eco_route_edit.def
+set block [ord::get_db_block]
+
+# Patches carry no layer of their own and the path iterator leaves them out, so the decoder gives
+# them from the last point of their path.
+proc hold_net {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    $net setSpecial
+    return 0
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set shapes 0
+
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] NONE
+      }
+      incr shapes
+    }
+  }
+
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      set index [$decoder getJunctionId]
+      lassign [lmap i {0 1 2 3} {$wire getData [expr {$index + $i}]}] x1 y1 x2 y2
+      odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + $x1}] [expr {$y + $y1}] \
+        [expr {$x + $x2}] [expr {$y + $y2}] NONE
+      incr shapes
+    }
+  }
+
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  return $shapes
+}
+
+# held nets
+# The router rips up and reroutes any regular net near its work, so every net but the changed
+# ones is made special, with its shapes as fixed special wires.
+set route_nets [eco_route_read_list $::env(RESULTS_DIR)/eco_route_nets.txt]
+set route [dict create]
+foreach name $route_nets {
+  dict set route $name 1
+}
+set held 0
+set shapes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $route [$net getName]]} {
+    continue
+  }
+  incr shapes [hold_net $net]
+  incr held
+}
+puts "held nets: $held with $shapes shapes"
+puts "nets to route: [llength $route_nets]"
+
+# routing
+source_env_var_if_exists FASTROUTE_TCL
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt -verbose
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_route_maze.log -verbose 1]
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+detailed_route {*}$route_args
+
+# The router writes its report only where markers are left.
+set markers 0
+if {[file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
+  set markers [llength [regexp -all -inline -line {^\s*violation type:} \
+    [read [set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]]]]]
+  close $report
+}
+puts "router markers: $markers"
+
+# routed wiring of the changed nets
+set out [open $::env(RESULTS_DIR)/eco_route_wires.txt w]
+set unrouted 0
+foreach name $route_nets {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    puts "no wire: $name"
+    incr unrouted
+    continue
+  }
+  puts $out [list $name [eco_route_wire_text $wire]]
+}
+close $out
+if {$unrouted > 0} {
+  error "$unrouted changed nets were left without wire"
+}
+
+set seconds [expr {[clock seconds] - $started}]
+puts [format "Elapsed time: %d:%02d:%02d" [expr {$seconds / 3600}] [expr {$seconds / 60 % 60}] [expr {$seconds % 60}]]
