@@ -308,3 +308,27 @@ Specification work
        root buffer to the channel junction west of the lookup; that structure is the next run.
      - top-signoff-9, top-grt-16, top-grt-17, top-final-4 with top-signoff-12's parasitics,
        top-grt-18 (runs/top-route)
+
+Flow review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F9
+     - No incremental route. Every route ECO gave the detailed router the whole routed database,
+       which worked over the whole die in every iteration and took wires and pin access from
+       untouched nets. None of eight runs on the partitions finished (15 to 26 GB), so the top's
+       hold ECO and the two functional ECOs had no way to a routed database.
+     - serious
+     - ``make eco-route`` (``make top-eco-route`` at the top) routes only the nets whose pins
+       changed, in a scratch session from DEF with every other net held as fixed special wiring,
+       splices their wires into the changed design, and checks every other net's wiring against
+       the final database's.
+     - lookup-eco-7 and lookup-signoff-6 (Partition ECO, Incremental detailed route)

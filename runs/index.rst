@@ -745,6 +745,16 @@ routed figures use extracted parasitics.
      - 5,958
      - --
      - registers' mean 726.1 ps SS; region P 94 ps late at SS, 103 ps at FF (top-route)
+   * - lookup-eco-7
+     - 3e4d32e
+     - sdmx_lookup
+     - route ECO stage with a test buffer on _00148_: scratch route of the 2 changed nets, splice, fill, final database, GDS
+     - +19.1
+     - 0
+     - +16.6 SS, +1.5 FF
+     - --
+     - 0
+     - 35,732 other nets' wiring unchanged, a damaged copy fails; 5 min 21 s, 2.28 GB; sign-off lookup-signoff-6 (partition-eco)
 
 Testbench and sign-off runs:
 
@@ -899,6 +909,9 @@ top-signoff-13      85941ad      whole run on top-final-4 with the record row re
                                  checks pass (record 17 of 17 against top-signoff-12's figures), 3 not
                                  applicable; open: slack, clocks, electrical, ir, routing, drc, lvs
                                  and levels, with the figures of top-signoff-12; 63 minutes
+lookup-signoff-6    3e4d32e      routing, drc, lvs and slack on lookup-eco-7: all pass, setup +10.3 ps
+                                 at SS, hold +1.5 ps at FF, 24,953 stock DRC markers as in
+                                 lookup-signoff-5; 13 minutes, at most 9.6 GB
 =================== ============ ======================================================================
 
 Records, one file each in this folder: slice-floorplan, uplink-gap, frames, lookup-cts (the

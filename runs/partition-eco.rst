@@ -333,3 +333,116 @@ In slice-eco-7 the session's own ``report_worst_slack`` read -1,878 ps after the
 while ``report_checks`` in the same session read +12.7 ps and a fresh session on the written
 database +14.8 ps.
 The cause was not found, and that database was never judged by sign-off.
+
+
+Incremental detailed route (lookup-eco-7, lookup-signoff-6)
+-----------------------------------------------------------
+
+Every route ECO above gave the detailed router the whole routed database.
+The router builds its worker regions over the whole die in every iteration and rips up regular
+nets near its work, so two changed nets cost as much as a full route, and the runs stopped on
+markers or on DRT-1231 at 15 to 26 GB.
+
+``make eco-route`` gives the router only the nets that an ECO changed.
+It takes an edit script (``ECO_ROUTE_EDITS``), which is sourced on the block's final database, or a
+changed database made from that database elsewhere (``ECO_ROUTE_INPUT``), and writes the variant
+``eco_route``.
+The top has the same stage as ``make top-eco-route``.
+
+========== ========================== ==============================================================
+step       script                     work
+========== ========================== ==============================================================
+record     ``eco_route_check.tcl``    every cell's footprint and place, and every net's pins and a
+                                      digest of its raw wire data, from the final database
+edit       ``eco_route_edit.tcl``     the edits with the fillers removed, then legalization of new,
+                                      resized and moved cells with every other cell locked, and the
+                                      wires of nets whose pins changed, or that have M1 shapes over
+                                      a changed cell, destroyed
+scratch    ``eco_route_scratch.tcl``  a session read from LEF and the changed DEF, in which every
+                                      other net is made special and its segments, vias and patches
+                                      become fixed special wires, then global and detailed route of
+                                      the changed nets, whose wiring is written out as decoded opcodes
+splice     ``eco_route_splice.tcl``   the wiring encoded again into the changed database, antenna
+                                      and routing checks, fillers, ``6_1_fill.odb``
+final      ORFS ``do-6_report`` and   extraction, final database and GDS, as in the eco stage
+           ``do-gds``
+check      ``eco_route_check.tcl``    every net outside the routed set, supply nets included,
+                                      against its digest, then a copy with one point moved, which
+                                      must fail
+========== ========================== ==============================================================
+
+A new cell's pins are reached on M1, where a held wire cannot be moved, so nets with M1 shapes
+over a changed cell are routed again as well (``SDMX_ECO_ROUTE_CLEAR_LAYERS`` names more layers).
+In a trial outside the stage, all 35,731 wires of the lookup were decoded to that text and encoded
+again, and their raw data came back identical.
+
+lookup-eco-7 put one BUFx2_ASAP7_75t_R on the net ``_00148_``, the QN output of
+``u_cfg.g_counter[0].u_counter.count[31]``, which has about 600 ps of setup slack.
+The edit is a test script (``flow/lib/eco_route_probe.tcl``), not a change of the lookup:
+
+::
+
+  make eco-route BLOCK=sdmx_lookup ECO_ROUTE_EDITS=flow/lib/eco_route_probe.tcl DROUTE_THREADS=4
+
+Legalization moved the buffer by 9.1 um, and no net had M1 over it, so two nets were routed.
+The scratch session reported:
+
+::
+
+  held nets: 35730 with 741666 shapes
+  nets to route: 2
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 00:00:27, elapsed time = 00:00:10, memory = 2072.57 (MB), peak = 2231.14 (MB)
+
+The check then found every other wire as it was:
+
+::
+
+  nets routed by the ECO: 2, removed by it: 0
+  nets held: 35732 unchanged, 0 changed, 0 missing
+  PASS  wires
+
+On the copy with one point of ``_00000_`` moved by one unit it reported that net and
+``FAIL  wires``.
+``/usr/bin/time -v`` on the make command gave 5 min 21 s and a maximum resident set of 2.28 GB.
+Of that, the record took 18 s, the edit 46 s, the scratch session 29 s, the splice 12 s and ORFS's
+final report 2 min 34 s, most of it extraction.
+A trial run of the same scripts, before their comments were edited, wrote an identical DEF, and
+the same sign-off checks on it gave the same figures.
+
+=============================== ================================= ===============================
+figure                          before (lookup-eco-1 to -5)       after (lookup-eco-7)
+=============================== ================================= ===============================
+nets given to the router        all, 8 to 231 of them rerouted    the 2 changed nets
+detailed route                  stopped unfinished after 11 to    finished in 10 s
+                                28 min
+router markers                  about 510 to 550 after each       0
+                                iteration, or DRT-1231
+peak memory                     15 GB (25 to 26 GB on the slice)  2.28 GB for the whole stage
+other nets' wiring              rerouted where the router worked  35,732 of 35,732 unchanged
+=============================== ================================= ===============================
+
+lookup-signoff-6 ran ``--only routing,drc,lvs,slack -j 4`` on the result:
+
+================= =============================== ===============================
+check             lookup-signoff-5 (eco stage)    lookup-signoff-6 (lookup-eco-7)
+================= =============================== ===============================
+routing           pass, 0 violations              pass, 0 violations, 0 shorts,
+                                                  0 of 35,732 signal nets open
+drc               pass, 24,953 stock markers      pass, 24,953 stock markers
+lvs               pass, 0 of 35,733 nets open     pass, 0 of 35,734 nets open
+slack             setup +10.3 ps at SS,           setup +10.3 ps at SS,
+                  hold +1.5 ps at FF              hold +1.5 ps at FF
+wire length       391,377.0 um, 377,900 vias      391,378.2 um, 377,902 vias
+================= =============================== ===============================
+
+The run took 13 min 27 s, and its process group peaked at 9.6 GB in 5-second samples.
+The other checks were not run on this database.
+The DRC deck ran on the 73 of the die's 361 windows that sign-off draws, which were not chosen to
+cover the buffer; the routing check covers the whole die.
+The stage repairs no antenna violation, and ``check_antennas`` found none here.
+Special wiring carries no non-default rule, so new wires are held only to the LEF's spacing from
+held nets, which is less than the clock roots' double spacing asks.
+The slice and the top were not run through the stage.
+The build's lookup database now carries the test buffer, and the signed-off lookup remains
+lookup-signoff-5's.
