@@ -221,14 +221,18 @@ ECO_ROUTE_FILES := $(ECO_ROUTE_SCRIPTS) $(ECO_ROUTE_EDITS) $(ECO_ROUTE_INPUT)
 define eco_route_stage
 	$(if $(ECO_ROUTE_EDITS)$(ECO_ROUTE_INPUT),,$(error give ECO_ROUTE_EDITS or ECO_ROUTE_INPUT))
 	rm -f $(2)/stamps/eco_route.*
-	rm -rf $(3)/eco_route
+	rm -rf $(3)/eco_route $(subst /results/,/logs/,$(3))/eco_route/6_eco_route_scratch_*.log
 	$(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route_check.tcl RUN_LOG_NAME_STEM=6_eco_route_record \
 		SDMX_ECO_ROUTE_DB=$(3)/$(4)/6_final.odb SDMX_ECO_ROUTE_RECORD=$(3)/eco_route/eco_route_before.txt
 	$(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route_edit.tcl RUN_LOG_NAME_STEM=6_eco_route_edit \
 		SDMX_ECO_ROUTE_RECORD=$(3)/eco_route/eco_route_before.txt \
 		SDMX_ECO_ROUTE_INPUT=$(abspath $(or $(ECO_ROUTE_INPUT),$(3)/$(4)/6_final.odb)) \
 		SDMX_ECO_ROUTE_EDITS=$(if $(ECO_ROUTE_EDITS),$(abspath $(ECO_ROUTE_EDITS)))
-	$(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route_scratch.tcl RUN_LOG_NAME_STEM=6_eco_route_scratch
+	for round in 1 2 3; do \
+		$(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route_scratch.tcl RUN_LOG_NAME_STEM=6_eco_route_scratch_$$round && break; \
+		test $$round -lt 3 -a -s $(3)/eco_route/eco_route_release.txt || exit 1; \
+		cat $(3)/eco_route/eco_route_release.txt >> $(3)/eco_route/eco_route_released.txt; \
+	done
 	$(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route_splice.tcl RUN_LOG_NAME_STEM=6_eco_route_splice
 	cp $(3)/$(4)/6_final.sdc $(3)/eco_route/6_1_fill.sdc
 	cp $(3)/$(4)/6_final.sdc $(3)/eco_route/6_final.sdc
@@ -236,10 +240,10 @@ define eco_route_stage
 	$(1) do-gds
 	$(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route_check.tcl RUN_LOG_NAME_STEM=6_eco_route_check \
 		SDMX_ECO_ROUTE_DB=$(3)/eco_route/6_final.odb SDMX_ECO_ROUTE_BEFORE=$(3)/eco_route/eco_route_before.txt \
-		SDMX_ECO_ROUTE_NETS=$(3)/eco_route/eco_route_nets.txt SDMX_ECO_ROUTE_REMOVED=$(3)/eco_route/eco_route_removed.txt
+		SDMX_ECO_ROUTE_NETS=$(3)/eco_route/eco_route_routed.txt SDMX_ECO_ROUTE_REMOVED=$(3)/eco_route/eco_route_removed.txt
 	! $(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route_check.tcl RUN_LOG_NAME_STEM=6_eco_route_check_damaged \
 		SDMX_ECO_ROUTE_DB=$(3)/eco_route/6_final.odb SDMX_ECO_ROUTE_BEFORE=$(3)/eco_route/eco_route_before.txt \
-		SDMX_ECO_ROUTE_NETS=$(3)/eco_route/eco_route_nets.txt SDMX_ECO_ROUTE_REMOVED=$(3)/eco_route/eco_route_removed.txt \
+		SDMX_ECO_ROUTE_NETS=$(3)/eco_route/eco_route_routed.txt SDMX_ECO_ROUTE_REMOVED=$(3)/eco_route/eco_route_removed.txt \
 		SDMX_ECO_ROUTE_DAMAGE=1 > $(2)/eco_route_damaged.log
 	grep -q "^FAIL  wires" $(2)/eco_route_damaged.log
 	cp $(3)/$(4)/6_final.odb $(2)/final_pre_route_eco.odb
@@ -247,7 +251,8 @@ define eco_route_stage
 	cp $(3)/eco_route/6_final.odb $(2)/final.odb
 	cp $(3)/eco_route/6_final.gds $(2)/final.gds
 	$(5) FLOW_VARIANT=eco_route RUN_LOG_NAME_STEM=6_eco_route_report SDMX_STAGE=6_final \
-		SDMX_STEPS="6_eco_route_edit 6_eco_route_scratch 6_eco_route_splice 6_report" SDMX_REPORT=$(2)/eco_route
+		SDMX_STEPS="6_eco_route_edit $$(cd $(subst /results/,/logs/,$(3))/eco_route && ls 6_eco_route_scratch_*.log | sed 's/\.log$$//') \
+		6_eco_route_splice 6_report" SDMX_REPORT=$(2)/eco_route
 	touch $(2)/stamps/eco_route.$(6)
 endef
 

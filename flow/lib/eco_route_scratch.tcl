@@ -67,11 +67,23 @@ proc hold_net {net} {
 # held nets
 # The router rips up and reroutes any regular net near its work, so every net but the changed
 # ones is made special, with its shapes as fixed special wires.
+file delete -force $::env(RESULTS_DIR)/eco_route_release.txt
 set route_nets [eco_route_read_list $::env(RESULTS_DIR)/eco_route_nets.txt]
+set released {}
+if {[file exists $::env(RESULTS_DIR)/eco_route_released.txt]} {
+  set released [eco_route_read_list $::env(RESULTS_DIR)/eco_route_released.txt]
+}
 set route [dict create]
-foreach name $route_nets {
+foreach name [concat $route_nets $released] {
   dict set route $name 1
 }
+foreach name $released {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set route_nets [dict keys $route]
 set held 0
 set shapes 0
 foreach net [$block getNets] {
@@ -82,29 +94,50 @@ foreach net [$block getNets] {
   incr held
 }
 puts "held nets: $held with $shapes shapes"
-puts "nets to route: [llength $route_nets]"
+puts "nets to route: [llength $route_nets], [llength $released] of them released after an earlier round"
 
 # routing
 source_env_var_if_exists FASTROUTE_TCL
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt -verbose
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_route_maze.log -verbose 1]
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+set route_args [list -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_route_maze.log -verbose 1]
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 detailed_route {*}$route_args
 
-# The router writes its report only where markers are left.
+# A marker against a held net cannot be mended while that net is fixed. Such nets are listed for
+# the stage, which releases them in a fresh session, since the router rejects a net released in
+# this one (DRT-0218).
 set markers 0
-if {[file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
-  set markers [llength [regexp -all -inline -line {^\s*violation type:} \
-    [read [set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]]]]]
-  close $report
+set offenders {}
+if {[file exists $report]} {
+  set in [open $report]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^\s*violation type:} $line]} {
+      incr markers
+    }
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach source [regexp -all -inline {net:\S+} $line] {
+        set net [$block findNet [string range $source 4 end]]
+        if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}
+            && [$net getName] ni $offenders} {
+          lappend offenders [$net getName]
+        }
+      }
+    }
+  }
+  close $in
 }
-puts "router markers: $markers"
+puts "router markers: $markers, held nets among them: [llength $offenders]"
+if {[llength $offenders] > 0} {
+  set out [open $::env(RESULTS_DIR)/eco_route_release.txt w]
+  puts $out [join $offenders \n]
+  close $out
+}
 
-# routed wiring of the changed nets
+# routed wiring of the changed and released nets
 set out [open $::env(RESULTS_DIR)/eco_route_wires.txt w]
 set unrouted 0
 foreach name $route_nets {
@@ -118,8 +151,14 @@ foreach name $route_nets {
   puts $out [list $name [eco_route_wire_text $wire]]
 }
 close $out
+set out [open $::env(RESULTS_DIR)/eco_route_routed.txt w]
+puts $out [join [lsort $route_nets] \n]
+close $out
 if {$unrouted > 0} {
   error "$unrouted changed nets were left without wire"
+}
+if {$markers > 0} {
+  error "the router left $markers markers"
 }
 
 set seconds [expr {[clock seconds] - $started}]

@@ -5,7 +5,12 @@ set started [clock seconds]
 read_db $::env(RESULTS_DIR)/6_eco_route_edit.odb
 set block [ord::get_db_block]
 
-# routed wiring of the changed nets from the scratch session
+# routed wiring from the scratch session
+# Nets released there keep their old wires here until they are replaced.
+set released {}
+if {[file exists $::env(RESULTS_DIR)/eco_route_released.txt]} {
+  set released [eco_route_read_list $::env(RESULTS_DIR)/eco_route_released.txt]
+}
 set in [open $::env(RESULTS_DIR)/eco_route_wires.txt]
 set spliced 0
 while {[gets $in line] >= 0} {
@@ -15,13 +20,17 @@ while {[gets $in line] >= 0} {
     error "no net $name in the changed design"
   }
   if {[$net getWire] ne "NULL"} {
-    error "net $name still has a wire"
+    if {$name ni $released} {
+      error "net $name still has a wire"
+    }
+    odb::dbWire_destroy [$net getWire]
   }
   eco_route_wire_build $net $ops
   incr spliced
 }
 close $in
-set expected [llength [eco_route_read_list $::env(RESULTS_DIR)/eco_route_nets.txt]]
+puts "released nets: [llength $released]"
+set expected [llength [eco_route_read_list $::env(RESULTS_DIR)/eco_route_routed.txt]]
 puts "spliced nets: $spliced of $expected"
 if {$spliced != $expected} {
   error "the scratch session routed $spliced of $expected nets"
