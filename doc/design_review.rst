@@ -330,5 +330,6 @@ Flow review
      - ``make eco-route`` (``make top-eco-route`` at the top) routes only the nets whose pins
        changed, in a scratch session from DEF with every other net held as fixed special wiring,
        splices their wires into the changed design, and checks every other net's wiring against
-       the final database's.
-     - lookup-eco-7 and lookup-signoff-6 (Partition ECO, Incremental detailed route)
+       the final database's. Held nets that the router's markers name are routed in a fresh
+       session.
+     - lookup-eco-7, lookup-signoff-6 and top-eco-3 (Partition ECO, Incremental detailed route)

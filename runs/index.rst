@@ -755,6 +755,56 @@ routed figures use extracted parasitics.
      - --
      - 0
      - 35,732 other nets' wiring unchanged, a damaged copy fails; 5 min 21 s, 2.28 GB; sign-off lookup-signoff-6 (partition-eco)
+   * - lookup-eco-8
+     - bbcb0a3
+     - sdmx_lookup
+     - route ECO stage on lookup-eco-7's changed database (ECO_ROUTE_INPUT), no edit script
+     - +19.1
+     - 0
+     - +16.6 SS, +1.5 FF
+     - --
+     - 0
+     - DEF identical to lookup-eco-7's; 5 min 0 s, 2.29 GB (partition-eco)
+   * - top-eco-1
+     - trial
+     - sdmx_top
+     - route ECO stage with a test buffer on _00022_ on top-final-4
+     - --
+     - --
+     - --
+     - --
+     - 1 short after every iteration, against the held net _01223_
+     - the stage did not yet stop on markers; stopped in the final report (partition-eco)
+   * - top-eco-2
+     - trial
+     - sdmx_top
+     - as top-eco-1, with _01223_ released and routed again in the same session
+     - --
+     - --
+     - --
+     - --
+     - --
+     - DRT-0218 on _01223_ (partition-eco)
+   * - top-eco-3
+     - bebb2e9
+     - sdmx_top
+     - as top-eco-1, with _01223_ released in a second scratch session: splice, fill, final database, GDS
+     - -382.9
+     - -227,415
+     - -87.3 SS, -110.6 FF
+     - --
+     - 0 on the 3 routed nets; the held nets keep top-final-4's
+     - 37,147 other nets' wiring unchanged, a damaged copy fails; 17 min 18 s, 5.0 GB; no sign-off run (partition-eco)
+   * - lookup-eco-9
+     - bebb2e9
+     - sdmx_lookup
+     - lookup-eco-7 again with the release rounds
+     - +19.1
+     - 0
+     - +16.6 SS, +1.5 FF
+     - --
+     - 0
+     - one scratch session; DEF identical to lookup-eco-7's; 5 min 5 s, 2.40 GB (partition-eco)
 
 Testbench and sign-off runs:
 

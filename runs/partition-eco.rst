@@ -335,8 +335,8 @@ database +14.8 ps.
 The cause was not found, and that database was never judged by sign-off.
 
 
-Incremental detailed route (lookup-eco-7, lookup-signoff-6)
------------------------------------------------------------
+Incremental detailed route (lookup-eco-7 to -9, top-eco-1 to -3)
+----------------------------------------------------------------
 
 Every route ECO above gave the detailed router the whole routed database.
 The router builds its worker regions over the whole die in every iteration and rips up regular
@@ -362,6 +362,7 @@ scratch    ``eco_route_scratch.tcl``  a session read from LEF and the changed DE
                                       other net is made special and its segments, vias and patches
                                       become fixed special wires, then global and detailed route of
                                       the changed nets, whose wiring is written out as decoded opcodes
+                                      (up to three sessions, see below)
 splice     ``eco_route_splice.tcl``   the wiring encoded again into the changed database, antenna
                                       and routing checks, fillers, ``6_1_fill.odb``
 final      ORFS ``do-6_report`` and   extraction, final database and GDS, as in the eco stage
@@ -373,6 +374,10 @@ check      ``eco_route_check.tcl``    every net outside the routed set, supply n
 
 A new cell's pins are reached on M1, where a held wire cannot be moved, so nets with M1 shapes
 over a changed cell are routed again as well (``SDMX_ECO_ROUTE_CLEAR_LAYERS`` names more layers).
+A marker that the router leaves against a held net cannot be mended while that net is fixed.
+The scratch session then fails and lists the held nets in its markers, and the stage runs a fresh
+session that routes them too, up to three sessions in all.
+A marker left after that, or one between routed nets alone, stops the stage.
 In a trial outside the stage, all 35,731 wires of the lookup were decoded to that text and encoded
 again, and their raw data came back identical.
 
@@ -409,6 +414,9 @@ Of that, the record took 18 s, the edit 46 s, the scratch session 29 s, the spli
 final report 2 min 34 s, most of it extraction.
 A trial run of the same scripts, before their comments were edited, wrote an identical DEF, and
 the same sign-off checks on it gave the same figures.
+lookup-eco-8 gave the stage lookup-eco-7's changed database as ``ECO_ROUTE_INPUT``, with no edit
+script, and lookup-eco-9 repeated lookup-eco-7 with the release rounds added.
+Both wrote a DEF identical to lookup-eco-7's, in 5 min 0 s at 2.29 GB and 5 min 5 s at 2.40 GB.
 
 =============================== ================================= ===============================
 figure                          before (lookup-eco-1 to -5)       after (lookup-eco-7)
@@ -443,6 +451,53 @@ cover the buffer; the routing check covers the whole die.
 The stage repairs no antenna violation, and ``check_antennas`` found none here.
 Special wiring carries no non-default rule, so new wires are held only to the LEF's spacing from
 held nets, which is less than the clock roots' double spacing asks.
-The slice and the top were not run through the stage.
+The slice was not run through the stage.
 The build's lookup database now carries the test buffer, and the signed-off lookup remains
 lookup-signoff-5's.
+
+The top was run with one BUFx2_ASAP7_75t_R after the QN output of ``u_core_regs.cfg_req[4]``
+(net ``_00022_``, test edit ``flow/lib/eco_route_probe_top.tcl``) on top-final-4:
+
+::
+
+  make top-eco-route ECO_ROUTE_EDITS=flow/lib/eco_route_probe_top.tcl DROUTE_THREADS=4 \
+    -o build/sdmx_slice/final.odb -o build/sdmx_lookup/final.odb
+
+The two ``-o`` options keep make from rebuilding the partition views, since only the lookup's
+database and the slice's GDS were in this build.
+The top's GDS was therefore merged with the lookup carrying its own test buffer.
+The router ended top-eco-1 with one marker that it could not clear in its iterations:
+
+::
+
+  violation type: Short
+          srcs: net:_01223_ net:eco_route_probe_net13995
+          bbox = (334.5750, 77.0580) - (334.6250, 77.0760) on Layer M2
+
+The held net ``_01223_`` crosses the new buffer on M2.
+The stage went on to the final report with the short, and was stopped there.
+top-eco-2 released the net within the same session and routed again, and the router refused it:
+
+::
+
+  [ERROR DRT-0218] Guide is not connected to design for net _01223_
+
+top-eco-3 released it in a fresh scratch session, which routed the three nets clean.
+
+=============================== ===============================================================
+figure                          top-eco-3
+=============================== ===============================================================
+held nets                       37,146 (1,235,678 shapes), then 37,145
+first session                   5 min 25 s, 1 marker after the router's iterations
+second session                  2 min 40 s, 0 markers, 3 nets and 122 um routed
+peak memory of the router       4.9 GB
+other nets' wiring              37,147 of 37,147 unchanged, the damaged copy fails
+whole stage                     17 min 18 s, 5.0 GB (of it 5 min 29 s final report)
+setup and hold WNS (flow)       -382.9 and -110.6 ps, as on top-final-4
+=============================== ===============================================================
+
+Its router count covers only the routed nets.
+The held nets keep the 24,764 markers that the top's final report counts, and no sign-off run was
+made on the result.
+top-eco-3 ran the scripts of bebb2e9 before the Makefile line that clears old scratch logs was
+added.
