@@ -332,6 +332,18 @@ After RTL freeze
        (Levels), and only 24 holds line rate against the longest host frame. Open.
      - ``make frames-range`` (frames-range-1 in the FRAMES run record), ``test=limits`` at 12
        and 24, also with ``+hairpin_bytes=2048``
+   * - F9
+     - No incremental route. Every route ECO gave the detailed router the whole routed database,
+       which worked over the whole die in every iteration and took wires and pin access from
+       untouched nets. None of eight runs on the partitions finished (15 to 26 GB), so the top's
+       hold ECO and the two functional ECOs had no way to a routed database.
+     - serious
+     - ``make eco-route`` (``make top-eco-route`` at the top) routes only the nets whose pins
+       changed, in a scratch session from DEF with every other net held as fixed special wiring,
+       splices their wires into the changed design, and checks every other net's wiring against
+       the final database's. Held nets that the router's markers name are routed in a fresh
+       session.
+     - lookup-eco-7, lookup-signoff-6 and top-eco-3 (Partition ECO, Incremental detailed route)
    * - F10
      - The first late change applies "below a quarter" of a lane's 64 credits. A lane that
        settles at exactly 16 credits could be read either way, and a hairpin frame that loses
