@@ -350,3 +350,4 @@ top-eco-route: $(TOP_STAMPS)/eco_route.$(TOP_ECO_ROUTE_KEY)
 $(TOP_STAMPS)/eco_route.$(TOP_ECO_ROUTE_KEY): $(TOP_STAMPS)/final.$(TOP_FINAL_KEY)
 	$(call eco_route_stage,$(TOP_ORFS_ECO_ROUTE),$(TOP_BUILD),$(TOP_RESULTS:/base=),base,$(TOP_STAGE_REPORT) NUM_CORES=$(DROUTE_THREADS),$(TOP_ECO_ROUTE_KEY))
 endif
+include flow/handoff.mk
