@@ -44,12 +44,12 @@ HANDOFF_SESSION = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 # A written SDC must stand alone: it sources nothing and names nothing of the sign-off command's
 # installation.
 HANDOFF_FOREIGN := (^|[[:space:];[{])source[[:space:]]|/opt/|at_mean_arrival|mean_clock_arrival|clock_arrival::
-handoff_standalone = for sdc in $(1); do \
+handoff_standalone = (for sdc in $(1); do \
 		test -s $$sdc || { echo "FAIL  standalone $$sdc is missing"; exit 1; }; \
 		if grep -n -E '$(HANDOFF_FOREIGN)' $$sdc; then echo "FAIL  standalone $$sdc"; exit 1; fi; \
-	done; echo "PASS  standalone $(words $(1)) SDC"
+	done; echo "PASS  standalone $(words $(1)) SDC")
 
-HANDOFF_SCRIPTS := flow/handoff.mk flow/lib/handoff.tcl flow/lib/handoff_sdc.tcl flow/lib/abstract.sdc
+HANDOFF_SCRIPTS := flow/lib/handoff.tcl flow/lib/handoff_sdc.tcl flow/lib/abstract.sdc
 
 # Each corner's Liberty and SPEF are written in a session of their own, and then each mode's SDC
 # in a session with every corner loaded. The top's views need the partitions'.
@@ -59,6 +59,8 @@ $(HANDOFF_WORK)/$(1).views: $(HANDOFF_DATABASE_$(1)) $(HANDOFF_LAYOUT_$(1)) $(HA
 		$(if $(filter sdmx_top,$(1)),$(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF_WORK)/$(partition).views))
 	rm -rf $(HANDOFF_OUT)/$(1) $(HANDOFF_WORK)/$(1)
 	mkdir -p $(HANDOFF_OUT)/$(1) $(HANDOFF_WORK)
+	echo "$$$$(git rev-parse --short HEAD)$$$$(git status --porcelain -- flow | grep -q . && echo ', flow/ changed')" \
+		> $(HANDOFF_WORK)/$(1).commit
 	cp $(HANDOFF_LAYOUT_$(1)) $(HANDOFF_OUT)/$(1)/$(1).gds
 	for corner in $(HANDOFF_CORNERS); do \
 		$(call HANDOFF_SESSION,$(1),handoff.tcl,SDMX_CORNER=$$$$corner RUN_LOG_NAME_STEM=views_$$$$corner \
@@ -95,7 +97,6 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level).checked)
 	{ \
 		echo "revision          $(HANDOFF_REVISION)"; \
 		echo "hand-off run      $(HANDOFF_RUN)"; \
-		echo "commit            $$(git rev-parse --short HEAD)$$(git status --porcelain -- flow Makefile | grep -q . && echo ' with uncommitted changes to the flow')"; \
 		echo "written           $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 		echo "openroad          $$(openroad -version 2>/dev/null | head -1)"; \
 		echo "sta               $$(sta -version)"; \
@@ -106,6 +107,7 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level).checked)
 			echo "database          $$2 $$(sha1sum < $$2 | cut -c1-16)"; \
 			echo "layout            $$3 $$(sha1sum < $$3 | cut -c1-16)"; \
 			echo "made by run       $$4"; \
+			echo "views at commit   $$(cat $(HANDOFF_WORK)/$$1.commit)"; \
 			sed 's/^/                  /' $(HANDOFF_WORK)/$$1.sram.txt; \
 			(cd $(HANDOFF_OUT)/$$1 && sha1sum *) | sed 's/^\(.\{16\}\)[^ ]* *\(.*\)/view              \2 \1/'; \
 		done; \
