@@ -371,3 +371,18 @@ After RTL freeze
        of its own in the configuration unit, on an existing clock leaf.
      - ``test=limits,tpid_alt`` on the change's RTL; setup at SS on the changed slice database,
        whose ECO run is still to come
+   * - F12
+     - The hand-off SDC depended on the sign-off command's installation: each mode's SDC sources
+       its clock helper to count the port budgets from the mean register clock arrival, so it
+       cannot be read where that command is not installed. Written out as plain values, the
+       budgets are right at one corner only. The top's mean arrival is 1,191.5 ps at SS and
+       904.7 ps at FF (handoff-1), so a minimum input delay taken at SS is 287 ps late at FF
+       and hides input hold misses from the chip's owner.
+     - serious
+     - ``make handoff`` writes each mode's SDC with ``write_sdc`` in a session with all three
+       corners loaded. Every budget carries ``-reference_pin`` on the clock pin of the register
+       nearest the mean arrival at every corner, so one SDC a mode serves every corner. The
+       written SDC must source nothing, and is read back in ``sta`` with the netlist, Liberty
+       and SPEF at every corner against the flow's SDC on the database.
+     - handoff-1 (integration notes, Port budgets and Hand-off views), with both checks failing
+       on a bad input

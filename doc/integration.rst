@@ -278,6 +278,185 @@ The handshake's and the FIFO's core side are cleared by the core reset or by the
 synchronized into ``clk_core``; their register side by the register reset or by the core reset
 synchronized into ``clk_reg``.
 
+Top ports and pin edges
+-----------------------
+
+``sdmx_top`` is 695.412 um wide and 345.06 um high.
+Every signal pin lies on the die edge, the frame and credit pins on M5 and the others on M6.
+Each uplink's and each host lane's pins stand at the x of the slice pins that they serve, so
+that their wires cross the slices straight on M7.
+The interface manual gives the function of every port.
+
+==================================== ====== ===== ==================================================
+ports                                layer  edge  place
+==================================== ====== ===== ==================================================
+``upl<i>_rx_*``, ``upl<i>_tx_*``     M5     south below the slices, uplinks 0 and 1 facing slices 0 and 1, uplinks
+                                                  2 and 3 facing slices 2 and 3 across the south slices
+``host<i>_rx_*``, ``host<i>_tx_*``   M5     north above the slices, lanes 2 and 3 facing slices 2 and 3, lanes 0 and
+                                                  1 facing slices 0 and 1 across the north slices
+``host0_crd_*``, ``host1_crd_*``     M5     south below the lookup partition, next to region A
+``host2_crd_*``, ``host3_crd_*``     M5     north above the lookup partition, next to region B
+``reg_*``                            M6     west  below slice 0, toward region A along the south strip
+``clk_core``, ``clk_reg``            M6     west  the middle channel, where the clock trunk starts
+``rst_core_n``, ``rst_reg_n``        M6     west  the middle channel
+``test_mode``, ``scan_*``            M6     west  the middle channel
+``VDD``, ``VSS``                     M9     all   straps over the whole die
+==================================== ====== ===== ==================================================
+
+Clocks and resets
+-----------------
+
+=============== ========== ============ ============= ==========================
+clock           port       func period  shift period  uncertainty, setup / hold
+=============== ========== ============ ============= ==========================
+``clk_core``    clk_core   1,000 ps     10,000 ps     30 ps / 8 ps
+``clk_reg``     clk_reg    5,000 ps     10,000 ps     30 ps / 8 ps
+=============== ========== ============ ============= ==========================
+
+The two clocks have no fixed phase, and their only crossings are the register handshake and the
+notice FIFO above.
+``rst_core_n`` and ``rst_reg_n`` are asynchronous and active low.
+Each must stay low for at least 40 ns with both clocks running, which covers 40 cycles of
+``clk_core`` and 8 of ``clk_reg`` (interface manual, Resets).
+Each reset goes to a synchronizer in both clocks, and its wire from the port to the first stage
+is bounded to 500 ps counted from the clock's source, with no hold check.
+In shift mode ``test_mode`` holds both resets inactive.
+
+Port budgets
+------------
+
+A budget is the time that the chip outside the block takes of a port's cycle: the delay from the
+clock edge at the launching register to the input port, or from the output port to the capturing
+register's setup time.
+
+=============================================== ========== ========= =========
+ports                                           clock      maximum   minimum
+=============================================== ========== ========= =========
+``upl*``                                        clk_core   400 ps    0 ps
+``host*``                                       clk_core   500 ps    0 ps
+``reg_*``                                       clk_reg    2,250 ps  0 ps
+``test_mode``, ``scan_en``, ``scan_in[10:0]``    clk_core   500 ps    0 ps
+``scan_out[10:0]``                              clk_core   500 ps    0 ps
+``scan_in[11]``, ``scan_out[11]``               clk_reg    500 ps    0 ps
+=============================================== ========== ========= =========
+
+Shift mode keeps the functional budgets at its 10 ns clocks.
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 4 fF.
+Cell and net delays are derated by 5% (early 0.95, late 1.05), and the SRAMs' cells by 10%.
+
+The budgets count from the clock arrival at the block's own registers, not from the clock port.
+The chip's register at the other end of a port is therefore assumed to see its clock edge when
+the block's registers see theirs, and the chip must balance its clock to the block's insertion
+delay.
+That delay shrinks with the corner.
+At the top the mean arrival of the ``clk_core`` registers is 1,191.5 ps at SS, 1,007.4 ps at
+TT and 904.7 ps at FF in functional mode (handoff-1), so a minimum input delay written as a
+plain number at SS would be 287 ps late at FF and hide the block's input hold misses there.
+
+The hand-off SDC therefore gives every budget with ``-reference_pin`` on the clock pin of one
+named register, the one nearest the mean arrival of the block's registers at all three corners.
+The SDC names that register in its first lines with its arrival and the mean at each corner.
+The budgets then follow the clock of whatever corner is timed, and one SDC serves each mode at
+every corner.
+The reference register is off the mean by at most 5.2 ps at any corner, level and mode, the
+top's ``clk_core`` register at FF (handoff-1), and by at most 0.5 ps in the partitions.
+Sign-off, which loads one corner a session, picks the register nearest that corner's mean, so
+its slack at a port can differ from the hand-off SDC's by that offset.
+Because the reference pin lies inside the block, the SDC serves timing with the block's netlist
+and SPEF.
+At the chip, the Liberty view carries the block's side of every port path instead.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are vertical M9 straps, 1.6 um wide, over the whole height of the die, 32
+for ``VDD`` and 33 for ``VSS`` at a pitch of 21.6 um each, and every strap is a pin shape in the
+LEF.
+The nominal supply is 0.7 V.
+The top's grid joins them down to the partitions' M6 pins.
+The specification's static drop limit of 2% a rail is spent inside the block, 1.2% in a
+partition and 0.8% at the top, both computed with every M9 pin shape as an ideal source.
+No part of it is left to the chip, so the drop from the chip's supply to these pins, the M9
+length between the chip's bumps included, must be held within the chip's own budget on top of
+the block's 2%.
+The top read 1.3114% on VDD and 1.3317% on VSS (top-signoff-12), and the slice 1.2004%
+(slice-signoff-7), so both levels are still over their shares.
+
+Hand-off views
+--------------
+
+``make handoff`` writes a revision's views for every level into
+``build/handoff/<revision>/<level>/`` and builds no database on the way.
+The base revision reads each level's final database and GDS.
+The second revision reads its ECO stages' outputs, which are given as
+``HANDOFF_DATABASE_<level>`` and ``HANDOFF_LAYOUT_<level>`` until their names are fixed.
+A revision reads the base revision's database for a level that it does not change (the lookup
+partition, for both late changes).
+The top's timing views are written with the partitions' Liberty of the same revision.
+
+========================== ==========================================================================
+file                       written from
+========================== ==========================================================================
+``<level>.gds``            the final stage's GDS, copied (the top's holds the partitions' layouts)
+``<level>.lef``            the final database, by ``write_abstract_lef -bloat_occupied_layers``
+``<level>_<corner>.lib``   the final database and its extraction, by ``write_timing_model`` in a
+                           session with that corner alone loaded, for slow, typical and fast
+``<level>.v``              the final database, by ``write_verilog`` without physical-only cells
+``<level>_<corner>.spef``  the final database, by ``extract_parasitics`` with the platform's rules
+``<level>_<mode>.sdc``     the mode's SDC on the final database and the SPEF, by ``write_sdc``, for
+                           func and shift
+``MANIFEST``               make, which names the revision, the run, each database's run, the commit
+                           that wrote the views, the tools, and the checksum of every file
+========================== ==========================================================================
+
+The Liberty is written from the functional SDC without ``set_driving_cell``, since
+``write_timing_model`` would add the driving cell's delay to every arc, and with ``scan_en`` and
+``test_mode`` free, so one view serves both modes.
+With several corners loaded, the fast view would get the slow clock-to-output.
+The platform's extraction rules hold one process corner, so the three SPEF files of a level
+carry the same resistances and capacitances, and the technology LEF gives the vias no
+resistance.
+Sign-off's extraction adds a resistance to every via, so its SPEF differs from the hand-off's.
+
+Each written SDC stands alone and sources no file.
+``make handoff`` fails when one contains a ``source`` command, a path under ``/opt/`` or one of
+the sign-off command's clock helpers.
+Each SDC is also read back in ``sta`` with the level's netlist, Liberty and SPEF at every corner,
+and must name only objects that exist, leave no port or endpoint unconstrained that the flow's
+SDC constrains on the database, and give the same worst setup and hold slack within 0.5 ps.
+Both checks are run once on a bad input, the flow's own SDC and a hand-off SDC without one
+port's constraints, and must fail there.
+
+The SRAMs' views are typical only, and the flow derates their cells by 10%.
+No timing path from a port reaches an SRAM pin in either partition (handoff-1), so the
+Liberty arcs at the partitions' and the top's ports do not rest on the SRAM views.
+The partitions' internal slack, flat timing through the SRAMs and the SRAMs' pin capacitance at
+the slow and fast corners do, and are estimates.
+The drop figures count the SRAMs' power as the specification states it (4 mW for a 256x128 or
+64x256, 1 mW for the smaller ones).
+
+handoff-1 wrote the base revision's views from the databases of slice-eco-11, lookup-eco-6 and
+top-final-4 at commit f7ae485, in 25 minutes at two threads and at most 2.8 GB.
+Its lookup netlist is the same, byte for byte, as the one that sign-off exported in
+lookup-signoff-5.
+Every read-back check passed, and the worst slacks with the hand-off views and SDC are these:
+
+============== ============ ========== ============ ============ ==========================
+level          func setup,  func hold, shift hold,  shift hold,  sign-off, setup SS and
+               SS           FF         SS           FF           hold FF
+============== ============ ========== ============ ============ ==========================
+sdmx_slice     +22.3 ps     +1.1 ps    +34.9 ps     +6.1 ps      +20.0 and +1.2 ps
+                                                                 (slice-signoff-7)
+sdmx_lookup    +10.7 ps     +1.5 ps    +37.1 ps     +10.7 ps     +10.3 and +1.5 ps
+                                                                 (lookup-signoff-5)
+sdmx_top       -301.4 ps    -110.6 ps  -47.5 ps     -110.6 ps    -308.4 and -110.6 ps
+                                                                 (top-signoff-12)
+============== ============ ========== ============ ============ ==========================
+
+Setup at SS differs from sign-off's by up to 7 ps.
+Sign-off's extraction adds the via resistance, and sign-off picks the reference register for its
+one corner; which of the two gives the difference was not traced.
+
 Revisions
 ---------
 
@@ -291,3 +470,11 @@ The uplink priority awaits the DMA team's approval.
 With it, a DMA that keeps fewer than 16 buffers free for a lane loses hairpin frames that the
 base revision would deliver, and ``HOST_NOCREDIT`` counts them.
 The base revision does not depend on either change and ships to first samples without them.
+
+Each revision is handed off on its own:
+
+::
+
+  make handoff HANDOFF_REVISION=base
+  make handoff HANDOFF_REVISION=rev2 HANDOFF_DATABASE_sdmx_slice=... HANDOFF_LAYOUT_sdmx_slice=... \
+    HANDOFF_DATABASE_sdmx_top=... HANDOFF_LAYOUT_sdmx_top=...
