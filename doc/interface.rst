@@ -163,7 +163,7 @@ On beat k of a frame (k = 0 to 3) the mask word holds the delivery bits of vport
 Every delivered frame has at least four beats.
 The DMA must take every beat of a frame for which it has returned a credit.
 
-Host credits, ``host<i>_crd_`` (north edge)
+Host credits, ``host<i>_crd_`` (lanes 0 and 1 on the south edge, lanes 2 and 3 on the north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ======================== ===== ======= ====================================================
