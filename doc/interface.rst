@@ -164,7 +164,7 @@ Every delivered frame has at least four beats.
 The DMA must take every beat of a frame for which it has returned a credit.
 
 Host credits, ``host<i>_crd_`` (lanes 0 and 1 on the south edge, lanes 2 and 3 on the north edge)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ======================== ===== ======= ====================================================
 port                     dir   width   function
