@@ -654,3 +654,49 @@ branch climbs from the junction to (247.3, 267.0) um and comes back to the middl
 it runs west (188 ps at SS on one 200 um stretch). A branch straight west from the junction, or
 a wire-length trim of it, is what the offset asks for; the next top run is to take this
 structure, since it also takes about 350 ps of insertion delay out of every register's clock.
+
+Where the overflow lies (top-grt-17)
+------------------------------------
+
+The global route of top-final-4 (top-grt-17) left 5,958 of overflow, 5,758 of it on M6. The
+congestion report gives each overflowing gcell (0.57 um square) with its capacity:
+
+::
+
+  violation type: Horizontal congestion
+      srcs: net:upl3_tx_tdata[52]
+      comment: capacity:0 usage:1 overflow:1
+      bbox = (464.5500, 262.2000) - (465.1200, 262.7700) on Layer -
+
+Grouped by place, 5,898 of the overflow is horizontal demand in gcells with no horizontal
+capacity, and all of it lies over a partition: 2,931 over the lookup, 1,338 over slice 2 and
+1,489 over slice 3, against 89 and 52 over slices 0 and 1. Only 37 lies in the channels. Over a
+partition M2 to M6 are blocked, so a wire has nowhere to move sideways there.
+
+The routes show why wires move sideways at all. Slice 2's ``host_tx_tdata[107]`` (net1777) leaves
+the slice's pin at the middle channel, runs 11 um east on M4, and then climbs on M7 to the north
+edge in five columns, each step east one gcell over the slice, before it turns back west in the
+north channel to its port buffer, which stands 0.1 um from the pin's x. Its own column was full.
+The M7 use that the router recorded, summed over the gcells of each band (power straps
+included), is:
+
+============================================ ============ ==================
+band                                         M7 usage     crossing wires
+============================================ ============ ==================
+north slices, in front of the datapath       74.1 to 74.4% 987 in 92 um
+south slices, in front of the datapath       49.0%         295 in 92 um
+slices, over the SRAM columns                34.6 to 40.0% none
+lookup                                       74.6%         about 1,400 in 185 um
+============================================ ============ ==================
+
+A north slice is crossed by three bundles: its own host wires (its host pins face the middle
+channel, since the slice is mirrored to face region B with its crossbar pins), its own uplink
+wires on their way to the south edge, and the south slice's host wires on their way to the north
+edge. A south slice is crossed by one, the north slice's uplink wires. The slice placed its north
+and south pins only in front of its datapath, between x = 141.9 and 233.9 um, so the three
+bundles ask for 10.7 M7 tracks a micron there, against 15.6 in all before the power straps and
+the router's reserve.
+
+The fix is at both ends of that figure. The slice now spreads its north and south pins over the
+whole edge (``flow/sdmx_slice/floorplan.tcl``), 4.2 wires a micron, and the top's grid gives
+back M7 tracks (runs/top-power). The top's ports follow the slice's pins, as before.

@@ -49,13 +49,16 @@ set sram_edge [expr {$column + $svid_width + $halo_x}]
 puts [format "SRAMs take %.1f of %.1f um width" [expr {$sram_edge - $left}] [expr {$right - $left}]]
 
 # pins
-# Uplink pins on the south edge and host pins on the north edge, both in front of the datapath.
+# Uplink pins on the south edge and host pins on the north edge, spread over the whole edge.
+# At the top, a north slice is crossed on M7 by its own host and uplink wires and by the south
+# slice's host wires, 987 in all. Bunched in front of the datapath (92 um), they needed 10.7 M7
+# tracks a micron against 15.6 before the power straps, and the global route overflowed there.
 # On the east edge the lookup pins face the lookup partition, by the plan shared with it, and
 # the crossbar, configuration, clock and test pins take the part below them, which faces the
 # top's region below or above the lookup. They are too many for one layer there and alternate
 # between M4 and M6.
-place_edge_pins south $sram_edge $right {upl_rx_* upl_tx_*}
-place_edge_pins north $sram_edge $right {host_rx_* host_tx_*}
+place_edge_pins south [expr {$left + 1}] $right {upl_rx_* upl_tx_*}
+place_edge_pins north [expr {$left + 1}] $right {host_rx_* host_tx_*}
 
 set die [[ord::get_db_block] getDieArea]
 set die_top [microns [$die yMax]]
