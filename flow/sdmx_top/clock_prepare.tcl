@@ -17,18 +17,20 @@ set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set region_roots [dict create \
   a [list [expr {[$lookup xMin] - round(5.0 * $dbu)}] [expr {[$lookup yMin] - round(3.0 * $dbu)}]] \
   b [list [expr {[$lookup xMin] - round(5.0 * $dbu)}] [expr {[$lookup yMax] + round(1.0 * $dbu)}]]]
-set sinks [dict create a {} b {}]
+set sinks [dict create a {} b {} p {}]
 foreach iterm [$root getITerms] {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] || [$iterm isOutputSignal]} {
     continue
   }
   lassign [$inst getLocation] x y
   if {$x < [$lookup xMin] - round(20.0 * $dbu)} {
+    dict lappend sinks p $iterm
     continue
   }
   dict lappend sinks [expr {$y < $middle ? "a" : "b"}] $iterm
 }
+dict set region_roots p [list [expr {[$lookup xMin] - round(15.0 * $dbu)}] $middle]
 dict for {region location} $region_roots {
   set buffer [odb::dbInst_create $block $master clkbuf_region_${region}_clk_core]
   $buffer setLocation {*}$location

@@ -15,7 +15,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Region P's delay chain is set against the root's routed wire (region_p.tcl).
+# Region P's branch is trimmed against the routed wire (region_p.tcl).
 source $::env(SDMX_BLOCK)/region_p.tcl
 region_p::balance
 

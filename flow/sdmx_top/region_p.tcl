@@ -1,29 +1,25 @@
-# Region P's clock, balanced on the global route (design review P13).
+# Region P's clock, trimmed on the global route (design review P13).
 #
-# Region P's scan pipeline flops hang on a trunk of their own from the clock port, and the
-# regions' registers behind the root tree, whose wire runs from the west edge round the lookup
-# partition. The tree builder balanced the two on placement parasitics, where that wire took
-# 0.22 ns at SS; routed, it took 0.63 ns, so region P's flops saw the clock 408 ps before the
-# regions' registers (top-signoff-9). The global route knows the wire's detours, so the trunk's
-# delay chain is set here: buffers are added to it, or taken from it, until region P's mean
-# arrival at SS is within half a buffer of the target.
-#
-# The target is the other registers' mean times SDMX_CLOCK_ROUTE_GROWTH. On the same tree, the
-# detailed route and extraction put the other registers 11.5% later than the global route's
-# parasitics did (1,072 ps on top-grt-15, 1,195 ps on top-final-3 with sign-off's extraction),
-# since their branches run long wires through the regions and channels, while region P's chain of
-# abutting buffers beside the clock port came out 14 ps earlier (725 and 711 ps at its last
-# buffer). The stage report after the detailed route shows what is left.
+# Region P's scan pipeline flops hang on a buffer of their own beside the root tree's first
+# buffer, at the junction of the middle channel and the channel west of the lookup partition,
+# so their branch runs west through the middle channel as the regions' branches run through
+# their regions, and both follow the corner as wire does. The branch is shorter than a region's:
+# on the global route of top-cts-14 the flops saw the clock 61 ps before the other registers at
+# SS and 52 ps at FF. Delay buffers go in front of the region's buffer until the flops' mean
+# arrival at SS is within half a buffer of the other registers' mean times
+# SDMX_CLOCK_ROUTE_GROWTH.
 source /opt/signoff/sdc.tcl
 
 namespace eval region_p {
   variable block [ord::get_db_block]
+  variable root clkbuf_region_p_clk_core
 
-  # the flops below the region P trunk, by their clock pins' instances
+  # the flops below region P's buffer, by their instances' names
   proc sinks {} {
     variable block
+    variable root
     set found {}
-    set nets [list [[[$block findInst clkbuf_regs_0_clk_core] findITerm Y] getNet]]
+    set nets [list [[[$block findInst $root] findITerm Y] getNet]]
     while {[llength $nets]} {
       set net [lindex $nets 0]
       set nets [lrange $nets 1 end]
@@ -42,13 +38,13 @@ namespace eval region_p {
     return $found
   }
 
-  # mean SS arrival, in ps, of region P's flops and of every other clk_core register
-  proc means {inside} {
+  # mean arrival, in ps, of region P's flops and of every other clk_core register
+  proc means {inside corner} {
     lassign [::clock_arrival::measure clk_core] name pins means
     set p {}
     set rest {}
     dict for {pin corners} $pins {
-      set time [sta::time_sta_ui [dict get $corners slow]]
+      set time [sta::time_sta_ui [dict get $corners $corner]]
       if {[dict exists $inside [[sta::sta_to_db_inst [$pin instance]] getName]]} {
         lappend p $time
       } else {
@@ -59,40 +55,24 @@ namespace eval region_p {
       [expr {[tcl::mathop::+ {*}$rest] / [llength $rest]}] [llength $rest]]
   }
 
-  # the trunk's delay buffers, from the port's net toward the region's tree
-  proc chain {} {
-    variable block
-    set chain {}
-    set net [[[$block findInst clkbuf_regs_0_clk_core] findITerm A] getNet]
-    while {1} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} {
-        break
-      }
-      set chain [linsert $chain 0 [$driver getInst]]
-      set net [[[$driver getInst] findITerm A] getNet]
+  proc report {inside label} {
+    foreach corner {slow fast} {
+      lassign [means $inside $corner] p_mean p_count rest_mean rest_count
+      puts [format "region P %s, %s: %d flops at %.1f ps, %d other registers at %.1f ps" \
+        $label $corner $p_count $p_mean $rest_count $rest_mean]
     }
-    return $chain
   }
 
-  proc stage_delay {chain} {
-    set from [::clock_arrival::at_vertex [lindex [[get_pins [[lindex $chain 0] getName]/A] vertices] 0] rise]
-    set to [::clock_arrival::at_vertex [lindex [[get_pins [[lindex $chain end] getName]/Y] vertices] 0] rise]
-    return [expr {([sta::time_sta_ui [dict get $to clk_core slow]] - [sta::time_sta_ui [dict get $from clk_core slow]]) \
-      / [llength $chain]}]
-  }
-
-  # Adds count buffers at the chain's port end, beside its first buffer.
-  proc add {chain count} {
+  # Puts count delay buffers in front of region P's buffer, beside it, numbered from first.
+  proc add {first count} {
     variable block
-    set first [lindex $chain 0]
-    set master [$first getMaster]
-    lassign [$first getLocation] x y
-    set input [[$first findITerm A] getNet]
-    set sink [$first findITerm A]
+    variable root
+    set sink [[$block findInst $root] findITerm A]
+    lassign [[$block findInst $root] getLocation] x y
+    set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+    set net [$sink getNet]
     $sink disconnect
-    set net $input
-    for {set i 0} {$i < $count} {incr i} {
+    for {set i $first} {$i < $first + $count} {incr i} {
       set inst [odb::dbInst_create $block $master delaybuf_p${i}_clk_core]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
@@ -104,53 +84,7 @@ namespace eval region_p {
     $sink connect $net
   }
 
-  # Takes count buffers from the chain's port end.
-  proc remove {chain count} {
-    foreach inst [lrange $chain 0 [expr {$count - 1}]] {
-      set input [[$inst findITerm A] getNet]
-      set output [[$inst findITerm Y] getNet]
-      set loads {}
-      foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $inst} {
-          lappend loads $iterm
-        }
-      }
-      odb::dbInst_destroy $inst
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $input
-      }
-      odb::dbNet_destroy $output
-    }
-  }
-
-  # reroute 0 leaves the global route alone, for a probe on placement parasitics
-  proc balance {{reroute 1}} {
-    set inside [sinks]
-    lassign [means $inside] p_mean p_count rest_mean rest_count
-    set chain [chain]
-    set stage [stage_delay $chain]
-    puts [format "region P: %d flops at %.1f ps, %d other registers at %.1f ps (SS), %d delay buffers of %.1f ps" \
-      $p_count $p_mean $rest_count $rest_mean [llength $chain] $stage]
-    puts [format "region P: target %.1f ps, the other registers' mean times %.3f" \
-      [expr {$rest_mean * $::env(SDMX_CLOCK_ROUTE_GROWTH)}] $::env(SDMX_CLOCK_ROUTE_GROWTH)]
-    # The detailed route adds to the regions' arrival and not to the chain's (see the head).
-    set growth $::env(SDMX_CLOCK_ROUTE_GROWTH)
-    set count [expr {round(($rest_mean * $growth - $p_mean) / $stage)}]
-    if {$count > [llength $chain] * 2 || -$count >= [llength $chain]} {
-      utl::error FLW 932 "region P would need $count delay buffers on a chain of [llength $chain]"
-    }
-    if {$count == 0} {
-      return
-    }
-    if {$reroute} {
-      global_route -start_incremental
-    }
-    if {$count > 0} {
-      add $chain $count
-    } else {
-      remove $chain [expr {-$count}]
-    }
+  proc legalize {} {
     # The legalizer reads the partitions as blocks, and the global route as core cells
     # (route_prepare.tcl).
     foreach master $::sdmx_partition_masters {
@@ -161,14 +95,40 @@ namespace eval region_p {
     foreach master $::sdmx_partition_masters {
       $master setType CORE
     }
-    if {$reroute} {
+  }
+
+  # One buffer first, to measure a stage on the routed wire, then the rest.
+  proc balance {} {
+    set inside [sinks]
+    report $inside "before"
+    lassign [means $inside slow] p_mean p_count rest_mean rest_count
+    set growth $::env(SDMX_CLOCK_ROUTE_GROWTH)
+    set target [expr {$rest_mean * $growth}]
+    puts [format "region P: target %.1f ps, the other registers' mean times %.3f" $target $growth]
+    if {$target - $p_mean < 10.0} {
+      return
+    }
+
+    global_route -start_incremental
+    add 0 1
+    legalize
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    lassign [means $inside slow] first_mean
+    set stage [expr {$first_mean - $p_mean}]
+    set count [expr {round(($target - $first_mean) / $stage)}]
+    puts [format "region P: one delay buffer took %.1f ps, %d more to go" $stage $count]
+    if {$stage <= 0.0 || $count > 8} {
+      utl::error FLW 932 "region P would need $count more delay buffers of [format %.1f $stage] ps"
+    }
+
+    if {$count > 0} {
+      global_route -start_incremental
+      add 1 $count
+      legalize
       global_route -end_incremental -allow_congestion
       estimate_parasitics -global_routing
-    } else {
-      estimate_parasitics -placement
     }
-    lassign [means $inside] p_mean p_count rest_mean rest_count
-    puts [format "region P: %+d delay buffers, flops at %.1f ps, other registers at %.1f ps (SS)" \
-      $count $p_mean $rest_mean]
+    report $inside "after [expr {$count + 1}] delay buffers"
   }
 }

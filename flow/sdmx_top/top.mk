@@ -189,7 +189,8 @@ TOP_GRT_ARGS := -congestion_iterations 12 -congestion_report_iter_step 4 -allow_
 # Timing repair inside the global route stage is left off (global_route.tcl).
 TOP_GRT_REPAIR := 0
 # Region P's clock target over the other registers' mean on the global route (region_p.tcl).
-TOP_CLOCK_ROUTE_GROWTH := 1.115
+# Its branch is wire like the regions' branches, so the detailed route should stretch both alike.
+TOP_CLOCK_ROUTE_GROWTH := 1.0
 TOP_GRT_KEY := $(call digest,$(TOP_CTS_KEY) $(TOP_GRT_ARGS) $(TOP_GRT_REPAIR) $(TOP_CLOCK_ROUTE_GROWTH),flow/lib/route_parasitics.tcl flow/$(TOP)/route_prepare.tcl \
 	flow/$(TOP)/route_restore.tcl flow/$(TOP)/global_route.tcl flow/$(TOP)/region_p.tcl)
 
