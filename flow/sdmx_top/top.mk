@@ -208,18 +208,15 @@ $(TOP_STAMPS)/route.$(TOP_GRT_KEY): $(TOP_STAMPS)/cts.$(TOP_CTS_KEY)
 	touch $@
 
 # detailed route and fill cells
-# The router's iterations are capped, so that a top with markers left still reaches its GDS in
-# one sitting. On the guides of top-grt-8 its first iteration had 25,000 violations at 30%
-# after 7 minutes (top-drt-1), and 30,382 at 40% after 13 minutes (top-drt-2, capped at three
-# and stopped), so the first pass ends after the router's iteration 1, its second.
-TOP_DROUTE_ITERATIONS := 1
-TOP_DROUTE_KEY := $(call digest,$(TOP_GRT_KEY) $(TOP_DROUTE_ITERATIONS),)
+# The router runs to the end of its iterations: drc and lvs are judged on a finished route only.
+# Two iterations on the guides of top-grt-17 left 25,999 violations (top-drt-6).
+TOP_DROUTE_KEY := $(call digest,$(TOP_GRT_KEY),)
 
 top-droute: $(TOP_STAMPS)/droute.$(TOP_DROUTE_KEY)
 
 $(TOP_STAMPS)/droute.$(TOP_DROUTE_KEY): $(TOP_STAMPS)/route.$(TOP_GRT_KEY)
 	rm -f $(TOP_STAMPS)/droute.* $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.*
-	$(TOP_ORFS_ROUTE) DETAILED_ROUTE_END_ITERATION=$(TOP_DROUTE_ITERATIONS) do-5_2_route
+	$(TOP_ORFS_ROUTE) do-5_2_route
 	$(TOP_ORFS_ROUTE) do-5_3_fillcell
 	$(TOP_ORFS_ROUTE) do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/routed.odb
