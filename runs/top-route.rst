@@ -700,3 +700,55 @@ the router's reserve.
 The fix is at both ends of that figure. The slice now spreads its north and south pins over the
 whole edge (``flow/sdmx_slice/floorplan.tcl``), 4.2 wires a micron, and the top's grid gives
 back M7 tracks (runs/top-power). The top's ports follow the slice's pins, as before.
+
+Region P beside the root buffer (top-cts-14, top-grt-19, top-grt-20)
+--------------------------------------------------------------------
+
+Region P's twenty flops now hang on a buffer of their own that ``clock_prepare.tcl`` places
+15 um west of the lookup on the middle channel's centre line, next to where the root tree's first
+buffer goes, instead of at their own centre (top-grt-18), where the tree builder had clustered
+region P with region B and sent its branch up to the lookup's north edge and back. The branch
+now runs straight west through the middle channel, as the regions' branches run through their
+regions. On placement parasitics the tree builder put the registers at 577.5 ps at SS, spread
+37.3 ps (top-cts-14).
+
+On the global route (top-grt-19) region P's flops came out early by about the same time at both
+corners, as a wire offset does:
+
+::
+
+  region P before, slow: 20 flops at 561.8 ps, 3727 other registers at 623.1 ps
+  region P before, fast: 20 flops at 357.2 ps, 3727 other registers at 409.6 ps
+
+``region_p.tcl`` now puts delay buffers in front of region P's buffer on the global route, one to
+measure a stage and then the rest (top-grt-20):
+
+::
+
+  region P: one delay buffer took 24.2 ps, 2 more to go
+  region P after 3 delay buffers, slow: 20 flops at 635.0 ps, 3727 other registers at 623.1 ps
+  region P after 3 delay buffers, fast: 20 flops at 402.7 ps, 3727 other registers at 409.6 ps
+
+Since both branches are now mostly wire, the target is the other registers' mean itself
+(``TOP_CLOCK_ROUTE_GROWTH`` 1.0). Stage reports on the global route's parasitics:
+
+================================= ============== ============== ==============
+figure                            top-grt-17     top-grt-19     top-grt-20
+================================= ============== ============== ==============
+registers' mean latency, SS       1,075.4 ps     621.8 ps       622.2 ps
+latency spread, SS                177.1 ps       115.9 ps       89.0 ps
+latency spread, FF                94.3 ps        88.4 ps        74.1 ps
+setup WNS, SS                     -212.0 ps      -175.6 ps      -175.6 ps
+setup TNS, SS                     -103,342 ps    -21,576 ps     -21,576 ps
+setup failing ends                1,250          699            699
+hold WNS, FF                      -68.0 ps       -37.6 ps       -37.6 ps
+hold TNS, FF                      -25,472 ps     -3,583 ps      -3,583 ps
+hold failing ends                 1,078          298            298
+overflow                          5,958          5,881          5,881
+================================= ============== ============== ==============
+
+These runs kept the partitions' views of top-final-4, so the overflow is unchanged; its cause is
+the pin plan (see above). The worst setup path is now a configuration address bit from
+``u_core_regs`` to three slices, whose last buffer (max_cap3563, BUFx16f) drives 106.5 fF with
+1.9 ns of slew at ``u_slice3/cfg_addr[6]`` on the global route's parasitics: a net that only
+repair on those parasitics can see.
