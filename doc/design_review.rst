@@ -308,3 +308,29 @@ Specification work
        root buffer to the channel junction west of the lookup; that structure is the next run.
      - top-signoff-9, top-grt-16, top-grt-17, top-final-4 with top-signoff-12's parasitics,
        top-grt-18 (runs/top-route)
+
+Closure review
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F7
+     - M8 and M9 carry only power yet stood at 10.8 and 21.6 um, while M7, the only layer that
+       crosses a partition, gave 26.7% of its tracks over the lookup to straps at 5.4 um. The
+       drop read at a partition depended on where its centre fell between two M7 straps (1.311%
+       on VDD and 1.332% on VSS at slice 1 on top-final-4), and a grid changed later would alter
+       M7's capacity under every route, repair and detailed route made before it.
+     - serious
+     - The grid is chosen first, on top-final-4 with sign-off's drop settings, and then kept.
+       M8 and M9 pairs stand at 5.4 um. The M7 straps over each partition belong to its own grid
+       and are placed by pitch from its centre line, 5.4 um over the slices and 10.8 um over the
+       lookup, and 10.8 um elsewhere. The drop is 0.653% on VDD and 0.550% on VSS, and the lookup
+       gives 357 of its 2,899 M7 tracks.
+     - top-power-2 (runs/top-power), local drop runs ahead of the next top sign-off run
