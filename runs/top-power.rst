@@ -164,7 +164,9 @@ via.
 on each net as with g0's grid on the same database, and PSM finds every shape of both nets
 connected on the top-final-4 copy.
 
-Not run: sign-off on a layout with g9, the KLayout deck and the router's checker on the new grid,
-and the partitions' own drop with the slice's rebuilt grid.
+Not run: sign-off on a layout with g9, the KLayout deck on the new grid, and the partitions' own
+drop with the slice's rebuilt grid.
+The router's checker (``drt::check_drc``) on three windows of 40 to 50 um of the floorplan copy,
+with g0 and with g9, had given no result after 16 minutes and was stopped.
 M9 at 5.4 um gives each net 128 or 129 pins, all of which the analysis holds at the supply, so
 the figures stay optimistic against real bumps.
