@@ -83,7 +83,7 @@ Plan review
        while credits stayed below a quarter, and host 0's uplink traffic stopped.
      - serious
      - A hairpin frame that loses to an uplink frame under the change is dropped and counted.
-     - the late change's own run (not built yet)
+     - ``test=credits,uplink_first`` on the change's RTL (``make rev-bench``; F10)
    * - R10
      - The slice SRAMs did not fit the west half of the slice, leaving under 1 um for three pin
        channels.
@@ -309,8 +309,8 @@ Specification work
      - top-signoff-9, top-grt-16, top-grt-17, top-final-4 with top-signoff-12's parasitics,
        top-grt-18 (runs/top-route)
 
-Closure review
---------------
+After RTL freeze
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -321,6 +321,17 @@ Closure review
      - severity
      - fix
      - covered by
+   * - F4
+     - Line rate is not held at ``FRAMES`` = 12. Uplink 1 sends 64-byte frames at line rate to
+       host lane 1 while the lane sends a 1,000-byte hairpin frame, and the N2H buffer drops 3
+       uplink frames for want of a descriptor. Every held descriptor belongs to a frame waiting
+       for its lookup or behind the hairpin frame, so no earlier release or allocation in the
+       buffer can remove the loss. A 2,048-byte hairpin frame loses 8 uplink frames at 16.
+     - serious
+     - None in the RTL. ``FRAMES`` stays 16, the descriptors needed are derived in the plan
+       (Levels), and only 24 holds line rate against the longest host frame. Open.
+     - ``make frames-range`` (frames-range-1 in the FRAMES run record), ``test=limits`` at 12
+       and 24, also with ``+hairpin_bytes=2048``
    * - F7
      - M8 and M9 carry only power yet stood at 10.8 and 21.6 um, while M7, the only layer that
        crosses a partition, gave 26.7% of its tracks over the lookup to straps at 5.4 um. The
@@ -334,3 +345,30 @@ Closure review
        lookup, and 10.8 um elsewhere. The drop is 0.653% on VDD and 0.550% on VSS, and the lookup
        gives 357 of its 2,899 M7 tracks.
      - top-power-2 (runs/top-power), local drop runs ahead of the next top sign-off run
+   * - F10
+     - The first late change applies "below a quarter" of a lane's 64 credits. A lane that
+       settles at exactly 16 credits could be read either way, and a hairpin frame that loses
+       at 15 credits had no stated fate: left waiting it starves host 0's queue (R9), and
+       dropped silently the DMA cannot tell it from a lost frame.
+     - moderate
+     - The rule is active while the arbiter holds 1 to 15 credits and not at 16. A hairpin
+       frame that loses to a granted uplink frame is dropped for that lane and counted in
+       ``HOST_NOCREDIT``. With no credit the uplink frame is dropped instead and the hairpin
+       frame waits. Both are stated in the interface manual's section on the second revision.
+     - ``test=credits,uplink_first`` on the change's RTL: one uplink and one hairpin frame
+       meet at 16 credits (both delivered) and at 15 (hairpin dropped and counted), then the
+       overload of R9 with the DMA's model keeping 10 to 12 credits posted to lane 0, where
+       host 0's frames to the network must all leave before the overload ends (59 of 60
+       hairpin frames dropped)
+   * - F11
+     - The second late change adds a compare of 0x9100, gated by the ``TPID_ALT`` bit, to the
+       TPID compare, whose registered result (``tpid_hit``) selects the realignment of every
+       uplink beat and enables its 128-bit registers. New gates placed by the ECO in that cone,
+       or a resized driver of its fan-out, can cost setup at the slow corner on a database that
+       was closed without them.
+     - moderate
+     - The compare stays in front of ``tpid_hit``, so the fan-out is still driven by the same
+       flop and only the logic in front of that flop grows. The enable is a flop
+       of its own in the configuration unit, on an existing clock leaf.
+     - ``test=limits,tpid_alt`` on the change's RTL; setup at SS on the changed slice database,
+       whose ECO run is still to come

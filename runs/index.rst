@@ -745,6 +745,30 @@ routed figures use extracted parasitics.
      - 5,958
      - --
      - registers' mean 726.1 ps SS; region P 94 ps late at SS, 103 ps at FF (top-route)
+   * - slice-grt-2
+     - 64e5c9e
+     - sdmx_slice
+     - global route with spare cells, scan port buffers, a 20% slew and capacitance margin, the
+       edge strips blocked and the channel table's grid
+     - +0.6
+     - 0
+     - +31.3 SS, +13.0 FF
+     - 0
+     - --
+     - clock tree -28.2 ps (56 input ends); 60,565 cells, 230 of them spare; 51.6% utilization;
+       slew at most 289.3 ps at SS (12 pins over 256 ps); drop 1.0327% at the channel table;
+       check-floorplan and the early sign-off run pass on its placed database (slice-floorplan)
+   * - slice-grt-3
+     - trial
+     - sdmx_slice
+     - as slice-grt-2, with a second repair_design at the end of the clock tree step
+     - +0.6
+     - 0
+     - +31.1 SS, +13.4 FF
+     - 0
+     - --
+     - one net repaired in the clock tree step; slew at most 299.6 ps at SS (8 pins over 256 ps);
+       not kept (slice-floorplan)
 
 Testbench and sign-off runs:
 
@@ -757,6 +781,18 @@ bench-3             after        12 of 12 pass; aging minimum settled in the spe
                     8355f99
 frames-12           trial        FRAMES = 12: ``test=limits`` loses 3 uplink frames (RX_OVERFLOW);
                                  FRAMES stays 16
+frames-trace-12     19b4695      FRAMES = 12 traced: all 12 descriptors held by frames waiting for
+                                 their lookup or behind a 1,000-byte hairpin frame on host lane 1
+frames-alloc        trial        same-cycle reuse of a freed descriptor: limits passes at 14, loses
+                                 one frame at 13; not kept
+frames-13, -14      19b4695      ``test=limits`` loses 2 and 1 uplink frames
+frames-sweep        19b4695      FRAMES 15 to 24: limits passes from 15 (1,000-byte hairpin frame);
+                                 with 2,048 bytes it loses 8 at 16, 2 at 22, 1 at 23, none at 24
+frames-synth        19b4695      slice synthesis: 50,611 cells at 12, 52,176 at 16, 55,843 at 24
+frames-range-1      e9e4f6a      ``make frames-range``: FRAMES 8 fails as it must; at 12 limits loses
+                                 3 (1,000 bytes) and 12 (2,048 bytes), workload 100.0; at 24 all pass
+frames-bench        e9e4f6a      FRAMES 16: bench 16 of 16 and coverage pass
+frames-mutants      e9e4f6a      sdmx_slice 26 of 30 and 17 of 20 in control (survivors unchanged)
 mutants-1           8355f99      sdmx_lookup 21 of 30 (control passes), sdmx_slice 25 of 30
                                  (control passes), sdmx_top 25 of 30 (control passes); coverage
                                  at least 90% at all three levels
@@ -899,8 +935,12 @@ top-signoff-13      85941ad      whole run on top-final-4 with the record row re
                                  checks pass (record 17 of 17 against top-signoff-12's figures), 3 not
                                  applicable; open: slack, clocks, electrical, ir, routing, drc, lvs
                                  and levels, with the figures of top-signoff-12; 63 minutes
+slice-power         1442192      the slice grid's variants on slice-signoff-7's layout with PSM and the
+                                 run's instance powers: 1.2004% down to 0.6334% at the channel table;
+                                 the channel table's own M5 grid at 2.7 um taken, 1.0327% VDD and
+                                 1.0394% VSS (slice-power)
 =================== ============ ======================================================================
 
 Records, one file each in this folder: slice-floorplan, uplink-gap, frames, lookup-cts (the
 partitions' clock trees), mutants, top-place, partition-route, top-cts, top-route,
-partition-eco and top-power.
+partition-eco, top-power and slice-power.
