@@ -345,6 +345,18 @@ After RTL freeze
        lookup, and 10.8 um elsewhere. The drop is 0.653% on VDD and 0.550% on VSS, and the lookup
        gives 357 of its 2,899 M7 tracks.
      - top-power-2 (runs/top-power), local drop runs ahead of the next top sign-off run
+   * - F9
+     - No incremental route. Every route ECO gave the detailed router the whole routed database,
+       which worked over the whole die in every iteration and took wires and pin access from
+       untouched nets. None of eight runs on the partitions finished (15 to 26 GB), so the top's
+       hold ECO and the two functional ECOs had no way to a routed database.
+     - serious
+     - ``make eco-route`` (``make top-eco-route`` at the top) routes only the nets whose pins
+       changed, in a scratch session from DEF with every other net held as fixed special wiring,
+       splices their wires into the changed design, and checks every other net's wiring against
+       the final database's. Held nets that the router's markers name are routed in a fresh
+       session.
+     - lookup-eco-7, lookup-signoff-6 and top-eco-3 (Partition ECO, Incremental detailed route)
    * - F10
      - The first late change applies "below a quarter" of a lane's 64 credits. A lane that
        settles at exactly 16 credits could be read either way, and a hairpin frame that loses

@@ -769,6 +769,66 @@ routed figures use extracted parasitics.
      - --
      - one net repaired in the clock tree step; slew at most 299.6 ps at SS (8 pins over 256 ps);
        not kept (slice-floorplan)
+   * - lookup-eco-7
+     - 3e4d32e
+     - sdmx_lookup
+     - route ECO stage with a test buffer on _00148_: scratch route of the 2 changed nets, splice, fill, final database, GDS
+     - +19.1
+     - 0
+     - +16.6 SS, +1.5 FF
+     - --
+     - 0
+     - 35,732 other nets' wiring unchanged, a damaged copy fails; 5 min 21 s, 2.28 GB; sign-off lookup-signoff-6 (partition-eco)
+   * - lookup-eco-8
+     - bbcb0a3
+     - sdmx_lookup
+     - route ECO stage on lookup-eco-7's changed database (ECO_ROUTE_INPUT), no edit script
+     - +19.1
+     - 0
+     - +16.6 SS, +1.5 FF
+     - --
+     - 0
+     - DEF identical to lookup-eco-7's; 5 min 0 s, 2.29 GB (partition-eco)
+   * - top-eco-1
+     - trial
+     - sdmx_top
+     - route ECO stage with a test buffer on _00022_ on top-final-4
+     - --
+     - --
+     - --
+     - --
+     - 1 short after every iteration, against the held net _01223_
+     - the stage did not yet stop on markers; stopped in the final report (partition-eco)
+   * - top-eco-2
+     - trial
+     - sdmx_top
+     - as top-eco-1, with _01223_ released and routed again in the same session
+     - --
+     - --
+     - --
+     - --
+     - --
+     - DRT-0218 on _01223_ (partition-eco)
+   * - top-eco-3
+     - bebb2e9
+     - sdmx_top
+     - as top-eco-1, with _01223_ released in a second scratch session: splice, fill, final database, GDS
+     - -382.9
+     - -227,415
+     - -87.3 SS, -110.6 FF
+     - --
+     - 0 on the 3 routed nets; the held nets keep top-final-4's
+     - 37,147 other nets' wiring unchanged, a damaged copy fails; 17 min 18 s, 5.0 GB; no sign-off run (partition-eco)
+   * - lookup-eco-9
+     - bebb2e9
+     - sdmx_lookup
+     - lookup-eco-7 again with the release rounds
+     - +19.1
+     - 0
+     - +16.6 SS, +1.5 FF
+     - --
+     - 0
+     - one scratch session; DEF identical to lookup-eco-7's; 5 min 5 s, 2.40 GB (partition-eco)
 
 Testbench and sign-off runs:
 
@@ -939,6 +999,9 @@ slice-power         1442192      the slice grid's variants on slice-signoff-7's 
                                  run's instance powers: 1.2004% down to 0.6334% at the channel table;
                                  the channel table's own M5 grid at 2.7 um taken, 1.0327% VDD and
                                  1.0394% VSS (slice-power)
+lookup-signoff-6    3e4d32e      routing, drc, lvs and slack on lookup-eco-7: all pass, setup +10.3 ps
+                                 at SS, hold +1.5 ps at FF, 24,953 stock DRC markers as in
+                                 lookup-signoff-5; 13 minutes, at most 9.6 GB
 =================== ============ ======================================================================
 
 Records, one file each in this folder: slice-floorplan, uplink-gap, frames, lookup-cts (the
