@@ -321,6 +321,41 @@ After RTL freeze
      - severity
      - fix
      - covered by
+   * - F1
+     - The clock root ran from the west edge round the lookup to a first buffer on its east
+       side, so every register saw about 1,075 ps of insertion at SS on the global route, and
+       region P's chain of delay buffers, set to balance SS, left its flops 191 ps early at FF.
+     - serious
+     - The root tree's first buffer stands at the junction of the middle channel and the
+       channel west of the lookup. Region P hangs on a buffer of its own next to it, so its
+       branch is wire like the regions' branches, and three delay buffers in front of it are
+       set on the global route. Registers' mean 622 ps at SS; region P within 12 ps of the
+       others at SS and 7 ps at FF on the global route's parasitics.
+     - top-cts-14, top-grt-19, top-grt-20 (runs/top-route); the routed result is still to come
+   * - F2
+     - Nearly all of top-grt-17's overflow (5,898 of 5,958) was horizontal demand over the
+       partitions. A north slice was crossed on M7 by three bundles (its own host and uplink
+       wires and the south slice's host wires, 987 wires), all in front of its datapath, 92 um:
+       10.7 wires a micron against 15.6 tracks before the power straps. Where a column filled,
+       the router stepped wires sideways over the slice, one gcell at a time, where there is
+       no horizontal track.
+     - serious
+     - The slice spreads its north and south pins over the whole edge (4.2 wires a micron), and
+       the top's grid gives back M7 over the lookup (F7). The top's ports stay at the x of the
+       slice pins they serve.
+     - the congestion report and the router's M7 use of top-grt-17 (runs/top-route); the next
+       top global route on the rebuilt slice's views
+   * - F3
+     - The regions were said to be at 79.5% with 14,146 buffers. The stage reports give 79.5% as
+       the core's utilization with the partitions counted; the regions stand at 21.2% (A) and
+       14.2% (B) of their rows after legalization (top-final-4), and the channels beside the
+       lookup hold 206 cells, all of them repeaters and clock buffers. Of the buffers, 9,169 come
+       from placement repair, on a wire model at the mean of M4 and M5 for every net, where the
+       wires that cross a partition run on M7 at about 60% of that resistance.
+     - moderate
+     - None to the regions' size. Repair on the global route's parasitics (F5) is the step that
+       can see which of the placement's buffers the routed wire needs.
+     - top-final-4's stage reports (legalized.regions), top-grt-20's database
    * - F4
      - Line rate is not held at ``FRAMES`` = 12. Uplink 1 sends 64-byte frames at line rate to
        host lane 1 while the lane sends a 1,000-byte hairpin frame, and the N2H buffer drops 3
@@ -332,6 +367,24 @@ After RTL freeze
        (Levels), and only 24 holds line rate against the longest host frame. Open.
      - ``make frames-range`` (frames-range-1 in the FRAMES run record), ``test=limits`` at 12
        and 24, also with ``+hairpin_bytes=2048``
+   * - F5
+     - The top's global route stage ran no repair, so nets that the placement's wire model
+       underestimated reached the detailed route unsized: a configuration address bit from
+       ``u_core_regs`` to three slices reads 1.9 ns of slew at ``u_slice3/cfg_addr[6]`` on the
+       global route's parasitics (top-grt-20), and 2,541 slews and 25 capacitance misses were
+       left at sign-off (top-signoff-13).
+     - serious
+     - Design repair with 20% margins, then setup repair and hold repair with both corners
+       loaded, on the global route's parasitics, each followed by legalization and an
+       incremental route of the changed nets (``flow/sdmx_top/global_route.tcl``).
+     - the next top global route (runs/top-route)
+   * - F6
+     - The top's detailed route stopped after two iterations (25,999 violations in top-drt-6),
+       so drc and lvs were judged on an unfinished route.
+     - serious
+     - The iteration cap is gone; the detailed route is to start only on a global route
+       without overflow.
+     - the next top detailed route
    * - F7
      - M8 and M9 carry only power yet stood at 10.8 and 21.6 um, while M7, the only layer that
        crosses a partition, gave 26.7% of its tracks over the lookup to straps at 5.4 um. The
@@ -345,6 +398,12 @@ After RTL freeze
        lookup, and 10.8 um elsewhere. The drop is 0.653% on VDD and 0.550% on VSS, and the lookup
        gives 357 of its 2,899 M7 tracks.
      - top-power-2 (runs/top-power), local drop runs ahead of the next top sign-off run
+   * - F8
+     - Flat timing (flat-4) reads 360 ps more setup loss and 70 ps less hold loss than the top's
+       own sign-off on the partitions' views, and the two cannot both be right.
+     - moderate
+     - Not traced yet. Open.
+     - flat-4, top-signoff-13
    * - F9
      - No incremental route. Every route ECO gave the detailed router the whole routed database,
        which worked over the whole die in every iteration and took wires and pin access from
