@@ -20,16 +20,13 @@ source $::env(SDMX_BLOCK)/region_p.tcl
 region_p::balance
 
 # repair on the global route's parasitics
-# Design repair here took 3 minutes for each 2,000 of 37,489 nets (top-grt-11, stopped), and
-# timing repair of the worst fifth of the failing ends had not ended its first move after 9
-# minutes (top-grt-12, stopped): in an incremental global route every move reroutes its nets.
-# The repair therefore runs only when SDMX_GRT_REPAIR is 1, and the top's timing is repaired
-# before the route, on the wire estimate of wire_rc.tcl.
-if {$::env(SDMX_GRT_REPAIR)} {
+# The resizer reroutes the nets that it changes by itself; the stage then legalizes and routes
+# the moved cells' nets again. Wrapped in an incremental route of its own, as the stage once ran
+# it, every move rerouted its nets twice: design repair took 3 minutes for each 2,000 nets
+# (top-grt-11) and timing repair did not end its first move in 9 minutes (top-grt-12).
+proc legalize_and_route {} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 5 -verbose
-  repair_timing -hold -hold_margin 0 -allow_setup_violations -max_passes 5 -verbose
-  # The legalizer reads the partitions as blocks, and the incremental route as core cells again
+  # The legalizer reads the partitions as blocks, and the global route as core cells
   # (route_prepare.tcl).
   foreach master $::sdmx_partition_masters {
     $master setType BLOCK
@@ -39,12 +36,28 @@ if {$::env(SDMX_GRT_REPAIR)} {
   foreach master $::sdmx_partition_masters {
     $master setType CORE
   }
-  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
+}
+
+if {$::env(SDMX_GRT_REPAIR)} {
+  # The detailed route added up to 19% to the slews that the global route estimated (slice-grt-2).
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 20 -cap_margin 20
+  legalize_and_route
+  puts "== global route after design repair"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+
+  repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 5
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -max_passes 5
+  legalize_and_route
   puts "== global route after repair"
   report_worst_slack -max
   report_worst_slack -min
   report_tns
+  report_check_types -max_slew -max_capacitance -violators
 }
 
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -186,8 +186,8 @@ $(TOP_STAMPS)/cts.$(TOP_CTS_KEY): $(TOP_STAMPS)/dplace.$(TOP_DPLACE_KEY)
 # worst setup on the global route's parasitics from -1,563 to -1,058 ps (top-grt-10).
 TOP_GRT_ARGS := -congestion_iterations 12 -congestion_report_iter_step 4 -allow_congestion -verbose \
 	-resistance_aware -critical_nets_percentage 10
-# Timing repair inside the global route stage is left off (global_route.tcl).
-TOP_GRT_REPAIR := 0
+# Design and timing repair on the global route's parasitics (global_route.tcl).
+TOP_GRT_REPAIR := 1
 # Region P's clock target over the other registers' mean on the global route (region_p.tcl).
 # Its branch is wire like the regions' branches, so the detailed route should stretch both alike.
 TOP_CLOCK_ROUTE_GROWTH := 1.0
