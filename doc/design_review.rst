@@ -402,8 +402,15 @@ After RTL freeze
      - Flat timing (flat-4) reads 360 ps more setup loss and 70 ps less hold loss than the top's
        own sign-off on the partitions' views, and the two cannot both be right.
      - moderate
-     - Not traced yet. Open.
-     - flat-4, top-signoff-13
+     - Traced on the worst path: flat-4's worst setup end (-670.0 ps) is
+       ``u_slice3/u_cfg.access_wdata[29]``, reached from ``u_core_regs`` through a top buffer
+       (max_cap3548, BUFx16f) whose routed net brings far more than the 0.32 ns slew limit to the
+       slice's pin, where the slice's first cell, a hold delay cell, then takes 1,221.5 ps. The
+       partitions' Liberty views give each input pin a scalar setup and hold value
+       (write_timing_model), so the top's sign-off sees no slew at a partition pin. Flat timing
+       is right on such paths; design repair on the global route (F5) removes their cause. The
+       other ends were not traced.
+     - flat-4, top-signoff-13, views/sdmx_slice_slow.lib
    * - F9
      - No incremental route. Every route ECO gave the detailed router the whole routed database,
        which worked over the whole die in every iteration and took wires and pin access from
