@@ -15,15 +15,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Region P's branch is trimmed against the routed wire (region_p.tcl).
-source $::env(SDMX_BLOCK)/region_p.tcl
-region_p::balance
-
 # repair on the global route's parasitics
-# The resizer reroutes the nets that it changes by itself; the stage then legalizes and routes
-# the moved cells' nets again. Wrapped in an incremental route of its own, as the stage once ran
-# it, every move rerouted its nets twice: design repair took 3 minutes for each 2,000 nets
-# (top-grt-11) and timing repair did not end its first move in 9 minutes (top-grt-12).
+# The resizer routes the nets that it changes by itself, and after each repair the moved cells
+# are legalized and their nets routed again, as in the stock stage. Run inside an incremental
+# route of their own, design repair took 3 minutes for each 2,000 nets (top-grt-11) and timing
+# repair did not end its first move in 9 minutes (top-grt-12).
 proc legalize_and_route {} {
   global_route -start_incremental
   # The legalizer reads the partitions as blocks, and the global route as core cells
@@ -59,6 +55,10 @@ if {$::env(SDMX_GRT_REPAIR)} {
   report_tns
   report_check_types -max_slew -max_capacitance -violators
 }
+
+# Region P's branch is trimmed against the routed wire, after the repairs (region_p.tcl).
+source $::env(SDMX_BLOCK)/region_p.tcl
+region_p::balance
 
 write_guides $::env(RESULTS_DIR)/route.guide
 source $::env(SDMX_BLOCK)/route_restore.tcl
