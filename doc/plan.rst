@@ -218,8 +218,8 @@ Gaps between partitions, and between a partition and the die edge, are at most 1
 Region A holds the output logic of lanes and uplinks 0 and 1, the register block and the notice
 FIFO; region B that of lanes and uplinks 2 and 3.
 
-Slice pins: uplink on the south edge of the master, host lane on the north edge, lookup pins
-on the upper part of the east edge, from 1 to 84 um below the north edge, and crossbar,
+Slice pins: uplink on the south edge of the master, host lane on the north edge, each spread
+over the whole edge, lookup pins on the upper part of the east edge, from 1 to 84 um below the north edge, and crossbar,
 configuration, clock and test pins below them, up to 89 um below the north edge.
 With the mirrored placements every slice's crossbar pins face region A or B and its lookup pins
 face the lookup partition, each at the height of its lookup pin (design review P8).
@@ -245,16 +245,20 @@ Layers: partitions route to M6, the top to M7, and M8 and M9 carry power.
 The top crosses a partition only north-south on M7, so all east-west top wiring stays in
 regions A and B and in the channels.
 Sources reach the far region over the lookup partition on M7, about 1,400 wires against about
-2,700 tracks.
+2,500 tracks left by the power straps.
+A north slice is crossed on M7 by three bundles (its own host and uplink wires and the south
+slice's host wires, 987 wires) and a south slice by one, which is why the slice spreads its
+north and south pins over the whole edge: about 4.2 wires a micron against 15.6 tracks.
 
 Power
 -----
 
 Partitions: M1 and M2 rails, M5 and M6 straps, supply pins on M6, SRAM grids joined on M4 and
 M5.
-Top: M8 and M9 straps over the whole die, joined down to the partitions' M6 pins through
-sparse M7 straps (about 5% of the M7 tracks, since a direct M6 to M9 connection could not be
-built), and a local grid in regions A and B.
+Top: M8 and M9 straps in pairs at a 5.4 um pitch over the whole die, joined down to the
+partitions' M6 pins through M7 straps that belong to each partition's own grid and are placed
+by pitch from its centre line (5.4 um over the slices, 10.8 um over the lookup, which leaves 357
+of its 2,899 M7 tracks to power), M7 at 10.8 um elsewhere, and a local grid in regions A and B.
 The static IR limit of 2% a rail is shared: 1.2% inside a partition and 0.8% at the top,
 counting 4 mW for each 256x128 or 64x256 SRAM and 1 mW for each smaller one.
 
@@ -263,9 +267,12 @@ Clock tree
 
 Each partition builds its own ``clk`` tree from its clock pin, with the SRAM clock pins hung on
 the register tree.
-The top's ``clk_core`` tree runs a trunk from the west edge along the middle channel and the
-centre column to the partitions' clock pins and the region registers, balanced to the
-partitions' insertion delays from their timing views.
+The top's ``clk_core`` tree runs a trunk from the west edge along the middle channel to a first
+buffer at the channel junction west of the lookup partition, and from there to the partitions'
+clock pins and to one buffer for each register region (A below the lookup, B above it, and P,
+the scan pipeline at the west end of the middle channel), balanced to the partitions' insertion
+delays from their timing views.
+Region P's branch is trimmed on the global route by delay buffers in front of its buffer.
 The top's registers are clocked about 40 ps ahead of the partitions' internal registers at the
 slow corner, because the paths from a partition register to a top register are the shortest
 across a boundary and need the hold margin, while the other direction has the larger budget.
