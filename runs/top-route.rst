@@ -752,3 +752,29 @@ the pin plan (see above). The worst setup path is now a configuration address bi
 ``u_core_regs`` to three slices, whose last buffer (max_cap3563, BUFx16f) drives 106.5 fF with
 1.9 ns of slew at ``u_slice3/cfg_addr[6]`` on the global route's parasitics: a net that only
 repair on those parasitics can see.
+
+Spread slice pins and the new grid (top-cts-15, top-grt-21)
+-----------------------------------------------------------
+
+The next top run took the slice's views from its rebuild with the north and south pins spread
+over the whole edge (written from the slice's clock-tree database, ``PARTITION_STAGE=clocked``,
+since its detailed route was still running), the grid of runs/top-power, and the clock structure
+above. The global route's overflow fell from 5,881 to 306, and its run time from 20 to 8 minutes:
+
+::
+
+  M6              957297        249668           26.08%             2 /  0 / 300
+  M7             4753717       1195729           25.15%             1 /  0 / 6
+  Total         12416701       3225198           25.97%             3 /  0 / 306
+
+What is left is horizontal demand in gcells with no horizontal capacity, 256 of it between x =
+235 and 246 um, at the east edges of slices 0 and 2, where their crossbar and control pins face
+regions A and B. With gcells of 0.57 um, the gcell that holds such a pin lies about 90% over the
+slice. A probe moved the global router's grid origin to 306 nm, which would have put every east
+or west partition pin's gcell at least 63% into the channel beside it; the router printed
+``GRT-0023 Grid origin: (306, 0)``, but its gcell edges stayed at 0, 570, 1140 nm and the
+overflow stayed at 306, so the option changes nothing here and the probe's script was not kept.
+
+The slice's clock-tree views carry its insertion delay before the route (369 ps at SS against
+261 ps in the routed slice's views), so the tree put the top's registers at 780.5 ps at SS
+(top-cts-15), and the figures of this run are not comparable with top-grt-20's on timing.
