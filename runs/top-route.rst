@@ -654,3 +654,127 @@ branch climbs from the junction to (247.3, 267.0) um and comes back to the middl
 it runs west (188 ps at SS on one 200 um stretch). A branch straight west from the junction, or
 a wire-length trim of it, is what the offset asks for; the next top run is to take this
 structure, since it also takes about 350 ps of insertion delay out of every register's clock.
+
+Where the overflow lies (top-grt-17)
+------------------------------------
+
+The global route of top-final-4 (top-grt-17) left 5,958 of overflow, 5,758 of it on M6. The
+congestion report gives each overflowing gcell (0.57 um square) with its capacity:
+
+::
+
+  violation type: Horizontal congestion
+      srcs: net:upl3_tx_tdata[52]
+      comment: capacity:0 usage:1 overflow:1
+      bbox = (464.5500, 262.2000) - (465.1200, 262.7700) on Layer -
+
+Grouped by place, 5,898 of the overflow is horizontal demand in gcells with no horizontal
+capacity, and all of it lies over a partition: 2,931 over the lookup, 1,338 over slice 2 and
+1,489 over slice 3, against 89 and 52 over slices 0 and 1. Only 37 lies in the channels. Over a
+partition M2 to M6 are blocked, so a wire has nowhere to move sideways there.
+
+The routes show why wires move sideways at all. Slice 2's ``host_tx_tdata[107]`` (net1777) leaves
+the slice's pin at the middle channel, runs 11 um east on M4, and then climbs on M7 to the north
+edge in five columns, each step east one gcell over the slice, before it turns back west in the
+north channel to its port buffer, which stands 0.1 um from the pin's x. Its own column was full.
+The M7 use that the router recorded, summed over the gcells of each band (power straps
+included), is:
+
+============================================ ============ ==================
+band                                         M7 usage     crossing wires
+============================================ ============ ==================
+north slices, in front of the datapath       74.1 to 74.4% 987 in 92 um
+south slices, in front of the datapath       49.0%         295 in 92 um
+slices, over the SRAM columns                34.6 to 40.0% none
+lookup                                       74.6%         about 1,400 in 185 um
+============================================ ============ ==================
+
+A north slice is crossed by three bundles: its own host wires (its host pins face the middle
+channel, since the slice is mirrored to face region B with its crossbar pins), its own uplink
+wires on their way to the south edge, and the south slice's host wires on their way to the north
+edge. A south slice is crossed by one, the north slice's uplink wires. The slice placed its north
+and south pins only in front of its datapath, between x = 141.9 and 233.9 um, so the three
+bundles ask for 10.7 M7 tracks a micron there, against 15.6 in all before the power straps and
+the router's reserve.
+
+The fix is at both ends of that figure. The slice now spreads its north and south pins over the
+whole edge (``flow/sdmx_slice/floorplan.tcl``), 4.2 wires a micron, and the top's grid gives
+back M7 tracks (runs/top-power). The top's ports follow the slice's pins, as before.
+
+Region P beside the root buffer (top-cts-14, top-grt-19, top-grt-20)
+--------------------------------------------------------------------
+
+Region P's twenty flops now hang on a buffer of their own that ``clock_prepare.tcl`` places
+15 um west of the lookup on the middle channel's centre line, next to where the root tree's first
+buffer goes, instead of at their own centre (top-grt-18), where the tree builder had clustered
+region P with region B and sent its branch up to the lookup's north edge and back. The branch
+now runs straight west through the middle channel, as the regions' branches run through their
+regions. On placement parasitics the tree builder put the registers at 577.5 ps at SS, spread
+37.3 ps (top-cts-14).
+
+On the global route (top-grt-19) region P's flops came out early by about the same time at both
+corners, as a wire offset does:
+
+::
+
+  region P before, slow: 20 flops at 561.8 ps, 3727 other registers at 623.1 ps
+  region P before, fast: 20 flops at 357.2 ps, 3727 other registers at 409.6 ps
+
+``region_p.tcl`` now puts delay buffers in front of region P's buffer on the global route, one to
+measure a stage and then the rest (top-grt-20):
+
+::
+
+  region P: one delay buffer took 24.2 ps, 2 more to go
+  region P after 3 delay buffers, slow: 20 flops at 635.0 ps, 3727 other registers at 623.1 ps
+  region P after 3 delay buffers, fast: 20 flops at 402.7 ps, 3727 other registers at 409.6 ps
+
+Since both branches are now mostly wire, the target is the other registers' mean itself
+(``TOP_CLOCK_ROUTE_GROWTH`` 1.0). Stage reports on the global route's parasitics:
+
+================================= ============== ============== ==============
+figure                            top-grt-17     top-grt-19     top-grt-20
+================================= ============== ============== ==============
+registers' mean latency, SS       1,075.4 ps     621.8 ps       622.2 ps
+latency spread, SS                177.1 ps       115.9 ps       89.0 ps
+latency spread, FF                94.3 ps        88.4 ps        74.1 ps
+setup WNS, SS                     -212.0 ps      -175.6 ps      -175.6 ps
+setup TNS, SS                     -103,342 ps    -21,576 ps     -21,576 ps
+setup failing ends                1,250          699            699
+hold WNS, FF                      -68.0 ps       -37.6 ps       -37.6 ps
+hold TNS, FF                      -25,472 ps     -3,583 ps      -3,583 ps
+hold failing ends                 1,078          298            298
+overflow                          5,958          5,881          5,881
+================================= ============== ============== ==============
+
+These runs kept the partitions' views of top-final-4, so the overflow is unchanged; its cause is
+the pin plan (see above). The worst setup path is now a configuration address bit from
+``u_core_regs`` to three slices, whose last buffer (max_cap3563, BUFx16f) drives 106.5 fF with
+1.9 ns of slew at ``u_slice3/cfg_addr[6]`` on the global route's parasitics: a net that only
+repair on those parasitics can see.
+
+Spread slice pins and the new grid (top-cts-15, top-grt-21)
+-----------------------------------------------------------
+
+The next top run took the slice's views from its rebuild with the north and south pins spread
+over the whole edge (written from the slice's clock-tree database, ``PARTITION_STAGE=clocked``,
+since its detailed route was still running), the grid of runs/top-power, and the clock structure
+above. The global route's overflow fell from 5,881 to 306, and its run time from 20 to 8 minutes:
+
+::
+
+  M6              957297        249668           26.08%             2 /  0 / 300
+  M7             4753717       1195729           25.15%             1 /  0 / 6
+  Total         12416701       3225198           25.97%             3 /  0 / 306
+
+What is left is horizontal demand in gcells with no horizontal capacity, 256 of it between x =
+235 and 246 um, at the east edges of slices 0 and 2, where their crossbar and control pins face
+regions A and B. With gcells of 0.57 um, the gcell that holds such a pin lies about 90% over the
+slice. A probe moved the global router's grid origin to 306 nm, which would have put every east
+or west partition pin's gcell at least 63% into the channel beside it; the router printed
+``GRT-0023 Grid origin: (306, 0)``, but its gcell edges stayed at 0, 570, 1140 nm and the
+overflow stayed at 306, so the option changes nothing here and the probe's script was not kept.
+
+The slice's clock-tree views carry its insertion delay before the route (369 ps at SS against
+261 ps in the routed slice's views), so the tree put the top's registers at 780.5 ps at SS
+(top-cts-15), and the figures of this run are not comparable with top-grt-20's on timing.

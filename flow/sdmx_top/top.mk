@@ -186,10 +186,11 @@ $(TOP_STAMPS)/cts.$(TOP_CTS_KEY): $(TOP_STAMPS)/dplace.$(TOP_DPLACE_KEY)
 # worst setup on the global route's parasitics from -1,563 to -1,058 ps (top-grt-10).
 TOP_GRT_ARGS := -congestion_iterations 12 -congestion_report_iter_step 4 -allow_congestion -verbose \
 	-resistance_aware -critical_nets_percentage 10
-# Timing repair inside the global route stage is left off (global_route.tcl).
-TOP_GRT_REPAIR := 0
+# Design and timing repair on the global route's parasitics (global_route.tcl).
+TOP_GRT_REPAIR := 1
 # Region P's clock target over the other registers' mean on the global route (region_p.tcl).
-TOP_CLOCK_ROUTE_GROWTH := 1.115
+# Its branch is wire like the regions' branches, so the detailed route should stretch both alike.
+TOP_CLOCK_ROUTE_GROWTH := 1.0
 TOP_GRT_KEY := $(call digest,$(TOP_CTS_KEY) $(TOP_GRT_ARGS) $(TOP_GRT_REPAIR) $(TOP_CLOCK_ROUTE_GROWTH),flow/lib/route_parasitics.tcl flow/$(TOP)/route_prepare.tcl \
 	flow/$(TOP)/route_restore.tcl flow/$(TOP)/global_route.tcl flow/$(TOP)/region_p.tcl)
 
@@ -207,18 +208,15 @@ $(TOP_STAMPS)/route.$(TOP_GRT_KEY): $(TOP_STAMPS)/cts.$(TOP_CTS_KEY)
 	touch $@
 
 # detailed route and fill cells
-# The router's iterations are capped, so that a top with markers left still reaches its GDS in
-# one sitting. On the guides of top-grt-8 its first iteration had 25,000 violations at 30%
-# after 7 minutes (top-drt-1), and 30,382 at 40% after 13 minutes (top-drt-2, capped at three
-# and stopped), so the first pass ends after the router's iteration 1, its second.
-TOP_DROUTE_ITERATIONS := 1
-TOP_DROUTE_KEY := $(call digest,$(TOP_GRT_KEY) $(TOP_DROUTE_ITERATIONS),)
+# The router runs to the end of its iterations: drc and lvs are judged on a finished route only.
+# Two iterations on the guides of top-grt-17 left 25,999 violations (top-drt-6).
+TOP_DROUTE_KEY := $(call digest,$(TOP_GRT_KEY),)
 
 top-droute: $(TOP_STAMPS)/droute.$(TOP_DROUTE_KEY)
 
 $(TOP_STAMPS)/droute.$(TOP_DROUTE_KEY): $(TOP_STAMPS)/route.$(TOP_GRT_KEY)
 	rm -f $(TOP_STAMPS)/droute.* $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.*
-	$(TOP_ORFS_ROUTE) DETAILED_ROUTE_END_ITERATION=$(TOP_DROUTE_ITERATIONS) do-5_2_route
+	$(TOP_ORFS_ROUTE) do-5_2_route
 	$(TOP_ORFS_ROUTE) do-5_3_fillcell
 	$(TOP_ORFS_ROUTE) do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/routed.odb
