@@ -829,6 +829,101 @@ routed figures use extracted parasitics.
      - --
      - 0
      - one scratch session; DEF identical to lookup-eco-7's; 5 min 5 s, 2.40 GB (partition-eco)
+   * - top-power-2
+     - add0878
+     - sdmx_top
+     - grid variants on top-final-4's layout, local drop runs with sign-off's powers and sources
+     - --
+     - --
+     - --
+     - --
+     - --
+     - chosen g9: 0.653% VDD, 0.550% VSS (1.311 and 1.332% as built); M7 over the lookup 357 of
+       2,899 tracks (top-power)
+   * - top-cts-14
+     - 4d21488
+     - sdmx_top
+     - clock tree with the root at the channel junction and region P's buffer beside it
+     - -64.1
+     - -8,723
+     - -17.7 FF
+     - --
+     - --
+     - registers' mean 577.5 ps at SS, spread 37.3 ps (top-route)
+   * - top-grt-19
+     - 4d21488
+     - sdmx_top
+     - global route on top-cts-14, region P measured only
+     - -175.6
+     - -21,576
+     - -50.1 SS, -37.6 FF
+     - 5,881
+     - --
+     - registers' mean 621.8 ps at SS; region P 61 ps early at SS, 52 ps at FF (top-route)
+   * - top-grt-20
+     - 4d21488
+     - sdmx_top
+     - as top-grt-19, region P trimmed by three delay buffers
+     - -175.6
+     - -21,576
+     - -50.1 SS, -37.6 FF
+     - 5,881
+     - --
+     - region P 12 ps late at SS, 7 ps early at FF; spread 89.0 ps SS, 74.1 ps FF (top-route)
+   * - probe-repair-1, -2
+     - trial
+     - sdmx_top
+     - repair on top-grt-20's global route after region P's trim
+     - --
+     - --
+     - --
+     - 5,881
+     - --
+     - both stopped at repair_design with EST-0104 (inconsistent parasitics state), inside and
+       outside an incremental route; the repairs now run before the trim (top-route)
+   * - slice-grt-4
+     - fb76483
+     - sdmx_slice
+     - rebuild to global route: pins spread, spare cells, scan port buffers, channel table grid,
+       a second design repair after the stage's timing repair
+     - -3.3
+     - -3.3
+     - +19.6 SS, -9.0 FF
+     - 0
+     - --
+     - 60,273 cells, 51.6% utilization; the second design repair found nothing to mend
+   * - top-cts-15
+     - b953320
+     - sdmx_top
+     - clock tree on the slice's clock-tree views (slice-grt-4's tree) and the g9 grid
+     - -124.7
+     - -8,953
+     - -15.4 FF
+     - --
+     - --
+     - registers' mean 780.5 ps at SS, 110.9 ps spread (the views carry the slice's unrouted
+       insertion)
+   * - top-grt-21
+     - b953320
+     - sdmx_top
+     - global route on top-cts-15, then design, setup and hold repair on its parasitics
+     - -124.7
+     - -12,011
+     - -57.8 SS
+     - 306
+     - --
+     - overflow 5,881 -> 306 (256 at the east edges of slices 0 and 2); design repair 1,009
+       buffers on 723 nets in about 50 minutes, setup -105.8 ps after it (top-route)
+   * - probe-origin
+     - trial
+     - sdmx_top
+     - global route with the grid origin at 306 nm
+     - --
+     - --
+     - --
+     - 306
+     - --
+     - GRT-0023 printed the origin, but gcell edges and overflow stayed the same; not kept
 
 Testbench and sign-off runs:
 
