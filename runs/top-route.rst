@@ -778,3 +778,40 @@ overflow stayed at 306, so the option changes nothing here and the probe's scrip
 The slice's clock-tree views carry its insertion delay before the route (369 ps at SS against
 261 ps in the routed slice's views), so the tree put the top's registers at 780.5 ps at SS
 (top-cts-15), and the figures of this run are not comparable with top-grt-20's on timing.
+
+Repair on the global route's parasitics (top-grt-21)
+----------------------------------------------------
+
+The stage then ran design repair with 20% slew and capacitance margins, setup repair and hold
+repair on the global route's parasitics, each followed by legalization and an incremental route:
+
+=============================== ============= ============= =============
+figure (global route)           before        after design  after timing
+=============================== ============= ============= =============
+setup WNS, SS                   -124.7 ps     -105.8 ps     -90.5 ps
+setup TNS, SS                   -12,011 ps    -6,813 ps     -3,230 ps
+hold WNS                        -57.8 ps      -79.0 ps      -33.6 ps
+=============================== ============= ============= =============
+
+Design repair found 1,073 slew and 3 capacitance violations and inserted 1,009 buffers on 723
+nets in about 50 minutes; hold repair inserted 484 buffers and left some ends within its 15 ps
+margin (RSZ-0064). Two earlier probes had stopped at the first repair with ``EST-0104
+inconsistent parasitics state`` when region P's trim, which adds a buffer inside an
+incremental route, ran before it; the trim now runs last. Region P came out 10 ps early at SS
+before its trim, and one delay buffer (24.2 ps) left it 14 ps late, so the trim now takes the
+buffer out again when that leaves region P further from the target.
+
+The stage wrote its database and then stopped with ``EST-0104`` once more:
+
+::
+
+  write_db .../5_1_grt.odb
+  write_sdc -no_timestamp .../5_1_grt.sdc
+  [ERROR EST-0104] inconsistent parasitics state
+  Error: global_route.tcl, 115 EST-0104
+
+The failing command was not found: the script has 66 lines, and the parasitics are written for the
+stage report by ``route_parasitics.tcl`` just before the database. Design repair at about 50
+minutes is also too slow for a stage that runs on every top iteration. Both are open; the next
+step is to find the failing call with the trim taken out of the run, and to repair design only
+on the nets whose slew the global route's parasitics put over the limit.

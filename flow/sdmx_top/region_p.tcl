@@ -84,6 +84,23 @@ namespace eval region_p {
     $sink connect $net
   }
 
+  # Takes the first delay buffer out again, leaving its place to the legalizer.
+  proc remove_first {} {
+    variable block
+    variable root
+    set inst [$block findInst delaybuf_p0_clk_core]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set sink [[$block findInst $root] findITerm A]
+    global_route -start_incremental
+    $sink disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    $sink connect $input
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+  }
+
   proc legalize {} {
     # The legalizer reads the partitions as blocks, and the global route as core cells
     # (route_prepare.tcl).
@@ -121,6 +138,11 @@ namespace eval region_p {
     if {$stage <= 0.0 || $count > 8} {
       utl::error FLW 932 "region P would need $count more delay buffers of [format %.1f $stage] ps"
     }
+    if {abs($target - $first_mean) > abs($target - $p_mean)} {
+      remove_first
+      report $inside "with the delay buffer taken out again"
+      return
+    }
 
     if {$count > 0} {
       global_route -start_incremental
@@ -129,6 +151,6 @@ namespace eval region_p {
       global_route -end_incremental -allow_congestion
       estimate_parasitics -global_routing
     }
-    report $inside "after [expr {$count + 1}] delay buffers"
+    report $inside "after [expr {max($count, 0) + 1}] delay buffers"
   }
 }
