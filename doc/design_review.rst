@@ -376,8 +376,11 @@ After RTL freeze
      - serious
      - Design repair with 20% margins, then setup repair and hold repair with both corners
        loaded, on the global route's parasitics, each followed by legalization and an
-       incremental route of the changed nets (``flow/sdmx_top/global_route.tcl``).
-     - the next top global route (runs/top-route)
+       incremental route of the changed nets (``flow/sdmx_top/global_route.tcl``). On top-grt-21
+       they took the worst setup from -124.7 to -90.5 ps and hold from -57.8 to -33.6 ps, but
+       design repair took about 50 minutes and the stage stopped with EST-0104 after writing
+       its database, so ``TOP_GRT_REPAIR`` is 0 again. Open.
+     - top-grt-21 (runs/top-route)
    * - F6
      - The top's detailed route stopped after two iterations (25,999 violations in top-drt-6),
        so drc and lvs were judged on an unfinished route.
