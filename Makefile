@@ -321,8 +321,8 @@ SIGNOFF_JOBS ?= 8
 
 signoff:
 	status=0; \
-	$(MAKE) final BLOCK=sdmx_slice || status=1; \
-	$(MAKE) final BLOCK=sdmx_lookup || status=1; \
+	$(MAKE) eco BLOCK=sdmx_slice || status=1; \
+	$(MAKE) eco BLOCK=sdmx_lookup || status=1; \
 	$(MAKE) abstract || status=1; \
 	$(MAKE) top || status=1; \
 	for level in sdmx_slice sdmx_lookup sdmx_top; do \

@@ -4,19 +4,13 @@
 # to 0.403 ns, the N2H gates that drive repeaters about 100 um away). Every edit is a
 # threshold-voltage swap (flow/lib/vt_swap.tcl), so no wire changes. The targets leave margin
 # for the difference between the flow's parasitics and sign-off's (hold read -1.6 ps here and
-# -4.2 ps in sign-off).
+# -4.2 ps in sign-off). The rebuilt slice's route (slice-drt-1) left setup -21.2 ps at SS on 13
+# ends and hold -4.3 ps at FF on one, from upl_tx_tready again.
 vt_repair hold 10 25
 vt_repair_slew 10
 vt_repair setup 20 10
 
 # upl_tx_tready hold
-# The input buffer input421 is the last cell of these paths that is not R. After the swap its
-# setup path to upl_tx_tuser keeps 12.6 ps here and 20.0 ps in sign-off (slice-signoff-6), so a
-# 10 ps margin is enough.
+# After the setup swaps the hold ends are repaired once more, with a 10 ps margin: on the previous
+# layout that left the input's setup path 12.6 ps here and 20.0 ps in sign-off (slice-signoff-6).
 vt_repair hold 10 10
-
-# The swap gains 2.8 ps at FF, so the two leaf buffers of the seven flops go to SL and clock
-# them 2.9 ps earlier. Their 39 flops keep at least 36 ps of setup at SS.
-foreach buffer {clkbuf_leaf_279_clk_regs clkbuf_leaf_280_clk_regs} {
-  replace_cell [get_cells $buffer] BUFx24_ASAP7_75t_SL
-}
