@@ -44,3 +44,91 @@ $(addprefix rev-bench-,$(REVISIONS)): rev-bench-%: build/rev/%/applied
 	exit $$status
 
 rev-bench: $(addprefix rev-bench-,$(REVISIONS))
+
+# synthesis of a revision's changed levels
+# The revision's copy of the RTL is synthesized with the level's own settings, so that its
+# netlist and the base one differ only where the RTL does.
+# The files are listed in the order of the level's configuration.
+REV_RTL_sdmx_slice := slice
+REV_RTL_sdmx_top := top slice lookup
+
+rev_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(2)/config.mk \
+	SDMX_ROOT=$(CURDIR) \
+	WORK_HOME=$(CURDIR)/build/rev/$(1)/$(2)/work \
+	NUM_CORES=$(REV_THREADS) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+define rev_synth_rule
+build/rev/$(1)/$(2)/synth.v: build/rev/$(1)/applied flow/common.mk flow/$(2)/config.mk $(wildcard flow/synth/* flow/$(2)/canonicalize.tcl)
+	rm -rf build/rev/$(1)/$(2)/work
+	files="$$$$(ls $(CURDIR)/build/rev/$(1)/rtl/common/*.sv | grep -v /sdmx_clkgate.sv | LC_ALL=C sort) \
+		$(CURDIR)/flow/synth/sdmx_clkgate.v \
+		$$$$(for folder in $(REV_RTL_$(2)); do ls $(CURDIR)/build/rev/$(1)/rtl/$$$$folder/*.sv | LC_ALL=C sort; done) \
+		$(if $(filter sdmx_top,$(2)),$$$$(ls $(CURDIR)/sim/fakeram*.sv | LC_ALL=C sort))"; \
+	$(call rev_orfs,$(1),$(2)) VERILOG_FILES="$$$$(echo $$$$files)" do-yosys-canonicalize do-yosys
+	cp build/rev/$(1)/$(2)/work/results/asap7/$(2)/base/1_2_yosys.v $$@
+endef
+
+$(foreach revision,$(REVISIONS),$(foreach level,$(LEVELS_$(revision)),\
+	$(eval $(call rev_synth_rule,$(revision),$(level)))))
+
+# late changes on the routed databases
+# Each change is a patch script on a level's routed database: the revision's netlist is compared
+# with the base netlist, the changed registers' cones are put into the database, and the route
+# ECO stage legalizes and routes only what changed. rev2 patches the slice with the second change
+# and the top with the first, and the top then takes the patched slice's GDS.
+REV_START_sdmx_slice ?= build/sdmx_slice/final.odb
+REV_START_sdmx_top ?= build/sdmx_top/final.odb
+REV_ECO_LEVELS_change1 := sdmx_top
+REV_ECO_LEVELS_change2 := sdmx_slice
+REV_ECO_LEVELS_rev2 := sdmx_slice sdmx_top
+REV_ECO_SCRIPT_sdmx_slice := flow/sdmx_slice/eco_tpid.tcl
+REV_ECO_SCRIPT_sdmx_top := flow/sdmx_top/eco_priority.tcl
+REV_ECO_CLOCKED_sdmx_slice := flow/lib/clocked.sdc
+REV_ECO_CLOCKED_sdmx_top := flow/sdmx_top/clocked.sdc
+# register names of the units that each level's changes touch
+REV_SCOPE_sdmx_slice := --scope 'u_cfg.*' --scope 'u_upl_rx.*'
+REV_SCOPE_sdmx_top := --scope 'u_xbar.u_out*.u_arbiter.*'
+REV_BASE_sdmx_slice := synth BLOCK=sdmx_slice
+REV_BASE_sdmx_top := top-synth
+REV_PARTITION_GDS_change1 := $(CURDIR)/build/sdmx_slice/final.gds
+REV_PARTITION_GDS_rev2 := $(CURDIR)/build/rev/rev2/sdmx_slice/final.gds
+REV_LOOKUP_GDS ?= $(CURDIR)/build/sdmx_lookup/final.gds
+
+rev_eco_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(2)/config.mk \
+	SDMX_ROOT=$(CURDIR) \
+	SDMX_VIEWS=$(VIEWS) \
+	WORK_HOME=$(CURDIR)/build/rev/$(1)/$(2) \
+	NUM_CORES=$(REV_THREADS) \
+	DONT_USE_CELLS='$(ROUTE_DONT_USE)' SKIP_REPORT_METRICS=1 \
+	SDMX_CLOCKED_SDC=$(CURDIR)/$(REV_ECO_CLOCKED_$(2)) \
+	SDMX_ECO_PATCH=$(CURDIR)/build/rev/$(1)/$(2)/patch.txt \
+	$(if $(filter sdmx_top,$(2)),PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/sdmx_top/final_prepare.tcl \
+		ADDITIONAL_GDS='$(REV_PARTITION_GDS_$(1)) $(REV_LOOKUP_GDS)')
+
+define rev_eco_rule
+.PHONY: rev-eco-$(1)-$(2)
+rev-eco-$(1)-$(2): build/rev/$(1)/$(2)/final.odb
+
+build/rev/$(1)/$(2)/final.odb: ECO_ROUTE_EDITS := $(REV_ECO_SCRIPT_$(2))
+build/rev/$(1)/$(2)/final.odb: build/rev/$(1)/$(2)/synth.v $(REV_ECO_SCRIPT_$(2)) eco/cone_diff.py eco/cone_patch.tcl \
+		$(ECO_ROUTE_SCRIPTS) $(if $(filter rev2-sdmx_top,$(1)-$(2)),build/rev/rev2/sdmx_slice/final.odb)
+	$(MAKE) $(REV_BASE_$(2))
+	python3 eco/cone_diff.py --top $(2) --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM $(REV_SCOPE_$(2)) \
+		build/$(2)/synth.v build/rev/$(1)/$(2)/synth.v build/rev/$(1)/$(2)/patch.txt \
+		| tee build/rev/$(1)/$(2)/patch.log
+	rm -rf build/rev/$(1)/$(2)/results build/rev/$(1)/$(2)/logs build/rev/$(1)/$(2)/reports build/rev/$(1)/$(2)/stamps
+	mkdir -p build/rev/$(1)/$(2)/results/asap7/$(2)/base build/rev/$(1)/$(2)/stamps
+	cp $(REV_START_$(2)) build/rev/$(1)/$(2)/results/asap7/$(2)/base/6_final.odb
+	cp $(REV_START_$(2):.odb=.gds) build/rev/$(1)/$(2)/results/asap7/$(2)/base/6_final.gds
+	cp $(REV_ECO_CLOCKED_$(2)) build/rev/$(1)/$(2)/results/asap7/$(2)/base/6_final.sdc
+	$$(call eco_route_stage,$(call rev_eco_orfs,$(1),$(2)) FLOW_VARIANT=eco_route,$(CURDIR)/build/rev/$(1)/$(2),$(CURDIR)/build/rev/$(1)/$(2)/results/asap7/$(2),base,-$(call rev_eco_orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/lib/stage_report.tcl,$(1))
+endef
+
+$(foreach revision,$(REVISIONS),$(foreach level,$(REV_ECO_LEVELS_$(revision)),\
+	$(eval $(call rev_eco_rule,$(revision),$(level)))))
+
+.PHONY: $(addprefix rev-eco-,$(REVISIONS))
+$(foreach revision,$(REVISIONS),$(eval rev-eco-$(revision): $(foreach level,$(REV_ECO_LEVELS_$(revision)),rev-eco-$(revision)-$(level))))

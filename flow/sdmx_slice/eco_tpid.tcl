@@ -1,0 +1,109 @@
+source $::env(SDMX_ROOT)/eco/cone_patch.tcl
+source $::env(SDMX_FLOW)/lib/spares.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set patch [cone_patch_read $::env(SDMX_ECO_PATCH)]
+set ::cone_prefix eco_tpid
+cone_patch_index $block
+if {[llength [dict get $patch removed]] > 0} {
+  error "the revision removes registers: [dict get $patch removed]"
+}
+
+# TPID_ALT enable flop
+# A spare flop of the configuration group takes the register where the database has one: it is
+# already on a clock leaf and in a chain. Otherwise a scan flop joins the clock leaf, scan enable
+# and chain of the nearest configuration flop, behind it in its chain.
+set anchor [spare_centre {u_cfg.access_*}]
+set anchor_x [expr {round([lindex $anchor 0] * $dbu)}]
+set anchor_y [expr {round([lindex $anchor 1] * $dbu)}]
+set new_flops 0
+foreach register [dict get $patch registers] {
+  lassign $register name cell pins
+  if {![string match u_cfg.tpid_alt* $name]} {
+    error "unexpected new register $name"
+  }
+
+  set flop NULL
+  foreach inst [$block getInsts] {
+    if {[string match spare_cfg_flop* [$inst getName]] && [[[$inst findITerm D] getNet] getName] eq "spare_cfg_low"} {
+      set flop $inst
+      break
+    }
+  }
+  if {$flop ne "NULL"} {
+    [$flop findITerm D] disconnect
+    $flop rename $name
+    puts "eco: spare [$flop getName] ([[$flop getMaster] getName]) is now $name"
+  } else {
+    set neighbour NULL
+    set nearest 0
+    foreach inst [$block getInsts] {
+      if {![string match u_cfg.* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set pins [lmap iterm [[[$inst findITerm QN] getNet] getITerms] {[$iterm getMTerm] getName}]
+      if {[llength [lsearch -all $pins SI]] != 1} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+      if {$neighbour eq "NULL" || $distance < $nearest} {
+        set neighbour $inst
+        set nearest $distance
+      }
+    }
+    if {$neighbour eq "NULL"} {
+      error "no configuration flop to chain $name behind"
+    }
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $cell -> drive flavour]} {
+      error "register $name is a $cell, which has no scan twin here"
+    }
+    set flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+    foreach pin {CLK SE} {
+      [$flop findITerm $pin] connect [[$neighbour findITerm $pin] getNet]
+    }
+    set chain_net [[$neighbour findITerm QN] getNet]
+    foreach iterm [$chain_net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set next $iterm
+      }
+    }
+    [$flop findITerm SI] connect $chain_net
+    $next disconnect
+    $next connect [cone_patch_pin_net $flop QN]
+    $flop setLocation {*}[$neighbour getLocation]
+    $flop setPlacementStatus PLACED
+    incr new_flops
+    puts "eco: $name ([[$flop getMaster] getName]) on [[[$flop findITerm CLK] getNet] getName], behind [$neighbour getName] in its chain, ahead of [[$next getInst] getName]"
+  }
+  dict set ::cone_insts $name $flop
+}
+
+# cones
+set old_nets [cone_patch_sinks $patch]
+foreach register [dict get $patch registers] {
+  lassign $register name cell pins
+  set flop [dict get $::cone_insts $name]
+  foreach pin_net $pins {
+    lassign $pin_net pin net
+    if {$pin eq "D"} {
+      [$flop findITerm D] connect [cone_patch_net $patch $net]
+    }
+  }
+}
+set swept [cone_patch_sweep $old_nets]
+
+# placement of new gates, then spares within 20 um
+cone_patch_place [list $anchor_x $anchor_y]
+set spares [cone_patch_spares [expr {20 * $dbu}]]
+global_connect
+
+set added [expr {[llength $::cone_new] + $new_flops}]
+puts "eco: [llength [dict get $patch sinks]] changed pins, $added cells added, $spares spares used, $swept cells removed"
+foreach cell $::cone_new {
+  puts "  [$cell getName] [[$cell getMaster] getName] [lmap value [$cell getLocation] {expr {$value / double($dbu)}}]"
+}
+if {$added + $spares > 250} {
+  error "the change adds or uses [expr {$added + $spares}] cells, over 250"
+}
