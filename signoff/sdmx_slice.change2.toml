@@ -1,6 +1,10 @@
 include = "signoff/sdmx_slice.limits.toml"
 design = "build/rev/change2/designs/sdmx_slice.json"
 
+# The start database can be given as a copy: -D startdb=PATH.
+[vars]
+startdb = "build/sdmx_slice/final.odb"
+
 [files]
 synth = "build/rev/change2/sdmx_slice/synth.v"
 odb = "build/rev/change2/sdmx_slice/final.odb"
@@ -77,10 +81,10 @@ reason = "fields that the receiver does not use: the unused response tag bits, t
 # The change is a patch of the base revision's routed database. The TPID_ALT flop joins an
 # existing leaf of the clock tree.
 [frozen]
-start = "build/sdmx_slice/final.odb"
+start = "$startdb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_cfg.tpid_alt*"]
-reason = "an ECO on the routed slice: ports, pins, SRAMs and every placed cell stay; the enable flop of TPID_ALT is the only new sink of the clock tree"
+except = ["u_cfg.tpid_alt*", "eco_tpid_*"]
+reason = "an ECO on the routed slice: ports, pins, SRAMs and every placed cell stay; the enable flop of TPID_ALT is the only new sink of the clock tree, and the patch's gates are new cells (eco_tpid_*)"
 
 [[goal]]
 figure = "eco_cells"

@@ -4,6 +4,10 @@ design = "build/rev/change1/designs/sdmx_top.json"
 # times its usual time.
 patience = 4
 
+# The start database can be given as a copy: -D startdb=PATH.
+[vars]
+startdb = "build/sdmx_top/final.odb"
+
 [files]
 synth = "build/rev/change1/sdmx_top/synth.v"
 odb = "build/rev/change1/sdmx_top/final.odb"
@@ -118,9 +122,10 @@ built = "build/abstract/*.lef"
 # The change is a patch of the base revision's routed database. Only the host-lane arbiters'
 # select and drop logic may change, and the change adds no flop.
 [frozen]
-start = "build/sdmx_top/final.odb"
+start = "$startdb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "an ECO on the routed top: ports, pins, the clock tree, SRAMs and every placed cell stay, and new cells fill free sites"
+except = ["eco_priority_*"]
+reason = "an ECO on the routed top: ports, pins, the clock tree, SRAMs and every placed cell stay, and the patch's gates (eco_priority_*) fill free sites"
 
 [[goal]]
 figure = "eco_cells"
