@@ -1,7 +1,9 @@
 # Functional patch of a routed database from eco/cone_diff.py's output. Cells and nets go by the
 # synthesized netlist's names without escapes. A cone net that the base netlist also has is taken
-# from the database under its name where it still has a driver, and every other cone gate is a
-# new cell or a free spare of its footprint, placed among the cells that it connects.
+# from the database under its name where it still has a driver. Every other cone gate takes, in
+# this order, a gate of its footprint from the old cones that the change leaves without load
+# (nearest to the changed pin, where it stands already), a free spare, or a new cell placed
+# among the cells that it connects.
 
 proc cone_patch_plain {name} {
   string map {\\ {}} $name
@@ -55,6 +57,9 @@ proc cone_patch_index {block} {
   set ::cone_resolved [dict create]
   set ::cone_new {}
   set ::cone_count 0
+  set ::cone_pool [dict create]
+  set ::cone_reused 0
+  set ::cone_anchor {0 0}
 }
 
 proc cone_patch_inst {name} {
@@ -129,15 +134,18 @@ proc cone_patch_net {patch name} {
       # Synthesis buffered the net for fanout that the patch does not have.
       set net [cone_patch_net $patch [lindex $inputs 0 1]]
     } else {
-      set block [ord::get_db_block]
-      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${::cone_prefix}_[incr ::cone_count]"]
-      set net [cone_patch_new_net $::cone_count]
+      set cell [cone_patch_pool_take [cone_patch_footprint $master]]
+      if {$cell eq "NULL"} {
+        set block [ord::get_db_block]
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${::cone_prefix}_[incr ::cone_count]"]
+        lappend ::cone_new $cell
+      }
+      set net [cone_patch_new_net [incr ::cone_count]]
       [$cell findITerm $output] connect $net
       foreach input $inputs {
         lassign $input pin source
         [$cell findITerm $pin] connect [cone_patch_net $patch $source]
       }
-      lappend ::cone_new $cell
     }
   }
   dict set ::cone_resolved $name $net
@@ -165,19 +173,8 @@ proc cone_patch_input_pin {iterm} {
   }
 }
 
-# A changed pin is moved to its new cone, and the old net is left for the sweep.
-proc cone_patch_connect {iterm net} {
-  set iterm [cone_patch_input_pin $iterm]
-  set old [$iterm getNet]
-  if {$old eq $net} {
-    return NULL
-  }
-  $iterm disconnect
-  $iterm connect $net
-  return $old
-}
-
 proc cone_patch_sinks {patch} {
+  set moves {}
   set old_nets {}
   foreach sink [dict get $patch sinks] {
     if {[lindex $sink 0] eq "sink_pin"} {
@@ -197,9 +194,136 @@ proc cone_patch_sinks {patch} {
     if {$iterm eq "NULL"} {
       error "changed pin $sink has no pin in the database"
     }
-    lappend old_nets [cone_patch_connect $iterm [cone_patch_net $patch $source]]
+    set iterm [cone_patch_input_pin $iterm]
+    lappend old_nets [$iterm getNet]
+    $iterm disconnect
+    lappend moves [list $iterm $source]
+  }
+
+  cone_patch_pool_fill $old_nets
+  foreach move $moves {
+    lassign $move iterm source
+    set ::cone_anchor [[$iterm getInst] getLocation]
+    $iterm connect [cone_patch_net $patch $source]
   }
   return $old_nets
+}
+
+proc cone_patch_sweepable {inst} {
+  set master [[$inst getMaster] getName]
+  expr {![$inst isDoNotTouch] && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}
+    && ![regexp {^(DFF|SDF|DHL|DLL|ICG|TAP|FILL|DECAP|TIE)} $master]}
+}
+
+# Old cone gates whose every load is another such gate, once the changed pins are disconnected.
+proc cone_patch_pool_fill {nets} {
+  set block [ord::get_db_block]
+  set dead [dict create]
+  set names {}
+  foreach net $nets {
+    if {$net ne "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  while {[llength $names] > 0} {
+    set names [lassign $names name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [dict exists $dead [$driver getName]] || ![cone_patch_sweepable $driver]} {
+      continue
+    }
+    set live 0
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      set other [$iterm getNet]
+      if {$other eq "NULL" || [$other isSpecial]} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend inputs [$other getName]
+        continue
+      }
+      if {[llength [$other getBTerms]] > 0} {
+        set live 1
+      }
+      foreach load [$other getITerms] {
+        if {![$load isOutputSignal] && ![dict exists $dead [[$load getInst] getName]]} {
+          set live 1
+        }
+      }
+    }
+    if {!$live} {
+      dict set dead [$driver getName] $driver
+      lappend names {*}$inputs
+    }
+  }
+  dict for {name inst} $dead {
+    dict lappend ::cone_pool [cone_patch_footprint [[$inst getMaster] getName]] $inst
+  }
+  puts "eco: [dict size $dead] old cone gates left without load"
+}
+
+proc cone_patch_pool_take {footprint} {
+  if {![dict exists $::cone_pool $footprint] || [llength [dict get $::cone_pool $footprint]] == 0} {
+    return NULL
+  }
+  lassign $::cone_anchor x y
+  set cells [dict get $::cone_pool $footprint]
+  set best 0
+  set best_distance -1
+  for {set index 0} {$index < [llength $cells]} {incr index} {
+    lassign [[lindex $cells $index] getLocation] cell_x cell_y
+    set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  set cell [lindex $cells $best]
+  dict set ::cone_pool $footprint [lreplace $cells $best $best]
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      $iterm disconnect
+    }
+  }
+  incr ::cone_reused
+  return $cell
+}
+
+# Old gates that no new gate took are removed with the nets left empty.
+proc cone_patch_clear {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set removed 0
+  dict for {footprint cells} $::cone_pool {
+    foreach cell $cells {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend nets [$net getName]
+        }
+      }
+      odb::dbInst_destroy $cell
+      incr removed
+    }
+  }
+  set ::cone_pool [dict create]
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  return $removed
 }
 
 # Gates left without a load are removed, back to the registers. Spares, fixed cells and

@@ -92,7 +92,7 @@ foreach register [dict get $patch registers] {
     }
   }
 }
-set swept [cone_patch_sweep $old_nets]
+set swept [expr {[cone_patch_clear] + [cone_patch_sweep $old_nets]}]
 
 # placement of new gates, then spares within 20 um
 cone_patch_place [list $anchor_x $anchor_y]
@@ -100,7 +100,7 @@ set spares [cone_patch_spares [expr {20 * $dbu}]]
 global_connect
 
 set added [expr {[llength $::cone_new] + $new_flops}]
-puts "eco: [llength [dict get $patch sinks]] changed pins, $added cells added, $spares spares used, $swept cells removed"
+puts "eco: [llength [dict get $patch sinks]] changed pins, $added cells added, $::cone_reused old cone gates reused, $spares spares used, $swept cells removed"
 foreach cell $::cone_new {
   puts "  [$cell getName] [[$cell getMaster] getName] [lmap value [$cell getLocation] {expr {$value / double($dbu)}}]"
 }

@@ -11,7 +11,7 @@ if {[llength [dict get $patch registers]] > 0 || [llength [dict get $patch remov
 
 # cones of the host-lane arbiters
 set old_nets [cone_patch_sinks $patch]
-set swept [cone_patch_sweep $old_nets]
+set swept [expr {[cone_patch_clear] + [cone_patch_sweep $old_nets]}]
 
 # placement in the arbiters' regions
 # Cells outside a fence may not stand in it, so each new gate joins the group of the first
@@ -36,7 +36,7 @@ set spares [cone_patch_spares [expr {20 * $dbu}]]
 global_connect
 
 set added [llength $::cone_new]
-puts "eco: [llength [dict get $patch sinks]] changed pins, $added cells added, $spares spares used, $swept cells removed"
+puts "eco: [llength [dict get $patch sinks]] changed pins, $added cells added, $::cone_reused old cone gates reused, $spares spares used, $swept cells removed"
 if {$added + $spares > 250} {
   error "the change adds or uses [expr {$added + $spares}] cells, over 250"
 }
