@@ -498,9 +498,12 @@ def main():
     # base nets by structure, for reuse
     for net in list(base.driver):
         base_visit(net)
+    # A constant word says nothing about the function, so such nets are never taken for reuse.
     base_nets = {}
     for net, number in base_memo.items():
         driver = base.driver.get(net)
+        if number in (0, MASK):
+            continue
         if driver is not None and base.combinational(driver[0]):
             if number not in base_nets or not base.cells[driver[0]][0].startswith("BUF"):
                 base_nets[number] = net
