@@ -233,11 +233,12 @@ def read_functions(folder):
 
 
 # A compare of many bits reads constant over random words, which would make every compare equal.
-# For a gate whose word is constant although an input varies, the exact truth table over the
+# For a gate whose word is constant or nearly so although an input varies, the exact truth table over the
 # registers and ports behind it (up to 20 of them) gives an input vector that meets the compare,
 # and the vectors so found are added to every input's word for the next round. A larger cone
 # keeps its constant word, and a change that this hides fails the equivalence check.
 EXACT_INPUTS = 20
+RARE_BITS = 16
 
 
 def variable_table(index, count):
@@ -247,6 +248,11 @@ def variable_table(index, count):
         table |= table << length
         length *= 2
     return table
+
+
+def rare(word):
+    ones = bin(word).count("1")
+    return min(ones, WIDTH + EXTRA - ones) < RARE_BITS
 
 
 def net_values(netlist, functions, ident, vectors=None):
@@ -291,7 +297,7 @@ def net_values(netlist, functions, ident, vectors=None):
             if code is None:
                 raise SystemExit(f"no function for {cell}/{driver[1]}")
             word = eval(code, {}, inputs) & MASK
-            if vectors is not None and word in (0, MASK) and any(value not in (0, MASK) for value in inputs.values()):
+            if vectors is not None and rare(word) and any(value not in (0, MASK) for value in inputs.values()):
                 vectors.update(meeting_vectors(net))
             memo[net] = word
             stack.pop()
@@ -339,14 +345,15 @@ def net_values(netlist, functions, ident, vectors=None):
         result = table(root)
         if result in (0, full):
             return []
-        minority = result if memo_word(root) == 0 else full & ~result
+        ones = bin(memo_word(root)).count("1")
+        minority = result if 2 * ones < WIDTH + EXTRA else full & ~result
 
         # the lowest and highest meeting input, and a few from spread starting points
         indices = {(minority & -minority).bit_length() - 1, minority.bit_length() - 1}
-        for start in range(1, 7):
-            above = minority >> (start * (1 << count) // 7)
+        for start in range(1, 16):
+            above = minority >> (start * (1 << count) // 16)
             if above:
-                indices.add((above & -above).bit_length() - 1 + start * (1 << count) // 7)
+                indices.add((above & -above).bit_length() - 1 + start * (1 << count) // 16)
         return [tuple((label(net), (index >> position) & 1) for position, net in enumerate(inputs))
                 for index in sorted(indices)]
 
