@@ -130,6 +130,7 @@ proc cone_patch_net {patch name} {
     lassign [dict get $patch gates $name] master output inputs base
     if {$base ne "" && [dict exists $::cone_nets $base] && [cone_patch_driven [dict get $::cone_nets $base]]} {
       set net [dict get $::cone_nets $base]
+      cone_patch_keep $net
     } elseif {[string match BUF* $master]} {
       # Synthesis buffered the net for fanout that the patch does not have.
       set net [cone_patch_net $patch [lindex $inputs 0 1]]
@@ -269,6 +270,31 @@ proc cone_patch_pool_fill {nets} {
     dict lappend ::cone_pool [cone_patch_footprint [[$inst getMaster] getName]] $inst
   }
   puts "eco: [dict size $dead] old cone gates left without load"
+}
+
+# A net of the old cone that the new one takes by name keeps its gates, back to the registers.
+proc cone_patch_keep {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set footprint [cone_patch_footprint [[$inst getMaster] getName]]
+    if {![dict exists $::cone_pool $footprint]} {
+      continue
+    }
+    set cells [dict get $::cone_pool $footprint]
+    set index [lsearch -exact $cells $inst]
+    if {$index < 0} {
+      continue
+    }
+    dict set ::cone_pool $footprint [lreplace $cells $index $index]
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+        cone_patch_keep [$input getNet]
+      }
+    }
+  }
 }
 
 proc cone_patch_pool_take {footprint} {
