@@ -8,8 +8,6 @@ registers by number and picks one name of several for merged ones, so the others
 the structure of their own inputs, refined until the matching stops changing. The input pins of
 every register, clock gate and partition and every output port are then compared by key, and
 each pin whose key differs is written out with the cone behind it, down to registers and ports.
-A cone net that the base netlist also has carries the base net's name, which the routed database
-keeps unless repair renamed it.
 
 Synthesis also merges, renames and inverts registers of unchanged units differently from one run
 to the next, which no matching by names and inputs undoes. Only registers of the units that the
@@ -459,7 +457,7 @@ def main():
         add_vectors(vectors)
 
     base_ident, revision_ident = match_registers(base, revision, functions)
-    base_visit, base_memo = net_values(base, functions, base_ident)
+    base_visit, _ = net_values(base, functions, base_ident)
     revision_visit, _ = net_values(revision, functions, revision_ident)
 
     # registers of the base by identity, for their names in the database
@@ -505,16 +503,6 @@ def main():
     # base nets by structure, for reuse
     for net in list(base.driver):
         base_visit(net)
-    # A constant word says nothing about the function, so such nets are never taken for reuse.
-    base_nets = {}
-    for net, number in base_memo.items():
-        driver = base.driver.get(net)
-        if number in (0, MASK):
-            continue
-        if driver is not None and base.combinational(driver[0]):
-            if number not in base_nets or not base.cells[driver[0]][0].startswith("BUF"):
-                base_nets[number] = net
-
     # cones behind the changed pins and the new registers' inputs
     roots = [net for _, net in changed]
     for name in added_registers:
@@ -542,7 +530,7 @@ def main():
         else:
             cell, pins = revision.cells[driver[0]]
             inputs = [[pin, other] for pin, other in sorted(pins.items()) if pin not in OUTPUT_PINS]
-            gates[net] = [cell, driver[1], inputs, base_nets.get(revision_visit(net), "")]
+            gates[net] = [cell, driver[1], inputs]
             stack.extend(other for _, other in inputs)
 
     with open(arguments.out, "w") as out:
@@ -562,11 +550,10 @@ def main():
             out.write(_tcl(["gate", net] + gate) + "\n")
 
     renamed = sum(1 for name, value in revision_ident.items() if value.startswith("anon") and value in base_names)
-    reused = sum(1 for gate in gates.values() if gate[3])
     print(f"registers matched by structure: {renamed}, outside the changed units and not compared: "
           f"{len(set(outside))} registers, changed pins: {len(changed)}, "
           f"new registers: {len(added_registers)}, removed registers: {len(removed)}, "
-          f"cone gates: {len(gates)} ({reused} of them also in the base netlist)")
+          f"cone gates: {len(gates)}")
     for sink, net in changed:
         print("  changed", " ".join(sink[1:]))
     for name in added_registers:

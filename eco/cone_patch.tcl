@@ -1,9 +1,9 @@
 # Functional patch of a routed database from eco/cone_diff.py's output. Cells and nets go by the
-# synthesized netlist's names without escapes. A cone net that the base netlist also has is taken
-# from the database under its name where it still has a driver. Every other cone gate takes, in
-# this order, a gate of its footprint from the old cones that the change leaves without load
-# (nearest to the changed pin, where it stands already), a free spare, or a new cell placed
-# among the cells that it connects.
+# synthesized netlist's names without escapes. Every cone gate takes, in this order, a gate of
+# its footprint from the old cones that the change leaves without load (nearest to the changed
+# pin, where it stands already), a free spare, or a new cell placed among the cells that it
+# connects. Nets of the old cones are not taken by name: in slice-eco-tpid-2 and -3 that made
+# cfg_rdata[0] and 197 registers elsewhere fail equivalence, and the cause was not found.
 
 proc cone_patch_plain {name} {
   string map {\\ {}} $name
@@ -81,20 +81,6 @@ proc cone_patch_new_net {label} {
   return $net
 }
 
-proc cone_patch_driven {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return 1
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc cone_patch_pin_net {inst pin} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
@@ -127,11 +113,8 @@ proc cone_patch_net {patch name} {
       }
     }
   } else {
-    lassign [dict get $patch gates $name] master output inputs base
-    if {$base ne "" && [dict exists $::cone_nets $base] && [cone_patch_driven [dict get $::cone_nets $base]]} {
-      set net [dict get $::cone_nets $base]
-      cone_patch_keep $net
-    } elseif {[string match BUF* $master]} {
+    lassign [dict get $patch gates $name] master output inputs
+    if {[string match BUF* $master]} {
       # Synthesis buffered the net for fanout that the patch does not have.
       set net [cone_patch_net $patch [lindex $inputs 0 1]]
     } else {
@@ -270,31 +253,6 @@ proc cone_patch_pool_fill {nets} {
     dict lappend ::cone_pool [cone_patch_footprint [[$inst getMaster] getName]] $inst
   }
   puts "eco: [dict size $dead] old cone gates left without load"
-}
-
-# A net of the old cone that the new one takes by name keeps its gates, back to the registers.
-proc cone_patch_keep {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set footprint [cone_patch_footprint [[$inst getMaster] getName]]
-    if {![dict exists $::cone_pool $footprint]} {
-      continue
-    }
-    set cells [dict get $::cone_pool $footprint]
-    set index [lsearch -exact $cells $inst]
-    if {$index < 0} {
-      continue
-    }
-    dict set ::cone_pool $footprint [lreplace $cells $index $index]
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
-        cone_patch_keep [$input getNet]
-      }
-    }
-  }
 }
 
 proc cone_patch_pool_take {footprint} {
