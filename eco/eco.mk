@@ -118,7 +118,8 @@ build/rev/$(1)/$(2)/final.odb: build/rev/$(1)/$(2)/synth.v $(REV_ECO_SCRIPT_$(2)
 	$(MAKE) $(REV_BASE_$(2))
 	python3 eco/cone_diff.py --top $(2) --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM $(REV_SCOPE_$(2)) \
 		build/$(2)/synth.v build/rev/$(1)/$(2)/synth.v build/rev/$(1)/$(2)/patch.txt \
-		| tee build/rev/$(1)/$(2)/patch.log
+		> build/rev/$(1)/$(2)/patch.log
+	head -4 build/rev/$(1)/$(2)/patch.log
 	rm -rf build/rev/$(1)/$(2)/results build/rev/$(1)/$(2)/logs build/rev/$(1)/$(2)/reports build/rev/$(1)/$(2)/stamps
 	mkdir -p build/rev/$(1)/$(2)/results/asap7/$(2)/base build/rev/$(1)/$(2)/stamps
 	cp $(REV_START_$(2)) build/rev/$(1)/$(2)/results/asap7/$(2)/base/6_final.odb

@@ -829,6 +829,46 @@ routed figures use extracted parasitics.
      - --
      - 0
      - one scratch session; DEF identical to lookup-eco-7's; 5 min 5 s, 2.40 GB (partition-eco)
+   * - slice-eco-tpid-1
+     - c9214ce
+     - sdmx_slice
+     - change 2 on slice-eco-11's database: cone patch (nets taken by name), route ECO stage
+     - --
+     - --
+     - --
+     - --
+     - 2 after the first session's 64 iterations, then 1 short between two new nets on M2
+     - 43 cells added, 23 removed, 149 nets routed; stopped by the short after 1 h 31 min at 10.8 GB; equivalence fails on 198 registers (late-changes)
+   * - slice-eco-tpid-2, -3
+     - 7c94b7f, c01f3b4
+     - sdmx_slice
+     - change 2 with old cone gates reused in place; stopped after the edit step
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 28 cells added, 15 reused, 8 removed; equivalence fails on the same 198 registers (late-changes)
+   * - slice-eco-tpid-4
+     - 1431226
+     - sdmx_slice
+     - change 2, no net taken by name; stopped after the edit step (legalized, changed nets unrouted)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 81 cells added with the TPID_ALT flop, 15 reused, 8 removed; design, equiv and rtl pass (slice-c2-signoff-1, late-changes)
+   * - top-eco-priority-1, -2
+     - 6be6aeb, 1431226
+     - sdmx_top
+     - change 1 on top-final-4's database: cone patch of the four host-lane arbiters
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 140 changed pins, 962 cone gates; 297, then 634 cells added with 214 and 215 reused: over 250, stopped in the edit step (51 s, 1.3 GB) (late-changes)
 
 Testbench and sign-off runs:
 
@@ -1002,8 +1042,14 @@ slice-power         1442192      the slice grid's variants on slice-signoff-7's 
 lookup-signoff-6    3e4d32e      routing, drc, lvs and slack on lookup-eco-7: all pass, setup +10.3 ps
                                  at SS, hold +1.5 ps at FF, 24,953 stock DRC markers as in
                                  lookup-signoff-5; 13 minutes, at most 9.6 GB
+slice-c2-equiv-1    c9214ce      design and equiv of sdmx_slice.change2 on slice-eco-tpid-1's edited
+                                 database: equiv fails, 198 of 15,790 registers differ; 1 min 45 s
+slice-base-equiv-1  1431226      equiv of the base configuration on slice-eco-11's database: pass
+slice-c2-signoff-1  1431226      design, equiv and rtl of sdmx_slice.change2 on slice-eco-tpid-4's
+                                 edited database: all pass (15,858 registers to the revision's
+                                 netlist, 15,952 to its RTL); 3 min 26 s, 2.5 GB (late-changes)
 =================== ============ ======================================================================
 
 Records, one file each in this folder: slice-floorplan, uplink-gap, frames, lookup-cts (the
 partitions' clock trees), mutants, top-place, partition-route, top-cts, top-route,
-partition-eco, top-power and slice-power.
+partition-eco, top-power, slice-power and late-changes.

@@ -1,0 +1,144 @@
+Late changes on the routed databases
+====================================
+
+The two late changes are applied as patches of the routed databases, each in a make stage of
+its own: ``make rev-eco-change2`` patches the slice, ``make rev-eco-change1`` the top, and
+``make rev-eco-rev2`` the slice and then the top. The base revision's RTL and scripts are not
+touched.
+
+A stage synthesizes the revision's RTL with the level's own settings
+(``build/rev/NAME/LEVEL/synth.v``) and compares it with the base netlist in
+``eco/cone_diff.py``. Registers of the same name are the same register, and those that synthesis
+named by number or merged differently are matched by the function of their inputs. Every net
+gets a word of random simulation, and nets of equal words are taken as equal. A compare of many
+bits reads constant over random words, so for each net that is constant or nearly so over its
+word, the exact truth table over up to 20 inputs gives vectors that meet the compare, and these
+are added to every input's word. The input pins of the registers of the changed units whose words
+differ are the changed pins, and their cones are written out down to registers and ports.
+
+``eco/cone_patch.tcl``, sourced by ``flow/sdmx_slice/eco_tpid.tcl`` or
+``flow/sdmx_top/eco_priority.tcl`` in the edit step of the route ECO stage, disconnects the
+changed pins and builds their cones in the database. A cone gate takes a gate of its footprint
+from the old cones that the change leaves without load, where it stands, then a free spare within
+20 um, then a new cell. Unused old gates are removed. The stage then legalizes the new cells with
+every other cell locked and routes the changed nets with every other net held.
+
+The TPID_ALT enable becomes a scan flop (SDFHx1, the scan twin of the synthesized DFFHQNx1) on the
+clock leaf and scan enable of the nearest configuration flop, placed behind that flop in its
+chain. In a slice that has spare cells, the spare flop of the configuration group is taken
+instead, which is already on a leaf and in a chain.
+
+Both changes were proved on copies of the previous databases: the slice of slice-eco-11 (which
+slice-signoff-7 judged, without spare cells) and the top of top-final-4, with their GDS, and the
+views of the partitions that top-final-4 was built with. The rebuilt slice with spare cells had
+not landed while this was run.
+
+Change 2 on the slice
+---------------------
+
+The comparison finds exactly the expected changes:
+
+::
+
+  registers matched by structure: 234, outside the changed units and not compared: 100 registers, changed pins: 2, new registers: 1, removed registers: 0, cone gates: 143
+    changed u_cfg.cfg_rdata[0]$_SDFF_PN0_ D
+    changed u_upl_rx.tpid_hit$_DFF_P_ D
+    new register u_cfg.tpid_alt$_SDFFE_PN0P_ DFFHQNx1_ASAP7_75t_L
+
+The 100 registers outside ``u_cfg`` and ``u_upl_rx`` differ only because synthesis merged and
+renamed the N2H descriptor registers differently in the revision. The equivalence check below
+covers them.
+
+slice-eco-tpid-1 took cone nets that the base netlist also had from the database by name. Its
+route failed. The router left two markers after 64 iterations (45 min 20 s, 10.5 GB at three
+threads), one against the held net ``_00487_``, and the second session, with that net released,
+left a short between two new nets:
+
+::
+
+  violation type: Short
+          srcs: net:eco_tpid_net_7 net:eco_tpid_net_8
+          bbox = (166.5490, 74.9340) - (166.5590, 74.9520) on Layer M2
+
+Equivalence on its edited database failed as well (slice-c2-equiv-1): 198 of 15,790
+registers differ, ``u_cfg.cfg_rdata[0]`` and 197 in ``u_host_rx``, ``u_host_tx`` and
+``u_n2h_buf``. The previous slice database is equivalent to the base netlist
+(slice-base-equiv-1), so the patch caused them. Excluding nets of constant words
+(slice-eco-tpid-2) and keeping the gates of a reused net out of the reuse pool
+(slice-eco-tpid-3) left the same failure (slice-c2-equiv-2 and -3). The cause was not found.
+With no net taken by name (slice-eco-tpid-noreuse, a local edit of the scripts), equivalence
+passed on every item (slice-c2-equiv-4), and the scripts now work that way (slice-eco-tpid-4).
+
+============================== ==================== ==================== ====================
+figure                         slice-eco-tpid-1     slice-eco-tpid-3     slice-eco-tpid-4
+============================== ==================== ==================== ====================
+cells added                    43                   28                   81
+old cone gates reused in place none                 15                   15
+cells removed                  23                   8                    8
+nets to route                  149                  not run              not run
+router                         failed, 1 short      --                   --
+equivalence                    fail, 198 registers  fail, 198 registers  pass
+============================== ==================== ==================== ====================
+
+slice-eco-tpid-4 added 80 gates and the TPID_ALT flop, ``u_cfg.tpid_alt$_SDFFE_PN0P_``, on
+``clknet_leaf_235_clk_regs`` between ``u_cfg.access_wdata[5]`` and ``u_cfg.access_req`` in its
+chain. Its stage was stopped after the edit step, because slice-eco-tpid-1's route had run 91
+minutes at up to 10.8 GB and failed, and a second route did not fit the time left. Its
+equivalence was judged on the edited database (placed and legalized, changed nets unrouted),
+copied to the configuration's ``final.odb``.
+
+slice-c2-signoff-1 ran ``--only design,equiv,rtl -j 3`` on it (3 min 26 s, 2.5 GB):
+
+================= ==============================================================================
+check             slice-c2-signoff-1
+================= ==============================================================================
+design            pass, 14 of 14 items
+equiv             pass, 15,858 of 15,858 registers' next states and 993 of 993 outputs proved
+                  equal to the revision's netlist, compared with ``scan_en = 0``
+rtl               pass, 15,952 of 15,952 registers and 993 of 993 outputs proved equal to the
+                  revision's RTL
+================= ==============================================================================
+
+The scan shift check (``tests/scan/run_scan.py`` on the same database, 2 min 23 s) passed. The
+new flop lengthens chain 0 to 7,885 flops, and the walking bit came out after 7,885 and 7,883
+shifts with no mismatch. The damaged-copy half of ``make scan-check`` was not run on it.
+
+Change 1 on the top
+-------------------
+
+The comparison finds 140 changed pins in the four host-lane arbiters: bits of ``grant_q``,
+``drop_q``, ``owner``, ``after_q``, ``hold_q`` and ``last_soon_q``, all behind the new select.
+Their cones hold 962 gates. The stage stops at the limit in its edit step, in 51 s at 1.3 GB
+(top-eco-priority-2, the committed scripts):
+
+::
+
+  eco: 215 old cone gates left without load
+  eco: 140 changed pins, 634 cells added, 215 old cone gates reused, 0 spares used, 0 cells removed
+  Error: eco_route_edit.tcl, 25 the change adds or uses 634 cells, over 250
+
+top-eco-priority-1, which still took old nets by name, needed 297 new cells and stopped as well.
+
+A copy of whole register cones cannot meet the limit at the top. The change needs a patch at
+the arbiter's ``eligible`` vector instead (the select's inputs masked while the lane's credits
+are below 16, and the hairpin sources' drop term), of about 15 gates an arbiter, which this
+comparison does not find. No route, equivalence or timing was run on the top, and the top's full
+sign-off was not run.
+
+Both revisions
+--------------
+
+``make rev-eco-rev2`` runs the slice patch on the rev2 netlist, which for the slice equals
+change 2, and then the top patch, whose netlist equals change 1's, since the top synthesizes the
+partitions as black boxes. The two changes touch different levels, so either order gives the same
+databases. rev2 was not run, since change 1 stops at the limit.
+
+Not run
+-------
+
+Setup at SS on the changed slice (design review F11), frozen, structure and every layout and
+timing check were not run, because no patched database was routed.
+The TPID compare's fan-out into the realignment select is not changed by the patch (``tpid_hit``
+drives it as before, and only its D cone is new), but its D cone now has one more level and is
+not timed here. The top's sign-off configurations for change 2 and rev2 name slice views of the
+patched slice (``build/rev/NAME/abstract``), which no stage writes yet.
