@@ -1,16 +1,8 @@
 #!/usr/bin/env python3
 """Functional patch between two gate netlists of one level, for a routed-database ECO.
 
-Both netlists come from the same synthesis settings, so a gate whose inputs trace back to the
-same registers, ports and partition pins through the same cells gets the same structure key in
-both. A register that has the same name in both is the same register. Synthesis names some
-registers by number and picks one name of several for merged ones, so the others are matched by
-the structure of their own inputs, refined until the matching stops changing. The input pins of
-every register, clock gate and partition and every output port are then compared by key, and
-each pin whose key differs is written out with the cone behind it, down to registers and ports.
-
-Synthesis also merges, renames and inverts registers of unchanged units differently from one run
-to the next, which no matching by names and inputs undoes. Only registers of the units that the
+Synthesis merges, renames and inverts registers of unchanged units differently from one run to
+the next, which no matching by names and inputs undoes. Only registers of the units that the
 change touches are therefore compared (--scope), and the differences found elsewhere are counted
 and left to the equivalence check.
 """

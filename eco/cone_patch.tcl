@@ -1,9 +1,6 @@
-# Functional patch of a routed database from eco/cone_diff.py's output. Cells and nets go by the
-# synthesized netlist's names without escapes. Every cone gate takes, in this order, a gate of
-# its footprint from the old cones that the change leaves without load (nearest to the changed
-# pin, where it stands already), a free spare, or a new cell placed among the cells that it
-# connects. Nets of the old cones are not taken by name: in slice-eco-tpid-2 and -3 that made
-# cfg_rdata[0] and 197 registers elsewhere fail equivalence, and the cause was not found.
+# Nets of the old cones are never taken by name, even where the base netlist has the same
+# function: in slice-eco-tpid-2 and -3 that made 198 registers fail equivalence, for a cause not
+# found.
 
 proc cone_patch_plain {name} {
   string map {\\ {}} $name
@@ -46,10 +43,6 @@ proc cone_patch_index {block} {
   foreach inst [$block getInsts] {
     dict set ::cone_insts [cone_patch_plain [$inst getName]] $inst
   }
-  set ::cone_nets [dict create]
-  foreach net [$block getNets] {
-    dict set ::cone_nets [cone_patch_plain [$net getName]] $net
-  }
   set ::cone_ports [dict create]
   foreach bterm [$block getBTerms] {
     dict set ::cone_ports [cone_patch_plain [$bterm getName]] $bterm
@@ -76,9 +69,7 @@ proc cone_patch_escape {name} {
 
 proc cone_patch_new_net {label} {
   set block [ord::get_db_block]
-  set net [odb::dbNet_create $block "${::cone_prefix}_net_${label}"]
-  dict set ::cone_nets [$net getName] $net
-  return $net
+  odb::dbNet_create $block "${::cone_prefix}_net_${label}"
 }
 
 proc cone_patch_pin_net {inst pin} {
