@@ -52,6 +52,7 @@ proc cone_patch_index {block} {
   set ::cone_count 0
   set ::cone_pool [dict create]
   set ::cone_reused 0
+  set ::cone_reach [expr {20 * [$block getDbUnitsPerMicron]}]
   set ::cone_anchor {0 0}
 }
 
@@ -261,6 +262,11 @@ proc cone_patch_pool_take {footprint} {
       set best $index
       set best_distance $distance
     }
+  }
+  # An old gate far from the changed pin would stretch the new cone across the block
+  # (slice-eco-tpid-4 took a TPID compare gate for the configuration read mux, -150.5 ps).
+  if {$best_distance > $::cone_reach} {
+    return NULL
   }
   set cell [lindex $cells $best]
   dict set ::cone_pool $footprint [lreplace $cells $best $best]
