@@ -859,6 +859,16 @@ routed figures use extracted parasitics.
      - --
      - --
      - 81 cells added with the TPID_ALT flop, 15 reused, 8 removed; design, equiv and rtl pass (slice-c2-signoff-1, late-changes)
+   * - slice-eco-tpid-6
+     - f5e2743
+     - sdmx_slice
+     - change 2, old gates reused within 20 um only; stopped after the edit step
+     - +231.2 into cfg_rdata[0], placement estimate
+     - --
+     - --
+     - --
+     - --
+     - 90 cells added with the TPID_ALT flop, 6 reused, 17 removed; design, equiv and rtl pass (slice-c2-signoff-2); -150.5 ps there on tpid-4 (late-changes)
    * - top-eco-priority-1, -2
      - 6be6aeb, 1431226
      - sdmx_top
@@ -1048,6 +1058,8 @@ slice-base-equiv-1  1431226      equiv of the base configuration on slice-eco-11
 slice-c2-signoff-1  1431226      design, equiv and rtl of sdmx_slice.change2 on slice-eco-tpid-4's
                                  edited database: all pass (15,858 registers to the revision's
                                  netlist, 15,952 to its RTL); 3 min 26 s, 2.5 GB (late-changes)
+slice-c2-signoff-2  f5e2743      the same on slice-eco-tpid-6's edited database: all pass; 3 min 40 s,
+                                 2.4 GB (late-changes)
 =================== ============ ======================================================================
 
 Records, one file each in this folder: slice-floorplan, uplink-gap, frames, lookup-cts (the

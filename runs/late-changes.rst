@@ -19,9 +19,10 @@ differ are the changed pins, and their cones are written out down to registers a
 ``eco/cone_patch.tcl``, sourced by ``flow/sdmx_slice/eco_tpid.tcl`` or
 ``flow/sdmx_top/eco_priority.tcl`` in the edit step of the route ECO stage, disconnects the
 changed pins and builds their cones in the database. A cone gate takes a gate of its footprint
-from the old cones that the change leaves without load, where it stands, then a free spare within
-20 um, then a new cell. Unused old gates are removed. The stage then legalizes the new cells with
-every other cell locked and routes the changed nets with every other net held.
+from the old cones that the change leaves without load, where it stands within 20 um of the
+changed pin, then a free spare within 20 um, then a new cell. Unused old gates are removed. The
+stage then legalizes the new cells with every other cell locked and routes the changed nets with
+every other net held.
 
 The TPID_ALT enable becomes a scan flop (SDFHx1, the scan twin of the synthesized DFFHQNx1) on the
 clock leaf and scan enable of the nearest configuration flop, placed behind that flop in its
@@ -68,40 +69,52 @@ registers differ, ``u_cfg.cfg_rdata[0]`` and 197 in ``u_host_rx``, ``u_host_tx``
 (slice-eco-tpid-3) left the same failure (slice-c2-equiv-2 and -3). The cause was not found.
 With no net taken by name (slice-eco-tpid-noreuse, a local edit of the scripts), equivalence
 passed on every item (slice-c2-equiv-4), and the scripts now work that way (slice-eco-tpid-4).
+slice-eco-tpid-4 took old gates anywhere in the block, and a gate of the old TPID compare by the
+parser served the configuration read mux, which cost ``cfg_rdata[0]`` 311 ps of setup on
+placement estimates. Old gates are now taken within 20 um only (slice-eco-tpid-6).
 
-============================== ==================== ==================== ====================
-figure                         slice-eco-tpid-1     slice-eco-tpid-3     slice-eco-tpid-4
-============================== ==================== ==================== ====================
-cells added                    43                   28                   81
-old cone gates reused in place none                 15                   15
-cells removed                  23                   8                    8
-nets to route                  149                  not run              not run
-router                         failed, 1 short      --                   --
-equivalence                    fail, 198 registers  fail, 198 registers  pass
-============================== ==================== ==================== ====================
+=============================== ================= ================= ================= =================
+figure                          slice-eco-tpid-1  slice-eco-tpid-3  slice-eco-tpid-4  slice-eco-tpid-6
+=============================== ================= ================= ================= =================
+cells added                     43                28                81                90
+old cone gates reused in place  none              15                15                6
+cells removed                   23                8                 8                 17
+nets routed                     149               not run           not run           not run
+router                          failed, 1 short   --                --                --
+equivalence                     fail, 198 regs    fail, 198 regs    pass              pass
+setup into ``cfg_rdata[0]``     --                --                -150.5 ps         +231.2 ps
+setup into ``tpid_hit``         --                --                +382.8 ps         +392.3 ps
+=============================== ================= ================= ================= =================
 
-slice-eco-tpid-4 added 80 gates and the TPID_ALT flop, ``u_cfg.tpid_alt$_SDFFE_PN0P_``, on
+The setup figures are at SS on placement estimates (``estimate_parasitics -placement`` in an
+OpenROAD session on the edited database, with the clocked constraints), not on extracted
+wires. The same session on the previous slice gave +160.5 ps into ``cfg_rdata[0]``, +630.2 ps
+into ``tpid_hit`` and +304.5 ps from ``tpid_hit`` into the realignment (design review F11),
+which stays +304.5 ps after the patch: only the D cone of ``tpid_hit`` is new, and it still
+has 392 ps in hand.
+
+slice-eco-tpid-6 added 89 gates and the TPID_ALT flop, ``u_cfg.tpid_alt$_SDFFE_PN0P_``, on
 ``clknet_leaf_235_clk_regs`` between ``u_cfg.access_wdata[5]`` and ``u_cfg.access_req`` in its
-chain. Its stage was stopped after the edit step, because slice-eco-tpid-1's route had run 91
-minutes at up to 10.8 GB and failed, and a second route did not fit the time left. Its
-equivalence was judged on the edited database (placed and legalized, changed nets unrouted),
-copied to the configuration's ``final.odb``.
+chain. Its stage was stopped after the edit step, as was slice-eco-tpid-4's, because
+slice-eco-tpid-1's route had run 91 minutes at up to 10.8 GB and failed, and a second route did
+not fit the time left. Equivalence was judged on the edited databases (placed and legalized,
+changed nets unrouted), copied to the configuration's ``final.odb``, with
+``--only design,equiv,rtl``:
 
-slice-c2-signoff-1 ran ``--only design,equiv,rtl -j 3`` on it (3 min 26 s, 2.5 GB):
+================= ================================= =================================
+check             slice-c2-signoff-1 (tpid-4)       slice-c2-signoff-2 (tpid-6)
+================= ================================= =================================
+design            pass, 14 of 14 items              pass, 14 of 14 items
+equiv             pass, 15,858 of 15,858 registers  pass, 15,858 of 15,858 registers
+                  and 993 of 993 outputs            and 993 of 993 outputs
+rtl               pass, 15,952 of 15,952 registers  pass, 15,952 of 15,952 registers
+time, memory      3 min 26 s, 2.5 GB                3 min 40 s, 2.4 GB
+================= ================================= =================================
 
-================= ==============================================================================
-check             slice-c2-signoff-1
-================= ==============================================================================
-design            pass, 14 of 14 items
-equiv             pass, 15,858 of 15,858 registers' next states and 993 of 993 outputs proved
-                  equal to the revision's netlist, compared with ``scan_en = 0``
-rtl               pass, 15,952 of 15,952 registers and 993 of 993 outputs proved equal to the
-                  revision's RTL
-================= ==============================================================================
-
-The scan shift check (``tests/scan/run_scan.py`` on the same database, 2 min 23 s) passed. The
-new flop lengthens chain 0 to 7,885 flops, and the walking bit came out after 7,885 and 7,883
-shifts with no mismatch. The damaged-copy half of ``make scan-check`` was not run on it.
+Both compare with ``scan_en = 0``. The scan shift check (``tests/scan/run_scan.py``, 2 min 23 s)
+passed on the databases of slice-eco-tpid-4 and -6. The new flop lengthens chain 0 to 7,885
+flops, and the walking bit came out after 7,885 and 7,883 shifts with no mismatch. The
+damaged-copy half of ``make scan-check`` was not run on either.
 
 Change 1 on the top
 -------------------
