@@ -869,6 +869,16 @@ routed figures use extracted parasitics.
      - --
      - --
      - 90 cells added with the TPID_ALT flop, 6 reused, 17 removed; design, equiv and rtl pass (slice-c2-signoff-2); -150.5 ps there on tpid-4 (late-changes)
+   * - slice-eco-tpid-7
+     - f5e2743
+     - sdmx_slice
+     - change 2 on the rebuilt slice with spare cells; stopped after the edit step
+     - --
+     - --
+     - --
+     - --
+     - --
+     - spare flop taken for TPID_ALT, 5 spare gates, 86 cells added; equiv fails on 200 registers of u_host_rx, u_host_tx and u_n2h_buf (slice-c2-signoff-3, late-changes)
    * - top-eco-priority-1, -2
      - 6be6aeb, 1431226
      - sdmx_top
@@ -1060,6 +1070,8 @@ slice-c2-signoff-1  1431226      design, equiv and rtl of sdmx_slice.change2 on 
                                  netlist, 15,952 to its RTL); 3 min 26 s, 2.5 GB (late-changes)
 slice-c2-signoff-2  f5e2743      the same on slice-eco-tpid-6's edited database: all pass; 3 min 40 s,
                                  2.4 GB (late-changes)
+slice-c2-signoff-3  f5e2743      design and equiv on slice-eco-tpid-7's edited database (rebuilt
+                                 slice): equiv fails, 200 of 15,799 registers, 47 unpartnered
 =================== ============ ======================================================================
 
 Records, one file each in this folder: slice-floorplan, uplink-gap, frames, lookup-cts (the

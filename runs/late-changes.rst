@@ -63,12 +63,15 @@ left a short between two new nets:
 
 Equivalence on its edited database failed as well (slice-c2-equiv-1): 198 of 15,790
 registers differ, ``u_cfg.cfg_rdata[0]`` and 197 in ``u_host_rx``, ``u_host_tx`` and
-``u_n2h_buf``. The previous slice database is equivalent to the base netlist
-(slice-base-equiv-1), so the patch caused them. Excluding nets of constant words
-(slice-eco-tpid-2) and keeping the gates of a reused net out of the reuse pool
-(slice-eco-tpid-3) left the same failure (slice-c2-equiv-2 and -3). The cause was not found.
-With no net taken by name (slice-eco-tpid-noreuse, a local edit of the scripts), equivalence
-passed on every item (slice-c2-equiv-4), and the scripts now work that way (slice-eco-tpid-4).
+``u_n2h_buf``, with 47 N2H descriptor registers of the database left without a partner in the
+revision's netlist. The previous slice database is equivalent to the base netlist
+(slice-base-equiv-1). Excluding nets of constant words (slice-eco-tpid-2) and keeping the gates
+of a reused net out of the reuse pool (slice-eco-tpid-3) left the same failure (slice-c2-equiv-2
+and -3). With no net taken by name (slice-eco-tpid-4), every register passed, and the scripts now
+work that way. ``cfg_rdata[0]`` was therefore wrong through a net taken by name. The 197 others
+are not: they failed again with the final scripts on the rebuilt slice (slice-eco-tpid-7 below),
+again with 47 registers unpartnered, so they follow from how the check pairs the registers that
+synthesis merged differently, and the cause was not found.
 slice-eco-tpid-4 took old gates anywhere in the block, and a gate of the old TPID compare by the
 parser served the configuration read mux, which cost ``cfg_rdata[0]`` 311 ps of setup on
 placement estimates. Old gates are now taken within 20 um only (slice-eco-tpid-6).
@@ -115,6 +118,20 @@ Both compare with ``scan_en = 0``. The scan shift check (``tests/scan/run_scan.p
 passed on the databases of slice-eco-tpid-4 and -6. The new flop lengthens chain 0 to 7,885
 flops, and the walking bit came out after 7,885 and 7,883 shifts with no mismatch. The
 damaged-copy half of ``make scan-check`` was not run on either.
+
+slice-eco-tpid-7 ran the final scripts on the rebuilt slice with spare cells, which landed at the
+end of this work. The spare flop of the configuration group became the TPID_ALT register, and
+five INVx1 spares were used:
+
+::
+
+  eco: spare u_cfg.tpid_alt$_SDFFE_PN0P_ (SDFHx1_ASAP7_75t_R) is now u_cfg.tpid_alt$_SDFFE_PN0P_
+  eco: 2 changed pins, 86 cells added, 4 old cone gates reused, 5 spares used, 20 cells removed
+
+design passed and equiv failed (slice-c2-signoff-3): ``cfg_rdata[0]``, ``tpid_hit`` and
+``tpid_alt`` were proved, and 200 of 15,799 registers in ``u_host_rx``, ``u_host_tx`` and
+``u_n2h_buf`` differ, with 47 registers unpartnered as above. rtl, the scan shift and timing
+were not run on it, and its route was not run.
 
 Change 1 on the top
 -------------------
