@@ -1,6 +1,5 @@
 # Nets of the old cones are never taken by name, even where the base netlist has the same
-# function: in slice-eco-tpid-2 and -3 that made 198 registers fail equivalence, for a cause not
-# found.
+# function: in slice-eco-tpid-1 to -3 that left cfg_rdata[0] wrong, for a cause not found.
 
 proc cone_patch_plain {name} {
   string map {\\ {}} $name
