@@ -215,7 +215,8 @@ $(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/final.$(FINAL_KEY)
 # into the changed design. The check must find every other net's wiring unchanged, and fail on a
 # copy with one point moved.
 # arguments: ORFS command, build folder, design results folder, final variant, stage report, key
-ECO_ROUTE_EDITS ?=
+# A block's own edits of this stage stand in flow/<block>/eco_route.tcl.
+ECO_ROUTE_EDITS ?= $(wildcard flow/$(BLOCK)/eco_route.tcl)
 ECO_ROUTE_INPUT ?=
 ECO_ROUTE_SCRIPTS := flow/lib/eco_route.tcl flow/lib/eco_route_check.tcl flow/lib/eco_route_edit.tcl \
 	flow/lib/eco_route_scratch.tcl flow/lib/eco_route_splice.tcl
@@ -321,7 +322,7 @@ SIGNOFF_JOBS ?= 8
 
 signoff:
 	status=0; \
-	$(MAKE) eco BLOCK=sdmx_slice || status=1; \
+	$(MAKE) eco-route BLOCK=sdmx_slice || status=1; \
 	$(MAKE) eco BLOCK=sdmx_lookup || status=1; \
 	$(MAKE) abstract || status=1; \
 	$(MAKE) top || status=1; \

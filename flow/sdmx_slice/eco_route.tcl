@@ -1,0 +1,38 @@
+# upl_tx_tready hold
+# The input reaches u_upl_tx.upl_tx_tkeep[6] through an SL gate that also drives setup paths,
+# so no threshold-voltage swap is left for it (hold -1.9 ps at FF after the eco stage, slice-eco-13).
+# A delay cell goes in front of the flop's D pin alone.
+insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins {u_upl_tx.upl_tx_tkeep[6]$_DFFE_PP_/D}] \
+  -buffer_name eco_hold_tkeep6 -net_name eco_hold_tkeep6_net
+
+# input of wire10907
+# The clock step's setup repair rebuffered u_host_rx.port_data[13]'s output and took wire10907,
+# which drives _76873_/C1, along with it, so that C1 read port_data[13] in place of
+# port_data[47] (slice-signoff-8, equivalence: u_host_rx.hdr_da[0][7], hdr_da[1][7] and
+# wr_data[47]). The buffer goes back on port_data[47]'s output.
+set block [ord::get_db_block]
+set input [[$block findInst wire10907] findITerm A]
+set source [[[$block findInst {u_host_rx.port_data\[47\]$_DFF_P_}] findITerm QN] getNet]
+if {[[$input getNet] getName] ne "net10916" || [$source getName] ne "_15638_"} {
+  utl::error FLW 941 "wire10907 or port_data\[47\] is not where the repair left them"
+}
+$input disconnect
+$input connect $source
+
+# edge strips
+# The floorplan's M2 to M4 blockages beside the edge SRAMs only steer the router. Three SRAM
+# output pins at the strips' ends left routed wires closer to a blockage than the M4 spacing
+# (slice-signoff-8, routing), where no metal is. The routed layout keeps no blockage there.
+set removed 0
+set die [$block getDieArea]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$obstruction getInstance] eq "NULL" && [[$box getTechLayer] getName] in {M2 M3 M4}
+      && ([$box yMin] == [$die yMin] || [$box yMax] == [$die yMax])} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+if {$removed != 18} {
+  utl::error FLW 942 "$removed edge strip blockages found, 18 expected"
+}
