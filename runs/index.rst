@@ -984,6 +984,51 @@ routed figures use extracted parasitics.
      - --
      - --
      - 140 changed pins, 962 cone gates; 297, then 634 cells added with 214 and 215 reused: over 250, stopped in the edit step (51 s, 1.3 GB) (late-changes)
+   * - slice-drt-1
+     - fb76483
+     - sdmx_slice
+     - detailed route, fill and final database of the rebuilt slice (six threads)
+     - -21.2
+     - -59.3
+     - +24.4 SS, -4.3 FF
+     - --
+     - 3
+     - 123 minutes, 26.4 GB; three M4 spacing markers against the edge strips' blockages; 60,273
+       cells, 51.6% (slice-rebuild)
+   * - slice-eco-13
+     - c956031
+     - sdmx_slice
+     - eco stage: threshold-voltage swaps only
+     - +12.3
+     - 0
+     - +28.5 SS, -1.9 FF
+     - --
+     - 3
+     - 154 swaps; no swap left for the hold end from upl_tx_tready (slice-rebuild)
+   * - eq-stages
+     - trial
+     - sdmx_slice
+     - sign-off's equivalence on each stage's database of the rebuild
+     - --
+     - --
+     - --
+     - --
+     - --
+     - passes after floorplan, global and detailed placement, fails from the clock step on:
+       wire10907 moved from port_data[47]'s output to port_data[13]'s by the step's setup
+       repair (slice-rebuild)
+   * - slice-eco-route-1 to -3
+     - 063485f
+     - sdmx_slice
+     - route ECO stage on slice-eco-13: hold delay cell, wire10907 reconnected, edge strip
+       blockages removed (the third run carries all three)
+     - +12.3
+     - 0
+     - +28.5 SS, +10.1 FF
+     - --
+     - 0
+     - 4 nets routed in the third run, every other net's wiring unchanged, damaged copy fails;
+       6 minutes at four threads (slice-rebuild)
 
 Testbench and sign-off runs:
 

@@ -1,0 +1,74 @@
+Slice rebuild
+=============
+
+The slice was built again from synthesis with every change that its closing needed in one run:
+the north and south pins spread over the whole edge for the top's M7 (runs/top-route), the
+channel table SRAM's own grid (runs/slice-power), port buffers on the scan ports, 20% slew and
+capacitance margins, M2 to M4 blocked in the strips between the die edge and the edge SRAMs, 230
+spare cells in 11 groups, and a second design repair after the global route's timing repair.
+
+Route and swaps
+---------------
+
+================================= ============== ============== ==============
+figure (flow)                     slice-grt-4    slice-drt-1    slice-eco-13
+================================= ============== ============== ==============
+setup WNS, SS                     -3.3 ps        -21.2 ps       +12.3 ps
+hold WNS, FF                      -9.0 ps        -4.3 ps        -1.9 ps
+router violations                 --             3              3
+================================= ============== ============== ==============
+
+The second design repair found nothing left to mend. The detailed route took 123 minutes at six
+threads and 26.4 GB, and left three M4 spacing markers against the edge strips' blockages, at
+the lowest output pins of two buffer banks and the S-VID map:
+
+::
+
+  violation type: Metal Spacing
+      srcs: obstruction:  obstruction:  obstruction:  net:u_n2h_buf.bank0_rdata\[0\]
+      bbox = (34.2940, 1.1040) - (34.3300, 1.1520) on Layer M4
+
+The eco stage's threshold-voltage swaps (154) took setup to +12.3 ps; no swap was left for the
+hold end, whose path from ``upl_tx_tready`` runs through an SL gate that also drives setup paths.
+
+Sign-off (slice-signoff-8)
+--------------------------
+
+The whole run ended SIGNOFF FAIL. Slew and drop now pass (the denser grid over the channel table
+and the slew margin), and with them the pending rows for both were stale. The failures:
+
+::
+
+  fail hold/func/FF: -0.005487 ns (at least 0), upl_tx_tready to u_upl_tx.upl_tx_tkeep[6]$_DFFE_PP_/D
+  fail registers: 3 of 15777 registers' next states differ from the synthesised netlist:
+       u_host_rx.hdr_da[0][7], u_host_rx.hdr_da[1][7], u_host_rx.wr_data[47]
+  fail final/test=workload: ... BENCH FAIL frame id 2 on uplink 0 byte 5 is c3, expected 43
+  fail rules/Metal_Spacing/M4: 3 in .../routing/violations.txt: obstruction: and ... u_n2h_buf.bank0_rdata[0]
+
+Equivalence run on each stage's database (the sign-off command with only the database changed,
+not kept) passed on the floorplan, global placement and detailed placement databases and failed
+from the clock step on. In the clock step's database the OA222 ``_76873_``, whose C1 input reaches
+``u_host_rx.wr_data[47]`` and the two ``hdr_da`` bits, reads ``u_host_rx.port_data[13]`` through
+the buffers ``rebuffer10919`` and ``wire10907``, where after placement ``wire10907`` hung on
+``port_data[47]``'s output. The step's setup repair had removed three buffers and inserted two
+(``rebuffer10918``, ``rebuffer10919``) on ``port_data[13]``'s output and taken ``wire10907`` into
+that tree: a fault of the repair, which changed the function without a message. Every gate-level
+failure is bit 7 of byte 5 of a beat (bit 47, moved by the tag's four bytes on some paths), and the
+power and drop checks stopped on the same workload failure.
+
+The RTL comparison also reported 163 registers of the buffers and the output
+``xs_h2n_tmeta[6]``; whether they follow from the same fault is read from the next run.
+
+Route ECO (slice-eco-route-3)
+-----------------------------
+
+``flow/sdmx_slice/eco_route.tcl`` now runs in the route ECO stage on the eco stage's database:
+a delay cell (HB1xp67) in front of ``u_upl_tx.upl_tx_tkeep[6]``'s D pin, ``wire10907`` back on
+``port_data[47]``'s output (the script stops unless both nets are where the repair left them), and
+the 18 edge strip blockages taken out of the routed layout, since they only steer the router and
+mark no metal. Four nets were routed again, every other net's wiring was found unchanged, and the
+damaged copy failed the wire check as it must. Flow figures: setup +12.3 ps at SS, hold +10.1 ps
+at FF, 6 minutes at four threads.
+
+The clock step's repair is not guarded in the flow yet; only the sign-off's equivalence check
+found the fault.
