@@ -1212,8 +1212,20 @@ slice-c2-signoff-2  f5e2743      the same on slice-eco-tpid-6's edited database:
                                  2.4 GB (late-changes)
 slice-c2-signoff-3  f5e2743      design and equiv on slice-eco-tpid-7's edited database (rebuilt
                                  slice): equiv fails, 200 of 15,799 registers, 47 unpartnered
+slice-signoff-8     c956031      whole run on slice-eco-13: SIGNOFF FAIL, 20 pass; slew and drop pass,
+                                 hold -5.5 ps at FF (upl_tx_tready), equiv 3 registers (the clock
+                                 step's repair fault), gatesim, power and drop stopped by it, rtl 163
+                                 registers, 3 M4 markers against blockages (slice-rebuild)
+ci-1                e603dc9      make ci in a clean clone with an empty home: passed, 1,457 s beside a
+                                 detailed route
+slice-signoff-9     063485f      whole run on slice-eco-route-3, stopped after 4 minutes: it had read
+                                 the pending rows before the slice's rows were removed
+slice-signoff-10    45e905a      whole run on slice-eco-route-3: SIGNOFF FAIL, 28 pass, routing open on
+                                 one M3 corner spacing between the delay cell's net and net10368;
+                                 setup +26.0 ps at SS, hold +6.8 ps at FF, equiv, rtl, gatesim 24 of
+                                 24, drop, electrical, drc and lvs pass; 21 minutes (slice-rebuild)
 =================== ============ ======================================================================
 
 Records, one file each in this folder: slice-floorplan, uplink-gap, frames, lookup-cts (the
 partitions' clock trees), mutants, top-place, partition-route, top-cts, top-route,
-partition-eco, top-power, slice-power and late-changes.
+partition-eco, top-power, slice-power, slice-rebuild and late-changes.

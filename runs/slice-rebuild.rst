@@ -72,3 +72,19 @@ at FF, 6 minutes at four threads.
 
 The clock step's repair is not guarded in the flow yet; only the sign-off's equivalence check
 found the fault.
+
+Sign-off after the route ECO (slice-signoff-10)
+-----------------------------------------------
+
+The whole run on slice-eco-route-3 passed 28 checks: equivalence, the RTL comparison (so its 163
+registers had followed from the same fault), gate-level simulation 24 of 24, setup +26.0 ps at
+SS, hold +6.8 ps at FF, slew, drop, drc and lvs. Routing failed on one rule:
+
+::
+
+  fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt:
+       eco_hold_tkeep6_net14922 and net10368 at 221.571 2.246 um
+
+The route ECO stage routed the delay cell's net alone against net10368 held as special wiring,
+and its router did not report the corner. The edit script now takes net10368's wire as well, so
+that both are routed together (slice-eco-route-4).
