@@ -36,3 +36,13 @@ foreach obstruction [$block getObstructions] {
 if {$removed != 18} {
   utl::error FLW 942 "$removed edge strip blockages found, 18 expected"
 }
+
+# corner spacing at the delay cell
+# Routed alone, the delay cell's output net met net10368 at an M3 corner closer than the rule
+# allows (slice-signoff-10, routing), which the router working on the changed nets did not
+# report. net10368 is routed again with the changed nets.
+set neighbour [$block findNet net10368]
+if {$neighbour eq "NULL" || [$neighbour getWire] eq "NULL"} {
+  utl::error FLW 943 "net10368 has no wire to route again"
+}
+odb::dbWire_destroy [$neighbour getWire]
