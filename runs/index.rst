@@ -1220,6 +1220,8 @@ ci-1                e603dc9      make ci in a clean clone with an empty home: pa
                                  detailed route
 slice-signoff-9     063485f      whole run on slice-eco-route-3, stopped after 4 minutes: it had read
                                  the pending rows before the slice's rows were removed
+ci-2                45e905a      make ci in a clean clone with an empty home: passed, 1,254 s beside a
+                                 slice sign-off run
 slice-signoff-10    45e905a      whole run on slice-eco-route-3: SIGNOFF FAIL, 28 pass, routing open on
                                  one M3 corner spacing between the delay cell's net and net10368;
                                  setup +26.0 ps at SS, hold +6.8 ps at FF, equiv, rtl, gatesim 24 of
