@@ -1017,6 +1017,17 @@ routed figures use extracted parasitics.
      - passes after floorplan, global and detailed placement, fails from the clock step on:
        wire10907 moved from port_data[47]'s output to port_data[13]'s by the step's setup
        repair (slice-rebuild)
+   * - slice-eco-route-4
+     - fc77ccf
+     - sdmx_slice
+     - as slice-eco-route-3, with net10368 routed again beside the delay cell's net
+     - +12.3
+     - 0
+     - +28.5 SS, +10.1 FF
+     - --
+     - 0
+     - 5 nets routed, the scratch route ended with no violation; the sign-off run's routing
+       passes (slice-rebuild)
    * - slice-eco-route-1 to -3
      - 063485f
      - sdmx_slice
@@ -1220,6 +1231,9 @@ ci-1                e603dc9      make ci in a clean clone with an empty home: pa
                                  detailed route
 slice-signoff-9     063485f      whole run on slice-eco-route-3, stopped after 4 minutes: it had read
                                  the pending rows before the slice's rows were removed
+slice-signoff-11    fc77ccf      whole run on slice-eco-route-4: SIGNOFF PASS, 29 checks; setup +25.9 ps
+                                 at SS, hold +6.9 ps at FF, drop 1.0327%, gate-level simulation 24 of 24;
+                                 14 minutes (slice-rebuild)
 ci-2                45e905a      make ci in a clean clone with an empty home: passed, 1,254 s beside a
                                  slice sign-off run
 slice-signoff-10    45e905a      whole run on slice-eco-route-3: SIGNOFF FAIL, 28 pass, routing open on

@@ -88,3 +88,24 @@ SS, hold +6.8 ps at FF, slew, drop, drc and lvs. Routing failed on one rule:
 The route ECO stage routed the delay cell's net alone against net10368 held as special wiring,
 and its router did not report the corner. The edit script now takes net10368's wire as well, so
 that both are routed together (slice-eco-route-4).
+
+Sign-off (slice-signoff-11)
+---------------------------
+
+With net10368 routed again beside the delay cell's net (slice-eco-route-4: five nets, no
+violation left by the router, every other net's wiring unchanged), the whole run ended SIGNOFF
+PASS with 29 checks:
+
+============================ ================== ==================
+figure                       slice-signoff-7    slice-signoff-11
+============================ ================== ==================
+setup, SS                    +20.0 ps           +25.9 ps
+hold, FF                     +1.2 ps            +6.9 ps
+drop, VDD                    1.2004%            1.0327%
+worst slew                   0.329 ns           within 0.32 ns
+routing                      clean              clean
+verdict                      SIGNOFF OPEN       SIGNOFF PASS
+============================ ================== ==================
+
+The route ECO script names the nets of this layout and stops if they are not where it expects
+them, so a rebuild that routes differently needs the script written again.

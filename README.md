@@ -16,7 +16,7 @@ The routed top of run top-final-4: four slices in a 2x2 array, the lookup partit
 column, and the crossbar's regions A and B below and above it. The routed slice (run slice-drt-1)
 and the top's congestion and clock nets are pictured in `doc/images/`.
 
-**Status: not signed off** (figures at commit {COMMIT}; the [run table](runs/index.rst) gives each
+**Status: not signed off** (figures at commit fc77ccf; the [run table](runs/index.rst) gives each
 run's commit). RTL freeze stands at 65f1a73; since then `FRAMES` takes its default from a define,
 so that the testbench can build the slice at either end of its range, with no change of logic.
 
@@ -24,7 +24,9 @@ so that the testbench can build the slice at either end of its range, with no ch
 - Slice: rebuilt with its north and south pins spread over the whole edge, the channel table
   SRAM's own grid, port buffers on the scan ports, 20% slew margins and 230 spare cells
   (slice-grt-4, slice-drt-1, slice-eco-13), then mended by the new route ECO stage
-  (slice-eco-route-3). {SLICE_STATUS}
+  (slice-eco-route-4). SIGNOFF PASS, 29 checks (slice-signoff-11): setup +25.9 ps at SS, hold
+  +6.9 ps at FF, drop 1.0327% against 1.2%, gate-level simulation 24 of 24, drc, lvs and routing
+  clean, in its 37,064.6 um2 outline.
 - Top: not routed again. Its flow changes were judged at global route: the clock root at the
   channel junction west of the lookup with region P beside it (registers' mean 1,075 -> 622 ps
   at SS, region P within 12 ps of the others, top-grt-20), the slice's spread pins and a new grid
@@ -52,12 +54,12 @@ SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps, slice +26.0 ps at sign-off; top -90.5 ps at global route with repair, -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-5, slice-signoff-10, top-grt-21, top-signoff-12, flat-4 | partitions met; top open |
-| hold at FF | slack >= 0 | lookup +1.5 ps, slice +6.8 ps at sign-off; top -110.6 ps at sign-off, -40.4 ps flat | lookup-signoff-5, slice-signoff-10, top-signoff-12, flat-4 | partitions met; top open |
-| routing | no DRC marker | lookup 0; slice: one M3 corner spacing at the route ECO's delay cell in sign-off; top global route overflow 306 on the new pin plan and grid, 25,999 violations after two detailed-route iterations on the old one | lookup-signoff-5, slice-signoff-10, top-grt-21, top-drt-6 | lookup met; slice and top open |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps, slice +25.9 ps at sign-off; top -90.5 ps at global route with repair, -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-5, slice-signoff-11, top-grt-21, top-signoff-12, flat-4 | partitions met; top open |
+| hold at FF | slack >= 0 | lookup +1.5 ps, slice +6.9 ps at sign-off; top -110.6 ps at sign-off, -40.4 ps flat | lookup-signoff-5, slice-signoff-11, top-signoff-12, flat-4 | partitions met; top open |
+| routing | no DRC marker | lookup and slice clean at sign-off; top global route overflow 306 on the new pin plan and grid, 25,999 violations after two detailed-route iterations on the old one | lookup-signoff-5, slice-signoff-11, top-grt-21, top-drt-6 | partitions met; top open |
 | workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-4 | met on RTL |
 | line rate across `FRAMES` 12 to 24 | no frame lost in `test=limits` | 3 uplink frames lost at 12 (12 behind a 2,048-byte hairpin frame), none at 24; 16 holds hairpin frames up to 1,200 bytes | frames-range-1, frames-sweep | open at 12 |
-| die area | slice 37,070, lookup 34,410, top 240,000 um2 | slice within its goal at sign-off; lookup and top outlines unchanged (34,406.5 and 239,959 um2) | slice-signoff-10 | slice met; lookup and top not run since the goals came |
+| die area | slice 37,070, lookup 34,410, top 240,000 um2 | slice 37,064.6 um2 at sign-off; lookup and top outlines unchanged (34,406.5 and 239,959 um2) | slice-signoff-11 | slice met; lookup and top not run since the goals came |
 | lookup round trip | at most 11 cycles | 8 cycles | lookup unit bench, RTL assertion | met on RTL |
 | crossbar transit | at most 6 cycles | 6 cycles, near and far | top unit bench, RTL assertions | met on RTL |
 | slice outline | 3:2 at 48% | 1.50 at 48.2% (232.9 x 155.5 um) at placement, 51.9% in the final database | slice-place-2, checks-final-2 | met at placement |
@@ -65,8 +67,8 @@ SRAMs' typical-only views are estimates.
 | top channels | at most 10 um | 9.77 to 9.98 um in the final database | checks-final-4 | met |
 | routing layers | partitions M6, top M7 | partitions routed to M6 | slice-signoff-2, lookup-signoff-2 | partitions met |
 | SLVT share | at most 28% at each level | slice 6.9%, lookup 11.5%, top 7.0% in the final databases | checks-final-4 | met |
-| static IR | 1.2% a partition, 0.8% top | slice and lookup pass at sign-off; top 1.3114% (VDD) and 1.3317% (VSS) at sign-off, 0.653% and 0.550% with the new grid on the same layout in a local run | slice-signoff-10, lookup-signoff-5, top-signoff-12, top-power-2 | partitions met; top open |
-| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,274, lookup 34,500 (routed), top 31,871 (routed) | slice-eco-route-3, lookup-drt-p8, top-final-4 | over the estimate |
+| static IR | 1.2% a partition, 0.8% top | slice 1.0327%, lookup 0.756% at sign-off; top 1.3114% (VDD) and 1.3317% (VSS) at sign-off, 0.653% and 0.550% with the new grid on the same layout in a local run | slice-signoff-11, lookup-signoff-5, top-signoff-12, top-power-2 | partitions met; top open |
+| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,274, lookup 34,500 (routed), top 31,871 (routed) | slice-eco-route-4, lookup-drt-p8, top-final-4 | over the estimate |
 | coverage | 90% of lines and branches | slice 99.5 and 98.5%, lookup 99.5 and 99.4%, top 99.6 and 98.8% | coverage-1 | met |
 | mutants | 26 of 30, 14 of 20 in control | lookup 27 and 19, slice 26 and 16, top 26 and 19 | lookup-signoff-2, slice-signoff-2, mutants-4; passed again in lookup-signoff-3 and slice-signoff-3 | met |
 
@@ -130,9 +132,9 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 - Flat timing (flat-4) parts from the top's own sign-off where a routed net brings a slew far
   over the limit to a partition pin, since the partitions' views give scalar setup and hold
   values (design review F8); the other ends were not traced.
-- Slice: {SLICE_OPEN} The clock step's setup repair moved a load from one net to another without
-  a message (runs/slice-rebuild); the flow has no guard against it, and only sign-off's
-  equivalence check found it.
+- Slice: signed off, but its route ECO script names the nets of this layout. The clock step's
+  setup repair moved a load from one net to another without a message (runs/slice-rebuild); the
+  flow has no guard against it, and only sign-off's equivalence check found it.
 - Late changes: no patched database is routed; change 1 needs a patch at the arbiter's inputs to
   stay within 250 cells; both revisions' sign-off runs and hand-off views are still to come.
 - `FRAMES`: line rate is not held at 12 (the `frames_range` row), and at 16 a 2,048-byte hairpin
