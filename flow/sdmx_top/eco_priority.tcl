@@ -1,17 +1,402 @@
 source $::env(SDMX_ROOT)/eco/cone_patch.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-set patch [cone_patch_read $::env(SDMX_ECO_PATCH)]
 set ::cone_prefix eco_priority
 cone_patch_index $block
-if {[llength [dict get $patch registers]] > 0 || [llength [dict get $patch removed]] > 0} {
-  error "the change adds or removes registers: [dict get $patch registers] [dict get $patch removed]"
+
+# The patch is written where the RTL changed, from register names alone. Every other gate and net
+# is found by tracing from the registers and comparing functions, since their names change with
+# each synthesis run.
+set uplink_first_below 16
+if {[info exists ::env(SDMX_ECO_DAMAGE)] && $::env(SDMX_ECO_DAMAGE)} {
+  # a deliberately wrong threshold, which the equivalence check must reject
+  set uplink_first_below 8
+}
+set threshold_bit [expr {round(log($uplink_first_below) / log(2))}]
+if {(1 << $threshold_bit) != $uplink_first_below} {
+  error "the credit threshold $uplink_first_below is no power of two"
 }
 
-# cones of the host-lane arbiters
-set old_nets [cone_patch_sinks $patch]
-set swept [expr {[cone_patch_clear] + [cone_patch_sweep $old_nets]}]
+# registers by name, without the synthesis suffix
+set ::priority_registers [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    regsub {\$.*$} [cone_patch_plain [$inst getName]] {} name
+    dict set ::priority_registers $name $inst
+  }
+}
+
+proc priority_register {arbiter names} {
+  foreach name $names {
+    if {[dict exists $::priority_registers $arbiter.$name]} {
+      return [dict get $::priority_registers $arbiter.$name]
+    }
+  }
+  error "no register [lindex $names 0] in $arbiter"
+}
+
+proc priority_state {arbiter names} {
+  set inst [priority_register $arbiter $names]
+  set iterm [$inst findITerm QN]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "register [$inst getName] has no inverted output"
+  }
+  $iterm getNet
+}
+
+proc priority_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc priority_logic {inst} {
+  expr {![regexp {^(DFF|SDF|DHL|DLL|ICG|TIE)} [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]}
+}
+
+proc priority_function {master pin} {
+  set key $master/$pin
+  if {![dict exists $::priority_functions $key]} {
+    set cell [sta::find_liberty_cell $master]
+    if {$cell eq "NULL"} {
+      error "no Liberty cell $master"
+    }
+    set text [string map {! ~ * & + |} [[$cell find_liberty_port $pin] function]]
+    regsub -all {[A-Za-z_]\w*} $text {$value(&)} text
+    dict set ::priority_functions $key $text
+  }
+  dict get $::priority_functions $key
+}
+
+proc priority_evaluate {text values} {
+  array set value $values
+  expr $text
+}
+
+# Truth table of a net over the leaves in ::priority_words, or {} if the net depends on anything
+# else within the depth.
+proc priority_word {net depth} {
+  if {[dict exists $::priority_words $net]} {
+    return [dict get $::priority_words $net]
+  }
+  set driver [priority_driver $net]
+  if {$depth == 0 || $driver eq "NULL" || ![priority_logic [$driver getInst]]} {
+    return {}
+  }
+  set inst [$driver getInst]
+  set values {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+      continue
+    }
+    set word [priority_word [$iterm getNet] [expr {$depth - 1}]]
+    if {$word eq ""} {
+      return {}
+    }
+    lappend values [[$iterm getMTerm] getName] $word
+  }
+  set text [priority_function [[$inst getMaster] getName] [[$driver getMTerm] getName]]
+  set word [expr {[priority_evaluate $text $values] & $::priority_mask}]
+  dict set ::priority_words $net $word
+  return $word
+}
+
+# A load that only passes the register on to the next scan flop keeps the register itself.
+proc priority_scan_only {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^SDF} $master]} {
+    return [expr {[[$iterm getMTerm] getName] eq "SI"}]
+  }
+  if {![regexp {^(BUF|HB)} $master]} {
+    return 0
+  }
+  set net [[$inst findITerm Y] getNet]
+  set loads 0
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    if {![priority_scan_only $load]} {
+      return 0
+    }
+    incr loads
+  }
+  expr {$loads > 0}
+}
+
+proc priority_gate {cell pins} {
+  set block [ord::get_db_block]
+  if {![string match *_ASAP7_75t_* $cell]} {
+    append cell _ASAP7_75t_R
+  }
+  set master [[ord::get_db] findMaster $cell]
+  set inst [odb::dbInst_create $block $master "${::cone_prefix}_[incr ::cone_count]"]
+  lappend ::cone_new $inst
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  set net [cone_patch_new_net [incr ::cone_count]]
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+proc priority_positive {literal} {
+  lassign $literal net positive
+  if {$positive} {
+    return $net
+  }
+  priority_gate INVx1 [list A $net]
+}
+
+proc priority_wide {cell nets} {
+  if {[llength $nets] == 1} {
+    return [lindex $nets 0]
+  }
+  set pins {}
+  foreach net $nets name {A B C D E} {
+    if {$net ne ""} {
+      lappend pins $name $net
+    }
+  }
+  priority_gate $cell[llength $nets]x[expr {[llength $nets] == 2 ? 2 : 1}] $pins
+}
+
+# OR of literals: inverted ones through NAND gates of up to three inputs
+proc priority_or {literals} {
+  set positive {}
+  set negative {}
+  foreach literal $literals {
+    lassign $literal net sense
+    if {$sense} {
+      lappend positive $net
+    } else {
+      lappend negative $net
+    }
+  }
+  while {[llength $negative] > 0} {
+    set group [lrange $negative 0 2]
+    set negative [lrange $negative 3 end]
+    if {[llength $group] == 1} {
+      lappend positive [priority_gate INVx1 [list A [lindex $group 0]]]
+    } else {
+      set pins {}
+      foreach net $group name {A B C} {
+        if {$net ne ""} {
+          lappend pins $name $net
+        }
+      }
+      lappend positive [priority_gate NAND[llength $group]x1 $pins]
+    }
+  }
+  priority_wide OR $positive
+}
+
+# eligible from its registers' inverted outputs, for a synthesis that has no such net
+proc priority_eligible_build {state} {
+  dict with state {
+    set leaving [priority_gate NOR2x1 [list A $others B $last_soon]]
+    set clear [priority_gate AO21x1 [list A1 $others A2 $drop B $leaving]]
+    set blocked [priority_gate NAND3x1 [list A $drop_d1 B $drop_d2 C $clear]]
+    priority_gate NOR2x1 [list A $request B $blocked]
+  }
+}
+
+# copy of the gates between one net and another, with the first net replaced
+proc priority_clone {net from to} {
+  if {$net eq $from} {
+    return $to
+  }
+  if {[dict exists $::priority_clones $net]} {
+    return [dict get $::priority_clones $net]
+  }
+  set driver [priority_driver $net]
+  set result $net
+  if {$driver ne "NULL" && [priority_logic [$driver getInst]]} {
+    set inst [$driver getInst]
+    set pins {}
+    set changed 0
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if {![$iterm isInputSignal] || $input eq "NULL" || [$input isSpecial]} {
+        continue
+      }
+      set copy [priority_clone $input $from $to]
+      if {$copy ne $input} {
+        set changed 1
+      }
+      lappend pins [[$iterm getMTerm] getName] $copy
+    }
+    if {$changed} {
+      if {[[$driver getMTerm] getName] ne "Y"} {
+        error "cannot copy [$inst getName]: output [[$driver getMTerm] getName]"
+      }
+      set result [priority_gate [[$inst getMaster] getName] $pins]
+    }
+  }
+  dict set ::priority_clones $net $result
+  return $result
+}
+
+# truth tables of six leaves
+set ::priority_mask [expr {(1 << 64) - 1}]
+set columns {}
+for {set index 0} {$index < 6} {incr index} {
+  set word 0
+  for {set row 0} {$row < 64} {incr row} {
+    if {($row >> $index) & 1} {
+      set word [expr {$word | (1 << $row)}]
+    }
+  }
+  lappend columns $word
+}
+set ::priority_functions [dict create]
+
+# host-lane arbiters
+set arbiters {}
+dict for {name inst} $::priority_registers {
+  if {[regexp {^(u_xbar\.u_out\d+\.u_arbiter)\.g_host\.credit_in_q$} $name -> arbiter]} {
+    lappend arbiters $arbiter
+  }
+}
+set arbiters [lsort $arbiters]
+if {[llength $arbiters] != 4} {
+  error "found [llength $arbiters] host-lane arbiters: $arbiters"
+}
+
+set uplinks {0 1 2 3}
+set hairpins {4 5 6 7}
+set reused 0
+set built 0
+foreach arbiter $arbiters {
+  set first [llength $::cone_new]
+
+  # eligible of each source
+  # The source's six registers are the only leaves, so a net matches eligible exactly or not
+  # at all. The search runs ahead of any edit.
+  set eligible [dict create]
+  set states [dict create]
+  foreach source [concat $uplinks $hairpins] {
+    set state [dict create]
+    foreach {key names} {
+      request {request_q} drop {drop_q} others {others_q} last_soon {last_soon_q}
+      drop_d1 {g_host.drop_d1_q} drop_d2 {g_host.drop_d2_q}
+    } {
+      dict set state $key [priority_state $arbiter [lmap name $names {string cat $name "\[$source\]"}]]
+    }
+    dict set states $source $state
+    set ::priority_words [dict create]
+    set index 0
+    foreach key {request drop others last_soon drop_d1 drop_d2} {
+      dict set ::priority_words [dict get $state $key] [lindex $columns $index]
+      set $key [expr {[lindex $columns $index] ^ $::priority_mask}]
+      incr index
+    }
+    set target [expr {$request & ~(($drop & ~$others) | $drop_d1 | $drop_d2) & ~($others & ~$last_soon) & $::priority_mask}]
+
+    set found {}
+    set front [list [dict get $state request]]
+    set seen [dict create]
+    for {set depth 0} {$depth < 4 && [llength $found] == 0} {incr depth} {
+      set next {}
+      foreach net $front {
+        foreach load [$net getITerms] {
+          set inst [$load getInst]
+          if {[$load isOutputSignal] || ![priority_logic $inst] || [dict exists $seen $inst]} {
+            continue
+          }
+          dict set seen $inst 1
+          foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+              set output [$iterm getNet]
+              set word [priority_word $output 8]
+              if {$word eq $target} {
+                lappend found [list $output 1]
+              } elseif {$word ne "" && $word == ($target ^ $::priority_mask)} {
+                lappend found [list $output 0]
+              }
+              lappend next $output
+            }
+          }
+        }
+      }
+      set front $next
+    }
+    if {[llength $found] > 0} {
+      set found [lsort -integer -decreasing -index 1 $found]
+      dict set eligible $source [lindex $found 0]
+      puts "eco: $arbiter eligible\[$source\] is [expr {[lindex $found 0 1] ? {} : {~}}][[lindex $found 0 0] getName]"
+    } else {
+      puts "eco: $arbiter eligible\[$source\] not found, built from its registers"
+    }
+  }
+
+  # uplink_first
+  set literals {}
+  foreach source $uplinks {
+    if {![dict exists $eligible $source]} {
+      dict set eligible $source [list [priority_eligible_build [dict get $states $source]] 1]
+    }
+    lappend literals [dict get $eligible $source]
+  }
+  set low {}
+  for {set bit $threshold_bit} {$bit < 7} {incr bit} {
+    lappend low [priority_state $arbiter [list "frame_credits\[$bit\]" "g_host.credits_q\[$bit\]"]]
+  }
+  set uplink_first [priority_wide AND [concat $low [list [priority_or $literals]]]]
+
+  # contenders
+  # Hairpin requests are masked at the register, so that every path into the select sees the
+  # mask, however synthesis merged eligible into it. The arbiter's decision is unchanged, since
+  # uplink_first implies an eligible uplink source.
+  set masked [dict create]
+  foreach source $hairpins {
+    set request [dict get $states $source request]
+    set loads {}
+    foreach iterm [$request getITerms] {
+      if {![$iterm isOutputSignal] && ![priority_scan_only $iterm]} {
+        lappend loads $iterm
+      }
+    }
+    set mask [priority_gate OR2x2 [list A $request B $uplink_first]]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $mask
+    }
+    dict set masked $source $mask
+  }
+
+  # hairpin_lost
+  # The drop needs eligible without the mask, so the gates between the request flop and the
+  # eligible net are copied on the unmasked request. A grant of the cycle implies decide and
+  # has_credit, and the grant flops' inputs carry the reset as well.
+  set grants {}
+  foreach source $uplinks {
+    set flop [priority_register $arbiter [list "grant_q\[$source\]"]]
+    lappend grants [[$flop findITerm D] getNet]
+  }
+  set lost [priority_gate AND2x2 [list A $uplink_first B [priority_wide OR $grants]]]
+  foreach source $hairpins {
+    set ::priority_clones [dict create]
+    set state [dict get $states $source]
+    if {[dict exists $eligible $source]} {
+      lassign [dict get $eligible $source] net sense
+      set copy [priority_clone $net [dict get $masked $source] [dict get $state request]]
+      set free [priority_positive [list $copy $sense]]
+    } else {
+      set free [priority_eligible_build $state]
+    }
+    set flop [priority_register $arbiter [list "drop_q\[$source\]"]]
+    set iterm [cone_patch_input_pin [$flop findITerm D]]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [priority_gate AO21x1 [list A1 $free A2 $lost B $old]]
+  }
+  puts "eco: $arbiter [expr {[llength $::cone_new] - $first}] cells"
+}
 
 # placement in the arbiters' regions
 # Cells outside a fence may not stand in it, so each new gate joins the group of the first
@@ -36,7 +421,10 @@ set spares [cone_patch_spares [expr {20 * $dbu}]]
 global_connect
 
 set added [llength $::cone_new]
-puts "eco: [llength [dict get $patch sinks]] changed pins, $added cells added, $::cone_reused old cone gates reused, $spares spares used, $swept cells removed"
+puts "eco: [llength $arbiters] host-lane arbiters, credits below $uplink_first_below, $added cells added, $spares spares used"
+foreach cell $::cone_new {
+  puts "  [$cell getName] [[$cell getMaster] getName] [lmap value [$cell getLocation] {expr {$value / double($dbu)}}]"
+}
 if {$added + $spares > 250} {
   error "the change adds or uses [expr {$added + $spares}] cells, over 250"
 }
