@@ -83,23 +83,28 @@ proc priority_word {net depth} {
     return [dict get $::priority_words $net]
   }
   set driver [priority_driver $net]
-  if {$depth == 0 || $driver eq "NULL" || ![priority_logic [$driver getInst]]} {
-    return {}
-  }
-  set inst [$driver getInst]
-  set values {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
-      continue
+  set word {}
+  if {$depth > 0 && $driver ne "NULL" && [priority_logic [$driver getInst]]} {
+    set inst [$driver getInst]
+    set values {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+        continue
+      }
+      set input [priority_word [$iterm getNet] [expr {$depth - 1}]]
+      if {$input eq ""} {
+        set values {}
+        break
+      }
+      lappend values [[$iterm getMTerm] getName] $input
     }
-    set word [priority_word [$iterm getNet] [expr {$depth - 1}]]
-    if {$word eq ""} {
-      return {}
+    if {[llength $values] > 0} {
+      set text [priority_function [[$inst getMaster] getName] [[$driver getMTerm] getName]]
+      set word [expr {[priority_evaluate $text $values] & $::priority_mask}]
     }
-    lappend values [[$iterm getMTerm] getName] $word
   }
-  set text [priority_function [[$inst getMaster] getName] [[$driver getMTerm] getName]]
-  set word [expr {[priority_evaluate $text $values] & $::priority_mask}]
+  # A net given up for depth is not found again by a shorter path, which costs a few built
+  # gates at worst.
   dict set ::priority_words $net $word
   return $word
 }
@@ -300,7 +305,7 @@ foreach arbiter $arbiters {
     set found {}
     set front [list [dict get $state request]]
     set seen [dict create]
-    for {set depth 0} {$depth < 4 && [llength $found] == 0} {incr depth} {
+    for {set depth 0} {$depth < 6 && [llength $found] == 0} {incr depth} {
       set next {}
       foreach net $front {
         foreach load [$net getITerms] {
@@ -312,7 +317,7 @@ foreach arbiter $arbiters {
           foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
               set output [$iterm getNet]
-              set word [priority_word $output 8]
+              set word [priority_word $output 12]
               if {$word eq $target} {
                 lappend found [list $output 1]
               } elseif {$word ne "" && $word == ($target ^ $::priority_mask)} {
