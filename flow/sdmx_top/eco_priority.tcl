@@ -167,7 +167,7 @@ proc priority_wide {cell nets} {
       lappend pins $name $net
     }
   }
-  priority_gate $cell[llength $nets]x[expr {[llength $nets] == 2 ? 2 : 1}] $pins
+  priority_gate $cell[llength $nets]x2 $pins
 }
 
 # OR of literals: inverted ones through NAND gates of up to three inputs
@@ -383,7 +383,7 @@ foreach arbiter $arbiters {
     set flop [priority_register $arbiter [list "grant_q\[$source\]"]]
     lappend grants [[$flop findITerm D] getNet]
   }
-  set lost [priority_gate AND2x2 [list A $uplink_first B [priority_wide OR $grants]]]
+  set granted [priority_wide OR $grants]
   foreach source $hairpins {
     set ::priority_clones [dict create]
     set state [dict get $states $source]
@@ -398,7 +398,7 @@ foreach arbiter $arbiters {
     set iterm [cone_patch_input_pin [$flop findITerm D]]
     set old [$iterm getNet]
     $iterm disconnect
-    $iterm connect [priority_gate AO21x1 [list A1 $free A2 $lost B $old]]
+    $iterm connect [priority_gate AO31x2 [list A1 $free A2 $uplink_first A3 $granted B $old]]
   }
   puts "eco: $arbiter [expr {[llength $::cone_new] - $first}] cells"
 }
