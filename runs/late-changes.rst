@@ -138,22 +138,106 @@ Change 1 on the top
 
 The comparison finds 140 changed pins in the four host-lane arbiters: bits of ``grant_q``,
 ``drop_q``, ``owner``, ``after_q``, ``hold_q`` and ``last_soon_q``, all behind the new select.
-Their cones hold 962 gates. The stage stops at the limit in its edit step, in 51 s at 1.3 GB
-(top-eco-priority-2, the committed scripts):
+Copying their cones (962 gates) needed 634 new cells (top-eco-priority-2) and 297 with old nets
+taken by name (top-eco-priority-1), over the limit of 250 in both.
 
-::
+The top's patch is therefore written where the RTL changed, in ``flow/sdmx_top/eco_priority.tcl``,
+and does not read the comparison's patch file. It takes registers by name and finds the other
+nets by tracing from them. Every arbiter that has a ``g_host.credit_in_q`` register gets the
+following logic:
 
-  eco: 215 old cone gates left without load
-  eco: 140 changed pins, 634 cells added, 215 old cone gates reused, 0 spares used, 0 cells removed
-  Error: eco_route_edit.tcl, 25 the change adds or uses 634 cells, over 250
+================ ================================================================================
+RTL signal       patch
+================ ================================================================================
+``credits_low``  inverted outputs of ``frame_credits[4]`` to ``[6]`` (the counter ``credits_q``)
+``uplink_first`` one AND gate of ``credits_low`` and the OR of ``eligible[0]`` to ``[3]``
+``contenders``   an OR2 of the inverted output of ``request_q[s]`` and ``uplink_first`` for each
+                 hairpin source (4 to 7), which takes every load of the flop but its scan path
+``hairpin_lost`` an AO31 in front of ``drop_q[s]``: ``eligible[s]`` without the mask,
+                 ``uplink_first`` and the OR of the inputs of ``grant_q[0]`` to ``[3]``
+================ ================================================================================
 
-top-eco-priority-1, which still took old nets by name, needed 297 new cells and stopped as well.
+Synthesis merged ``eligible`` into the select, so no single net carries it to the candidates.
+In ``u_out2``, ``request_q[7]`` reaches the select through an AND3 that feeds four other gates,
+and no net holds ``eligible[7]`` at all. The mask is put on the request flop instead, which is
+exact because ``request_q`` feeds nothing but ``eligible``. The decision is unchanged, since
+``uplink_first`` implies an eligible uplink source. The drop term needs ``eligible`` without the
+mask, so the gates between ``request_q[s]`` and the ``eligible[s]`` net are copied on the
+unmasked flop output. A grant in the cycle implies ``decide`` and ``has_credit``, and the grant
+flops' inputs already carry the synchronous reset, which the drop term needs as well.
 
-A copy of whole register cones cannot meet the limit at the top. The change needs a patch at
-the arbiter's ``eligible`` vector instead (the select's inputs masked while the lane's credits
-are below 16, and the hairpin sources' drop term), of about 15 gates an arbiter, which this
-comparison does not find. No route, equivalence or timing was run on the top, and the top's full
-sign-off was not run.
+``eligible[s]`` is searched up to six gates beyond ``request_q[s]``. Each net's truth table is
+computed from the Liberty functions over the source's six registers (``request_q``, ``drop_q``,
+``others_q``, ``last_soon_q``, ``drop_d1_q`` and ``drop_d2_q``), so a match is exact. A net that
+is not found is built from those registers with four gates. New gates are placed at the mean
+of the cells on their nets and legalized by the stage, and each joins the placement group of
+its neighbours. top-final-4 has no groups.
+
+``SDMX_ECO_DAMAGE=1`` makes the script use a threshold of 8 credits, to show that the
+equivalence check rejects a wrong patch.
+
+All runs below are the edit step alone (``eco_route_check.tcl`` to record the start, then
+``eco_route_edit.tcl``) on a copy of top-final-4, at three threads. Equivalence used
+``signoff run --only equiv`` with a copy of the change-1 configuration whose ``odb`` entry names
+the edit step's database.
+
+================================ ================== ================== ================== ==================
+figure                           top-eco-priority-2 top-eco-priority-3 top-eco-priority-4 top-eco-priority-5
+================================ ================== ================== ================== ==================
+cells added                      634, stopped       118                114                110
+``eligible`` nets found          --                 30 of 32           31 of 32           31 of 32
+nets to route                    --                 249                240                236
+largest legalization move        --                 --                 --                 1.6 um
+edit step                        51 s, 1.3 GB       1 min 30 s, 1.7 GB 1 min 11 s, 1.7 GB 1 min 4 s, 1.7 GB
+equivalence                      not run            pass               pass               pass
+================================ ================== ================== ================== ==================
+
+top-eco-priority-4 searches six gates deep (four in -3), which finds the ``eligible`` nets behind
+wire buffers. -5 folds the drop term into one AO31 and drives ``uplink_first`` with an x2 gate.
+
+================= ============================ ============== ================================== =======
+run               database                     netlist        result                             time
+================= ============================ ============== ================================== =======
+top-base-equiv-1  top-final-4                  base           pass, 6 of 6 items                 25 s
+top-c1-equiv-1    top-final-4                  change 1       fail, 188 of 3,944 registers       38 s
+top-c1-equiv-2    top-eco-priority-3           change 1       pass, 6 of 6 items                 28 s
+top-c1-equiv-3    top-eco-priority-4           change 1       pass, 6 of 6 items                 20 s
+top-c1-equiv-4    -4 with ``SDMX_ECO_DAMAGE``  change 1       fail, 172 of 3,944 registers       34 s
+top-c1-equiv-5    top-eco-priority-5           change 1       pass, 6 of 6 items, 1.1 GB         29 s
+top-c1-equiv-6    -5 with ``SDMX_ECO_DAMAGE``  change 1       fail, 172 of 3,944 registers       36 s
+================= ============================ ============== ================================== =======
+
+The damaged patch fails on ``after_q``, ``grant_q`` and the other select registers of the four
+arbiters. Equivalence compares with ``scan_en = 0``. The scan input of each of the 3,924 scan
+flops, traced back through buffers, comes from the same flop in the edited database as in
+top-final-4. The ``frozen`` check against top-final-4 found ports, pins, pin order, outline,
+clock tree and placement unchanged, and ``eco_cells`` at 114 (top-c1-frozen-1, on -4) and 110
+(top-c1-frozen-2, on -5) of at most 250, each in about 1 min 40 s at 2.6 GB. Its ``listed`` item
+fails in both, since ``frozen.except`` names ``eco_priority_*`` and added cells change none of
+the kept kinds.
+
+The patch costs setup. ``uplink_first`` stands in front of the select, and the uplink
+``eligible`` nets, the OR, the AND and the mask put about 600 ps between ``request_q`` and the
+select's first gate. Worst setup at the arbiters' D pins, at SS on placement estimates
+(``estimate_parasitics -placement`` with the clocked constraints, top-c1-sta-1 and -2):
+
+============== ========================================== ===========================================
+arbiter        top-final-4                                top-eco-priority-5
+============== ========================================== ===========================================
+``u_out0``     -35.2 ps (``g_host.credit_in_q``)          -284.9 ps (``drop_q[6]``)
+``u_out1``     +34.4 ps (``g_host.credit_in_q``)          -386.1 ps (``drop_q[5]``)
+``u_out2``     +65.2 ps (``g_host.credit_in_q``)          -312.5 ps (``drop_q[4]``)
+``u_out3``     -58.2 ps (``last_soon_q[6]``)              -58.2 ps (``last_soon_q[6]``)
+============== ========================================== ===========================================
+
+``drop_q`` had +241.6 ps or more in top-final-4. Hold through the new gates is met at FF
+(+26.9 ps). The patch does not meet 1 GHz as it stands. A faster ``uplink_first`` would need the
+uplink ``eligible`` terms built beside the credit flops, or the mask put behind the select's
+first level, which the synthesized structure does not offer in general.
+
+No route, route check, timing on extracted wires, scan shift test or sign-off was run on the
+patched top, and ``make rev-eco-change1`` was not run as a whole. The stage still runs
+``eco/cone_diff.py`` for the top, whose patch file the top's script no longer reads.
 
 Both revisions
 --------------
