@@ -274,8 +274,6 @@ if {[llength $arbiters] != 4} {
 
 set uplinks {0 1 2 3}
 set hairpins {4 5 6 7}
-set reused 0
-set built 0
 foreach arbiter $arbiters {
   set first [llength $::cone_new]
 
