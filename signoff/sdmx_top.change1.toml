@@ -124,8 +124,7 @@ built = "build/abstract/*.lef"
 [frozen]
 start = "$startdb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["eco_priority_*"]
-reason = "an ECO on the routed top: ports, pins, the clock tree, SRAMs and every placed cell stay, and the patch's gates (eco_priority_*) fill free sites"
+reason = "an ECO on the routed top: ports, pins, the clock tree, SRAMs and every placed cell stay; the patch only adds gates (eco_priority_*) on free sites, which no kept item counts"
 
 [[goal]]
 figure = "eco_cells"

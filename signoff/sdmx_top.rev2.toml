@@ -115,8 +115,7 @@ reason = "constant outputs of the slices (tag control bits of a frame from the u
 [frozen]
 start = "$startdb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["eco_priority_*"]
-reason = "an ECO on the routed top: ports, pins, the clock tree, SRAMs and every placed cell stay, and the patch's gates (eco_priority_*) fill free sites"
+reason = "an ECO on the routed top: ports, pins, the clock tree, SRAMs and every placed cell stay; the patch only adds gates (eco_priority_*) on free sites, which no kept item counts"
 
 [[goal]]
 figure = "eco_cells"

@@ -10,10 +10,14 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::en
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-puts "== global route"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# Each report gives the wall-clock time, so that the log shows what each repair took.
+proc grt_report {title} {
+  puts "== $title ([clock format [clock seconds] -format %H:%M:%S])"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+grt_report "global route"
 
 # repair on the global route's parasitics
 # The resizer routes the nets that it changes by itself, and after each repair the moved cells
@@ -41,24 +45,19 @@ if {$::env(SDMX_GRT_REPAIR)} {
   estimate_parasitics -global_routing
   repair_design -slew_margin 20 -cap_margin 20
   legalize_and_route
-  puts "== global route after design repair"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
+  grt_report "global route after design repair"
 
   repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 5
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -max_passes 5
   legalize_and_route
-  puts "== global route after repair"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
+  grt_report "global route after repair"
   report_check_types -max_slew -max_capacitance -violators
 }
 
 # Region P's branch is trimmed against the routed wire, after the repairs (region_p.tcl).
 source $::env(SDMX_BLOCK)/region_p.tcl
 region_p::balance
+grt_report "global route after region P's trim"
 
 write_guides $::env(RESULTS_DIR)/route.guide
 source $::env(SDMX_BLOCK)/route_restore.tcl

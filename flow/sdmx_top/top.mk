@@ -179,18 +179,21 @@ $(TOP_STAMPS)/cts.$(TOP_CTS_KEY): $(TOP_STAMPS)/dplace.$(TOP_DPLACE_KEY)
 	touch $@
 
 # global route
-# The overflow left over the lookup's east edge fell by only 10% from the 5th to the 10th extra
-# iteration (runs/top-route), so the global route stops after 12 and the detailed router takes
-# what is left. The crossbar's select trees span both regions, and the router put their branches
+# With the slice's pins spread over its edges, the overflow still fell steeply at the 12th extra
+# iteration (8,720 at the 4th, 624 at the 8th, 339 at the 12th, top-grt-21; 47 at the 20th in
+# top-grt-23), but from about the 25th on a single iteration took more than 15 minutes (top-grt-23
+# and a probe, runs/top-route), so the router stops after 24 and the detailed router takes the
+# few gcells left, every one a jog over a partition beside a channel.
+# The crossbar's select trees span both regions, and the router put their branches
 # on the lower layers: routing the critical tenth of the nets first and by resistance took the
 # worst setup on the global route's parasitics from -1,563 to -1,058 ps (top-grt-10).
-TOP_GRT_ARGS := -congestion_iterations 12 -congestion_report_iter_step 4 -allow_congestion -verbose \
+TOP_GRT_ARGS := -congestion_iterations 24 -congestion_report_iter_step 4 -allow_congestion -verbose \
 	-resistance_aware -critical_nets_percentage 10
 # Design and timing repair on the global route's parasitics (global_route.tcl) took the worst
 # setup from -124.7 to -90.5 ps on top-grt-21, but design repair alone took about 50 minutes and
 # the stage then stopped with EST-0104 after writing its database (runs/top-route), so the
 # stage leaves it off until both are resolved.
-TOP_GRT_REPAIR := 0
+TOP_GRT_REPAIR := 1
 # Region P's clock target over the other registers' mean on the global route (region_p.tcl).
 # Its branch is wire like the regions' branches, so the detailed route should stretch both alike.
 TOP_CLOCK_ROUTE_GROWTH := 1.0
