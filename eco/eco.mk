@@ -85,6 +85,11 @@ REV_ECO_LEVELS_change2 := sdmx_slice
 REV_ECO_LEVELS_rev2 := sdmx_slice sdmx_top
 REV_ECO_SCRIPT_sdmx_slice := flow/sdmx_slice/eco_tpid.tcl
 REV_ECO_SCRIPT_sdmx_top := flow/sdmx_top/eco_priority.tcl
+# The slice's first scratch route of change 2 kept 14 M2 shorts and end-of-line markers against
+# held wires over the new cells for all 64 of its iterations, so the slice's edits clear held
+# M2 wiring over changed cells too.
+REV_ECO_CLEAR_LAYERS_sdmx_slice := M1 M2
+REV_ECO_CLEAR_LAYERS_sdmx_top := M1
 REV_ECO_CLOCKED_sdmx_slice := flow/lib/clocked.sdc
 REV_ECO_CLOCKED_sdmx_top := flow/sdmx_top/clocked.sdc
 # register names of the units that each level's changes touch
@@ -105,6 +110,7 @@ rev_eco_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(ROUTE_DONT_USE)' SKIP_REPORT_METRICS=1 \
 	SDMX_CLOCKED_SDC=$(CURDIR)/$(REV_ECO_CLOCKED_$(2)) \
 	SDMX_ECO_PATCH=$(CURDIR)/build/rev/$(1)/$(2)/patch.txt \
+	SDMX_ECO_ROUTE_CLEAR_LAYERS='$(REV_ECO_CLEAR_LAYERS_$(2))' \
 	$(if $(filter sdmx_top,$(2)),PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/sdmx_top/final_prepare.tcl \
 		ADDITIONAL_GDS='$(REV_PARTITION_GDS_$(1)) $(REV_LOOKUP_GDS)')
 

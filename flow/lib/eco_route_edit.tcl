@@ -145,6 +145,17 @@ if {[dict size $route] == 0} {
   error "nothing to route"
 }
 
+# A net that the edits left without pins would keep its wire, and its SPEF entry would have no
+# connections, which the final report cannot read (STA-1670).
+set dead 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr dead
+  }
+}
+puts "nets left without pins and removed: $dead"
+
 set out [open $::env(RESULTS_DIR)/eco_route_nets.txt w]
 puts $out [join [lsort [dict keys $route]] \n]
 close $out
