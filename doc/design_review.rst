@@ -343,8 +343,10 @@ After RTL freeze
      - The slice spreads its north and south pins over the whole edge (4.2 wires a micron), and
        the top's grid gives back M7 over the lookup (F7). The top's ports stay at the x of the
        slice pins they serve.
-     - the congestion report and the router's M7 use of top-grt-17 (runs/top-route); the next
-       top global route on the rebuilt slice's views
+     - the congestion report and the router's M7 use of top-grt-17 (runs/top-route); on the
+       rebuilt slice's views and with 24 extra router iterations the overflow is 3 gcells
+       (top-grt-22 to top-grt-25), each a jog of a broadcast net over a partition beside the
+       channel west of the lookup
    * - F3
      - The regions were said to be at 79.5% with 14,146 buffers. The stage reports give 79.5% as
        the core's utilization with the partitions counted; the regions stand at 21.2% (A) and
@@ -379,8 +381,13 @@ After RTL freeze
        incremental route of the changed nets (``flow/sdmx_top/global_route.tcl``). On top-grt-21
        they took the worst setup from -124.7 to -90.5 ps and hold from -57.8 to -33.6 ps, but
        design repair took about 50 minutes and the stage stopped with EST-0104 after writing
-       its database, so ``TOP_GRT_REPAIR`` is 0 again. Open.
-     - top-grt-21 (runs/top-route)
+       its database. On the rebuilt slice's views (top-grt-24) the stage ended cleanly in 89
+       minutes: design repair took 71 for 1,008 buffers, because the resizer runs the global
+       router once for each repeater it adds, and hold repair 12 for 606. Hold went from -72.7
+       to +9.5 ps with no failing end, and 61 slews were left. The worst setup stayed at about
+       -194 ps: the worst paths are port wires that the global router put on M3 in the gcell
+       column beside a slice instead of M7 over it, which no repair moves. Open for setup.
+     - top-grt-21, top-grt-24 (runs/top-route)
    * - F6
      - The top's detailed route stopped after two iterations (25,999 violations in top-drt-6),
        so drc and lvs were judged on an unfinished route.

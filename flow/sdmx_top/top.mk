@@ -189,11 +189,11 @@ $(TOP_STAMPS)/cts.$(TOP_CTS_KEY): $(TOP_STAMPS)/dplace.$(TOP_DPLACE_KEY)
 # worst setup on the global route's parasitics from -1,563 to -1,058 ps (top-grt-10).
 TOP_GRT_ARGS := -congestion_iterations 24 -congestion_report_iter_step 4 -allow_congestion -verbose \
 	-resistance_aware -critical_nets_percentage 10
-# Design repair on the global route's parasitics runs the global router once for each repeater
-# it adds: 71 minutes for 1,008 buffers in top-grt-24, which left the worst setup 12 ps worse,
-# since the worst paths are port wires routed on M3 beside the slices (runs/top-route). Repair
-# stays off here.
-TOP_GRT_REPAIR := 0
+# Repair on the global route's parasitics takes about 90 minutes (top-grt-24): design repair runs
+# the global router once for each repeater it adds (1,008 in 71 minutes), and hold repair adds
+# about 600 buffers in 12. It mends the slews and hold (-81.4 -> +8.9 ps), but not the worst
+# setup, port wires that the router put on M3 beside the slices (runs/top-route).
+TOP_GRT_REPAIR := 1
 # Region P's clock target over the other registers' mean on the global route (region_p.tcl).
 # Its branch is wire like the regions' branches, so the detailed route should stretch both alike.
 TOP_CLOCK_ROUTE_GROWTH := 1.0
