@@ -133,6 +133,71 @@ design passed and equiv failed (slice-c2-signoff-3): ``cfg_rdata[0]``, ``tpid_hi
 ``u_n2h_buf`` differ, with 47 registers unpartnered as above. rtl, the scan shift and timing
 were not run on it, and its route was not run.
 
+Change 2 routed on the signed-off slice (slice-eco-tpid-8, -9)
+--------------------------------------------------------------
+
+``make rev-eco-change2`` then ran on the signed-off slice database (slice-signoff-11). The edit
+step made the same patch as slice-eco-tpid-7 (86 cells added, the spare configuration flop as
+the TPID_ALT register, five INVx1 spares, 20 old gates removed) and routed 181 nets.
+
+slice-eco-tpid-8 routed them, but its first scratch session kept 11 to 20 markers for all 64
+iterations (M2 shorts and end-of-line keep-outs against held wires over the new cells), the
+second session with 8 held nets released routed clean, and the stage then stopped in the final
+report:
+
+::
+
+  [WARNING RCX-0114] Net 48504 _48503_ does not start from an iterm or a bterm.
+  [ERROR STA-1670] .../6_final.spef line 2683659, syntax error
+
+The patch had left ``_48503_`` without a pin but with its wire, so its SPEF entry had no
+connections. The edit step now removes every net that the edits leave without a pin
+(``flow/lib/eco_route_edit.tcl``), and the slice's revision edits also route again the held nets
+with M2 wiring over a changed cell (``REV_ECO_CLEAR_LAYERS_sdmx_slice`` in ``eco/eco.mk``).
+
+slice-eco-tpid-9 routed 312 nets, 131 of them cleared over the new cells. The first session
+left 4 markers against one held net (52 minutes, 11.4 GB at three threads), and the second, with
+that net released, routed 313 nets clean in 24 minutes. The check found every other net's wiring
+unchanged (60,919 nets) and failed on the damaged copy, as it must:
+
+::
+
+  nets routed by the ECO: 313, removed by it: 24
+  nets held: 60919 unchanged, 0 changed, 0 missing
+  PASS  wires
+
+The whole sign-off run of the change-2 configuration on it (slice-c2-signoff-4) passed 25
+checks, among them equivalence to the revision's netlist and RTL (the 197 registers that failed
+on slice-eco-tpid-7's edited database pass here), the bench, gate-level simulation 24 of 24,
+lvs, drop and slack:
+
+================================= ==================== ====================
+figure (sign-off)                 slice-signoff-11     slice-c2-signoff-4
+================================= ==================== ====================
+setup WNS, SS                     +25.9 ps             +28.0 ps
+hold WNS, FF                      +6.9 ps              +8.7 ps
+cells added or moved (eco_cells)  --                   87 of 250
+verdict                           PASS, 29 checks      FAIL, 25 pass
+================================= ==================== ====================
+
+It failed on five checks:
+
+- frozen: the configuration's exception list named only the new register and the new gates.
+  The check counts the spare flop that becomes ``u_cfg.tpid_alt`` as removed from the clock
+  tree and the 20 swept gates as removed from placement, and finds no change under
+  ``eco_tpid_*``, since added cells are not counted. With the list corrected, frozen passes
+  (slice-c2-signoff-5).
+- routing and drc: 102 corner spacings in the route checker and 19 in the deck (M2.S.6,
+  M3.S.6), between the ECO's routes and held wires beside them. The scratch session reported no
+  marker: it sees the held wires as special wiring and does not check corner spacing against
+  them. The base slice's route ECO met one such corner and mended it in a second round.
+- electrical: 5 pins over the 0.32 ns slew limit, worst 0.3298 ns at ``u_upl_rx.in_keep[7]``'s
+  scan input, on the net of ``u_upl_rx.in_data[99]``'s QN, which the new compare now loads too.
+- record: runs/signoff.csv has no row for the revision yet.
+
+The first two need another route ECO round on the routed nets that the markers name, and the
+slew a buffer or a larger driver on the tapped flop's output. Neither was run.
+
 Change 1 on the top
 -------------------
 
@@ -213,8 +278,8 @@ flops, traced back through buffers, comes from the same flop in the edited datab
 top-final-4. The ``frozen`` check against top-final-4 found ports, pins, pin order, outline,
 clock tree and placement unchanged, and ``eco_cells`` at 114 (top-c1-frozen-1, on -4) and 110
 (top-c1-frozen-2, on -5) of at most 250, each in about 1 min 40 s at 2.6 GB. Its ``listed`` item
-fails in both, since ``frozen.except`` names ``eco_priority_*`` and added cells change none of
-the kept kinds.
+fails in both, since ``frozen.except`` named ``eco_priority_*`` and added cells change none of
+the kept kinds, so the change-1 and rev2 configurations no longer list it.
 
 The patch costs setup. ``uplink_first`` stands in front of the select, and the uplink
 ``eligible`` nets, the OR, the AND and the mask put about 600 ps between ``request_q`` and the
@@ -245,14 +310,13 @@ Both revisions
 ``make rev-eco-rev2`` runs the slice patch on the rev2 netlist, which for the slice equals
 change 2, and then the top patch, whose netlist equals change 1's, since the top synthesizes the
 partitions as black boxes. The two changes touch different levels, so either order gives the same
-databases. rev2 was not run, since change 1 stops at the limit.
+databases. rev2 was not run.
 
 Not run
 -------
 
-Setup at SS on the changed slice (design review F11), frozen, structure and every layout and
-timing check were not run, because no patched database was routed.
-The TPID compare's fan-out into the realignment select is not changed by the patch (``tpid_hit``
-drives it as before, and only its D cone is new), but its D cone now has one more level and is
-not timed here. The top's sign-off configurations for change 2 and rev2 name slice views of the
-patched slice (``build/rev/NAME/abstract``), which no stage writes yet.
+The change-2 slice's setup at SS, including the TPID compare's path into ``tpid_hit``, is
+checked by slice-c2-signoff-4 (+28.0 ps at SS over the whole slice; design review F11). The
+top was not patched or routed with either change: the new top database was still in its
+detailed route. The top's sign-off configurations for change 2 and rev2 name slice views of the
+patched slice (``build/rev/NAME/abstract``), which no stage writes yet, and rev2 was not run.
