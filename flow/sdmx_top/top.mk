@@ -5,7 +5,7 @@ TOP_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/base
 TOP_CPUS ?= 0-7
 
 .PHONY: abstract views top top-synth top-floorplan top-place top-dplace top-cts top-route top-droute top-final \
-	top-report top-clean
+	top-report top-clean top-congestion-picture
 
 # partition views
 # PARTITION_STAGE=clocked takes the views from the partitions after their clock trees, to start
@@ -245,6 +245,12 @@ $(TOP_STAMPS)/final.$(TOP_FINAL_KEY): $(TOP_STAMPS)/droute.$(TOP_DROUTE_KEY)
 	$(TOP_STAGE_REPORT) RUN_LOG_NAME_STEM=6_final_report SDMX_STAGE=6_final SDMX_STEPS="6_1_fill 6_report" \
 		SDMX_REPORT=$(TOP_BUILD)/final
 	touch $@
+
+# the global router's congestion map, drawn from the global route stage's database
+top-congestion-picture: $(TOP_STAMPS)/route.$(TOP_GRT_KEY)
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS_ROUTE) SDMX_GRT_ARGS='$(TOP_GRT_ARGS)' \
+		SDMX_PICTURE=$(CURDIR)/doc/images/sdmx_top_congestion_global_route.png \
+		run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/congestion_picture.tcl RUN_LOG_NAME_STEM=5_1_congestion_picture
 
 top-report:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report \

@@ -14,9 +14,10 @@ The block has four slice partitions (`sdmx_slice`), a lookup partition (`sdmx_lo
 
 The routed top of run top-final-4: four slices in a 2x2 array, the lookup partition in the centre
 column, and the crossbar's regions A and B below and above it. The routed slice (run slice-drt-1)
-and the top's congestion and clock nets are pictured in `doc/images/`.
+and the top's congestion and clock nets are pictured in `doc/images/`, with the global router's
+congestion map of the rebuilt top (top-grt-24) in `sdmx_top_congestion_global_route.png`.
 
-**Status: not signed off** (figures at commit fc77ccf; the [run table](runs/index.rst) gives each
+**Status: not signed off** (figures at commit a7b7cb9; the [run table](runs/index.rst) gives each
 run's commit). RTL freeze stands at 65f1a73; since then `FRAMES` takes its default from a define,
 so that the testbench can build the slice at either end of its range, with no change of logic.
 
@@ -27,19 +28,27 @@ so that the testbench can build the slice at either end of its range, with no ch
   (slice-eco-route-4). SIGNOFF PASS, 29 checks (slice-signoff-11): setup +25.9 ps at SS, hold
   +6.9 ps at FF, drop 1.0327% against 1.2%, gate-level simulation 24 of 24, drc, lvs and routing
   clean, in its 37,064.6 um2 outline.
-- Top: not routed again. Its flow changes were judged at global route: the clock root at the
-  channel junction west of the lookup with region P beside it (registers' mean 1,075 -> 622 ps
-  at SS, region P within 12 ps of the others, top-grt-20), the slice's spread pins and a new grid
-  (overflow 5,881 -> 306, top-grt-21; 0.653% and 0.550% of drop on top-final-4's layout in a
-  local run, top-power-2), and repair on the global route's parasitics (setup -124.7 -> -90.5 ps,
-  but 50 minutes and an EST-0104 stop, so it is left off). The last routed top is top-final-4,
-  SIGNOFF OPEN with 23 checks passing (top-signoff-13).
+- Top: built again from synthesis on the routed slice's views. The global route now leaves 3
+  gcells of overflow (339 before), after 24 extra router iterations; from about the 25th, one
+  iteration took more than 15 minutes (top-grt-22 to top-grt-24). Repair on the global route's
+  parasitics now runs and ends cleanly: 89 minutes, hold -72.7 -> +9.5 ps with no failing end, but
+  setup stays at -193.7 ps at SS (631 ends), on port wires that the global router puts on M3
+  beside the slices (top-grt-24, runs/top-route). Its detailed route (top-drt-8, no iteration cap)
+  fell from 24,618 markers after the first iteration to 304 after the 19th, mostly shorts at the
+  partitions' pins against their abstracts' edges, and had not finished when these figures were
+  taken. The last signed-off figures of the top are still top-final-4's, SIGNOFF OPEN with 23
+  checks passing (top-signoff-13).
 - The route ECO that the late changes need is a make stage (`make eco-route`): only the changed
   nets are routed, with every other net held (lookup-eco-7: 2 nets in 10 s; top-eco-3: 17 min).
 - Late changes: both are patches in `eco/` that pass their testbench runs on the changed RTL
-  (`make rev-bench`); the scripts that patch the routed databases exist, but no patched
-  database has been routed (runs/late-changes), and change 1 needs 634 cells as a whole cone
-  against 250.
+  (`make rev-bench`). Change 2 is routed on the signed-off slice by the route ECO stage (86 cells,
+  313 nets, slice-eco-tpid-9) and its configuration's sign-off passes 25 checks, equivalence,
+  bench, gate-level simulation and slack among them (setup +28.0 ps at SS, hold +8.7 ps at FF),
+  but is open on 102 corner spacings that the scratch router does not check against held wires, 5
+  slews up to 0.3298 ns, and its record row (slice-c2-signoff-4, -5). Change 1 is now a patch at
+  the arbiters of 110 cells (634 as whole cones), proved equivalent to the changed RTL's netlist
+  on top-final-4's database, where placement estimates put three host-lane arbiters 285 to 386 ps
+  short at SS; it is not routed, since the new top is not (runs/late-changes).
 - Hand-off views: `make handoff` writes each level's GDS, LEF, netlist, Liberty and SPEF at every
   corner and a standalone SDC a mode (handoff-1, on the previous databases).
 - `FRAMES` stays 16: line rate is not held at 12, and only 24 holds it behind the longest
@@ -54,12 +63,12 @@ SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps, slice +25.9 ps at sign-off; top -90.5 ps at global route with repair, -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-5, slice-signoff-11, top-grt-21, top-signoff-12, flat-4 | partitions met; top open |
-| hold at FF | slack >= 0 | lookup +1.5 ps, slice +6.9 ps at sign-off; top -110.6 ps at sign-off, -40.4 ps flat | lookup-signoff-5, slice-signoff-11, top-signoff-12, flat-4 | partitions met; top open |
-| routing | no DRC marker | lookup and slice clean at sign-off; top global route overflow 306 on the new pin plan and grid, 25,999 violations after two detailed-route iterations on the old one | lookup-signoff-5, slice-signoff-11, top-grt-21, top-drt-6 | partitions met; top open |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps, slice +25.9 ps at sign-off (change-2 slice +28.0 ps); top -193.7 ps at global route with repair, -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-4, top-grt-24, top-signoff-12, flat-4 | partitions met; top open |
+| hold at FF | slack >= 0 | lookup +1.5 ps, slice +6.9 ps at sign-off (change-2 slice +8.7 ps); top +9.5 ps at global route with repair, -110.6 ps at sign-off (top-final-4), -40.4 ps flat | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-4, top-grt-24, top-signoff-12, flat-4 | partitions met; top open |
+| routing | no DRC marker | lookup and slice clean at sign-off; change-2 slice 102 corner spacings; top global route overflow 3, detailed route unfinished at 304 markers after 19 iterations | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-4, top-grt-24, top-drt-8 | partitions met; top and change 2 open |
 | workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-4 | met on RTL |
 | line rate across `FRAMES` 12 to 24 | no frame lost in `test=limits` | 3 uplink frames lost at 12 (12 behind a 2,048-byte hairpin frame), none at 24; 16 holds hairpin frames up to 1,200 bytes | frames-range-1, frames-sweep | open at 12 |
-| die area | slice 37,070, lookup 34,410, top 240,000 um2 | slice 37,064.6 um2 at sign-off; lookup and top outlines unchanged (34,406.5 and 239,959 um2) | slice-signoff-11 | slice met; lookup and top not run since the goals came |
+| die area | slice 37,070, lookup 34,410, top 240,000 um2 | slice 37,064.6 um2, lookup 34,407 um2 at sign-off; top outline unchanged (239,959 um2), not run since the goals came | slice-signoff-11, lookup-goals-2 | slice and lookup met; top not run |
 | lookup round trip | at most 11 cycles | 8 cycles | lookup unit bench, RTL assertion | met on RTL |
 | crossbar transit | at most 6 cycles | 6 cycles, near and far | top unit bench, RTL assertions | met on RTL |
 | slice outline | 3:2 at 48% | 1.50 at 48.2% (232.9 x 155.5 um) at placement, 51.9% in the final database | slice-place-2, checks-final-2 | met at placement |
@@ -68,7 +77,7 @@ SRAMs' typical-only views are estimates.
 | routing layers | partitions M6, top M7 | partitions routed to M6 | slice-signoff-2, lookup-signoff-2 | partitions met |
 | SLVT share | at most 28% at each level | slice 6.9%, lookup 11.5%, top 7.0% in the final databases | checks-final-4 | met |
 | static IR | 1.2% a partition, 0.8% top | slice 1.0327%, lookup 0.756% at sign-off; top 1.3114% (VDD) and 1.3317% (VSS) at sign-off, 0.653% and 0.550% with the new grid on the same layout in a local run | slice-signoff-11, lookup-signoff-5, top-signoff-12, top-power-2 | partitions met; top open |
-| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,274, lookup 34,500 (routed), top 31,871 (routed) | slice-eco-route-4, lookup-drt-p8, top-final-4 | over the estimate |
+| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,274, lookup 34,500 (routed), top 33,721 (global route) | slice-eco-route-4, lookup-drt-p8, top-grt-24 | over the estimate |
 | coverage | 90% of lines and branches | slice 99.5 and 98.5%, lookup 99.5 and 99.4%, top 99.6 and 98.8% | coverage-1 | met |
 | mutants | 26 of 30, 14 of 20 in control | lookup 27 and 19, slice 26 and 16, top 26 and 19 | lookup-signoff-2, slice-signoff-2, mutants-4; passed again in lookup-signoff-3 and slice-signoff-3 | met |
 
@@ -107,6 +116,7 @@ KLayout.
 | `make abstract`, `make views` | the partitions' LEF and Liberty views, one corner a session, from the routed databases; `views` copies them to `views/` |
 | `make top-place`, `make top` | the top's synthesis, floorplan, power grid and placement; `top` goes on through clock tree, routes, fill and GDS |
 | `make signoff` | every level from synthesis to GDS with the partitions' ECO stages, `signoff run` at every level, the project's own checks, flat timing and the `FRAMES` range runs; runs outside CI |
+| `make top-congestion-picture` | the global router's congestion map of the top's global route stage, drawn again into `doc/images/` |
 | `make flat-timing` | setup and hold across the hierarchy in sta, from the sign-off runs' netlists and parasitics |
 | `make handoff HANDOFF_REVISION=base` | a revision's views of every level for the chip's owner in `build/handoff/<revision>/`: GDS, LEF, netlist, Liberty and SPEF at every corner, one standalone SDC a mode, each SDC read back in sta, and a manifest of what they were written from |
 | `make xcheck scan-check check-targets` | the project's own checks: four-state simulation after reset, scan shift through every chain of every level, SLVT, outline and channel targets |
@@ -116,19 +126,22 @@ A stage reruns when the content of its inputs changes; results go to `build/`.
 (commits afb3e8b, 79cd2a0 and 8a63f01 on seven cores, 90b320e on seven cores beside a detailed
 route, bcad2c1 in 19 minutes on fourteen cores, 5f9f462 in 20 minutes on fourteen cores
 beside the top's scan check and a clock-tree stage, e603dc9 in 24 minutes beside a detailed
-route, and 45e905a in 21 minutes beside a slice sign-off run).
+route, 45e905a in 21 minutes beside a slice sign-off run, and 78d7cb4 in 23 minutes beside the top's
+detailed route and a route ECO).
 
 ## Open
 
 Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 
-- Top: the next run takes the rebuilt slice's views through the new clock root, grid and pin
-  plan to a detailed route without an iteration cap (the last one stopped after two with 25,999
-  violations, top-drt-6). The global route leaves 306 overflow at the east edges of slices 0
-  and 2, where their pins sit in gcells over the slice; moving the global router's grid origin
-  did not change its gcells (probe-origin). Repair on the global route's parasitics needs to
-  finish faster than 50 minutes and without EST-0104 (design review F5). Sign-off figures are
-  still top-signoff-13's: setup -308.4 ps at SS, hold -110.6 ps at FF, port skew, 2,541 slews,
+- Top: the detailed route of top-grt-24 is to be run to its end once the pin access at the
+  partitions' edges is understood (304 markers after 19 iterations, 86 of them at slice 3's north
+  and west edges; runs/top-route), then final, a whole sign-off and the pictures. The global route
+  leaves 3 gcells of overflow, each an M6 jog of a broadcast net over a partition beside the
+  channel west of the lookup (top-grt-24). Setup at SS misses by about 194 ps on the global
+  route's parasitics, on uplink and host port wires across a slice that the global router puts on
+  M3 in the gcell column beside the slice instead of M7 over it; repair on the global route's
+  parasitics does not move them (design review F5). The top's sign-off figures are still top-
+  signoff-13's (top-final-4): setup -308.4 ps at SS, hold -110.6 ps at FF, port skew, 2,541 slews,
   drc, lvs, drop.
 - Flat timing (flat-4) parts from the top's own sign-off where a routed net brings a slew far
   over the limit to a partition pin, since the partitions' views give scalar setup and hold
@@ -136,13 +149,18 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 - Slice: signed off, but its route ECO script names the nets of this layout. The clock step's
   setup repair moved a load from one net to another without a message (runs/slice-rebuild); the
   flow has no guard against it, and only sign-off's equivalence check found it.
-- Late changes: no patched database is routed; change 1 needs a patch at the arbiter's inputs to
-  stay within 250 cells; both revisions' sign-off runs and hand-off views are still to come.
+- Late changes: change 2's slice needs a route ECO round for the 102 corner spacings and a
+  stronger driver for the tapped `u_upl_rx.in_data[99]`, then a whole run with `--record`.
+  Change 1 is proved at the edit step only; on placement estimates it costs the host-lane
+  arbiters up to 386 ps of setup. Neither change is on a routed top yet; the top's change-2
+  and rev2 configurations need the patched slice's views, which no make rule writes yet; no
+  revision's hand-off views were written. Release 1.0 is not declared: `make signoff` does not
+  yet build the revisions, and no clean-clone run of it was made.
 - `FRAMES`: line rate is not held at 12 (the `frames_range` row), and at 16 a 2,048-byte hairpin
   frame costs 8 uplink frames behind it.
 - The partitions' utilization in their final databases is about 51% against the 48% outline
   target (`make check-targets CHECK_STAGE=final`); it is met at placement.
 - The slice holds about 60,000 cells against the plan's estimate of 19,000.
-- Memory binds this machine: the partitions' detailed routes take 19 to 26 GB, the top's 25 GB
+- Memory binds this machine: the partitions' detailed routes take 19 to 26 GB, the top's 26 GB
   at eight threads, and a whole top sign-off run 43.4 GB in one process, which needed a 20 GB
   swap file beside it (not part of the repository).
