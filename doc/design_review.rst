@@ -393,8 +393,9 @@ After RTL freeze
        so drc and lvs were judged on an unfinished route.
      - serious
      - The iteration cap is gone; the detailed route is to start only on a global route
-       without overflow.
-     - the next top detailed route
+       without overflow (3 gcells were left, top-grt-24).
+     - top-drt-8, uncapped: 304 markers after 19 iterations, mostly shorts at the partitions'
+       pins, and unfinished (runs/top-route); drc and lvs not yet judged on a finished route
    * - F7
      - M8 and M9 carry only power yet stood at 10.8 and 21.6 um, while M7, the only layer that
        crosses a partition, gave 26.7% of its tracks over the lookup to straps at 5.4 um. The
