@@ -126,8 +126,8 @@ A stage reruns when the content of its inputs changes; results go to `build/`.
 (commits afb3e8b, 79cd2a0 and 8a63f01 on seven cores, 90b320e on seven cores beside a detailed
 route, bcad2c1 in 19 minutes on fourteen cores, 5f9f462 in 20 minutes on fourteen cores
 beside the top's scan check and a clock-tree stage, e603dc9 in 24 minutes beside a detailed
-route, 45e905a in 21 minutes beside a slice sign-off run, and 78d7cb4 in 23 minutes beside the top's
-detailed route and a route ECO).
+route, 45e905a in 21 minutes beside a slice sign-off run, 78d7cb4 in 23 minutes beside the top's
+detailed route and a route ECO, and 16da8eb in 20 minutes beside the same detailed route).
 
 ## Open
 
