@@ -1,0 +1,109 @@
+"""Draw a partition view's metal obstructions back to the partition's own metal.
+
+OpenROAD's write_abstract_lef -bloat_occupied_layers gives every layer one obstruction, the
+bounding box of all the partition's shapes on all layers, pins included. It therefore reaches
+the partition's edge on every metal wherever one layer has a pin there, although the partition's
+own wiring on the other layers stops short of it: on the slice's pin edge, M6 starts 64 nm in.
+A top track that lies a few nanometres outside the edge then overlaps the obstruction, and the
+top's detailed router reported such tracks and the vias onto the pins below them as shorts.
+
+This rewrites each metal layer's obstruction in a view's LEF as the bounding box of that layer's
+drawn shapes (datatype 0) in the partition's routed GDS, kept inside the original obstruction.
+Pins are left as they are. The other layers' obstructions are kept.
+
+usage: abstract_obs.py LEF GDS   (the LEF is rewritten in place)
+"""
+
+import re
+import sys
+
+import klayout.db as kdb
+
+# GDS layer numbers of the kit's routing metals (drawing datatype 0).
+METAL_LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, "M8": 80, "M9": 90}
+
+
+def fail(message):
+    sys.exit(f"abstract_obs: {message}")
+
+
+def layer_boxes(gds_path, cell_name):
+    layout = kdb.Layout()
+    layout.read(gds_path)
+    cell = layout.cell(cell_name)
+    if cell is None:
+        fail(f"{gds_path} has no cell {cell_name}")
+    boxes = {}
+    for name, number in METAL_LAYERS.items():
+        index = layout.find_layer(number, 0)
+        if index is None:
+            continue
+        box = cell.dbbox_per_layer(index)
+        if not box.empty():
+            boxes[name] = (box.left, box.bottom, box.right, box.top)
+    if not boxes:
+        fail(f"no metal shapes in {cell_name} of {gds_path}")
+    return boxes
+
+
+def main():
+    if len(sys.argv) != 3:
+        fail("usage: abstract_obs.py LEF GDS")
+    lef_path, gds_path = sys.argv[1:]
+    lines = open(lef_path).read().split("\n")
+    macro = None
+    for line in lines:
+        match = re.match(r"^MACRO (\S+)", line)
+        if match:
+            if macro is not None:
+                fail(f"{lef_path} holds more than one macro")
+            macro = match.group(1)
+    if macro is None:
+        fail(f"{lef_path} holds no macro")
+    boxes = layer_boxes(gds_path, macro)
+
+    out = []
+    in_obs = False
+    layer = None
+    changed = {}
+    for line in lines:
+        stripped = line.strip()
+        if stripped == "OBS":
+            in_obs = True
+        elif in_obs and stripped == "END":
+            in_obs = False
+        elif in_obs and stripped.startswith("LAYER "):
+            layer = stripped.split()[1]
+        elif in_obs and stripped.startswith("RECT ") and layer in METAL_LAYERS:
+            fields = stripped.rstrip(";").split()
+            if len(fields) != 5:
+                fail(f"unparsed obstruction line: {line}")
+            x0, y0, x1, y1 = (float(v) for v in fields[1:])
+            if layer in changed:
+                fail(f"more than one obstruction on {layer}; only the bloated form is rewritten")
+            if layer not in boxes:
+                fail(f"{layer} is obstructed in the view but has no drawn shape in the GDS")
+            bx0, by0, bx1, by1 = boxes[layer]
+            new = (max(x0, bx0), max(y0, by0), min(x1, bx1), min(y1, by1))
+            if new[0] >= new[2] or new[1] >= new[3]:
+                fail(f"{layer}: the GDS's shapes {boxes[layer]} lie outside the obstruction {(x0, y0, x1, y1)}")
+            # Every drawn shape must stay covered: the GDS box must lie inside the new one.
+            if bx0 < new[0] - 1e-6 or by0 < new[1] - 1e-6 or bx1 > new[2] + 1e-6 or by1 > new[3] + 1e-6:
+                fail(f"{layer}: drawn shapes {boxes[layer]} reach outside the view's obstruction {(x0, y0, x1, y1)}")
+            indent = line[: len(line) - len(line.lstrip())]
+            line = indent + "RECT  %s %s %s %s ;" % tuple(f"{v:.4f}".rstrip("0").rstrip(".") for v in new)
+            changed[layer] = (x0, y0, x1, y1, new)
+        out.append(line)
+    if in_obs:
+        fail("unterminated OBS section")
+    missing = [name for name in boxes if name not in changed and name in ("M1", "M2", "M3", "M4", "M5", "M6")]
+    if not changed or missing:
+        fail(f"no obstruction rewritten for {missing or 'any metal'}")
+    open(lef_path, "w").write("\n".join(out))
+    for name, (x0, y0, x1, y1, new) in changed.items():
+        print(f"{macro} {name}: obstruction drawn in by W {new[0] - x0:.3f} S {new[1] - y0:.3f} "
+              f"E {x1 - new[2]:.3f} N {y1 - new[3]:.3f} um")
+
+
+if __name__ == "__main__":
+    main()
