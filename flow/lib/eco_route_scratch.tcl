@@ -131,6 +131,19 @@ if {[file exists $report]} {
   close $in
 }
 puts "router markers: $markers, held nets among them: [llength $offenders]"
+
+# The router checks no corner spacing against held wiring (eco_route_corner_pairs), so the held
+# nets that face a routed net corner to corner are released for the next round as well.
+set corners [eco_route_corner_pairs $block $route_nets $::env(TECH_LEF)]
+foreach pair $corners {
+  lassign $pair held routed layer x y
+  puts [format "corner spacing %s: held %s and routed %s at %.3f %.3f um" $layer $held $routed $x $y]
+  if {$held ni $offenders} {
+    lappend offenders $held
+  }
+}
+incr markers [llength $corners]
+puts "corner spacings against held nets: [llength $corners]"
 if {[llength $offenders] > 0} {
   set out [open $::env(RESULTS_DIR)/eco_route_release.txt w]
   puts $out [join $offenders \n]

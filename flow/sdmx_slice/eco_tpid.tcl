@@ -107,3 +107,20 @@ foreach cell $::cone_new {
 if {$added + $spares > 250} {
   error "the change adds or uses [expr {$added + $spares}] cells, over 250"
 }
+
+# slew at a tapped flop
+# The TPID 0x9100 compare loads u_upl_rx.in_data[99]'s QN, a net that also runs about 74 um to
+# the scan input of u_upl_rx.in_keep[7]: 0.3298 ns of slew there at SS against 0.32 ns
+# (slice-c2-signoff-4, electrical). The flop takes the SL flavour of its cell, which has the same
+# footprint, so that nothing moves and no wire is routed again.
+set tapped NULL
+foreach inst [$block getInsts] {
+  if {[$inst getName] eq {u_upl_rx.in_data\[99\]$_DFF_P_}} {
+    set tapped $inst
+  }
+}
+if {$tapped eq "NULL" || [[$tapped getMaster] getName] ne "SDFHx1_ASAP7_75t_L"} {
+  error "u_upl_rx.in_data\[99\] is not the SDFHx1_ASAP7_75t_L flop that the slew was read on"
+}
+$tapped swapMaster [[ord::get_db] findMaster SDFHx1_ASAP7_75t_SL]
+puts "eco: [$tapped getName] is now [[$tapped getMaster] getName]"
