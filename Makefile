@@ -315,7 +315,7 @@ check-floorplan:
 	grep -q "^FAIL  macro_orientation" $(BUILD)/check_damaged.log
 	grep -q "^FAIL  pin_sides" $(BUILD)/check_damaged.log
 
-# whole build and sign-off of every level, outside CI
+# whole build and sign-off of every level of both revisions, outside CI
 # Every step runs, and the target fails if any did.
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff
@@ -329,6 +329,7 @@ signoff:
 	for level in sdmx_slice sdmx_lookup sdmx_top; do \
 		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
+	$(MAKE) rev-signoff || status=1; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) frames-range || status=1; \

@@ -16,12 +16,13 @@ VIEW_CORNERS := slow typical fast
 VIEW_FILES := $(foreach block,sdmx_slice sdmx_lookup,$(VIEWS)/$(block).lef \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(block)_$(corner).lib))
 
+# arguments: partition, views folder (the base views when empty)
 view = taskset -c $(TOP_CPUS) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	SDMX_ROOT=$(CURDIR) \
-	SDMX_VIEWS=$(VIEWS) \
+	SDMX_VIEWS=$(or $(2),$(VIEWS)) \
 	SDMX_VIEW_STAGE=$(PARTITION_STAGE) \
-	WORK_HOME=$(VIEWS)/work/$(1) \
+	WORK_HOME=$(or $(2),$(VIEWS))/work/$(1) \
 	NUM_CORES=$(THREADS) \
 	run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl
 
