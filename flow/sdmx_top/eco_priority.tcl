@@ -210,40 +210,53 @@ proc priority_eligible_build {state} {
   }
 }
 
-# copy of the gates between one net and another, with the first net replaced
-proc priority_clone {net from to} {
-  if {$net eq $from} {
-    return $to
+# registers whose D input a net reaches through logic
+proc priority_reach {net depth} {
+  if {[dict exists $::priority_reached $net]} {
+    return [dict get $::priority_reached $net]
   }
-  if {[dict exists $::priority_clones $net]} {
-    return [dict get $::priority_clones $net]
-  }
-  set driver [priority_driver $net]
-  set result $net
-  if {$driver ne "NULL" && [priority_logic [$driver getInst]]} {
-    set inst [$driver getInst]
-    set pins {}
-    set changed 0
-    foreach iterm [$inst getITerms] {
-      set input [$iterm getNet]
-      if {![$iterm isInputSignal] || $input eq "NULL" || [$input isSpecial]} {
+  set found [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        dict set found [$inst getName] 1
+      }
+    } elseif {[priority_logic $inst]} {
+      if {$depth == 0} {
+        dict set found "beyond the search" 1
         continue
       }
-      set copy [priority_clone $input $from $to]
-      if {$copy ne $input} {
-        set changed 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set found [dict merge $found [priority_reach [$output getNet] [expr {$depth - 1}]]]
+        }
       }
-      lappend pins [[$iterm getMTerm] getName] $copy
-    }
-    if {$changed} {
-      if {[[$driver getMTerm] getName] ne "Y"} {
-        error "cannot copy [$inst getName]: output [[$driver getMTerm] getName]"
-      }
-      set result [priority_gate [[$inst getMaster] getName] $pins]
     }
   }
-  dict set ::priority_clones $net $result
-  return $result
+  dict set ::priority_reached $net $found
+  return $found
+}
+
+# hold: the load reaches the register alone, select: not the register, both: the register and others
+proc priority_holding {iterm flop} {
+  set ::priority_reached [dict create]
+  set reached [dict create]
+  foreach output [[$iterm getInst] getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      set reached [dict merge $reached [priority_reach [$output getNet] 16]]
+    }
+  }
+  if {![dict exists $reached [$flop getName]]} {
+    return select
+  }
+  if {[dict size $reached] == 1} {
+    return hold
+  }
+  return both
 }
 
 # truth tables of six leaves
@@ -338,6 +351,8 @@ foreach arbiter $arbiters {
   }
 
   # uplink_first
+  # The credit compare and the uplink OR are kept apart, in the polarity that the eligible nets
+  # give, so that each mask below is a single gate.
   set literals {}
   foreach source $uplinks {
     if {![dict exists $eligible $source]} {
@@ -349,48 +364,112 @@ foreach arbiter $arbiters {
   for {set bit $threshold_bit} {$bit < 7} {incr bit} {
     lappend low [priority_state $arbiter [list "frame_credits\[$bit\]" "g_host.credits_q\[$bit\]"]]
   }
-  set uplink_first [priority_wide AND [concat $low [list [priority_or $literals]]]]
-
-  # contenders
-  # Hairpin requests are masked at the register, so that every path into the select sees the
-  # mask, however synthesis merged eligible into it. The arbiter's decision is unchanged, since
-  # uplink_first implies an eligible uplink source.
-  set masked [dict create]
-  foreach source $hairpins {
-    set request [dict get $states $source request]
-    set loads {}
-    foreach iterm [$request getITerms] {
-      if {![$iterm isOutputSignal] && ![priority_scan_only $iterm]} {
-        lappend loads $iterm
+  set negative {}
+  set positive {}
+  foreach literal $literals {
+    lassign $literal net sense
+    if {$sense} {
+      lappend positive $net
+    } else {
+      lappend negative $net
+    }
+  }
+  if {[llength $negative] == 0} {
+    set waiting_sense 1
+    set uplink_waiting [priority_wide OR $positive]
+    set credits_low [priority_wide AND $low]
+    set uplink_first [priority_gate AND2x2 [list A $credits_low B $uplink_waiting]]
+  } else {
+    set waiting_sense 0
+    while {[llength $positive] > 0} {
+      set group [lrange $positive 0 2]
+      set positive [lrange $positive 3 end]
+      if {[llength $group] == 1} {
+        lappend negative [priority_gate INVx1 [list A [lindex $group 0]]]
+      } else {
+        lappend negative [priority_gate NOR[llength $group]x1 [concat {*}[lmap net $group name [lrange {A B C} 0 [llength $group]-1] {list $name $net}]]]
       }
     }
-    set mask [priority_gate OR2x2 [list A $request B $uplink_first]]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $mask
+    set uplink_waiting [priority_wide AND $negative]
+    set credits_high [priority_or [lmap net $low {list $net 0}]]
+    set uplink_first [priority_gate NOR2x1 [list A $credits_high B $uplink_waiting]]
+  }
+
+  # contenders
+  # The hairpin bits of after_q are masked in place of the hairpin requests. With an eligible
+  # uplink source and no uplink candidate, the select then falls back to every eligible source,
+  # of which an uplink source has the lowest index, so the pick is that of the masked requests.
+  # The mask meets the select beside the eligible terms instead of ahead of them.
+  # Gates that reach no register but the flop itself hold its value and keep the flop. An
+  # inverter or buffer that also serves the select is split in two.
+  foreach source $hairpins {
+    set flop [priority_register $arbiter [list "after_q\[$source\]"]]
+    set state [priority_state $arbiter [list "after_q\[$source\]"]]
+    set masked {}
+    set value ""
+    foreach iterm [$state getITerms] {
+      if {[$iterm isOutputSignal] || [priority_scan_only $iterm]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set kind [priority_holding $iterm $flop]
+      if {$kind ne "select" && [regexp {^INV} [[$inst getMaster] getName]]} {
+        set value [[$inst findITerm Y] getNet]
+      }
+      if {$kind eq "select"} {
+        lappend masked $iterm 0
+      } elseif {$kind eq "both"} {
+        if {![regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]} {
+          error "[$inst getName] holds after_q\[$source\] of $arbiter and serves the select"
+        }
+        set inverted [regexp {^INV} [[$inst getMaster] getName]]
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+          if {![$load isOutputSignal] && ![priority_scan_only $load]
+              && [priority_holding $load $flop] ne "hold"} {
+            lappend masked $load $inverted
+          }
+        }
+      }
     }
-    dict set masked $source $mask
+    if {[llength $masked] == 0} {
+      error "after_q\[$source\] of $arbiter reaches no select"
+    }
+    if {!$waiting_sense && $value eq ""} {
+      set value [priority_gate INVx1 [list A $state]]
+    }
+    set nets [dict create]
+    foreach {iterm inverted} $masked {
+      if {![dict exists $nets $inverted]} {
+        if {$waiting_sense} {
+          set cell [expr {$inverted ? "AOI21x1" : "AO21x2"}]
+          set pins [list A1 $credits_low A2 $uplink_waiting B $state]
+        } else {
+          set cell [expr {$inverted ? "OA21x2" : "OAI21x1"}]
+          set pins [list A1 $credits_high A2 $uplink_waiting B $value]
+        }
+        dict set nets $inverted [priority_gate $cell $pins]
+      }
+      $iterm disconnect
+      $iterm connect [dict get $nets $inverted]
+    }
   }
 
   # hairpin_lost
-  # The drop needs eligible without the mask, so the gates between the request flop and the
-  # eligible net are copied on the unmasked request. A grant of the cycle implies decide and
-  # has_credit, and the grant flops' inputs carry the reset as well.
+  # A grant of the cycle implies decide and has_credit, and the grant flops' inputs carry the
+  # reset as well.
   set grants {}
   foreach source $uplinks {
     set flop [priority_register $arbiter [list "grant_q\[$source\]"]]
     lappend grants [[$flop findITerm D] getNet]
   }
-  set granted [priority_wide OR $grants]
+  set granted [priority_gate NAND2x2 [list \
+    A [priority_gate NOR2x1 [list A [lindex $grants 0] B [lindex $grants 1]]] \
+    B [priority_gate NOR2x1 [list A [lindex $grants 2] B [lindex $grants 3]]]]]
   foreach source $hairpins {
-    set ::priority_clones [dict create]
-    set state [dict get $states $source]
     if {[dict exists $eligible $source]} {
-      lassign [dict get $eligible $source] net sense
-      set copy [priority_clone $net [dict get $masked $source] [dict get $state request]]
-      set free [priority_positive [list $copy $sense]]
+      set free [priority_positive [dict get $eligible $source]]
     } else {
-      set free [priority_eligible_build $state]
+      set free [priority_eligible_build [dict get $states $source]]
     }
     set flop [priority_register $arbiter [list "drop_q\[$source\]"]]
     set iterm [cone_patch_input_pin [$flop findITerm D]]
