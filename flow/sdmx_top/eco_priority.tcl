@@ -259,6 +259,174 @@ proc priority_holding {iterm flop} {
   return both
 }
 
+# random simulation over many vectors at once, for nets of more leaves than a truth table takes
+proc priority_random {ones} {
+  set word 0
+  for {set bit 0} {$bit < $::priority_vectors} {incr bit} {
+    if {rand() < $ones} {
+      set word [expr {$word | (1 << $bit)}]
+    }
+  }
+  return $word
+}
+
+proc priority_sim {net} {
+  if {[dict exists $::priority_sim $net]} {
+    return [dict get $::priority_sim $net]
+  }
+  set driver [priority_driver $net]
+  set inside 0
+  if {$driver ne "NULL" && [regexp {^TIEHI} [[[$driver getInst] getMaster] getName]]} {
+    set word $::priority_all
+  } elseif {$driver ne "NULL" && [regexp {^TIELO} [[[$driver getInst] getMaster] getName]]} {
+    set word 0
+  } elseif {$driver ne "NULL" && [priority_logic [$driver getInst]]} {
+    set inst [$driver getInst]
+    set values {}
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if {![$iterm isInputSignal] || $input eq "NULL" || [$input isSpecial]} {
+        continue
+      }
+      lappend values [[$iterm getMTerm] getName] [lindex [priority_sim $input] 0]
+      set inside [expr {$inside | [lindex [priority_sim $input] 1]}]
+    }
+    set text [priority_function [[$inst getMaster] getName] [[$driver getMTerm] getName]]
+    set word [expr {[priority_evaluate $text $values] & $::priority_all}]
+  } elseif {[dict exists $::priority_bias $net]} {
+    set word [priority_random [dict get $::priority_bias $net]]
+    set inside 1
+  } else {
+    set word [priority_random 0.5]
+  }
+  dict set ::priority_sim $net [list $word $inside]
+  return [list $word $inside]
+}
+
+# nets within a number of gates ahead of the given nets, nearest first
+proc priority_fanin {nets depth} {
+  set found {}
+  set seen [dict create]
+  set front $nets
+  for {set level 0} {$level <= $depth && [llength $front] > 0} {incr level} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      lappend found $net
+      set driver [priority_driver $net]
+      if {$driver eq "NULL" || ![priority_logic [$driver getInst]]} {
+        continue
+      }
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+# decide & has_credit and the reset of an arbiter
+# The arbiter's registers are simulated over random vectors, each register biased to its usual
+# state. uplink_first implies an eligible source, so only the vectors where it holds are
+# compared. The reset is the first net ahead of a drop flop that depends on no register of the
+# arbiter. Returns the literal of decide & has_credit and the reset net, or two empty items.
+proc priority_granting {arbiter uplinks hairpins threshold_bit} {
+  set ::priority_sim [dict create]
+  set ::priority_bias [dict create]
+  dict for {name inst} $::priority_registers {
+    if {[string first "$arbiter." $name] == 0} {
+      dict set ::priority_bias [[$inst findITerm QN] getNet] 0.5
+    }
+  }
+  set register [dict create]
+  foreach {key names count ones} {
+    owner {owner owner_q} 8 0.12 accept {accept_q} 8 0.5 last_soon {last_soon_q} 8 0.3
+    grant {grant_q} 8 0.12 others {others_q} 8 0.3 wait {wait_q} 3 0.5
+    credits {frame_credits g_host.credits_q} 7 0.2 request {request_q} 8 0.6 drop {drop_q} 8 0.15
+    drop_d1 {g_host.drop_d1_q} 8 0.15 drop_d2 {g_host.drop_d2_q} 8 0.15
+    owned {owned_q} 1 0.5 credit_in {g_host.credit_in_q} 1 0.3
+  } {
+    for {set bit 0} {$bit < $count} {incr bit} {
+      if {$count == 1} {
+        set net [priority_state $arbiter $names]
+      } else {
+        set net [priority_state $arbiter [lmap name $names {string cat $name "\[$bit\]"}]]
+      }
+      dict set ::priority_bias $net [expr {1.0 - $ones}]
+      dict set register $key $bit [expr {[lindex [priority_sim $net] 0] ^ $::priority_all}]
+    }
+  }
+
+  # the RTL's terms
+  set any_owner 0
+  set accepted 0
+  set owner_last 0
+  set withdraw 0
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set owner [dict get $register owner $bit]
+    set any_owner [expr {$any_owner | $owner}]
+    set accepted [expr {$accepted | ([dict get $register accept $bit] & $owner)}]
+    set owner_last [expr {$owner_last | ([dict get $register last_soon $bit] & $owner)}]
+    set withdraw [expr {$withdraw | ([dict get $register grant $bit] & [dict get $register others $bit])}]
+  }
+  set credits 0
+  set low $::priority_all
+  for {set bit 0} {$bit < 7} {incr bit} {
+    set credits [expr {$credits | [dict get $register credits $bit]}]
+    if {$bit >= $threshold_bit} {
+      set low [expr {$low & ~[dict get $register credits $bit]}]
+    }
+  }
+  set waiting 0
+  foreach source $uplinks {
+    set others [dict get $register others $source]
+    set clear [expr {($others & [dict get $register last_soon $source]) | (~$others & ~[dict get $register drop $source])}]
+    set waiting [expr {$waiting | ([dict get $register request $source] & ~[dict get $register drop_d1 $source]
+      & ~[dict get $register drop_d2 $source] & $clear)}]
+  }
+  set care [expr {$low & $waiting & $::priority_all}]
+  set wait [dict get $register wait 2]
+  set returned [expr {($wait & ~$accepted) | $withdraw}]
+  set released [expr {$returned | (([dict get $register owned 0] | $wait) & $owner_last)}]
+  set has_credit [expr {$credits | [dict get $register credit_in 0] | $returned}]
+  set target [expr {(~$any_owner | $released) & $has_credit & $care}]
+
+  set grants {}
+  foreach source [concat $uplinks $hairpins] {
+    set flop [priority_register $arbiter [list "grant_q\[$source\]"]]
+    lappend grants [[$flop findITerm D] getNet]
+  }
+  set granting {}
+  foreach net [priority_fanin $grants 8] {
+    set word [lindex [priority_sim $net] 0]
+    if {($word & $care) == $target} {
+      set granting [list $net 1]
+      break
+    }
+    if {(~$word & $care) == $target} {
+      set granting [list $net 0]
+      break
+    }
+  }
+  if {[llength $granting] == 0} {
+    return {{} {}}
+  }
+  set flop [priority_register $arbiter [list "drop_q\[[lindex $hairpins 0]\]"]]
+  foreach net [priority_fanin [list [[cone_patch_input_pin [$flop findITerm D]] getNet]] 6] {
+    lassign [priority_sim $net] word inside
+    if {!$inside && $word != 0 && $word != $::priority_all} {
+      return [list $granting $net]
+    }
+  }
+  return {{} {}}
+}
+
 # truth tables of six leaves
 set ::priority_mask [expr {(1 << 64) - 1}]
 set columns {}
@@ -272,6 +440,9 @@ for {set index 0} {$index < 6} {incr index} {
   lappend columns $word
 }
 set ::priority_functions [dict create]
+set ::priority_vectors 512
+set ::priority_all [expr {(1 << $::priority_vectors) - 1}]
+expr {srand(1)}
 
 # host-lane arbiters
 set arbiters {}
@@ -351,120 +522,116 @@ foreach arbiter $arbiters {
   }
 
   # uplink_first
-  # The credit compare and the uplink OR are kept apart, in the polarity that the eligible nets
-  # give, so that each mask below is a single gate.
-  set literals {}
+  # The OR of the uplink sources' eligible terms is built inverted, as an AND of the nets that
+  # the search mostly finds inverted, so that each mask below is one gate behind it.
+  set idle {}
+  set eligible_uplinks {}
   foreach source $uplinks {
     if {![dict exists $eligible $source]} {
       dict set eligible $source [list [priority_eligible_build [dict get $states $source]] 1]
     }
-    lappend literals [dict get $eligible $source]
+    lassign [dict get $eligible $source] net sense
+    if {$sense} {
+      lappend eligible_uplinks $net
+    } else {
+      lappend idle $net
+    }
   }
+  while {[llength $eligible_uplinks] > 0} {
+    set group [lrange $eligible_uplinks 0 2]
+    set eligible_uplinks [lrange $eligible_uplinks 3 end]
+    if {[llength $group] == 1} {
+      lappend idle [priority_gate INVx1 [list A [lindex $group 0]]]
+    } else {
+      set pins {}
+      foreach net $group name {A B C} {
+        if {$net ne ""} {
+          lappend pins $name $net
+        }
+      }
+      lappend idle [priority_gate NOR[llength $group]x1 $pins]
+    }
+  }
+  set uplink_idle [priority_wide AND $idle]
   set low {}
   for {set bit $threshold_bit} {$bit < 7} {incr bit} {
-    lappend low [priority_state $arbiter [list "frame_credits\[$bit\]" "g_host.credits_q\[$bit\]"]]
+    lappend low [list [priority_state $arbiter [list "frame_credits\[$bit\]" "g_host.credits_q\[$bit\]"]] 0]
   }
-  set negative {}
-  set positive {}
-  foreach literal $literals {
-    lassign $literal net sense
-    if {$sense} {
-      lappend positive $net
-    } else {
-      lappend negative $net
-    }
-  }
-  if {[llength $negative] == 0} {
-    set waiting_sense 1
-    set uplink_waiting [priority_wide OR $positive]
-    set credits_low [priority_wide AND $low]
-    set uplink_first [priority_gate AND2x2 [list A $credits_low B $uplink_waiting]]
-  } else {
-    set waiting_sense 0
-    while {[llength $positive] > 0} {
-      set group [lrange $positive 0 2]
-      set positive [lrange $positive 3 end]
-      if {[llength $group] == 1} {
-        lappend negative [priority_gate INVx1 [list A [lindex $group 0]]]
-      } else {
-        lappend negative [priority_gate NOR[llength $group]x1 [concat {*}[lmap net $group name [lrange {A B C} 0 [llength $group]-1] {list $name $net}]]]
-      }
-    }
-    set uplink_waiting [priority_wide AND $negative]
-    set credits_high [priority_or [lmap net $low {list $net 0}]]
-    set uplink_first [priority_gate NOR2x1 [list A $credits_high B $uplink_waiting]]
-  }
+  set credits_high [priority_or $low]
+  set uplink_first [priority_gate NOR2x1 [list A $credits_high B $uplink_idle]]
 
   # contenders
-  # The hairpin bits of after_q are masked in place of the hairpin requests. With an eligible
-  # uplink source and no uplink candidate, the select then falls back to every eligible source,
-  # of which an uplink source has the lowest index, so the pick is that of the masked requests.
-  # The mask meets the select beside the eligible terms instead of ahead of them.
-  # Gates that reach no register but the flop itself hold its value and keep the flop. An
-  # inverter or buffer that also serves the select is split in two.
+  # The hairpin bits of after_q are masked in place of the hairpin requests, so that the mask
+  # meets the select beside the eligible terms and not ahead of them. With an eligible uplink
+  # source and no uplink candidate, the select falls back to every eligible source, and an uplink
+  # source has the lowest index of those, so the pick is that of the masked requests.
+  # Gates that reach no register but the flop itself hold its value and stay on the flop. An
+  # inverter or buffer that serves both is split, and its select loads move to the mask.
   foreach source $hairpins {
     set flop [priority_register $arbiter [list "after_q\[$source\]"]]
     set state [priority_state $arbiter [list "after_q\[$source\]"]]
-    set masked {}
-    set value ""
+    set moves {}
+    set unmasked ""
     foreach iterm [$state getITerms] {
       if {[$iterm isOutputSignal] || [priority_scan_only $iterm]} {
         continue
       }
       set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
       set kind [priority_holding $iterm $flop]
-      if {$kind ne "select" && [regexp {^INV} [[$inst getMaster] getName]]} {
-        set value [[$inst findITerm Y] getNet]
+      if {$kind ne "select" && [regexp {^INV} $master]} {
+        set unmasked [[$inst findITerm Y] getNet]
       }
       if {$kind eq "select"} {
-        lappend masked $iterm 0
+        lappend moves $iterm 0
       } elseif {$kind eq "both"} {
-        if {![regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]} {
+        if {![regexp {^(INV|BUF|HB)} $master]} {
           error "[$inst getName] holds after_q\[$source\] of $arbiter and serves the select"
         }
-        set inverted [regexp {^INV} [[$inst getMaster] getName]]
         foreach load [[[$inst findITerm Y] getNet] getITerms] {
           if {![$load isOutputSignal] && ![priority_scan_only $load]
               && [priority_holding $load $flop] ne "hold"} {
-            lappend masked $load $inverted
+            lappend moves $load [regexp {^INV} $master]
           }
         }
       }
     }
-    if {[llength $masked] == 0} {
+    if {[llength $moves] == 0} {
       error "after_q\[$source\] of $arbiter reaches no select"
     }
-    if {!$waiting_sense && $value eq ""} {
-      set value [priority_gate INVx1 [list A $state]]
+    if {$unmasked eq ""} {
+      set unmasked [priority_gate INVx1 [list A $state]]
     }
-    set nets [dict create]
-    foreach {iterm inverted} $masked {
-      if {![dict exists $nets $inverted]} {
-        if {$waiting_sense} {
-          set cell [expr {$inverted ? "AOI21x1" : "AO21x2"}]
-          set pins [list A1 $credits_low A2 $uplink_waiting B $state]
-        } else {
-          set cell [expr {$inverted ? "OA21x2" : "OAI21x1"}]
-          set pins [list A1 $credits_high A2 $uplink_waiting B $value]
-        }
-        dict set nets $inverted [priority_gate $cell $pins]
+    set masks [dict create]
+    foreach {iterm positive} $moves {
+      if {![dict exists $masks $positive]} {
+        set cell [expr {$positive ? "OA21x2" : "OAI21x1"}]
+        dict set masks $positive [priority_gate $cell [list A1 $credits_high A2 $uplink_idle B $unmasked]]
       }
       $iterm disconnect
-      $iterm connect [dict get $nets $inverted]
+      $iterm connect [dict get $masks $positive]
     }
   }
 
   # hairpin_lost
-  # A grant of the cycle implies decide and has_credit, and the grant flops' inputs carry the
-  # reset as well.
-  set grants {}
-  foreach source $uplinks {
-    set flop [priority_register $arbiter [list "grant_q\[$source\]"]]
-    lappend grants [[$flop findITerm D] getNet]
+  # The term is put beside the old drop logic, from decide & has_credit and the reset, which
+  # the search below finds ahead of the grant and drop flops. Failing that, a grant of an uplink
+  # source stands for both, which puts the term behind the select.
+  lassign [priority_granting $arbiter $uplinks $hairpins $threshold_bit] granting reset
+  if {$reset ne ""} {
+    puts "eco: $arbiter decide & has_credit is [expr {[lindex $granting 1] ? {} : {~}}][[lindex $granting 0] getName], reset [$reset getName]"
+    set granted [priority_positive $granting]
+  } else {
+    puts "eco: $arbiter decide & has_credit not found, taken from the uplink grants"
+    set grants {}
+    foreach source $uplinks {
+      set flop [priority_register $arbiter [list "grant_q\[$source\]"]]
+      lappend grants [[$flop findITerm D] getNet]
+    }
+    set granted [priority_gate NAND2x2 [list \
+      A [priority_gate NOR2x1 [list A [lindex $grants 0] B [lindex $grants 1]]] \
+      B [priority_gate NOR2x1 [list A [lindex $grants 2] B [lindex $grants 3]]]]]
   }
-  set granted [priority_gate NAND2x2 [list \
-    A [priority_gate NOR2x1 [list A [lindex $grants 0] B [lindex $grants 1]]] \
-    B [priority_gate NOR2x1 [list A [lindex $grants 2] B [lindex $grants 3]]]]]
   foreach source $hairpins {
     if {[dict exists $eligible $source]} {
       set free [priority_positive [dict get $eligible $source]]
@@ -475,7 +642,12 @@ foreach arbiter $arbiters {
     set iterm [cone_patch_input_pin [$flop findITerm D]]
     set old [$iterm getNet]
     $iterm disconnect
-    $iterm connect [priority_gate AO31x2 [list A1 $free A2 $uplink_first A3 $granted B $old]]
+    if {$reset ne ""} {
+      set lost [priority_gate AND3x1 [list A $free B $uplink_first C $reset]]
+      $iterm connect [priority_gate AO21x2 [list A1 $lost A2 $granted B $old]]
+    } else {
+      $iterm connect [priority_gate AO31x2 [list A1 $free A2 $uplink_first A3 $granted B $old]]
+    }
   }
   puts "eco: $arbiter [expr {[llength $::cone_new] - $first}] cells"
 }
