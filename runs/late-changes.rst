@@ -214,29 +214,49 @@ following logic:
 ================ ================================================================================
 RTL signal       patch
 ================ ================================================================================
-``credits_low``  inverted outputs of ``frame_credits[4]`` to ``[6]`` (the counter ``credits_q``)
-``uplink_first`` one AND gate of ``credits_low`` and the OR of ``eligible[0]`` to ``[3]``
-``contenders``   an OR2 of the inverted output of ``request_q[s]`` and ``uplink_first`` for each
-                 hairpin source (4 to 7), which takes every load of the flop but its scan path
-``hairpin_lost`` an AO31 in front of ``drop_q[s]``: ``eligible[s]`` without the mask,
-                 ``uplink_first`` and the OR of the inputs of ``grant_q[0]`` to ``[3]``
+``credits_low``  a NAND3 of the inverted outputs of ``frame_credits[4]`` to ``[6]`` (the counter
+                 ``credits_q``), which gives its inverse
+``uplink_first`` an AND of the uplink sources' inverted ``eligible`` nets (a NOR gate for each net
+                 found uninverted), which gives the inverse of their OR, and a NOR2 of that and
+                 the inverse of ``credits_low``
+``contenders``   an OA21 or OAI21 on ``after_q[s]`` of each hairpin source (4 to 7), from the two
+                 inverses above, which masks the flop's loads in the select
+``hairpin_lost`` an AND3 of ``eligible[s]``, ``uplink_first`` and the reset, and an AO21 of that
+                 and ``decide & has_credit`` on the old input of ``drop_q[s]``
 ================ ================================================================================
 
-Synthesis merged ``eligible`` into the select, so no single net carries it to the candidates.
-In ``u_out2``, ``request_q[7]`` reaches the select through an AND3 that feeds four other gates,
-and no net holds ``eligible[7]`` at all. The mask is put on the request flop instead, which is
-exact because ``request_q`` feeds nothing but ``eligible``. The decision is unchanged, since
-``uplink_first`` implies an eligible uplink source. The drop term needs ``eligible`` without the
-mask, so the gates between ``request_q[s]`` and the ``eligible[s]`` net are copied on the
-unmasked flop output. A grant in the cycle implies ``decide`` and ``has_credit``, and the grant
-flops' inputs already carry the synchronous reset, which the drop term needs as well.
+The RTL masks the hairpin requests, while the patch masks the hairpin bits of ``after_q``, which
+enter the select only at the candidates. Both pick the same source. ``uplink_first`` implies an
+eligible uplink source. If an uplink source is also a round-robin candidate, the masked ``after_q``
+leaves only uplink candidates, as the RTL does. If none is, the select falls back to every eligible
+source, and the lowest index among those is an uplink source, which the RTL picks as well. The mask
+thus meets the select at its first level, beside the ``eligible`` terms, and not ahead of them.
+``decide`` still reads the unmasked requests, as in the RTL.
+
+``after_q`` also holds its own value in a cycle without a decision. A load of the flop whose
+gates reach no register but the flop itself keeps the unmasked output. An inverter that serves
+both the hold path and the select is split, and only its select loads move to the mask.
 
 ``eligible[s]`` is searched up to six gates beyond ``request_q[s]``. Each net's truth table is
 computed from the Liberty functions over the source's six registers (``request_q``, ``drop_q``,
-``others_q``, ``last_soon_q``, ``drop_d1_q`` and ``drop_d2_q``), so a match is exact. A net that
-is not found is built from those registers with four gates. New gates are placed at the mean
-of the cells on their nets and legalized by the stage, and each joins the placement group of
-its neighbours. top-final-4 has no groups.
+``others_q``, ``last_soon_q``, ``drop_d1_q`` and ``drop_d2_q``), so a match is exact. Synthesis
+merged ``eligible`` into the select, and in ``u_out2`` no net holds ``eligible[7]``. A net that is
+not found is built from those registers with four gates.
+
+``decide & has_credit`` and the reset have more inputs than a truth table takes. The patch
+simulates the arbiter's registers over 512 random vectors, each register biased to its usual
+state, and takes the first net within eight gates ahead of the grant flops that equals
+``decide & has_credit`` on every vector where ``uplink_first`` holds, since the drop term is zero
+on the others. The reset is the first net ahead of ``drop_q[4]`` that depends on no register of
+the arbiter. Both are found in all four arbiters (``_14203_``, ``_13911_``, ``_12765_`` and
+``_12221_``, with ``net3416``, ``net3416``, ``net3458`` and ``net3442``). A match on random vectors
+proves nothing, so the equivalence check below is what proves the drop term. Where no net is
+found, the OR of the uplink grant flops' inputs stands in for both, since a grant of the cycle
+implies ``decide`` and ``has_credit`` and those inputs carry the reset. That puts the drop term
+behind the select, as in top-eco-priority-5 and -8.
+
+New gates are placed at the mean of the cells on their nets and legalized by the stage, and each
+joins the placement group of its neighbours. top-final-4 has no groups.
 
 ``SDMX_ECO_DAMAGE=1`` makes the script use a threshold of 8 credits, to show that the
 equivalence check rejects a wrong patch.
@@ -259,50 +279,98 @@ equivalence                      not run            pass               pass     
 
 top-eco-priority-4 searches six gates deep (four in -3), which finds the ``eligible`` nets behind
 wire buffers. -5 folds the drop term into one AO31 and drives ``uplink_first`` with an x2 gate.
+Up to -5 the patch masked the hairpin requests. The runs from -6 on mask ``after_q``:
 
-================= ============================ ============== ================================== =======
-run               database                     netlist        result                             time
-================= ============================ ============== ================================== =======
-top-base-equiv-1  top-final-4                  base           pass, 6 of 6 items                 25 s
-top-c1-equiv-1    top-final-4                  change 1       fail, 188 of 3,944 registers       38 s
-top-c1-equiv-2    top-eco-priority-3           change 1       pass, 6 of 6 items                 28 s
-top-c1-equiv-3    top-eco-priority-4           change 1       pass, 6 of 6 items                 20 s
-top-c1-equiv-4    -4 with ``SDMX_ECO_DAMAGE``  change 1       fail, 172 of 3,944 registers       34 s
-top-c1-equiv-5    top-eco-priority-5           change 1       pass, 6 of 6 items, 1.1 GB         29 s
-top-c1-equiv-6    -5 with ``SDMX_ECO_DAMAGE``  change 1       fail, 172 of 3,944 registers       36 s
-================= ============================ ============== ================================== =======
+=================== ===== ============= ============================================================
+run                 cells nets to route patch
+=================== ===== ============= ============================================================
+top-eco-priority-6  69    166           every load of the hairpin ``after_q`` flops masked
+top-eco-priority-7  85    190           the hold path of ``after_q`` kept on the unmasked flop
+top-eco-priority-8  89    202           inverted uplink OR, one gate for each mask, drop term
+                                        behind a NOR2 and NAND2 OR of the uplink grants
+top-eco-priority-9  143   336           the uplink ``eligible`` terms built again from their
+                                        registers (not kept)
+top-eco-priority-10 93    197           ``decide & has_credit`` and the reset found by simulation
+top-eco-priority-11 93    197           as -10, from the script as committed
+=================== ===== ============= ============================================================
 
-The damaged patch fails on ``after_q``, ``grant_q`` and the other select registers of the four
-arbiters. Equivalence compares with ``scan_en = 0``. The scan input of each of the 3,924 scan
-flops, traced back through buffers, comes from the same flop in the edited database as in
-top-final-4. The ``frozen`` check against top-final-4 found ports, pins, pin order, outline,
-clock tree and placement unchanged, and ``eco_cells`` at 114 (top-c1-frozen-1, on -4) and 110
-(top-c1-frozen-2, on -5) of at most 250, each in about 1 min 40 s at 2.6 GB. Its ``listed`` item
-fails in both, since ``frozen.except`` named ``eco_priority_*`` and added cells change none of
-the kept kinds, so the change-1 and rev2 configurations no longer list it.
+Each of these edit steps took 1 min 14 s to 1 min 26 s at 2.2 GB and moved no new cell more than
+2.4 um in legalization (1.8 um in -10 and -11). With ``SDMX_ECO_DAMAGE`` the script of -11 adds
+101 cells.
 
-The patch costs setup. ``uplink_first`` stands in front of the select, and the uplink
-``eligible`` nets, the OR, the AND and the mask put about 600 ps between ``request_q`` and the
-select's first gate. Worst setup at the arbiters' D pins, at SS on placement estimates
-(``estimate_parasitics -placement`` with the clocked constraints, top-c1-sta-1 and -2):
+================= ================================ ============== ================================== =======
+run               database                         netlist        result                             time
+================= ================================ ============== ================================== =======
+top-base-equiv-1  top-final-4                      base           pass, 6 of 6 items                 25 s
+top-c1-equiv-1    top-final-4                      change 1       fail, 188 of 3,944 registers       38 s
+top-c1-equiv-2    top-eco-priority-3               change 1       pass, 6 of 6 items                 28 s
+top-c1-equiv-3    top-eco-priority-4               change 1       pass, 6 of 6 items                 20 s
+top-c1-equiv-4    -4 with ``SDMX_ECO_DAMAGE``      change 1       fail, 172 of 3,944 registers       34 s
+top-c1-equiv-5    top-eco-priority-5               change 1       pass, 6 of 6 items, 1.1 GB         29 s
+top-c1-equiv-6    -5 with ``SDMX_ECO_DAMAGE``      change 1       fail, 172 of 3,944 registers       36 s
+top-c1-equiv-7    top-eco-priority-6               change 1       fail, 8 of 3,944 registers         26 s
+top-c1-equiv-8    top-eco-priority-7               change 1       pass, 6 of 6 items                 20 s
+top-c1-equiv-9    top-eco-priority-8               change 1       pass, 6 of 6 items                 17 s
+top-c1-equiv-10   top-eco-priority-9               change 1       pass, 6 of 6 items                 19 s
+top-c1-equiv-11   top-eco-priority-10              change 1       pass, 6 of 6 items                 19 s
+top-c1-equiv-12   top-eco-priority-11              change 1       pass, 6 of 6 items                 19 s
+top-c1-equiv-13   -11 with ``SDMX_ECO_DAMAGE``     change 1       fail, 172 of 3,944 registers       28 s
+================= ================================ ============== ================================== =======
 
-============== ========================================== ===========================================
-arbiter        top-final-4                                top-eco-priority-5
-============== ========================================== ===========================================
-``u_out0``     -35.2 ps (``g_host.credit_in_q``)          -284.9 ps (``drop_q[6]``)
-``u_out1``     +34.4 ps (``g_host.credit_in_q``)          -386.1 ps (``drop_q[5]``)
-``u_out2``     +65.2 ps (``g_host.credit_in_q``)          -312.5 ps (``drop_q[4]``)
-``u_out3``     -58.2 ps (``last_soon_q[6]``)              -58.2 ps (``last_soon_q[6]``)
-============== ========================================== ===========================================
+top-c1-equiv-7 fails on 8 of the 16 hairpin ``after_q`` registers, where an inverter on the flop
+served both its hold path and the select and took the mask to both. The damaged patch fails on
+``after_q``, ``grant_q`` and the other select registers of the four arbiters. Equivalence compares
+with ``scan_en = 0``. The scan input of each of the 3,924 scan flops, traced back through buffers
+and inverters, comes from the same flop over the same buffers in the edited databases of -5 and -11
+as in top-final-4. The ``frozen`` check against top-final-4 found ports, pins, pin order, outline,
+clock tree and placement unchanged, and ``eco_cells`` at 114 (top-c1-frozen-1, on -4), 110
+(top-c1-frozen-2, on -5) and 93 (top-c1-frozen-3, on -11) of at most 250, each in 75 to 100 s at
+2.6 GB. Its ``listed`` item failed in the first two, since ``frozen.except`` named
+``eco_priority_*`` and added cells change none of the kept kinds, so the change-1 and rev2
+configurations no longer list it. In top-c1-frozen-3 the goals' other two items (line rate and die
+area) have no figure, since their checks did not run.
 
-``drop_q`` had +241.6 ps or more in top-final-4. Hold through the new gates is met at FF
-(+26.9 ps). The patch does not meet 1 GHz as it stands. A faster ``uplink_first`` would need the
-uplink ``eligible`` terms built beside the credit flops, or the mask put behind the select's
-first level, which the synthesized structure does not offer in general.
+Setup is timed at SS on placement estimates: ``estimate_parasitics -placement`` after the platform's
+``setRC.tcl``, with the clocked constraints and the partition views of 80020cc, which top-final-4
+was built with (top-c1-sta-1 to -7, run in OpenROAD by hand). The clock nets keep the platform's
+clock wire RC. With the stage report's M5 clock wire (``set_wire_rc -clock -layer M5``) top-final-4
+reads +0.1, +71.7, +80.7 and -67.5 ps at the four arbiters instead. Worst setup at the arbiters' D
+pins, in ps:
+
+========== ========================== ========================== ========================== ========================== ==========================
+arbiter    top-final-4 (top-c1-sta-1) top-eco-priority-5 (-2)    top-eco-priority-7 (-3)    top-eco-priority-8 (-4)    top-eco-priority-11 (-7)
+========== ========================== ========================== ========================== ========================== ==========================
+``u_out0`` -35.2 (``credit_in_q``)    -284.9 (``drop_q[6]``)     -35.2 (``credit_in_q``)    -35.2 (``credit_in_q``)    -35.2 (``credit_in_q``)
+``u_out1`` +34.4 (``credit_in_q``)    -386.1 (``drop_q[5]``)     -75.2 (``drop_q[5]``)      -31.2 (``drop_q[5]``)      +34.4 (``credit_in_q``)
+``u_out2`` +65.2 (``credit_in_q``)    -312.5 (``drop_q[4]``)     -10.8 (``drop_q[6]``)      +46.0 (``drop_q[6]``)      +65.2 (``credit_in_q``)
+``u_out3`` -58.2 (``last_soon_q[6]``) -58.2 (``last_soon_q[6]``) -58.2 (``last_soon_q[6]``) -58.2 (``last_soon_q[6]``) -58.2 (``last_soon_q[6]``)
+========== ========================== ========================== ========================== ========================== ==========================
+
+``credit_in_q`` is ``g_host.credit_in_q``, reached from the host's ``crd_valid`` input. In
+top-eco-priority-11 every arbiter's worst setup is top-final-4's own, on the same register. The
+worst paths through the new gates end at ``drop_q[7]`` in ``u_out0`` (+80.4 ps), ``after_q[3]`` in
+``u_out1`` (+67.1 ps), ``owner[6]`` in ``u_out2`` (+108.2 ps) and ``drop_q[7]`` in ``u_out3``
+(+229.3 ps). Over the whole top, setup reads -173.3 ps with a TNS of -84,937.8 ps on 911 failing
+ends at SS, and hold -162.4 ps at FF (1,767 failing ends), the same as top-final-4 by this method.
+Hold through the new gates is met at FF (+30.7 ps, ``u_out1.grant_q[7]``; +26.9 ps in -5).
+top-eco-priority-10 gave the same figures (top-c1-sta-6).
+
+In -5 the uplink ``eligible`` nets, the OR, the AND and the mask on the request put about 600 ps
+between ``request_q`` and the select's first gate. Masking ``after_q`` (-7) leaves the OR, the AND
+and the mask ahead of the candidates. -8 builds the OR inverted, as one AND4 of the inverted
+``eligible`` nets, and the mask as one OA21 or OAI21 from it, about 105 ps in all, and the drop term
+still followed the grant flops' inputs by about 110 ps. -9 built the uplink terms again from their
+registers, to start them ahead of the weak inverter (``_28510_`` in ``u_out1``, 130 ps into 18 fF)
+that drives ``request_q[0]`` across the arbiter. The new gates stood between registers far apart,
+and their wires slowed the flops' other loads (``request_q[0]``'s output 137 ps into 17.7 fF against
+71 ps into 2.0 fF), so setup fell to -47.8, -55.8, +61.1 and -58.2 ps (top-c1-sta-5), and that
+version was not kept. -10 and -11 take the drop term from ``decide & has_credit``, which does not
+depend on the pick, so the term adds one AO21 to the old drop path.
 
 No route, route check, timing on extracted wires, scan shift test or sign-off was run on the
 patched top, and ``make rev-eco-change1`` was not run as a whole. The stage still runs
-``eco/cone_diff.py`` for the top, whose patch file the top's script no longer reads.
+``eco/cone_diff.py`` for the top, whose patch file the top's script no longer reads. The RTL
+change (``eco/change1.patch``) is unchanged, so its bench was not run again.
 
 Both revisions
 --------------
