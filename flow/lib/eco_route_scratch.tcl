@@ -142,8 +142,21 @@ foreach pair $corners {
     lappend offenders $held
   }
 }
-incr markers [llength $corners]
 puts "corner spacings against held nets: [llength $corners]"
+
+# The stage names each round's log by its number. Corners left after the fifth round do not stop
+# the stage: they are listed in the report beside the router's and left to the route check.
+set round [lindex [split $::env(RUN_LOG_NAME_STEM) _] end]
+set out [open $::env(REPORTS_DIR)/eco_route_corners.rpt w]
+foreach pair $corners {
+  puts $out $pair
+}
+close $out
+if {$round < 5} {
+  incr markers [llength $corners]
+} elseif {[llength $corners] > 0} {
+  utl::warn FLW 951 "[llength $corners] corner spacings against held nets are left after round $round"
+}
 if {[llength $offenders] > 0} {
   set out [open $::env(RESULTS_DIR)/eco_route_release.txt w]
   puts $out [join $offenders \n]
