@@ -332,8 +332,8 @@ area) have no figure, since their checks did not run.
 
 Setup is timed at SS on placement estimates: ``estimate_parasitics -placement`` after the platform's
 ``setRC.tcl``, with the clocked constraints and the partition views of 80020cc, which top-final-4
-was built with (top-c1-sta-1 to -7, run in OpenROAD by hand). The clock nets keep the platform's
-clock wire RC. With the stage report's M5 clock wire (``set_wire_rc -clock -layer M5``) top-final-4
+was built with (top-c1-sta-1 to -7, from an OpenROAD script that is not kept in the repository).
+The clock nets keep the platform's clock wire RC. With the stage report's M5 clock wire (``set_wire_rc -clock -layer M5``) top-final-4
 reads +0.1, +71.7, +80.7 and -67.5 ps at the four arbiters instead. Worst setup at the arbiters' D
 pins, in ps:
 
