@@ -232,9 +232,9 @@ define eco_route_stage
 		SDMX_ECO_ROUTE_RECORD=$(3)/eco_route/eco_route_before.txt \
 		SDMX_ECO_ROUTE_INPUT=$(abspath $(or $(ECO_ROUTE_INPUT),$(3)/$(4)/6_final.odb)) \
 		SDMX_ECO_ROUTE_EDITS=$(if $(ECO_ROUTE_EDITS),$(abspath $(ECO_ROUTE_EDITS)))
-	for round in 1 2 3 4 5; do \
+	for round in 1 2 3; do \
 		$(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route_scratch.tcl RUN_LOG_NAME_STEM=6_eco_route_scratch_$$round && break; \
-		test $$round -lt 5 -a -s $(3)/eco_route/eco_route_release.txt || exit 1; \
+		test $$round -lt 3 -a -s $(3)/eco_route/eco_route_release.txt || exit 1; \
 		cat $(3)/eco_route/eco_route_release.txt >> $(3)/eco_route/eco_route_released.txt; \
 	done
 	$(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route_splice.tcl RUN_LOG_NAME_STEM=6_eco_route_splice

@@ -144,15 +144,16 @@ foreach pair $corners {
 }
 puts "corner spacings against held nets: [llength $corners]"
 
-# The stage names each round's log by its number. Corners left after the fifth round do not stop
+# The stage names each round's log by its number. Corners left after the third round do not stop
 # the stage: they are listed in the report beside the router's and left to the route check.
+# Releasing them converges slowly (106, 80, 76, 65 and 84 corners in five rounds of change 2).
 set round [lindex [split $::env(RUN_LOG_NAME_STEM) _] end]
 set out [open $::env(REPORTS_DIR)/eco_route_corners.rpt w]
 foreach pair $corners {
   puts $out $pair
 }
 close $out
-if {$round < 5} {
+if {$round < 3} {
   incr markers [llength $corners]
 } elseif {[llength $corners] > 0} {
   utl::warn FLW 951 "[llength $corners] corner spacings against held nets are left after round $round"

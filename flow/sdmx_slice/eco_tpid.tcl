@@ -99,6 +99,38 @@ cone_patch_place [list $anchor_x $anchor_y]
 set spares [cone_patch_spares [expr {20 * $dbu}]]
 global_connect
 
+# drive of long patch nets
+# A gate placed among its inputs can drive a load far across the slice: eco_tpid_165, an INVx1,
+# drove 140 um to _84666_ with 0.3625 ns of slew at SS (slice-c2-signoff-6). A new gate whose
+# output reaches a pin more than 50 um away takes the x3 size of its cell, or x2.
+set resized 0
+foreach cell $::cone_new {
+  lassign [$cell getLocation] x y
+  set far 0
+  foreach iterm [$cell getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      lassign [[$load getInst] getLocation] load_x load_y
+      set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+  }
+  set master [[$cell getMaster] getName]
+  if {$far <= 50 * $dbu || ![regexp {^(.*x)1(_ASAP7_75t_\w+)$} $master -> stem flavour]} {
+    continue
+  }
+  foreach drive {3 2} {
+    set stronger [[ord::get_db] findMaster $stem$drive$flavour]
+    if {$stronger ne "NULL"} {
+      $cell swapMaster $stronger
+      puts "eco: [$cell getName] $master -> [$stronger getName], a load [expr {$far / $dbu}] um away"
+      incr resized
+      break
+    }
+  }
+}
+
 set added [expr {[llength $::cone_new] + $new_flops}]
 puts "eco: [llength [dict get $patch sinks]] changed pins, $added cells added, $::cone_reused old cone gates reused, $spares spares used, $swept cells removed"
 foreach cell $::cone_new {
