@@ -198,6 +198,61 @@ It failed on five checks:
 The first two need another route ECO round on the routed nets that the markers name, and the
 slew a buffer or a larger driver on the tapped flop's output. Neither was run.
 
+Corners and slews of change 2 (slice-eco-tpid-10, -11)
+------------------------------------------------------
+
+The scratch router sees the held wires as special wiring and does not check corner spacing
+against them, so ``eco_route_corner_pairs`` (``flow/lib/eco_route.tcl``) now does, after each
+scratch round. It reads the plain CONVEXCORNER rule of M2 and M3 from the technology LEF
+(20 nm), takes every held signal net's shapes near the routed nets' shapes, and lists the pairs
+whose facing corners are closer than the rule in both directions (a distance of zero in one
+direction counts) and that are convex corners of each net's own shapes. The CORNERONLY forms
+of M1, M4 and M5 are not read. On slice-eco-tpid-9's layout
+(``flow/lib/eco_route_corner_probe.tcl``, slice-c2-corners-1 to -3) it found 99 pairs, 90 of
+them among the route checker's 100 corner pairs of slice-c2-signoff-4. The ten it missed are
+the M4 pair, pairs with neither net in the stage's list, and clock or enable nets at the new
+counter gates. An earlier form without the convexity test listed 417 pairs, and one that
+skipped zero distances missed 25.
+
+The scratch round releases the held nets of the pairs it finds, as it does for the router's
+markers against held nets. On change 2 (slice-eco-tpid-10, five rounds allowed) this did not
+converge:
+
+================ ====== ====== ====== ====== ======
+scratch round    1      2      3      4      5
+================ ====== ====== ====== ====== ======
+nets routed      312    414    492    562    626
+corner pairs     106    80     76     65     84
+================ ====== ====== ====== ====== ======
+
+Each round routes the released nets beside held neighbours of their own, and meets new corners
+there at about the same rate. The stage now allows three rounds and reports the corners left
+after the last one (``eco_route_corners.rpt``) instead of stopping. A stock detailed route of
+the spliced database, with both nets of each of the 84 pairs unrouted and every net regular,
+was tried as a repair (slice-eco-repair-1): after a full global route the router took every net
+as its own again, at 15.7 GB and 20% of its first iteration after 7 minutes, and the run was
+stopped. A repair of this kind needs guides for the unrouted nets alone.
+
+The flop ``u_upl_rx.in_data[99]`` now takes the SL flavour of its cell on the same footprint
+(``flow/sdmx_slice/eco_tpid.tcl``). Sign-off of slice-eco-tpid-10 (slice-c2-signoff-6, every
+check but the bench, coverage, mutants, gate-level simulation and lvs):
+
+================================= ==================== ====================
+figure (sign-off)                 slice-c2-signoff-4   slice-c2-signoff-6
+================================= ==================== ====================
+setup WNS, SS                     +28.0 ps             +25.7 ps
+hold WNS, FF                      +8.7 ps              +8.0 ps
+route checker corner spacings     102                  87 (23 M2, 61 M3, 3 M4)
+deck corner-to-corner spacings    19                   8 (4 M2.S.6, 4 M3.S.6)
+pins over the slew limit          5, 0.3298 ns         2, 0.3706 ns
+================================= ==================== ====================
+
+Equivalence, frozen (which does not count the flavour swap as a change), slack and the other
+checks run pass. The two slews are new: the rerouted net of ``eco_tpid_165``, an INVx1 placed among
+its inputs, runs 140 um to ``_84666_/A`` (0.3625 ns at its output, 0.3706 ns at the load). A new
+gate that drives a pin more than 50 um away now takes the x3 size of its cell, or x2
+(slice-eco-tpid-11).
+
 Change 1 on the top
 -------------------
 
