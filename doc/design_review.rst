@@ -460,7 +460,8 @@ After RTL freeze
        flop and only the logic in front of that flop grows. The enable is a flop
        of its own in the configuration unit, on an existing clock leaf.
      - ``test=limits,tpid_alt`` on the change's RTL; setup +28.0 ps at SS on the routed change-2
-       slice database, with slack passing at every corner (slice-c2-signoff-4, late changes)
+       slice database, with slack passing at every corner (slice-c2-signoff-4), and +25.7 ps on
+       its second route (slice-c2-signoff-6, late changes)
    * - F12
      - The hand-off SDC depended on the sign-off command's installation: each mode's SDC sources
        its clock helper to count the port budgets from the mean register clock arrival, so it

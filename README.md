@@ -28,27 +28,27 @@ so that the testbench can build the slice at either end of its range, with no ch
   (slice-eco-route-4). SIGNOFF PASS, 29 checks (slice-signoff-11): setup +25.9 ps at SS, hold
   +6.9 ps at FF, drop 1.0327% against 1.2%, gate-level simulation 24 of 24, drc, lvs and routing
   clean, in its 37,064.6 um2 outline.
-- Top: built again from synthesis on the routed slice's views. The global route now leaves 3
-  gcells of overflow (339 before), after 24 extra router iterations; from about the 25th, one
-  iteration took more than 15 minutes (top-grt-22 to top-grt-24). Repair on the global route's
-  parasitics now runs and ends cleanly: 89 minutes, hold -72.7 -> +9.5 ps with no failing end, but
-  setup stays at -193.7 ps at SS (631 ends), on port wires that the global router puts on M3
-  beside the slices (top-grt-24, runs/top-route). Its detailed route (top-drt-8, no iteration cap)
-  fell from 24,618 markers after the first iteration to 304 after the 19th, mostly shorts at the
-  partitions' pins against their abstracts' edges, and had not finished when these figures were
-  taken. The last signed-off figures of the top are still top-final-4's, SIGNOFF OPEN with 23
-  checks passing (top-signoff-13).
+- Top: built again from its floorplan on partition views whose metal obstructions now stop at
+  each layer's own metal. The views had obstructed every layer up to the pin edges, where the
+  top's M6 and M5 tracks lie a few nm outside the mirrored slices, and the previous detailed
+  route (top-drt-8) kept its last markers there. The global route now leaves 1 gcell of overflow
+  (3 before) and, after repair on its parasitics, setup -124.9 ps at SS (-193.7 before), every
+  failing end a port wire into a slice; hold is -14.6 ps at SS on 4 notice-FIFO ends and +3.5 ps
+  at FF (top-grt-26, runs/top-route). Its detailed route (top-drt-10) was still running when
+  these figures were taken. The last signed-off figures of the top are still top-final-4's,
+  SIGNOFF OPEN with 23 checks passing (top-signoff-13).
 - The route ECO that the late changes need is a make stage (`make eco-route`): only the changed
   nets are routed, with every other net held (lookup-eco-7: 2 nets in 10 s; top-eco-3: 17 min).
 - Late changes: both are patches in `eco/` that pass their testbench runs on the changed RTL
-  (`make rev-bench`). Change 2 is routed on the signed-off slice by the route ECO stage (86 cells,
-  313 nets, slice-eco-tpid-9) and its configuration's sign-off passes 25 checks, equivalence,
-  bench, gate-level simulation and slack among them (setup +28.0 ps at SS, hold +8.7 ps at FF),
-  but is open on 102 corner spacings that the scratch router does not check against held wires, 5
-  slews up to 0.3298 ns, and its record row (slice-c2-signoff-4, -5). Change 1 is now a patch at
-  the arbiters of 110 cells (634 as whole cones), proved equivalent to the changed RTL's netlist
-  on top-final-4's database, where placement estimates put three host-lane arbiters 285 to 386 ps
-  short at SS; it is not routed, since the new top is not (runs/late-changes).
+  (`make rev-bench`). Change 2 is routed on the signed-off slice by the route ECO stage, which now
+  also finds the corners that its scratch router does not check against held wires. Its
+  configuration's sign-off (slice-c2-signoff-6, on slice-eco-tpid-10) passes equivalence, frozen
+  and slack (setup +25.7 ps at SS, hold +8.0 ps at FF) but is open on 87 corner spacings and 2
+  slews up to 0.3706 ns; releasing the corners' neighbours for further rounds did not converge
+  (106 to 84 over five rounds). Change 1 is a 93-cell patch at the arbiters that masks the
+  round-robin pointer's hairpin bits, proved equivalent on top-final-4's database, where its
+  placement-estimate setup at the four host-lane arbiters equals the unchanged top's
+  (top-eco-priority-11); it is not routed, since the new top is not (runs/late-changes).
 - Hand-off views: `make handoff` writes each level's GDS, LEF, netlist, Liberty and SPEF at every
   corner and a standalone SDC a mode (handoff-1, on the previous databases).
 - `FRAMES` stays 16: line rate is not held at 12, and only 24 holds it behind the longest
@@ -63,9 +63,9 @@ SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps, slice +25.9 ps at sign-off (change-2 slice +28.0 ps); top -193.7 ps at global route with repair, -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-4, top-grt-24, top-signoff-12, flat-4 | partitions met; top open |
-| hold at FF | slack >= 0 | lookup +1.5 ps, slice +6.9 ps at sign-off (change-2 slice +8.7 ps); top +9.5 ps at global route with repair, -110.6 ps at sign-off (top-final-4), -40.4 ps flat | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-4, top-grt-24, top-signoff-12, flat-4 | partitions met; top open |
-| routing | no DRC marker | lookup and slice clean at sign-off; change-2 slice 102 corner spacings; top global route overflow 3, detailed route unfinished at 304 markers after 19 iterations | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-4, top-grt-24, top-drt-8 | partitions met; top and change 2 open |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps, slice +25.9 ps at sign-off (change-2 slice +25.7 ps); top -124.9 ps at global route with repair, -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-6, top-grt-26, top-signoff-12, flat-4 | partitions met; top open |
+| hold at FF | slack >= 0 | lookup +1.5 ps, slice +6.9 ps at sign-off (change-2 slice +8.0 ps); top +3.5 ps at FF and -14.6 ps at SS at global route with repair, -110.6 ps at sign-off (top-final-4), -40.4 ps flat | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-6, top-grt-26, top-signoff-12, flat-4 | partitions met; top open |
+| routing | no DRC marker | lookup and slice clean at sign-off; change-2 slice 87 corner spacings; top global route overflow 1, detailed route unfinished (TOPDRT) | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-6, top-grt-26, top-drt-10 | partitions met; top and change 2 open |
 | workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-4 | met on RTL |
 | line rate across `FRAMES` 12 to 24 | no frame lost in `test=limits` | 3 uplink frames lost at 12 (12 behind a 2,048-byte hairpin frame), none at 24; 16 holds hairpin frames up to 1,200 bytes | frames-range-1, frames-sweep | open at 12 |
 | die area | slice 37,070, lookup 34,410, top 240,000 um2 | slice 37,064.6 um2, lookup 34,407 um2 at sign-off; top outline unchanged (239,959 um2), not run since the goals came | slice-signoff-11, lookup-goals-2 | slice and lookup met; top not run |
@@ -77,7 +77,7 @@ SRAMs' typical-only views are estimates.
 | routing layers | partitions M6, top M7 | partitions routed to M6 | slice-signoff-2, lookup-signoff-2 | partitions met |
 | SLVT share | at most 28% at each level | slice 6.9%, lookup 11.5%, top 7.0% in the final databases | checks-final-4 | met |
 | static IR | 1.2% a partition, 0.8% top | slice 1.0327%, lookup 0.756% at sign-off; top 1.3114% (VDD) and 1.3317% (VSS) at sign-off, 0.653% and 0.550% with the new grid on the same layout in a local run | slice-signoff-11, lookup-signoff-5, top-signoff-12, top-power-2 | partitions met; top open |
-| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,274, lookup 34,500 (routed), top 33,721 (global route) | slice-eco-route-4, lookup-drt-p8, top-grt-24 | over the estimate |
+| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,274, lookup 34,500 (routed), top 33,610 (global route) | slice-eco-route-4, lookup-drt-p8, top-grt-26 | over the estimate |
 | coverage | 90% of lines and branches | slice 99.5 and 98.5%, lookup 99.5 and 99.4%, top 99.6 and 98.8% | coverage-1 | met |
 | mutants | 26 of 30, 14 of 20 in control | lookup 27 and 19, slice 26 and 16, top 26 and 19 | lookup-signoff-2, slice-signoff-2, mutants-4; passed again in lookup-signoff-3 and slice-signoff-3 | met |
 
@@ -133,29 +133,26 @@ detailed route and a route ECO, and 16da8eb in 20 minutes beside the same detail
 
 Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 
-- Top: the detailed route of top-grt-24 is to be run to its end once the pin access at the
-  partitions' edges is understood (304 markers after 19 iterations, 86 of them at slice 3's north
-  and west edges; runs/top-route), then final, a whole sign-off and the pictures. The global route
-  leaves 3 gcells of overflow, each an M6 jog of a broadcast net over a partition beside the
-  channel west of the lookup (top-grt-24). Setup at SS misses by about 194 ps on the global
-  route's parasitics, on uplink and host port wires across a slice that the global router puts on
-  M3 in the gcell column beside the slice instead of M7 over it; repair on the global route's
-  parasitics does not move them (design review F5). The top's sign-off figures are still top-
-  signoff-13's (top-final-4): setup -308.4 ps at SS, hold -110.6 ps at FF, port skew, 2,541 slews,
-  drc, lvs, drop.
+- Top: the detailed route of top-grt-26 (top-drt-10) is to be finished, then final, a whole
+  sign-off, the pictures and the top's pending rows, which still give top-signoff-13's figures
+  (top-final-4: setup -308.4 ps at SS, hold -110.6 ps at FF, port skew, 2,541 slews, drc, lvs,
+  drop). Setup at SS misses by about 125 ps on the global route's parasitics, on uplink and host
+  port wires across a slice that stay on the lower layers; no layer control for those nets has
+  been tried (design review F5). Four notice-FIFO flops miss hold at SS by 14.6 ps behind a
+  204 ps clock skew. One gcell of global overflow is left to the detailed router.
 - Flat timing (flat-4) parts from the top's own sign-off where a routed net brings a slew far
   over the limit to a partition pin, since the partitions' views give scalar setup and hold
   values (design review F8); the other ends were not traced.
 - Slice: signed off, but its route ECO script names the nets of this layout. The clock step's
   setup repair moved a load from one net to another without a message (runs/slice-rebuild); the
   flow has no guard against it, and only sign-off's equivalence check found it.
-- Late changes: change 2's slice needs a route ECO round for the 102 corner spacings and a
-  stronger driver for the tapped `u_upl_rx.in_data[99]`, then a whole run with `--record`.
-  Change 1 is proved at the edit step only; on placement estimates it costs the host-lane
-  arbiters up to 386 ps of setup. Neither change is on a routed top yet; the top's change-2
-  and rev2 configurations need the patched slice's views, which no make rule writes yet; no
-  revision's hand-off views were written. Release 1.0 is not declared: `make signoff` does not
-  yet build the revisions, and no clean-clone run of it was made.
+- Late changes: change 2's slice keeps 87 corner spacings against held wires (a repair with the
+  stock router needs guides for the unrouted nets alone, not tried yet), then needs a whole run
+  with `--record`; slice-eco-tpid-11, with the patch's far-driving gates upsized for the two
+  slews, was still routing. Change 1 is proved at the edit step on top-final-4 only. Neither
+  change is on a routed top yet, and no revision's hand-off views were written. `make signoff`
+  now also builds the revisions, their slice views and change 2's top (`make rev-signoff`), but
+  no clean-clone run of it was made, so release 1.0 is not declared.
 - `FRAMES`: line rate is not held at 12 (the `frames_range` row), and at 16 a 2,048-byte hairpin
   frame costs 8 uplink frames behind it.
 - The partitions' utilization in their final databases is about 51% against the 48% outline
