@@ -8,8 +8,14 @@ A top track that lies a few nanometres outside the edge then overlaps the obstru
 top's detailed router reported such tracks and the vias onto the pins below them as shorts.
 
 This rewrites each metal layer's obstruction in a view's LEF as the bounding box of that layer's
-drawn shapes (datatype 0) in the partition's routed GDS, kept inside the original obstruction.
-Pins are left as they are. The other layers' obstructions are kept.
+drawn shapes (datatype 0) in the partition's routed GDS, kept inside the original obstruction and
+drawn in by no more than 0.1 um. Pins are left as they are. The other layers' obstructions are
+kept.
+
+The limit keeps the top's router out of the partition. Drawn in by the whole free margin (1.45 um
+of M6 and 1 um of M1 and M2 on the lookup's south edge), the views gave the global router
+capacity along the edges that the detailed router could not reach past the M3 to M5 obstructions,
+and the detailed route of the top kept 365 shorts inside the lookup's south edge (top-drt-10).
 
 usage: abstract_obs.py LEF GDS   (the LEF is rewritten in place)
 """
@@ -21,6 +27,8 @@ import klayout.db as kdb
 
 # GDS layer numbers of the kit's routing metals (drawing datatype 0).
 METAL_LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, "M8": 80, "M9": 90}
+
+MAX_INSET_UM = 0.1
 
 
 def fail(message):
@@ -84,7 +92,8 @@ def main():
             if layer not in boxes:
                 fail(f"{layer} is obstructed in the view but has no drawn shape in the GDS")
             bx0, by0, bx1, by1 = boxes[layer]
-            new = (max(x0, bx0), max(y0, by0), min(x1, bx1), min(y1, by1))
+            new = (max(x0, min(bx0, x0 + MAX_INSET_UM)), max(y0, min(by0, y0 + MAX_INSET_UM)),
+                   min(x1, max(bx1, x1 - MAX_INSET_UM)), min(y1, max(by1, y1 - MAX_INSET_UM)))
             if new[0] >= new[2] or new[1] >= new[3]:
                 fail(f"{layer}: the GDS's shapes {boxes[layer]} lie outside the obstruction {(x0, y0, x1, y1)}")
             # Every drawn shape must stay covered: the GDS box must lie inside the new one.
