@@ -34,9 +34,13 @@ so that the testbench can build the slice at either end of its range, with no ch
   route (top-drt-8) kept its last markers there. The global route now leaves 1 gcell of overflow
   (3 before) and, after repair on its parasitics, setup -124.9 ps at SS (-193.7 before), every
   failing end a port wire into a slice; hold is -14.6 ps at SS on 4 notice-FIFO ends and +3.5 ps
-  at FF (top-grt-26, runs/top-route). Its detailed route (top-drt-10) was still running when
-  these figures were taken. The last signed-off figures of the top are still top-final-4's,
-  SIGNOFF OPEN with 23 checks passing (top-signoff-13).
+  at FF (top-grt-26, runs/top-route). Its detailed route (top-drt-10) converged more slowly
+  than before (690 markers after 9 iterations), with 365 markers of its 5th inside the lookup's
+  south edge, where the views had freed about 1 um of M1, M2 and M6 that the router could not
+  reach past M3 to M5; it was stopped, the views now draw an obstruction in by at most 0.1 um,
+  and the top was being built again on them when these figures were taken. The last signed-off
+  figures of the top are still top-final-4's, SIGNOFF OPEN with 23 checks passing
+  (top-signoff-13).
 - The route ECO that the late changes need is a make stage (`make eco-route`): only the changed
   nets are routed, with every other net held (lookup-eco-7: 2 nets in 10 s; top-eco-3: 17 min).
 - Late changes: both are patches in `eco/` that pass their testbench runs on the changed RTL
@@ -65,7 +69,7 @@ SRAMs' typical-only views are estimates.
 |---|---|---|---|---|
 | core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps, slice +25.9 ps at sign-off (change-2 slice +25.7 ps); top -124.9 ps at global route with repair, -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-6, top-grt-26, top-signoff-12, flat-4 | partitions met; top open |
 | hold at FF | slack >= 0 | lookup +1.5 ps, slice +6.9 ps at sign-off (change-2 slice +8.0 ps); top +3.5 ps at FF and -14.6 ps at SS at global route with repair, -110.6 ps at sign-off (top-final-4), -40.4 ps flat | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-6, top-grt-26, top-signoff-12, flat-4 | partitions met; top open |
-| routing | no DRC marker | lookup and slice clean at sign-off; change-2 slice 87 corner spacings; top global route overflow 1, detailed route unfinished (TOPDRT) | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-6, top-grt-26, top-drt-10 | partitions met; top and change 2 open |
+| routing | no DRC marker | lookup and slice clean at sign-off; change-2 slice 87 corner spacings; top global route overflow 1, detailed route stopped at 690 markers after 9 iterations | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-6, top-grt-26, top-drt-10 | partitions met; top and change 2 open |
 | workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-4 | met on RTL |
 | line rate across `FRAMES` 12 to 24 | no frame lost in `test=limits` | 3 uplink frames lost at 12 (12 behind a 2,048-byte hairpin frame), none at 24; 16 holds hairpin frames up to 1,200 bytes | frames-range-1, frames-sweep | open at 12 |
 | die area | slice 37,070, lookup 34,410, top 240,000 um2 | slice 37,064.6 um2, lookup 34,407 um2 at sign-off; top outline unchanged (239,959 um2), not run since the goals came | slice-signoff-11, lookup-goals-2 | slice and lookup met; top not run |
@@ -133,8 +137,8 @@ detailed route and a route ECO, and 16da8eb in 20 minutes beside the same detail
 
 Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 
-- Top: the detailed route of top-grt-26 (top-drt-10) is to be finished, then final, a whole
-  sign-off, the pictures and the top's pending rows, which still give top-signoff-13's figures
+- Top: the rebuild on the views with the 0.1 um limit is to be judged at its global route and
+  routed to the end, then final, a whole sign-off, the pictures and the top's pending rows, which still give top-signoff-13's figures
   (top-final-4: setup -308.4 ps at SS, hold -110.6 ps at FF, port skew, 2,541 slews, drc, lvs,
   drop). Setup at SS misses by about 125 ps on the global route's parasitics, on uplink and host
   port wires across a slice that stay on the lower layers; no layer control for those nets has
@@ -149,7 +153,7 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 - Late changes: change 2's slice keeps 87 corner spacings against held wires (a repair with the
   stock router needs guides for the unrouted nets alone, not tried yet), then needs a whole run
   with `--record`; slice-eco-tpid-11, with the patch's far-driving gates upsized for the two
-  slews, was still routing. Change 1 is proved at the edit step on top-final-4 only. Neither
+  slews, routed with 76 corners reported (slice-eco-tpid-11). Change 1 is proved at the edit step on top-final-4 only. Neither
   change is on a routed top yet, and no revision's hand-off views were written. `make signoff`
   now also builds the revisions, their slice views and change 2's top (`make rev-signoff`), but
   no clean-clone run of it was made, so release 1.0 is not declared.
