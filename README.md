@@ -17,7 +17,7 @@ column, and the crossbar's regions A and B below and above it. The routed slice 
 and the top's congestion and clock nets are pictured in `doc/images/`, with the global router's
 congestion map of the rebuilt top (top-grt-24) in `sdmx_top_congestion_global_route.png`.
 
-**Status: not signed off** (figures at commit a7b7cb9; the [run table](runs/index.rst) gives each
+**Status: not signed off** (figures at commit f0c8eee; the [run table](runs/index.rst) gives each
 run's commit). RTL freeze stands at 65f1a73; since then `FRAMES` takes its default from a define,
 so that the testbench can build the slice at either end of its range, with no change of logic.
 
@@ -131,7 +131,8 @@ A stage reruns when the content of its inputs changes; results go to `build/`.
 route, bcad2c1 in 19 minutes on fourteen cores, 5f9f462 in 20 minutes on fourteen cores
 beside the top's scan check and a clock-tree stage, e603dc9 in 24 minutes beside a detailed
 route, 45e905a in 21 minutes beside a slice sign-off run, 78d7cb4 in 23 minutes beside the top's
-detailed route and a route ECO, and 16da8eb in 20 minutes beside the same detailed route).
+detailed route and a route ECO, 16da8eb in 20 minutes beside the same detailed route, and
+f0c8eee in 24 minutes beside the top's placement and a slice sign-off run).
 
 ## Open
 
