@@ -253,6 +253,15 @@ its inputs, runs 140 um to ``_84666_/A`` (0.3625 ns at its output, 0.3706 ns at 
 gate that drives a pin more than 50 um away now takes the x3 size of its cell, or x2
 (slice-eco-tpid-11).
 
+slice-eco-tpid-11 upsized three INVx1 of the patch to INVx3 (loads 53, 72 and 138 um away) and
+routed in three scratch rounds (106, 80 and 76 corner pairs, the last reported). Its sign-off
+(slice-c2-signoff-7, the same checks) reads setup +25.7 ps at SS and hold +8.1 ps at FF, passes
+equivalence and frozen, and is open on 78 corner spacings in the route checker (20 M2, 56 M3, 1
+M4, 1 M5), 12 in the deck (5 M2.S.6, 7 M3.S.6) and 3 slews, worst 0.3248 ns at ``place9968/A``,
+an old buffer whose input net was routed again among the released nets. The slews follow the
+released nets' routes from one run to the next, and the corners need a repair that the
+scratch router cannot give (a stock route with guides for the corner nets alone was not tried).
+
 Change 1 on the top
 -------------------
 

@@ -46,9 +46,9 @@ so that the testbench can build the slice at either end of its range, with no ch
 - Late changes: both are patches in `eco/` that pass their testbench runs on the changed RTL
   (`make rev-bench`). Change 2 is routed on the signed-off slice by the route ECO stage, which now
   also finds the corners that its scratch router does not check against held wires. Its
-  configuration's sign-off (slice-c2-signoff-6, on slice-eco-tpid-10) passes equivalence, frozen
-  and slack (setup +25.7 ps at SS, hold +8.0 ps at FF) but is open on 87 corner spacings and 2
-  slews up to 0.3706 ns; releasing the corners' neighbours for further rounds did not converge
+  configuration's sign-off (slice-c2-signoff-7, on slice-eco-tpid-11) passes equivalence, frozen
+  and slack (setup +25.7 ps at SS, hold +8.1 ps at FF) but is open on 78 corner spacings, 12 in
+  the deck and 3 slews up to 0.3248 ns; releasing the corners' neighbours for further rounds did not converge
   (106 to 84 over five rounds). Change 1 is a 93-cell patch at the arbiters that masks the
   round-robin pointer's hairpin bits, proved equivalent on top-final-4's database, where its
   placement-estimate setup at the four host-lane arbiters equals the unchanged top's
@@ -67,9 +67,9 @@ SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps, slice +25.9 ps at sign-off (change-2 slice +25.7 ps); top -124.9 ps at global route with repair, -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-6, top-grt-26, top-signoff-12, flat-4 | partitions met; top open |
-| hold at FF | slack >= 0 | lookup +1.5 ps, slice +6.9 ps at sign-off (change-2 slice +8.0 ps); top +3.5 ps at FF and -14.6 ps at SS at global route with repair, -110.6 ps at sign-off (top-final-4), -40.4 ps flat | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-6, top-grt-26, top-signoff-12, flat-4 | partitions met; top open |
-| routing | no DRC marker | lookup and slice clean at sign-off; change-2 slice 87 corner spacings; top global route overflow 1, detailed route stopped at 690 markers after 9 iterations | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-6, top-grt-26, top-drt-10 | partitions met; top and change 2 open |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps, slice +25.9 ps at sign-off (change-2 slice +25.7 ps); top -124.9 ps at global route with repair, -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-7, top-grt-26, top-signoff-12, flat-4 | partitions met; top open |
+| hold at FF | slack >= 0 | lookup +1.5 ps, slice +6.9 ps at sign-off (change-2 slice +8.1 ps); top +3.5 ps at FF and -14.6 ps at SS at global route with repair, -110.6 ps at sign-off (top-final-4), -40.4 ps flat | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-7, top-grt-26, top-signoff-12, flat-4 | partitions met; top open |
+| routing | no DRC marker | lookup and slice clean at sign-off; change-2 slice 78 corner spacings; top global route overflow 1, detailed route stopped at 690 markers after 9 iterations | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-7, top-grt-26, top-drt-10 | partitions met; top and change 2 open |
 | workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-4 | met on RTL |
 | line rate across `FRAMES` 12 to 24 | no frame lost in `test=limits` | 3 uplink frames lost at 12 (12 behind a 2,048-byte hairpin frame), none at 24; 16 holds hairpin frames up to 1,200 bytes | frames-range-1, frames-sweep | open at 12 |
 | die area | slice 37,070, lookup 34,410, top 240,000 um2 | slice 37,064.6 um2, lookup 34,407 um2 at sign-off; top outline unchanged (239,959 um2), not run since the goals came | slice-signoff-11, lookup-goals-2 | slice and lookup met; top not run |
@@ -151,7 +151,7 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 - Slice: signed off, but its route ECO script names the nets of this layout. The clock step's
   setup repair moved a load from one net to another without a message (runs/slice-rebuild); the
   flow has no guard against it, and only sign-off's equivalence check found it.
-- Late changes: change 2's slice keeps 87 corner spacings against held wires (a repair with the
+- Late changes: change 2's slice keeps 78 corner spacings against held wires (a repair with the
   stock router needs guides for the unrouted nets alone, not tried yet), then needs a whole run
   with `--record`; slice-eco-tpid-11, with the patch's far-driving gates upsized for the two
   slews, routed with 76 corners reported (slice-eco-tpid-11). Change 1 is proved at the edit step on top-final-4 only. Neither
