@@ -137,6 +137,74 @@ endef
 $(foreach revision,$(REVISIONS),$(foreach level,$(REV_ECO_LEVELS_$(revision)),\
 	$(eval $(call rev_eco_rule,$(revision),$(level)))))
 
+# corner repair after the route ECO
+# The scratch router does not check corner spacing against held wires, so the slice's patch left
+# corner spacings between its routes and their neighbours. The repair routes both nets of each
+# pair again with the stock detailed router on the spliced database, in up to three sessions, each
+# of which may release more nets: those in the router's markers and those of a pin without access
+# point. The route check then accepts the nets that either stage routed, and must still fail on a
+# damaged copy.
+# The stock router works over the whole die however few nets are unrouted (20 minutes and 28 GB
+# an iteration at six threads on the slice), and its markers had not converged when the trials
+# were stopped, so the repair is a target of its own and rev-eco-* does not run it.
+REV_ECO_REPAIR_LEVELS := sdmx_slice
+REV_ECO_REPAIR_SCRIPTS := flow/lib/eco_route_repair.tcl flow/lib/eco_route.tcl flow/lib/eco_route_check.tcl \
+	flow/lib/vt_swap.tcl
+
+define rev_repair_rule
+rev_repair_key_$(1)_$(2) := $$(call digest,$(1) $(2),$(REV_ECO_REPAIR_SCRIPTS))
+rev_repair_results_$(1)_$(2) := $(CURDIR)/build/rev/$(1)/$(2)/results/asap7/$(2)
+
+.PHONY: rev-repair-$(1)-$(2)
+rev-repair-$(1)-$(2): build/rev/$(1)/$(2)/stamps/eco_repair.$$(rev_repair_key_$(1)_$(2))
+
+build/rev/$(1)/$(2)/stamps/eco_repair.$$(rev_repair_key_$(1)_$(2)): build/rev/$(1)/$(2)/final.odb
+	rm -f build/rev/$(1)/$(2)/stamps/eco_repair.*
+	rm -rf $$(rev_repair_results_$(1)_$(2))/eco_repair build/rev/$(1)/$(2)/logs/asap7/$(2)/eco_repair
+	for round in 1 2 3; do \
+		$(call rev_eco_orfs,$(1),$(2)) FLOW_VARIANT=eco_repair run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route_repair.tcl \
+			RUN_LOG_NAME_STEM=6_eco_repair_$$$$round SDMX_ECO_REPAIR_FROM=$$(rev_repair_results_$(1)_$(2))/eco_route && break; \
+		test $$$$round -lt 3 -a -s $$(rev_repair_results_$(1)_$(2))/eco_repair/eco_repair_release.txt || exit 1; \
+		cat $$(rev_repair_results_$(1)_$(2))/eco_repair/eco_repair_release.txt \
+			>> $$(rev_repair_results_$(1)_$(2))/eco_repair/eco_repair_released.txt; \
+	done
+	cp $$(rev_repair_results_$(1)_$(2))/eco_route/6_final.sdc $$(rev_repair_results_$(1)_$(2))/eco_repair/6_1_fill.sdc
+	cp $$(rev_repair_results_$(1)_$(2))/eco_route/6_final.sdc $$(rev_repair_results_$(1)_$(2))/eco_repair/6_final.sdc
+	$(call rev_eco_orfs,$(1),$(2)) FLOW_VARIANT=eco_repair do-6_report
+	$(call rev_eco_orfs,$(1),$(2)) FLOW_VARIANT=eco_repair do-gds
+	sort -u $$(rev_repair_results_$(1)_$(2))/eco_route/eco_route_routed.txt \
+		$$(rev_repair_results_$(1)_$(2))/eco_repair/eco_repair_routed.txt \
+		> $$(rev_repair_results_$(1)_$(2))/eco_repair/eco_route_accepted.txt
+	$(call rev_eco_orfs,$(1),$(2)) FLOW_VARIANT=eco_repair run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route_check.tcl \
+		RUN_LOG_NAME_STEM=6_eco_repair_check SDMX_ECO_ROUTE_DB=$$(rev_repair_results_$(1)_$(2))/eco_repair/6_final.odb \
+		SDMX_ECO_ROUTE_BEFORE=$$(rev_repair_results_$(1)_$(2))/eco_route/eco_route_before.txt \
+		SDMX_ECO_ROUTE_NETS=$$(rev_repair_results_$(1)_$(2))/eco_repair/eco_route_accepted.txt \
+		SDMX_ECO_ROUTE_REMOVED=$$(rev_repair_results_$(1)_$(2))/eco_route/eco_route_removed.txt
+	! $(call rev_eco_orfs,$(1),$(2)) FLOW_VARIANT=eco_repair run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route_check.tcl \
+		RUN_LOG_NAME_STEM=6_eco_repair_check_damaged SDMX_ECO_ROUTE_DB=$$(rev_repair_results_$(1)_$(2))/eco_repair/6_final.odb \
+		SDMX_ECO_ROUTE_BEFORE=$$(rev_repair_results_$(1)_$(2))/eco_route/eco_route_before.txt \
+		SDMX_ECO_ROUTE_NETS=$$(rev_repair_results_$(1)_$(2))/eco_repair/eco_route_accepted.txt \
+		SDMX_ECO_ROUTE_REMOVED=$$(rev_repair_results_$(1)_$(2))/eco_route/eco_route_removed.txt \
+		SDMX_ECO_ROUTE_DAMAGE=1 > build/rev/$(1)/$(2)/eco_repair_damaged.log
+	grep -q "^FAIL  wires" build/rev/$(1)/$(2)/eco_repair_damaged.log
+	cp $$(rev_repair_results_$(1)_$(2))/eco_route/6_final.odb build/rev/$(1)/$(2)/final_pre_repair.odb
+	cp $$(rev_repair_results_$(1)_$(2))/eco_route/6_final.gds build/rev/$(1)/$(2)/final_pre_repair.gds
+	cp $$(rev_repair_results_$(1)_$(2))/eco_repair/6_final.odb build/rev/$(1)/$(2)/final.odb
+	cp $$(rev_repair_results_$(1)_$(2))/eco_repair/6_final.gds build/rev/$(1)/$(2)/final.gds
+	-$(call rev_eco_orfs,$(1),$(2)) FLOW_VARIANT=eco_repair run RUN_SCRIPT=$(CURDIR)/flow/lib/stage_report.tcl \
+		RUN_LOG_NAME_STEM=6_eco_repair_report SDMX_STAGE=6_final \
+		SDMX_STEPS="$$$$(cd build/rev/$(1)/$(2)/logs/asap7/$(2)/eco_repair && ls 6_eco_repair_?.log | sed 's/\.log$$$$//') 6_report" \
+		SDMX_REPORT=$(CURDIR)/build/rev/$(1)/$(2)/eco_repair
+	touch $$@
+endef
+
+$(foreach revision,$(REVISIONS),$(foreach level,$(filter $(REV_ECO_REPAIR_LEVELS),$(REV_ECO_LEVELS_$(revision))),\
+	$(eval $(call rev_repair_rule,$(revision),$(level)))))
+
+.PHONY: $(addprefix rev-repair-,$(REVISIONS))
+$(foreach revision,$(REVISIONS),$(eval rev-repair-$(revision): $(foreach level,\
+	$(filter $(REV_ECO_REPAIR_LEVELS),$(REV_ECO_LEVELS_$(revision))),rev-repair-$(revision)-$(level))))
+
 .PHONY: $(addprefix rev-eco-,$(REVISIONS))
 $(foreach revision,$(REVISIONS),$(eval rev-eco-$(revision): $(foreach level,$(REV_ECO_LEVELS_$(revision)),rev-eco-$(revision)-$(level))))
 
