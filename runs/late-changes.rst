@@ -262,6 +262,125 @@ an old buffer whose input net was routed again among the released nets. The slew
 released nets' routes from one run to the next, and the corners need a repair that the
 scratch router cannot give (a stock route with guides for the corner nets alone was not tried).
 
+Stock repair of the corners (slice-eco-repair-2, -3)
+----------------------------------------------------
+
+``flow/lib/eco_route_repair.tcl`` repairs a route ECO's corner spacings with the stock global and
+detailed router, on the spliced database (``6_1_fill.odb`` of the variant ``eco_route``) and the
+route ECO's extracted parasitics. ``make rev-repair-change2`` runs it as the variant ``eco_repair``,
+keyed on the content of its scripts, then writes the final database and GDS with ORFS, checks the
+wiring and copies the result over the revision's ``final.odb`` and ``final.gds``. ``make
+rev-eco-change2`` and ``make signoff`` do not run it, for the reasons below.
+
+=============== ================================================================================
+step            work
+=============== ================================================================================
+corner pairs    ``eco_route_corner_pairs`` between the route ECO's nets and every other net
+slew drivers    each driver of a pin over 300 ps at SS takes the SL flavour of its cell or the
+                next larger size, until its loads are under 300 ps, no other pin passes it and
+                the cell's hold slack stays at 10 ps or does not fall
+legalization    the resized cells, with every other cell locked
+global route    the wires of both nets of each pair and of the resized cells' nets are destroyed,
+                ``global_route`` routes the nets without wire, and every other net loses its
+                guides
+detailed route  stock ``detailed_route``, then fill cells and ``global_connect``
+rounds          up to three sessions, in which a pin without access point (DRT-1231) or a
+                router marker releases its nets for the next one
+check           ``eco_route_check.tcl`` against the route ECO's record, accepting the nets that
+                either stage routed, and on a copy with one point moved, which must fail
+=============== ================================================================================
+
+On slice-eco-tpid-11's spliced database the pair finder lists 76 pairs of 129 nets, which are
+exactly the 76 M2 and M3 pairs of slice-c2-signoff-7. It misses the M4 pair (``_13219_`` and
+``net10181``) and the M5 pair (``_00668_`` and ``_20142_``), as it reads the CONVEXCORNER rule of
+M2 and M3 only. The route checker's own list was not read from the design, since ``drt::check_drc``
+over the whole die passed 29 GB in two minutes and was stopped (slice-c2-corners-4). Over an 80 by
+60 um box around the change it took 88 s and 20 GB and gave 247 markers, 88 of them corner spacings
+(72 of sign-off's), beside other kinds that sign-off does not report (slice-c2-corners-5).
+
+The flow's extraction gives the two slews that slice-c2-signoff-7 names exactly (324.8 ps at
+``place9968/A`` and 323.9 ps at ``place9967/A``, at SS) and a third at ``place9966/A``, 320.8 ps.
+All three are loads of ``net9966``, driven by ``place9969`` (BUFx2, L) about 100 um away. The slew
+step changed two cells, and the BUFx3 took its place without a move:
+
+::
+
+  place9969 BUFx2_ASAP7_75t_L -> BUFx3_ASAP7_75t_L for place9968/A, place9967/A, place9966/A (hold slack at the cell 159.0 -> 152.0 ps)
+  _83968_ AO32x1_ASAP7_75t_R -> AO32x1_ASAP7_75t_SL for _83969_/B2, _83968_/Y (hold slack at the cell 112.9 -> 95.9 ps)
+
+In a session read from the database, ``global_route -start_incremental`` and ``-end_incremental``
+route nothing. In a trial with the wires of three nets destroyed, two of them with a pin
+disconnected and connected again and the third given to ``grt::add_net_to_route``, the router
+reported ``rerouting 0 nets`` and left the two new nets among them without guides. A plain
+``global_route`` routes only the nets without wire, 130 of them in 6 s, so the stage uses that.
+
+The detailed router did not finish:
+
+=========================== ======== ======================================================= =======
+run                         unrouted result                                                  peak
+=========================== ======== ======================================================= =======
+slice-eco-repair-2, round 1 130 nets DRT-1231 at 50% of the first iteration, after 11 min of 28.2 GB
+                                     routing
+slice-eco-repair-2, round 2 131 nets 1,960 markers after the first iteration (20 min), 1,744 27.4 GB
+                                     at 40% of the second, stopped
+slice-eco-repair-3          131 nets 1,961 markers after the first pass (20 min), 1,733 at   28.4 GB
+                                     50% of the second, stopped
+=========================== ======== ======================================================= =======
+
+Pin access took 5 minutes in each run. Round 1 stopped on a pin of a net that neither the change
+nor the repair touched, the scan enable ``net10464`` (55 pins, at x = 230 um), as slice-eco-10
+and lookup-eco-2 had (Partition ECO, sections Routing and Slew and port buffer):
+
+::
+
+  [ERROR DRT-1231] Pin u_host_tx.g_row\[11\].data\[122\]$_DFF_P_/SE does not have access point
+
+The error itself names no pin, so the stage reads the pins from the session's log. That part was
+tried on round 1's log, and it gave ``net10464``. Round 2 routed that net too and passed the
+point, with these markers after the first iteration:
+
+::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+  CutSpcTbl            0      0      0      0     39      0     31      0      7      0
+  EOL                  0     17      0     19      0     16      0      1      0      0
+  Metal Spacing      232    514      0     89      0    117      0     16      0      0
+  Recheck              1     50      0     47      0     23      0      6      0      2
+  Short                0    168     12    127      1    142      4      5      2     10
+  eolKeepOut           0    123      0     73      0     63      0      3      0      0
+
+The first iteration ran at the pace and memory of the slice's first route (50% after 10 min 56 s
+here and 7 min 47 s there, 27.4 and 26.8 GB at the peak) and needed access to a pin of an untouched
+net, so the router works over every routed net whether it has guides or not. slice-eco-repair-3
+stepped the router with a draft of the script (``detailed_route -single_step_dr``, then
+``drt::step_dr`` with rip-up mode 3 for the first pass and mode 0, at markers only, for the rest)
+and got the same markers at the same pace, so the draft was not kept. At 20 minutes an iteration,
+with 1,700 markers in the second, the repair costs about as much as the slice's first route (2 h 2
+min, 27.5 GB at its peak). Both runs were stopped to free the machine for the top's detailed route,
+and neither wrote a database.
+
+The stage's check lines were run on the route ECO's own database with a list of the kind the
+stage forms (the 492 routed nets, the 129 pair nets and ``net10464``, 563 in all). They reported
+60,669 held nets unchanged and ``PASS  wires``, and ``_00000_`` changed and ``FAIL  wires`` on the
+damaged copy (slice-c2-check-1).
+
+================================= ======================== ======================== ========================
+figure                            slice-eco-tpid-11        slice-eco-repair-2       slice-eco-repair-3
+================================= ======================== ======================== ========================
+corner pairs found by the flow    76 after the last round  76                       76
+nets routed                       492 (scratch rounds)     130, then 131            131
+router markers                    0, corners unchecked     1,960 after iteration 1  1,961 after pass 1
+run time, peak memory             --                       53 min, 28.2 GB          36 min, 28.4 GB
+                                                           (two rounds, stopped)    (stopped)
+sign-off                          slice-c2-signoff-7       not run                  not run
+================================= ======================== ======================== ========================
+
+slice-c2-signoff-7's figures therefore stand: 78 corner spacings in the route checker (20 M2, 56
+M3, 1 M4, 1 M5), 12 in the deck, 3 slews up to 0.3248 ns, setup +25.7 ps at SS and hold +8.1 ps
+at FF. No sign-off run, no ``make rev-repair-change2`` as a whole, no final report, GDS or route
+check of a repaired database and no frozen check of the resized ``place9969`` was made. Whether
+the router's markers converge, and in how many iterations, is not known.
+
 Change 1 on the top
 -------------------
 
