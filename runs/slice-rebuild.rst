@@ -109,3 +109,11 @@ verdict                      SIGNOFF OPEN       SIGNOFF PASS
 
 The route ECO script names the nets of this layout and stops if they are not where it expects
 them, so a rebuild that routes differently needs the script written again.
+
+The route ECO scripts changed after slice-signoff-11 for change 2 (a corner check against held
+nets, release rounds, and nets left without pins removed), so the stage's key no longer matched
+the signed-off build. The stage was run again from a separate checkout at 0c14074 on the same
+eco-stage database (slice-eco-route-5). It routed the same five nets, found no corner pair
+against held nets, and wrote a ``final.odb`` identical byte for byte to slice-eco-route-4's. The
+GDS differs only in its structures' time stamps. slice-signoff-11 therefore stands for the
+slice that the current scripts build.
