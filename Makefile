@@ -340,8 +340,10 @@ include flow/checks.mk
 include eco/eco.mk
 
 # the top's route ECO, on its final database
+# The top has edits of its own, so the block's default is not taken.
 ifneq ($(filter top%,$(MAKECMDGOALS)),)
-TOP_ECO_ROUTE_KEY := $(call digest,$(TOP_FINAL_KEY) $(ECO_ROUTE_EDITS) $(ECO_ROUTE_INPUT),$(ECO_ROUTE_FILES))
+TOP_ECO_ROUTE_EDITS := $(if $(ECO_ROUTE_INPUT),,flow/$(TOP)/eco_route.tcl)
+TOP_ECO_ROUTE_KEY := $(call digest,$(TOP_FINAL_KEY) $(TOP_ECO_ROUTE_EDITS) $(ECO_ROUTE_INPUT),$(ECO_ROUTE_SCRIPTS) $(TOP_ECO_ROUTE_EDITS) $(ECO_ROUTE_INPUT))
 TOP_ORFS_ECO_ROUTE = $(TOP_ORFS_ROUTE) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/$(TOP)/final_prepare.tcl \
 	FLOW_VARIANT=eco_route NUM_CORES=$(DROUTE_THREADS)
 
@@ -349,6 +351,7 @@ TOP_ORFS_ECO_ROUTE = $(TOP_ORFS_ROUTE) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/$(TOP
 
 top-eco-route: $(TOP_STAMPS)/eco_route.$(TOP_ECO_ROUTE_KEY)
 
+$(TOP_STAMPS)/eco_route.$(TOP_ECO_ROUTE_KEY): ECO_ROUTE_EDITS := $(TOP_ECO_ROUTE_EDITS)
 $(TOP_STAMPS)/eco_route.$(TOP_ECO_ROUTE_KEY): $(TOP_STAMPS)/final.$(TOP_FINAL_KEY)
 	$(call eco_route_stage,$(TOP_ORFS_ECO_ROUTE),$(TOP_BUILD),$(TOP_RESULTS:/base=),base,$(TOP_STAGE_REPORT) NUM_CORES=$(DROUTE_THREADS),$(TOP_ECO_ROUTE_KEY))
 endif

@@ -17,7 +17,7 @@ column, and the crossbar's regions A and B below and above it. The routed slice 
 and the top's congestion and clock nets are pictured in `doc/images/`, with the global router's
 congestion map of the rebuilt top (top-grt-24) in `sdmx_top_congestion_global_route.png`.
 
-**Status: not signed off** (figures at commit f0c8eee; the [run table](runs/index.rst) gives each
+**Status: not signed off** (figures at commit 0c14074; the [run table](runs/index.rst) gives each
 run's commit). RTL freeze stands at 65f1a73; since then `FRAMES` takes its default from a define,
 so that the testbench can build the slice at either end of its range, with no change of logic.
 
@@ -28,19 +28,17 @@ so that the testbench can build the slice at either end of its range, with no ch
   (slice-eco-route-4). SIGNOFF PASS, 29 checks (slice-signoff-11): setup +25.9 ps at SS, hold
   +6.9 ps at FF, drop 1.0327% against 1.2%, gate-level simulation 24 of 24, drc, lvs and routing
   clean, in its 37,064.6 um2 outline.
-- Top: built again from its floorplan on partition views whose metal obstructions now stop at
-  each layer's own metal. The views had obstructed every layer up to the pin edges, where the
-  top's M6 and M5 tracks lie a few nm outside the mirrored slices, and the previous detailed
-  route (top-drt-8) kept its last markers there. The global route now leaves 1 gcell of overflow
-  (3 before) and, after repair on its parasitics, setup -124.9 ps at SS (-193.7 before), every
-  failing end a port wire into a slice; hold is -14.6 ps at SS on 4 notice-FIFO ends and +3.5 ps
-  at FF (top-grt-26, runs/top-route). Its detailed route (top-drt-10) converged more slowly
-  than before (690 markers after 9 iterations), with 365 markers of its 5th inside the lookup's
-  south edge, where the views had freed about 1 um of M1, M2 and M6 that the router could not
-  reach past M3 to M5; it was stopped, the views now draw an obstruction in by at most 0.1 um,
-  and the top was being built again on them when these figures were taken. The last signed-off
-  figures of the top are still top-final-4's, SIGNOFF OPEN with 23 checks passing
-  (top-signoff-13).
+- Top: built again from its floorplan on partition views whose metal obstructions are drawn in
+  from the pin edges by at most 0.1 um, so that the top's tracks just outside the slices' and
+  the lookup's edges are free. The global route leaves 31 gcells of M6 overflow and, after
+  repair on its parasitics, setup -42.0 ps at SS on 69 port wires into slices and hold -15.5 ps
+  at FF on 3 ends (top-grt-28). Its detailed route (top-drt-11) fell to 469 markers after four
+  iterations but then stayed between 328 and 413 up to the 25th and was stopped: half of them
+  are shorts where the top's wires meet the slice's east-edge M4 pins, which stand as close as
+  48 nm, and the rest spacings in the north band (runs/top-route). No routed top was finished,
+  so the last signed-off figures of the top are still top-final-4's, SIGNOFF OPEN with 23 checks
+  passing (top-signoff-13). The top's route ECO edits are written and tried on the global
+  route's parasitics only (top-eco-trial-1).
 - The route ECO that the late changes need is a make stage (`make eco-route`): only the changed
   nets are routed, with every other net held (lookup-eco-7: 2 nets in 10 s; top-eco-3: 17 min).
 - Late changes: both are patches in `eco/` that pass their testbench runs on the changed RTL
@@ -48,8 +46,11 @@ so that the testbench can build the slice at either end of its range, with no ch
   also finds the corners that its scratch router does not check against held wires. Its
   configuration's sign-off (slice-c2-signoff-7, on slice-eco-tpid-11) passes equivalence, frozen
   and slack (setup +25.7 ps at SS, hold +8.1 ps at FF) but is open on 78 corner spacings, 12 in
-  the deck and 3 slews up to 0.3248 ns; releasing the corners' neighbours for further rounds did not converge
-  (106 to 84 over five rounds). Change 1 is a 93-cell patch at the arbiters that masks the
+  the deck and 3 slews up to 0.3248 ns. Three repairs of the corners have missed: further
+  scratch rounds releasing the corners' neighbours (106 to 84 over five rounds), and the stock
+  detailed router after a full global route and after a global route of the corner nets alone
+  (`make rev-repair-change2`, opt-in), which works over the whole slice at 28 GB and still had
+  1,744 markers in its second iteration (slice-eco-repair-2). Change 1 is a 93-cell patch at the arbiters that masks the
   round-robin pointer's hairpin bits, proved equivalent on top-final-4's database, where its
   placement-estimate setup at the four host-lane arbiters equals the unchanged top's
   (top-eco-priority-11); it is not routed, since the new top is not (runs/late-changes).
@@ -67,9 +68,9 @@ SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps, slice +25.9 ps at sign-off (change-2 slice +25.7 ps); top -124.9 ps at global route with repair, -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-7, top-grt-26, top-signoff-12, flat-4 | partitions met; top open |
-| hold at FF | slack >= 0 | lookup +1.5 ps, slice +6.9 ps at sign-off (change-2 slice +8.1 ps); top +3.5 ps at FF and -14.6 ps at SS at global route with repair, -110.6 ps at sign-off (top-final-4), -40.4 ps flat | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-7, top-grt-26, top-signoff-12, flat-4 | partitions met; top open |
-| routing | no DRC marker | lookup and slice clean at sign-off; change-2 slice 78 corner spacings; top global route overflow 1, detailed route stopped at 690 markers after 9 iterations | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-7, top-grt-26, top-drt-10 | partitions met; top and change 2 open |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps, slice +25.9 ps at sign-off (change-2 slice +25.7 ps); top -42.0 ps at global route with repair, -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-7, top-grt-28, top-signoff-12, flat-4 | partitions met; top open |
+| hold at FF | slack >= 0 | lookup +1.5 ps, slice +6.9 ps at sign-off (change-2 slice +8.1 ps); top -15.5 ps at FF and +12.4 ps at SS at global route with repair, -110.6 ps at sign-off (top-final-4), -40.4 ps flat | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-7, top-grt-28, top-signoff-12, flat-4 | partitions met; top open |
+| routing | no DRC marker | lookup and slice clean at sign-off; change-2 slice 78 corner spacings; top global route overflow 31, detailed route stopped at 365 markers after 25 iterations (328 to 413 from the 6th on) | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-7, top-grt-28, top-drt-11 | partitions met; top and change 2 open |
 | workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-4 | met on RTL |
 | line rate across `FRAMES` 12 to 24 | no frame lost in `test=limits` | 3 uplink frames lost at 12 (12 behind a 2,048-byte hairpin frame), none at 24; 16 holds hairpin frames up to 1,200 bytes | frames-range-1, frames-sweep | open at 12 |
 | die area | slice 37,070, lookup 34,410, top 240,000 um2 | slice 37,064.6 um2, lookup 34,407 um2 at sign-off; top outline unchanged (239,959 um2), not run since the goals came | slice-signoff-11, lookup-goals-2 | slice and lookup met; top not run |
@@ -81,7 +82,7 @@ SRAMs' typical-only views are estimates.
 | routing layers | partitions M6, top M7 | partitions routed to M6 | slice-signoff-2, lookup-signoff-2 | partitions met |
 | SLVT share | at most 28% at each level | slice 6.9%, lookup 11.5%, top 7.0% in the final databases | checks-final-4 | met |
 | static IR | 1.2% a partition, 0.8% top | slice 1.0327%, lookup 0.756% at sign-off; top 1.3114% (VDD) and 1.3317% (VSS) at sign-off, 0.653% and 0.550% with the new grid on the same layout in a local run | slice-signoff-11, lookup-signoff-5, top-signoff-12, top-power-2 | partitions met; top open |
-| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,274, lookup 34,500 (routed), top 33,610 (global route) | slice-eco-route-4, lookup-drt-p8, top-grt-26 | over the estimate |
+| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,274, lookup 34,500 (routed), top 33,782 (global route) | slice-eco-route-4, lookup-drt-p8, top-grt-28 | over the estimate |
 | coverage | 90% of lines and branches | slice 99.5 and 98.5%, lookup 99.5 and 99.4%, top 99.6 and 98.8% | coverage-1 | met |
 | mutants | 26 of 30, 14 of 20 in control | lookup 27 and 19, slice 26 and 16, top 26 and 19 | lookup-signoff-2, slice-signoff-2, mutants-4; passed again in lookup-signoff-3 and slice-signoff-3 | met |
 
