@@ -15,7 +15,9 @@ The block has four slice partitions (`sdmx_slice`), a lookup partition (`sdmx_lo
 The routed top of run top-final-4: four slices in a 2x2 array, the lookup partition in the centre
 column, and the crossbar's regions A and B below and above it. The routed slice (run slice-drt-1)
 and the top's congestion and clock nets are pictured in `doc/images/`, with the global router's
-congestion map of the rebuilt top (top-grt-24) in `sdmx_top_congestion_global_route.png`.
+congestion map of the rebuilt top in `sdmx_top_congestion_global_route.png` (drawn by `make
+top-congestion-picture` from top-grt-28's repaired database, whose own global route there left
+1 gcell of overflow; the partitions read as full).
 
 **Status: not signed off** (figures at commit 0c14074; the [run table](runs/index.rst) gives each
 run's commit). RTL freeze stands at 65f1a73; since then `FRAMES` takes its default from a define,
@@ -127,13 +129,14 @@ KLayout.
 | `make xcheck scan-check check-targets` | the project's own checks: four-state simulation after reset, scan shift through every chain of every level, SLVT, outline and channel targets |
 
 A stage reruns when the content of its inputs changes; results go to `build/`.
-`make ci` took 19 to 24 minutes in clean clones with an empty home folder and an empty `build/`
+`make ci` took 17 to 24 minutes in clean clones with an empty home folder and an empty `build/`
 (commits afb3e8b, 79cd2a0 and 8a63f01 on seven cores, 90b320e on seven cores beside a detailed
 route, bcad2c1 in 19 minutes on fourteen cores, 5f9f462 in 20 minutes on fourteen cores
 beside the top's scan check and a clock-tree stage, e603dc9 in 24 minutes beside a detailed
 route, 45e905a in 21 minutes beside a slice sign-off run, 78d7cb4 in 23 minutes beside the top's
 detailed route and a route ECO, 16da8eb in 20 minutes beside the same detailed route, and
-f0c8eee in 24 minutes beside the top's placement and a slice sign-off run).
+f0c8eee in 24 minutes beside the top's placement and a slice sign-off run, 0c14074 in 19
+minutes and 584f948 in 17 minutes, both on seven cores beside the top's detailed route).
 
 ## Open
 
