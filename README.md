@@ -35,8 +35,8 @@ so that the testbench can build the slice at either end of its range, with no ch
   the lookup's edges are free. The global route leaves 31 gcells of M6 overflow and, after
   repair on its parasitics, setup -42.0 ps at SS on 69 port wires into slices and hold -15.5 ps
   at FF on 3 ends (top-grt-28). Its detailed route (top-drt-11) fell to 469 markers after four
-  iterations but then stayed between 328 and 413 up to the 25th and was stopped: half of them
-  are shorts where the top's wires meet the slice's east-edge M4 pins, which stand as close as
+  iterations, stayed between 328 and 413 up to the 25th, fell again to 232 after the 30th,
+  and was stopped unfinished. Of the markers of the 20th iteration, half are shorts where the top's wires meet the slice's east-edge M4 pins, which stand as close as
   48 nm, and the rest spacings in the north band (runs/top-route). No routed top was finished,
   so the last signed-off figures of the top are still top-final-4's, SIGNOFF OPEN with 23 checks
   passing (top-signoff-13). The top's route ECO edits are written and tried on the global
@@ -72,7 +72,7 @@ SRAMs' typical-only views are estimates.
 |---|---|---|---|---|
 | core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps, slice +25.9 ps at sign-off (change-2 slice +25.7 ps); top -42.0 ps at global route with repair, -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-7, top-grt-28, top-signoff-12, flat-4 | partitions met; top open |
 | hold at FF | slack >= 0 | lookup +1.5 ps, slice +6.9 ps at sign-off (change-2 slice +8.1 ps); top -15.5 ps at FF and +12.4 ps at SS at global route with repair, -110.6 ps at sign-off (top-final-4), -40.4 ps flat | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-7, top-grt-28, top-signoff-12, flat-4 | partitions met; top open |
-| routing | no DRC marker | lookup and slice clean at sign-off; change-2 slice 78 corner spacings; top global route overflow 31, detailed route stopped at 365 markers after 25 iterations (328 to 413 from the 6th on) | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-7, top-grt-28, top-drt-11 | partitions met; top and change 2 open |
+| routing | no DRC marker | lookup and slice clean at sign-off; change-2 slice 78 corner spacings; top global route overflow 31, detailed route stopped unfinished, 232 markers after its 30th iteration and still falling | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-7, top-grt-28, top-drt-11 | partitions met; top and change 2 open |
 | workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-4 | met on RTL |
 | line rate across `FRAMES` 12 to 24 | no frame lost in `test=limits` | 3 uplink frames lost at 12 (12 behind a 2,048-byte hairpin frame), none at 24; 16 holds hairpin frames up to 1,200 bytes | frames-range-1, frames-sweep | open at 12 |
 | die area | slice 37,070, lookup 34,410, top 240,000 um2 | slice 37,064.6 um2, lookup 34,407 um2 at sign-off; top outline unchanged (239,959 um2), not run since the goals came | slice-signoff-11, lookup-goals-2 | slice and lookup met; top not run |
