@@ -221,6 +221,8 @@ $(TOP_STAMPS)/route.$(TOP_GRT_KEY): $(TOP_STAMPS)/cts.$(TOP_CTS_KEY)
 
 # detailed route and fill cells
 # The router runs to the end of its iterations: drc and lvs are judged on a finished route only.
+# It takes DROUTE_THREADS (default THREADS), which is not part of the stage keys: the route repeats
+# itself at a fixed thread count, and differs between thread counts.
 # Two iterations on the guides of top-grt-17 left 25,999 violations (top-drt-6).
 TOP_DROUTE_KEY := $(call digest,$(TOP_GRT_KEY),)
 
@@ -228,7 +230,7 @@ top-droute: $(TOP_STAMPS)/droute.$(TOP_DROUTE_KEY)
 
 $(TOP_STAMPS)/droute.$(TOP_DROUTE_KEY): $(TOP_STAMPS)/route.$(TOP_GRT_KEY)
 	rm -f $(TOP_STAMPS)/droute.* $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.*
-	$(TOP_ORFS_ROUTE) do-5_2_route
+	$(TOP_ORFS_ROUTE) NUM_CORES=$(DROUTE_THREADS) do-5_2_route
 	$(TOP_ORFS_ROUTE) do-5_3_fillcell
 	$(TOP_ORFS_ROUTE) do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/routed.odb
