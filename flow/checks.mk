@@ -5,9 +5,9 @@ CHECK_STAGE ?= placed
 TARGETS_OUT := build/targets
 CHECK_TARGETS = SDMX_TARGETS_DATABASE=$(1) openroad -exit -no_init flow/lib/check_targets.tcl
 
-.PHONY: checks xcheck scan-check check-targets
+.PHONY: checks xcheck scan-check check-targets check-connectivity
 
-checks: xcheck scan-check check-targets
+checks: xcheck scan-check check-targets check-connectivity
 
 # four-state reset check of the top, Icarus
 xcheck:
@@ -44,6 +44,52 @@ check-targets:
 	! SDMX_TARGETS_DAMAGE=1 $(call CHECK_TARGETS,build/sdmx_slice/$(CHECK_STAGE).odb) \
 		> $(TARGETS_OUT)/damaged.log
 	grep -q "^FAIL  slvt_share" $(TARGETS_OUT)/damaged.log
+
+# logic of the placed database against the later stages, modulo buffering
+# A level is judged by its newest database after placement. The clock tree database's findings
+# are printed as notes when a later stage exists, since the route ECO may mend a fault of the clock
+# step. A database older than placed.odb belongs to an earlier build and is not compared.
+CONNECTIVITY_OUT := build/connectivity
+CONNECTIVITY_BUILD ?= build
+CONNECTIVITY_LIBERTY := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_2*.lib.gz)
+CONNECTIVITY_LEVELS = sdmx_slice sdmx_lookup \
+	$(if $(wildcard $(CONNECTIVITY_BUILD)/sdmx_top/placed.odb),sdmx_top)
+CHECK_CONNECTIVITY = SDMX_CONNECTIVITY_LIBERTY="$(CONNECTIVITY_LIBERTY)" \
+	SDMX_CONNECTIVITY_BEFORE=$(CONNECTIVITY_BUILD)/$(1)/placed.odb \
+	SDMX_CONNECTIVITY_AFTER=$(CONNECTIVITY_BUILD)/$(1)/$(2).odb \
+	openroad -exit -no_init flow/lib/check_connectivity.tcl
+CONNECTIVITY_LINES = grep -e "^level" -e "^PASS" -e "^FAIL" -e "^note" -e "^Error"
+NEWER_THAN_PLACED = [ $(CONNECTIVITY_BUILD)/$(1)/$(2).odb -nt $(CONNECTIVITY_BUILD)/$(1)/placed.odb ]
+CONNECTIVITY_STAGE = $$(for stage in final global_route clocked; do \
+	if $(call NEWER_THAN_PLACED,$(1),$$stage); then echo $$stage; break; fi; done)
+
+check-connectivity:
+	mkdir -p $(CONNECTIVITY_OUT)
+	$(if $(filter sdmx_top,$(CONNECTIVITY_LEVELS)),,echo "note  no $(CONNECTIVITY_BUILD)/sdmx_top/placed.odb, top not checked")
+	failed=0; for level in $(CONNECTIVITY_LEVELS); do \
+		for stage in final global_route clocked; do \
+			if [ -f $(CONNECTIVITY_BUILD)/$$level/$$stage.odb ] && ! $(call NEWER_THAN_PLACED,$$level,$$stage); then \
+				echo "note  $$level: $$stage.odb is older than placed.odb, not compared"; \
+			fi; \
+		done; \
+		stage=$(call CONNECTIVITY_STAGE,$$level); \
+		if [ -z "$$stage" ]; then \
+			echo "note  $$level: no database after placement"; \
+			continue; \
+		fi; \
+		if [ $$stage != clocked ] && $(call NEWER_THAN_PLACED,$$level,clocked); then \
+			$(call CHECK_CONNECTIVITY,$$level,clocked) > $(CONNECTIVITY_OUT)/$$level.clocked.log; \
+			status=$$?; \
+			$(CONNECTIVITY_LINES) $(CONNECTIVITY_OUT)/$$level.clocked.log | sed "s/^FAIL /note /"; \
+			[ $$status -eq 0 ] || [ $$status -eq 3 ] || failed=1; \
+		fi; \
+		$(call CHECK_CONNECTIVITY,$$level,$$stage) > $(CONNECTIVITY_OUT)/$$level.$$stage.log || failed=1; \
+		$(CONNECTIVITY_LINES) $(CONNECTIVITY_OUT)/$$level.$$stage.log; \
+	done; exit $$failed
+	stage=$(call CONNECTIVITY_STAGE,sdmx_lookup); \
+	! SDMX_CONNECTIVITY_DAMAGE=1 $(call CHECK_CONNECTIVITY,sdmx_lookup,$${stage:-placed}) \
+		> $(CONNECTIVITY_OUT)/damaged.log
+	grep -q "^FAIL  connectivity 1 of [0-9]* pins changed" $(CONNECTIVITY_OUT)/damaged.log
 
 # flat timing across the levels, from the sign-off runs' netlists and parasitics, in sta with
 # the slice's libraries, which hold every SRAM
