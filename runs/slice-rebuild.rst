@@ -117,3 +117,81 @@ eco-stage database (slice-eco-route-5). It routed the same five nets, found no c
 against held nets, and wrote a ``final.odb`` identical byte for byte to slice-eco-route-4's. The
 GDS differs only in its structures' time stamps. slice-signoff-11 therefore stands for the
 slice that the current scripts build.
+
+Connectivity check (connectivity-1)
+-----------------------------------
+
+``make check-connectivity`` compares the logic of each level's placed database with the logic of
+its later databases, looking through buffers, delay cells and inverters to the first cell output
+or port, so that repair moves leave every input pin's logical driver as it was. It was run at
+877bd12 on the current build's databases, one process at a time on one thread:
+
+================================= ============= ============= ========== ========
+case                              pins compared changed pins  memory     time
+================================= ============= ============= ========== ========
+sdmx_slice, placed and clocked    148,247       1             736 MB     12 s
+sdmx_slice, placed and final      148,247       2             909 MB     14 s
+sdmx_lookup, placed and clocked   73,143        0             494 MB     7 s
+sdmx_lookup, placed and final     73,143        0             609 MB     8 s
+sdmx_top, placed and clocked      62,360        0             502 MB     7 s
+sdmx_top, placed and global route 62,360        0             586 MB     7 s
+sdmx_lookup, damaged copy         73,143        1             609 MB     7 s
+================================= ============= ============= ========== ========
+
+The make target took 56 s for the six comparisons. The top's ``final.odb`` is older than its
+``placed.odb`` and was left out, as the target does with any such database.
+
+In the clock step's database the only changed pin is the one that the equivalence check found:
+
+::
+
+  FAIL  connectivity _76873_/C1: u_host_rx.port_data\[47\]$_DFF_P_/QN -> u_host_rx.port_data\[13\]$_DFF_P_/QN
+
+The placed database shows where it comes from. There ``wire10907`` drives both ``_76873_/C1`` and
+the buffer chain to ``scan_out[1]``, which placement repair built on ``port_data[47]``'s output.
+The clock step stitches the chains again before its timing repair
+(``flow/lib/scan_order.tcl``), follows ``scan_out[1]`` back through buffers and connects the
+input of the last one, ``wire10907/A``, to the new end of chain 1, ``port_data[13]``. The OA222
+input moved along with it. The setup repair then worked on that net (one violating end, three
+buffers removed and two inserted). The fault is therefore the restitch's, and not the repair's
+as the clock step's paragraphs above have it.
+
+Against ``final.odb`` the logic is the same again, but the scan links are not:
+
+::
+
+  FAIL  connectivity scan links of u_host_rx.port_data\[13\]$_DFF_P_/QN: 1 -> 0
+  FAIL  connectivity scan links of u_host_rx.port_data\[47\]$_DFF_P_/QN: 1 -> 2
+
+The route ECO put ``wire10907`` back on ``port_data[47]``'s output and took ``scan_out[1]`` with
+it. ``port_data[47]`` now feeds both the SI pin of ``port_data[31]`` and ``scan_out[1]``, and the
+chain's last flop, ``port_data[13]``, feeds neither, so ``scan_out[1]`` reads chain 1 three flops
+before its end. The scan shift check was not run on this ``final.odb`` (its last run on the final
+databases, checks-final-4, came before the rebuild), so the slice fails the connectivity check
+until the scan output has its own buffer on the chain's end.
+
+The check allows these changes and no others:
+
+=============================== ==================================================================
+change                          how it is compared
+=============================== ==================================================================
+buffers, delay cells, inverters looked through by their Liberty function, inverters with a polarity
+tie cells                       logic 0 and logic 1, so a tie cell may be duplicated
+resized cells                   same instance name and cell family
+swapped inputs                  inputs that swap without changing any output of the cell's
+                                Liberty function, found by truth table, compared as a multiset
+clones                          an instance of the later database only, with the family and every
+                                input's logical driver of an instance of both, stands for that one
+scan inputs and scan outputs    one multiset over the level, since the clock step stitches the
+                                chains again, and the order within the chains is left to the scan
+                                shift check
+clock pins                      walked through the tree, so only a change of root is found
+=============================== ==================================================================
+
+No instance only in the later database, no swapped input and no unresolved pin occurred in these
+databases, so the swap and clone rules were tried only on scratch copies of the lookup's placed
+database: NAND2 A and B and AO22 A1 and A2 swapped passed, AO22 A1 and B1 swapped gave two
+changed pins, a clone of an AND2 taking one of its loads passed, and the same clone with one
+input moved failed. A flop's clock pin moved to another leaf of its tree passed, and moved to a
+clock gate's output failed. These copies are not kept. The damaged copy moved ``_25937_/A`` to
+another cell's output and failed with one changed pin, as the target requires.

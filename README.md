@@ -127,6 +127,7 @@ KLayout.
 | `make flat-timing` | setup and hold across the hierarchy in sta, from the sign-off runs' netlists and parasitics |
 | `make handoff HANDOFF_REVISION=base` | a revision's views of every level for the chip's owner in `build/handoff/<revision>/`: GDS, LEF, netlist, Liberty and SPEF at every corner, one standalone SDC a mode, each SDC read back in sta, and a manifest of what they were written from |
 | `make xcheck scan-check check-targets` | the project's own checks: four-state simulation after reset, scan shift through every chain of every level, SLVT, outline and channel targets |
+| `make check-connectivity` | the logic of each level's clock tree and last database against its placed database, through buffers, delay cells and inverters, and the same check failing on a damaged copy |
 
 A stage reruns when the content of its inputs changes; results go to `build/`.
 `make ci` took 17 to 24 minutes in clean clones with an empty home folder and an empty `build/`
