@@ -5,19 +5,20 @@
 insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins {u_upl_tx.upl_tx_tkeep[6]$_DFFE_PP_/D}] \
   -buffer_name eco_hold_tkeep6 -net_name eco_hold_tkeep6_net
 
-# input of wire10907
-# The clock step's setup repair rebuffered u_host_rx.port_data[13]'s output and took wire10907,
-# which drives _76873_/C1, along with it, so that C1 read port_data[13] in place of
-# port_data[47] (slice-signoff-8, equivalence: u_host_rx.hdr_da[0][7], hdr_da[1][7] and
-# wr_data[47]). The buffer goes back on port_data[47]'s output.
+# load of wire10907
+# After placement wire10907 carried port_data[47] to both _76873_/C1 and the scan_out[1] buffers.
+# The clock step's restitch (flow/lib/scan_order.tcl) moved wire10907's input to chain 1's new
+# last flop, port_data[13], and C1 went with it (slice-signoff-8, equivalence: hdr_da[0][7],
+# hdr_da[1][7] and wr_data[47]). Only C1 goes back on port_data[47]'s output: moving the buffer
+# took scan_out[1] with it and cut the chain's last three flops off (scan-final-slice-1).
 set block [ord::get_db_block]
-set input [[$block findInst wire10907] findITerm A]
+set load [[$block findInst _76873_] findITerm C1]
 set source [[[$block findInst {u_host_rx.port_data\[47\]$_DFF_P_}] findITerm QN] getNet]
-if {[[$input getNet] getName] ne "net10916" || [$source getName] ne "_15638_"} {
-  utl::error FLW 941 "wire10907 or port_data\[47\] is not where the repair left them"
+if {[[$load getNet] getName] ne "net10904" || [$source getName] ne "_15638_"} {
+  utl::error FLW 941 "_76873_/C1 or port_data\[47\] is not where the restitch left them"
 }
-$input disconnect
-$input connect $source
+$load disconnect
+$load connect $source
 
 # edge strips
 # The floorplan's M2 to M4 blockages beside the edge SRAMs only steer the router. Three SRAM
