@@ -114,12 +114,13 @@ rev_eco_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	$(if $(filter sdmx_top,$(2)),PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/sdmx_top/final_prepare.tcl \
 		ADDITIONAL_GDS='$(REV_PARTITION_GDS_$(1)) $(REV_LOOKUP_GDS)')
 
+# A revision starts again when its base level's final database changes.
 define rev_eco_rule
 .PHONY: rev-eco-$(1)-$(2)
 rev-eco-$(1)-$(2): build/rev/$(1)/$(2)/final.odb
 
 build/rev/$(1)/$(2)/final.odb: ECO_ROUTE_EDITS := $(REV_ECO_SCRIPT_$(2))
-build/rev/$(1)/$(2)/final.odb: build/rev/$(1)/$(2)/synth.v $(REV_ECO_SCRIPT_$(2)) eco/cone_diff.py eco/cone_patch.tcl \
+build/rev/$(1)/$(2)/final.odb: build/rev/$(1)/$(2)/synth.v $(REV_START_$(2)) $(REV_ECO_SCRIPT_$(2)) eco/cone_diff.py eco/cone_patch.tcl \
 		$(ECO_ROUTE_SCRIPTS) $(if $(filter rev2-sdmx_top,$(1)-$(2)),build/rev/rev2/sdmx_slice/final.odb)
 	$(MAKE) $(REV_BASE_$(2))
 	python3 eco/cone_diff.py --top $(2) --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM $(REV_SCOPE_$(2)) \

@@ -52,7 +52,8 @@ from the clock step on. In the clock step's database the OA222 ``_76873_``, whos
 the buffers ``rebuffer10919`` and ``wire10907``, where after placement ``wire10907`` hung on
 ``port_data[47]``'s output. The step's setup repair had removed three buffers and inserted two
 (``rebuffer10918``, ``rebuffer10919``) on ``port_data[13]``'s output and taken ``wire10907`` into
-that tree: a fault of the repair, which changed the function without a message. Every gate-level
+that tree, which changed the function without a message. The connectivity check below later
+traced the move to the scan restitch that runs ahead of the repair. Every gate-level
 failure is bit 7 of byte 5 of a beat (bit 47, moved by the tag's four bytes on some paths), and the
 power and drop checks stopped on the same workload failure.
 
@@ -195,3 +196,36 @@ changed pins, a clone of an AND2 taking one of its loads passed, and the same cl
 input moved failed. A flop's clock pin moved to another leaf of its tree passed, and moved to a
 clock gate's output failed. These copies are not kept. The damaged copy moved ``_25937_/A`` to
 another cell's output and failed with one changed pin, as the target requires.
+
+Scan chain 1 after the route ECO (slice-eco-route-6)
+-----------------------------------------------------
+
+The scan shift check had not been run on the rebuilt slice's final database. Run on
+slice-eco-route-4's ``final.odb`` (scan-final-slice-1), it failed on chain 1:
+
+::
+
+  chain 1: 7888 flops, not inverting, walking bit out after 7885 shifts, 15853 mismatches in 15875 cycles
+
+The cause is the one that the connectivity check found: the route ECO's first version moved
+``wire10907`` back to ``port_data[47]`` and with it the ``scan_out[1]`` buffers, whose true source
+is the chain's last flop, ``port_data[13]``. ``flow/sdmx_slice/eco_route.tcl`` now moves only
+``_76873_/C1`` to ``port_data[47]``'s output net ``_15638_``, which already has three loads beside
+it, and leaves ``wire10907`` where the restitch put it.
+
+================================ ====================== ======================
+                                 slice-eco-route-4      slice-eco-route-6
+================================ ====================== ======================
+cells moved or added             1                      1
+nets routed                      5                      5
+router markers, corners held     0, 0                   0, 0
+scan shift, chain 0              pass                   pass
+scan shift, chain 1              fail, 3 flops short    pass (7,888 shifts)
+connectivity, placed and final   2 scan links changed   pass (148,247 pins)
+================================ ====================== ======================
+
+The scan restitch (``flow/lib/scan_order.tcl``) still walks back from each scan output through
+every buffer, including one that also drives logic. The fix belongs there, with the ECO edit
+removed, and waits for the slice's next rebuild, since the file is an input of both partitions'
+clock step. Change 2's slice starts from this database and has to be routed again.
+
