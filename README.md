@@ -26,10 +26,13 @@ so that the testbench can build the slice at either end of its range, with no ch
 - Lookup: SIGNOFF PASS, 28 checks (lookup-signoff-5), on the database that `make` builds.
 - Slice: rebuilt with its north and south pins spread over the whole edge, the channel table
   SRAM's own grid, port buffers on the scan ports, 20% slew margins and 230 spare cells
-  (slice-grt-4, slice-drt-1, slice-eco-13), then mended by the new route ECO stage
-  (slice-eco-route-4). SIGNOFF PASS, 29 checks (slice-signoff-11): setup +25.9 ps at SS, hold
+  (slice-grt-4, slice-drt-1, slice-eco-13), then mended by the route ECO stage
+  (slice-eco-route-6). SIGNOFF PASS, 29 checks (slice-signoff-12): setup +25.9 ps at SS, hold
   +6.9 ps at FF, drop 1.0327% against 1.2%, gate-level simulation 24 of 24, drc, lvs and routing
-  clean, in its 37,064.6 um2 outline.
+  clean, in its 37,064.6 um2 outline. The scan shift check and the connectivity check pass on
+  its final database. The route ECO's first version had cut scan chain 1 three flops short
+  (slice-eco-route-4, signed off as slice-signoff-11), which sign-off does not trace and the
+  scan shift check found (runs/slice-rebuild).
 - Top: built again from its floorplan on partition views whose metal obstructions are drawn in
   from the pin edges by at most 0.1 um, so that the top's tracks just outside the slices' and
   the lookup's edges are free. The global route leaves 31 gcells of M6 overflow and, after
@@ -70,12 +73,12 @@ SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps, slice +25.9 ps at sign-off (change-2 slice +25.7 ps); top -42.0 ps at global route with repair, -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-7, top-grt-28, top-signoff-12, flat-4 | partitions met; top open |
-| hold at FF | slack >= 0 | lookup +1.5 ps, slice +6.9 ps at sign-off (change-2 slice +8.1 ps); top -15.5 ps at FF and +12.4 ps at SS at global route with repair, -110.6 ps at sign-off (top-final-4), -40.4 ps flat | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-7, top-grt-28, top-signoff-12, flat-4 | partitions met; top open |
-| routing | no DRC marker | lookup and slice clean at sign-off; change-2 slice 78 corner spacings; top global route overflow 31, detailed route stopped unfinished, 232 markers after its 30th iteration and still falling | lookup-signoff-5, slice-signoff-11, slice-c2-signoff-7, top-grt-28, top-drt-11 | partitions met; top and change 2 open |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps, slice +25.9 ps at sign-off (change-2 slice +25.7 ps); top -42.0 ps at global route with repair, -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-5, slice-signoff-12, slice-c2-signoff-7, top-grt-28, top-signoff-12, flat-4 | partitions met; top open |
+| hold at FF | slack >= 0 | lookup +1.5 ps, slice +6.9 ps at sign-off (change-2 slice +8.1 ps); top -15.5 ps at FF and +12.4 ps at SS at global route with repair, -110.6 ps at sign-off (top-final-4), -40.4 ps flat | lookup-signoff-5, slice-signoff-12, slice-c2-signoff-7, top-grt-28, top-signoff-12, flat-4 | partitions met; top open |
+| routing | no DRC marker | lookup and slice clean at sign-off; change-2 slice 78 corner spacings; top global route overflow 31, detailed route stopped unfinished, 232 markers after its 30th iteration and still falling | lookup-signoff-5, slice-signoff-12, slice-c2-signoff-7, top-grt-28, top-drt-11 | partitions met; top and change 2 open |
 | workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-4 | met on RTL |
 | line rate across `FRAMES` 12 to 24 | no frame lost in `test=limits` | 3 uplink frames lost at 12 (12 behind a 2,048-byte hairpin frame), none at 24; 16 holds hairpin frames up to 1,200 bytes | frames-range-1, frames-sweep | open at 12 |
-| die area | slice 37,070, lookup 34,410, top 240,000 um2 | slice 37,064.6 um2, lookup 34,407 um2 at sign-off; top outline unchanged (239,959 um2), not run since the goals came | slice-signoff-11, lookup-goals-2 | slice and lookup met; top not run |
+| die area | slice 37,070, lookup 34,410, top 240,000 um2 | slice 37,064.6 um2, lookup 34,407 um2 at sign-off; top outline unchanged (239,959 um2), not run since the goals came | slice-signoff-12, lookup-goals-2 | slice and lookup met; top not run |
 | lookup round trip | at most 11 cycles | 8 cycles | lookup unit bench, RTL assertion | met on RTL |
 | crossbar transit | at most 6 cycles | 6 cycles, near and far | top unit bench, RTL assertions | met on RTL |
 | slice outline | 3:2 at 48% | 1.50 at 48.2% (232.9 x 155.5 um) at placement, 51.9% in the final database | slice-place-2, checks-final-2 | met at placement |
@@ -83,7 +86,7 @@ SRAMs' typical-only views are estimates.
 | top channels | at most 10 um | 9.77 to 9.98 um in the final database | checks-final-4 | met |
 | routing layers | partitions M6, top M7 | partitions routed to M6 | slice-signoff-2, lookup-signoff-2 | partitions met |
 | SLVT share | at most 28% at each level | slice 6.9%, lookup 11.5%, top 7.0% in the final databases | checks-final-4 | met |
-| static IR | 1.2% a partition, 0.8% top | slice 1.0327%, lookup 0.756% at sign-off; top 1.3114% (VDD) and 1.3317% (VSS) at sign-off, 0.653% and 0.550% with the new grid on the same layout in a local run | slice-signoff-11, lookup-signoff-5, top-signoff-12, top-power-2 | partitions met; top open |
+| static IR | 1.2% a partition, 0.8% top | slice 1.0327%, lookup 0.756% at sign-off; top 1.3114% (VDD) and 1.3317% (VSS) at sign-off, 0.653% and 0.550% with the new grid on the same layout in a local run | slice-signoff-12, lookup-signoff-5, top-signoff-12, top-power-2 | partitions met; top open |
 | cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,274, lookup 34,500 (routed), top 33,782 (global route) | slice-eco-route-4, lookup-drt-p8, top-grt-28 | over the estimate |
 | coverage | 90% of lines and branches | slice 99.5 and 98.5%, lookup 99.5 and 99.4%, top 99.6 and 98.8% | coverage-1 | met |
 | mutants | 26 of 30, 14 of 20 in control | lookup 27 and 19, slice 26 and 16, top 26 and 19 | lookup-signoff-2, slice-signoff-2, mutants-4; passed again in lookup-signoff-3 and slice-signoff-3 | met |
@@ -154,8 +157,11 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
   over the limit to a partition pin, since the partitions' views give scalar setup and hold
   values (design review F8); the other ends were not traced.
 - Slice: signed off, but its route ECO script names the nets of this layout. The clock step's
-  setup repair moved a load from one net to another without a message (runs/slice-rebuild); the
-  flow has no guard against it, and only sign-off's equivalence check found it.
+  scan restitch (`flow/lib/scan_order.tcl`) walks back from each scan output through a buffer
+  that also drives logic, and moved that logic's input to another flop (found by sign-off's
+  equivalence check and traced by `make check-connectivity`, runs/slice-rebuild). The route ECO
+  mends this layout; the restitch itself is to be fixed at the slice's next rebuild, since both
+  partitions' clock steps read it.
 - Late changes: change 2's slice keeps 78 corner spacings against held wires (a repair with the
   stock router needs guides for the unrouted nets alone, not tried yet), then needs a whole run
   with `--record`; slice-eco-tpid-11, with the patch's far-driving gates upsized for the two
