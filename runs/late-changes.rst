@@ -262,6 +262,14 @@ an old buffer whose input net was routed again among the released nets. The slew
 released nets' routes from one run to the next, and the corners need a repair that the
 scratch router cannot give (a stock route with guides for the corner nets alone was not tried).
 
+slice-eco-tpid-11 starts from the slice's final database of slice-eco-route-4, whose scan chain
+1 ends three flops early (runs/slice-rebuild, scan-final-slice-1), and carries that fault. The
+patch was routed again on slice-eco-route-6 (rev-eco-change2-3): the first round left 4 router
+markers and 106 corners against held nets, the second none and 81, close to slice-eco-tpid-10's
+and -11's rounds. The run was stopped in its third round, after 2 h 10 min, to free the cores for
+the top's detailed route, and wrote no database. Change 2 therefore has no routed database on the
+fixed slice, and slice-c2-signoff-7's figures belong to the earlier one.
+
 Stock repair of the corners (slice-eco-repair-2, -3)
 ----------------------------------------------------
 

@@ -55,7 +55,11 @@ so that the testbench can build the slice at either end of its range, with no ch
   scratch rounds releasing the corners' neighbours (106 to 84 over five rounds), and the stock
   detailed router after a full global route and after a global route of the corner nets alone
   (`make rev-repair-change2`, opt-in), which works over the whole slice at 28 GB and still had
-  1,744 markers in its second iteration (slice-eco-repair-2). Change 1 is a 93-cell patch at the arbiters that masks the
+  1,744 markers in its second iteration (slice-eco-repair-2). slice-eco-tpid-11 was routed on the
+  slice before its scan fix and carries the same short chain 1. Routed again on
+  slice-eco-route-6 (rev-eco-change2-3), the patch gave 106 and then 81 corners in the stage's
+  first two rounds, and the run was stopped in its third to free the machine for the top's
+  route, so change 2 has no database on the fixed slice yet. Change 1 is a 93-cell patch at the arbiters that masks the
   round-robin pointer's hairpin bits, proved equivalent on top-final-4's database, where its
   placement-estimate setup at the four host-lane arbiters equals the unchanged top's
   (top-eco-priority-11); it is not routed, since the new top is not (runs/late-changes).
