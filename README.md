@@ -137,14 +137,15 @@ KLayout.
 | `make check-connectivity` | the logic of each level's clock tree and last database against its placed database, through buffers, delay cells and inverters, and the same check failing on a damaged copy |
 
 A stage reruns when the content of its inputs changes; results go to `build/`.
-`make ci` took 17 to 24 minutes in clean clones with an empty home folder and an empty `build/`
+`make ci` took 17 to 24 minutes on seven or more cores in clean clones with an empty home folder and an empty `build/`
 (commits afb3e8b, 79cd2a0 and 8a63f01 on seven cores, 90b320e on seven cores beside a detailed
 route, bcad2c1 in 19 minutes on fourteen cores, 5f9f462 in 20 minutes on fourteen cores
 beside the top's scan check and a clock-tree stage, e603dc9 in 24 minutes beside a detailed
 route, 45e905a in 21 minutes beside a slice sign-off run, 78d7cb4 in 23 minutes beside the top's
 detailed route and a route ECO, 16da8eb in 20 minutes beside the same detailed route, and
 f0c8eee in 24 minutes beside the top's placement and a slice sign-off run, 0c14074 in 19
-minutes and 584f948 in 17 minutes, both on seven cores beside the top's detailed route).
+minutes and 584f948 in 17 minutes, both on seven cores beside the top's detailed route). On
+three cores beside the top's detailed route it took 37 minutes at 4ae5902 and 42 at 6fb7371.
 
 ## Open
 
