@@ -19,7 +19,7 @@ congestion map of the rebuilt top in `sdmx_top_congestion_global_route.png` (dra
 top-congestion-picture` from top-grt-28's repaired database, whose own global route there left
 1 gcell of overflow; the partitions read as full).
 
-**Status: not signed off** (figures at commit 0c14074; the [run table](runs/index.rst) gives each
+**Status: not signed off** (figures at commit 6ae14fe; the [run table](runs/index.rst) gives each
 run's commit). RTL freeze stands at 65f1a73; since then `FRAMES` takes its default from a define,
 so that the testbench can build the slice at either end of its range, with no change of logic.
 
@@ -37,13 +37,14 @@ so that the testbench can build the slice at either end of its range, with no ch
   from the pin edges by at most 0.1 um, so that the top's tracks just outside the slices' and
   the lookup's edges are free. The global route leaves 31 gcells of M6 overflow and, after
   repair on its parasitics, setup -42.0 ps at SS on 69 port wires into slices and hold -15.5 ps
-  at FF on 3 ends (top-grt-28). Its detailed route (top-drt-11) fell to 469 markers after four
-  iterations, stayed between 328 and 413 up to the 25th, fell again to 232 after the 30th,
-  and was stopped unfinished. Of the markers of the 20th iteration, half are shorts where the top's wires meet the slice's east-edge M4 pins, which stand as close as
-  48 nm, and the rest spacings in the north band (runs/top-route). No routed top was finished,
-  so the last signed-off figures of the top are still top-final-4's, SIGNOFF OPEN with 23 checks
-  passing (top-signoff-13). The top's route ECO edits are written and tried on the global
-  route's parasitics only (top-eco-trial-1).
+  at FF on 3 ends (top-grt-28). Its detailed route, run to its end at fourteen threads
+  (top-drt-12, the same counts as top-drt-11 at eight), fell to 465 markers after four
+  iterations and to 200 after the 51st. Of those 200, 114 lie at slice 3's north edge, where the
+  north band's M7 power straps start at other places than the slice's own and block the signal
+  tracks that run north, and most of the rest at the slices' east edges and the lookup's west
+  edge (runs/top-route). The last signed-off figures of the top are still top-final-4's, SIGNOFF
+  OPEN with 23 checks passing (top-signoff-13). The top's route ECO edits are written and tried
+  on the global route's parasitics only (top-eco-trial-1).
 - The route ECO that the late changes need is a make stage (`make eco-route`): only the changed
   nets are routed, with every other net held (lookup-eco-7: 2 nets in 10 s; top-eco-3: 17 min).
 - Late changes: both are patches in `eco/` that pass their testbench runs on the changed RTL
@@ -151,13 +152,15 @@ three cores beside the top's detailed route it took 37 minutes at 4ae5902 and 42
 
 Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 
-- Top: the rebuild on the views with the 0.1 um limit is to be judged at its global route and
-  routed to the end, then final, a whole sign-off, the pictures and the top's pending rows, which still give top-signoff-13's figures
-  (top-final-4: setup -308.4 ps at SS, hold -110.6 ps at FF, port skew, 2,541 slews, drc, lvs,
-  drop). Setup at SS misses by about 125 ps on the global route's parasitics, on uplink and host
-  port wires across a slice that stay on the lower layers; no layer control for those nets has
-  been tried (design review F5). Four notice-FIFO flops miss hold at SS by 14.6 ps behind a
-  204 ps clock skew. One gcell of global overflow is left to the detailed router.
+- Top: the finished detailed route on the views with the 0.1 um limit is to be signed off as a
+  whole, then mended by the top's route ECO; the top's pending rows still give top-signoff-13's
+  figures (top-final-4: setup -308.4 ps at SS, hold -110.6 ps at FF, port skew, 2,541 slews,
+  drc, lvs, drop). Routing needs the top built again: the north and south bands' M7 straps on
+  the partitions' strap positions, and the pin-edge changes of runs/top-route (views drawn in
+  only where the track probe found tracks outside an edge, the slice's east-edge pins no closer
+  than every other M4 track, which needs the slice built again). Setup at SS misses by 42 ps on
+  the global route's parasitics on port wires into slices without a repeater (top-grt-28); no
+  layer control for those nets has been tried (design review F5).
 - Flat timing (flat-4) parts from the top's own sign-off where a routed net brings a slew far
   over the limit to a partition pin, since the partitions' views give scalar setup and hold
   values (design review F8); the other ends were not traced.
