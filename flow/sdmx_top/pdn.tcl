@@ -31,11 +31,22 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # and the M6 run from there to the nearest strap otherwise sets the reading. The pitches are
 # the widest that keep each partition's own drop, fed only where M7 crosses its pins, near the
 # drop that it reads with whole pins (runs/top-power).
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [[ord::get_db_block] getDieArea]
 foreach {cell pitch} {sdmx_slice 5.4 sdmx_lookup 10.8} {
-  set width [expr {[[[ord::get_db] findMaster $cell] getWidth] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-  define_pdn_grid -name $cell -voltage_domains CORE -macro -cells $cell -halo "0 0"
-  add_pdn_stripe -grid $cell -layer M7 -width 0.544 -spacing 0.072 -pitch $pitch \
-    -offset [expr {fmod($width / 2 - (0.544 + 0.072) / 2, $pitch)}]
-  add_pdn_connect -grid $cell -layers {M6 M7} -cut_pitch 0.078
-  add_pdn_connect -grid $cell -layers {M7 M8}
+  set width [expr {[[[ord::get_db] findMaster $cell] getWidth] / double($dbu)}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $cell} {
+      continue
+    }
+    set box [$inst getBBox]
+    set below [expr {([$box yMin] - [$die yMin]) / double($dbu)}]
+    set above [expr {([$die yMax] - [$box yMax]) / double($dbu)}]
+    set halo [list 0 [expr {$below < 12 ? $below : 0}] 0 [expr {$above < 12 ? $above : 0}]]
+    define_pdn_grid -name [$inst getName] -voltage_domains CORE -macro -instances [$inst getName] -halo $halo
+    add_pdn_stripe -grid [$inst getName] -layer M7 -width 0.544 -spacing 0.072 -pitch $pitch \
+      -offset [expr {fmod($width / 2 - (0.544 + 0.072) / 2, $pitch)}] -extend_to_boundary
+    add_pdn_connect -grid [$inst getName] -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid [$inst getName] -layers {M7 M8}
+  }
 }
