@@ -42,7 +42,20 @@ foreach {cell pitch} {sdmx_slice 5.4 sdmx_lookup 10.8} {
     set box [$inst getBBox]
     set below [expr {([$box yMin] - [$die yMin]) / double($dbu)}]
     set above [expr {([$die yMax] - [$box yMax]) / double($dbu)}]
+    foreach other [[ord::get_db_block] getInsts] {
+      set other_box [$other getBBox]
+      if {![[$other getMaster] isBlock] || $other eq $inst
+          || [$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} {
+        continue
+      }
+      if {[$other_box yMin] >= [$box yMax]} {
+        set above [expr {min($above, ([$other_box yMin] - [$box yMax]) / 2.0 / $dbu)}]
+      } elseif {[$other_box yMax] <= [$box yMin]} {
+        set below [expr {min($below, ([$box yMin] - [$other_box yMax]) / 2.0 / $dbu)}]
+      }
+    }
     set halo [list 0 [expr {$below < 12 ? $below : 0}] 0 [expr {$above < 12 ? $above : 0}]]
+    puts "pdn: [$inst getName] halo $halo"
     define_pdn_grid -name [$inst getName] -voltage_domains CORE -macro -instances [$inst getName] -halo $halo
     add_pdn_stripe -grid [$inst getName] -layer M7 -width 0.544 -spacing 0.072 -pitch $pitch \
       -offset [expr {fmod($width / 2 - (0.544 + 0.072) / 2, $pitch)}] -extend_to_boundary
