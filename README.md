@@ -155,8 +155,9 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 - Top: the finished detailed route on the views with the 0.1 um limit is to be signed off as a
   whole, then mended by the top's route ECO; the top's pending rows still give top-signoff-13's
   figures (top-final-4: setup -308.4 ps at SS, hold -110.6 ps at FF, port skew, 2,541 slews,
-  drc, lvs, drop). Routing needs the top built again: the north and south bands' M7 straps on
-  the partitions' strap positions, and the pin-edge changes of runs/top-route (views drawn in
+  drc, lvs, drop). Routing needs the top built again: with the M7 lattice that the flow now
+  draws (the bands' and channels' straps in line with the partitions', checked at the floorplan
+  only, pdnband-3), and the pin-edge changes of runs/top-route (views drawn in
   only where the track probe found tracks outside an edge, the slice's east-edge pins no closer
   than every other M4 track, which needs the slice built again). Setup at SS misses by 42 ps on
   the global route's parasitics on port wires into slices without a repeater (top-grt-28); no
