@@ -9,13 +9,18 @@ top's detailed router reported such tracks and the vias onto the pins below them
 
 This rewrites each metal layer's obstruction in a view's LEF as the bounding box of that layer's
 drawn shapes (datatype 0) in the partition's routed GDS, kept inside the original obstruction and
-drawn in by no more than 0.1 um. Pins are left as they are. The other layers' obstructions are
-kept.
+drawn in by no more than 0.1 um, on the edges that INSET_EDGES names. Pins are left as they are.
+The other layers' obstructions are kept.
 
 The limit keeps the top's router out of the partition. Drawn in by the whole free margin (1.45 um
 of M6 and 1 um of M1 and M2 on the lookup's south edge), the views gave the global router
 capacity along the edges that the detailed router could not reach past the M3 to M5 obstructions,
 and the detailed route of the top kept 365 shorts inside the lookup's south edge (top-drt-10).
+
+Only the edges where a top track lies just outside the partition are drawn in (INSET_EDGES, in
+each partition's own frame). Drawn in on every layer and edge, the views let the global router
+put M6 jogs into the strip beside the slice's east-edge M4 pins, 48 nm apart, and the detailed
+route kept shorts there and at the lookup's west edge (top-drt-12).
 
 usage: abstract_obs.py LEF GDS   (the LEF is rewritten in place)
 """
@@ -29,6 +34,10 @@ import klayout.db as kdb
 METAL_LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, "M8": 80, "M9": 90}
 
 MAX_INSET_UM = 0.1
+
+# M6 tracks lie 8 nm outside the slice's pin edge (south in its own frame, north in the mirrored
+# slices) and on the lookup's south edge; M5 tracks 6 nm outside the slice's east edge.
+INSET_EDGES = {"sdmx_slice": {"M5": "E", "M6": "S"}, "sdmx_lookup": {"M6": "S"}}
 
 
 def fail(message):
@@ -68,6 +77,9 @@ def main():
             macro = match.group(1)
     if macro is None:
         fail(f"{lef_path} holds no macro")
+    if macro not in INSET_EDGES:
+        fail(f"no edges to draw in are listed for {macro}")
+    edges = INSET_EDGES[macro]
     boxes = layer_boxes(gds_path, macro)
 
     out = []
@@ -94,6 +106,8 @@ def main():
             bx0, by0, bx1, by1 = boxes[layer]
             new = (max(x0, min(bx0, x0 + MAX_INSET_UM)), max(y0, min(by0, y0 + MAX_INSET_UM)),
                    min(x1, max(bx1, x1 - MAX_INSET_UM)), min(y1, max(by1, y1 - MAX_INSET_UM)))
+            new = tuple(moved if edge in edges.get(layer, "") else kept
+                        for edge, moved, kept in zip("WSEN", new, (x0, y0, x1, y1)))
             if new[0] >= new[2] or new[1] >= new[3]:
                 fail(f"{layer}: the GDS's shapes {boxes[layer]} lie outside the obstruction {(x0, y0, x1, y1)}")
             # Every drawn shape must stay covered: the GDS box must lie inside the new one.
@@ -105,7 +119,7 @@ def main():
         out.append(line)
     if in_obs:
         fail("unterminated OBS section")
-    missing = [name for name in boxes if name not in changed and name in ("M1", "M2", "M3", "M4", "M5", "M6")]
+    missing = [name for name in edges if name not in changed]
     if not changed or missing:
         fail(f"no obstruction rewritten for {missing or 'any metal'}")
     open(lef_path, "w").write("\n".join(out))
