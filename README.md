@@ -157,9 +157,10 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
   figures (top-final-4: setup -308.4 ps at SS, hold -110.6 ps at FF, port skew, 2,541 slews,
   drc, lvs, drop). Routing needs the top built again: with the M7 lattice that the flow now
   draws (the bands' and channels' straps in line with the partitions', checked at the floorplan
-  only, pdnband-3), and the pin-edge changes of runs/top-route (views drawn in
-  only where the track probe found tracks outside an edge, the slice's east-edge pins no closer
-  than every other M4 track, which needs the slice built again). Setup at SS misses by 42 ps on
+  only, pdnband-3), and the views that draw their obstructions in only where a top track lies
+  just outside an edge (abstract-4, committed under `views/`). If markers stay at the slice's
+  east-edge pins, those pins are to stand no closer than every other M4 track, which needs the
+  slice built again. Setup at SS misses by 42 ps on
   the global route's parasitics on port wires into slices without a repeater (top-grt-28); no
   layer control for those nets has been tried (design review F5).
 - Flat timing (flat-4) parts from the top's own sign-off where a routed net brings a slew far
