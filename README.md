@@ -19,7 +19,7 @@ congestion map of the rebuilt top in `sdmx_top_congestion_global_route.png` (dra
 top-congestion-picture` from top-grt-28's repaired database, whose own global route there left
 1 gcell of overflow; the partitions read as full).
 
-**Status: not signed off** (figures at commit 6ae14fe; the [run table](runs/index.rst) gives each
+**Status: not signed off** (figures at commit 4ffd1c7; the [run table](runs/index.rst) gives each
 run's commit). RTL freeze stands at 65f1a73; since then `FRAMES` takes its default from a define,
 so that the testbench can build the slice at either end of its range, with no change of logic.
 
