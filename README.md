@@ -146,7 +146,8 @@ route, 45e905a in 21 minutes beside a slice sign-off run, 78d7cb4 in 23 minutes 
 detailed route and a route ECO, 16da8eb in 20 minutes beside the same detailed route, and
 f0c8eee in 24 minutes beside the top's placement and a slice sign-off run, 0c14074 in 19
 minutes and 584f948 in 17 minutes, both on seven cores beside the top's detailed route). On
-three cores beside the top's detailed route it took 37 minutes at 4ae5902 and 42 at 6fb7371.
+three cores beside the top's detailed route it took 37 minutes at 4ae5902, 42 at 6fb7371 and
+31 at 4ffd1c7.
 
 ## Open
 
