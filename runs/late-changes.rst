@@ -270,6 +270,16 @@ and -11's rounds. The run was stopped in its third round, after 2 h 10 min, to f
 the top's detailed route, and wrote no database. Change 2 therefore has no routed database on the
 fixed slice, and slice-c2-signoff-7's figures belong to the earlier one.
 
+rev-eco-change2-4 routed the patch on slice-eco-route-6 to its end (``make rev-eco-change2``,
+three threads, 2 h 1 min): 110, 81 and 78 corners against held nets after its three rounds, no
+router marker, and the stage report's setup +12.8 ps at SS and hold +10.0 ps at FF. The scan
+shift check passes on both chains of its final database (scan-c2-1). Its sign-off
+(slice-c2-signoff-8, the checks of slice-c2-signoff-7) passes equivalence, frozen, slack (setup
++28.2 ps at SS, hold +6.7 ps at FF), drop and the rest, and is open on 80 corner spacings in the
+route checker (16 M2, 62 M3, 2 M4), 11 in the deck (5 M2.S.6, 6 M3.S.6), the same 3 slews up to
+0.3248 ns at ``place9968/A`` and the missing record row. Change 2 therefore now stands on the
+fixed slice with the same kind and about the same number of misses as before.
+
 Stock repair of the corners (slice-eco-repair-2, -3)
 ----------------------------------------------------
 

@@ -229,3 +229,16 @@ every buffer, including one that also drives logic. The fix belongs there, with 
 removed, and waits for the slice's next rebuild, since the file is an input of both partitions'
 clock step. Change 2's slice starts from this database and has to be routed again.
 
+
+The restitch's walk (scanfix-cts-1, branch ``scanfix``)
+-------------------------------------------------------
+
+The walk from each scan output now stops at a net that has loads besides the path to the scan
+output, so that a buffer that also drives logic keeps its input. Run on a copy of the slice's
+placed database (the clock step alone, at 913603a with the fix), the clock step's database keeps
+the placed logic (connectivity: 148,247 pins pass, where the unfixed step moved
+``_76873_/C1``), and both chains shift through (7,889 flops inverting and 7,888 not,
+0 mismatches). The lookup's clock step with the fix wrote a database equal byte for byte to the
+one from main (scanfix-lookup-1). The fix and the removal of the route ECO's ``C1`` edit are
+kept on the branch ``scanfix``, for the slice's next rebuild: on main they would change both
+partitions' clock step keys, and the slice's other route ECO edits name this layout's nets.

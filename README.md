@@ -12,14 +12,13 @@ The block has four slice partitions (`sdmx_slice`), a lookup partition (`sdmx_lo
 
 ![routed top](doc/images/sdmx_top_routed.png)
 
-The routed top of run top-final-4: four slices in a 2x2 array, the lookup partition in the centre
+The routed top of run top-final-5: four slices in a 2x2 array, the lookup partition in the centre
 column, and the crossbar's regions A and B below and above it. The routed slice (run slice-drt-1)
 and the top's congestion and clock nets are pictured in `doc/images/`, with the global router's
-congestion map of the rebuilt top in `sdmx_top_congestion_global_route.png` (drawn by `make
-top-congestion-picture` from top-grt-28's repaired database, whose own global route there left
-1 gcell of overflow; the partitions read as full).
+congestion map of an earlier build in `sdmx_top_congestion_global_route.png` (drawn by `make
+top-congestion-picture` from top-grt-28's repaired database; the partitions read as full).
 
-**Status: not signed off** (figures at commit 4ffd1c7; the [run table](runs/index.rst) gives each
+**Status: not signed off** (figures at commit 913603a; the [run table](runs/index.rst) gives each
 run's commit). RTL freeze stands at 65f1a73; since then `FRAMES` takes its default from a define,
 so that the testbench can build the slice at either end of its range, with no change of logic.
 
@@ -33,18 +32,20 @@ so that the testbench can build the slice at either end of its range, with no ch
   its final database. The route ECO's first version had cut scan chain 1 three flops short
   (slice-eco-route-4, signed off as slice-signoff-11), which sign-off does not trace and the
   scan shift check found (runs/slice-rebuild).
-- Top: built again from its floorplan on partition views whose metal obstructions are drawn in
-  from the pin edges by at most 0.1 um, so that the top's tracks just outside the slices' and
-  the lookup's edges are free. The global route leaves 31 gcells of M6 overflow and, after
-  repair on its parasitics, setup -42.0 ps at SS on 69 port wires into slices and hold -15.5 ps
-  at FF on 3 ends (top-grt-28). Its detailed route, run to its end at fourteen threads
-  (top-drt-12, the same counts as top-drt-11 at eight), fell to 465 markers after four
-  iterations and to 200 after the 51st. Of those 200, 114 lie at slice 3's north edge, where the
-  north band's M7 power straps start at other places than the slice's own and block the signal
-  tracks that run north, and most of the rest at the slices' east edges and the lookup's west
-  edge (runs/top-route). The last signed-off figures of the top are still top-final-4's, SIGNOFF
-  OPEN with 23 checks passing (top-signoff-13). The top's route ECO edits are written and tried
-  on the global route's parasitics only (top-eco-trial-1).
+- Top: built again from its floorplan with the partitions' and the core grid's M7 power pairs on
+  one 5.4 um lattice and views drawn in only where a top track lies just outside an edge
+  (top-build-1 at 913603a). The global route left 29 gcells of M6 overflow and, after repair on
+  its parasitics, setup -117.0 ps at SS on 837 ends and hold -25.3 ps at FF (top-grt-29). The
+  detailed route ran to the router's last iteration and left 17 markers (15 M6 shorts and 2 M4
+  spacings at the slices' east edges and over the lookup; 199 in top-drt-12 on the old grid,
+  114 of them at slice 3's north edge, where none are left; top-drt-13). On extracted
+  parasitics its final database reads setup -295.8 ps at SS (1,331 ends) and hold -74.3 ps at
+  SS and -43.9 ps at FF (top-final-5): the top's registers' mean clock arrival rose from 669 ps
+  after the tree to 753 ps at global route and 862 ps on the routed wires, which the port
+  budgets count from, while the slices' clock pins stay near 280 ps, and the worst port wires
+  into slices run 160 um on M3 in the channel beside the slice instead of on M7
+  (runs/top-route). No route ECO and no sign-off ran on it yet; the last signed-off figures of
+  the top are still top-final-4's, SIGNOFF OPEN with 23 checks passing (top-signoff-13).
 - The route ECO that the late changes need is a make stage (`make eco-route`): only the changed
   nets are routed, with every other net held (lookup-eco-7: 2 nets in 10 s; top-eco-3: 17 min).
 - Late changes: both are patches in `eco/` that pass their testbench runs on the changed RTL
@@ -58,9 +59,10 @@ so that the testbench can build the slice at either end of its range, with no ch
   (`make rev-repair-change2`, opt-in), which works over the whole slice at 28 GB and still had
   1,744 markers in its second iteration (slice-eco-repair-2). slice-eco-tpid-11 was routed on the
   slice before its scan fix and carries the same short chain 1. Routed again on
-  slice-eco-route-6 (rev-eco-change2-3), the patch gave 106 and then 81 corners in the stage's
-  first two rounds, and the run was stopped in its third to free the machine for the top's
-  route, so change 2 has no database on the fixed slice yet. Change 1 is a 93-cell patch at the arbiters that masks the
+  slice-eco-route-6 (rev-eco-change2-4), the patch left 78 corners after the stage's third round
+  and passes the scan shift check on both chains; its sign-off (slice-c2-signoff-8, the same
+  checks) reads setup +28.2 ps at SS and hold +6.7 ps at FF and is open on 80 corner spacings,
+  11 in the deck and the same 3 slews. Change 1 is a 93-cell patch at the arbiters that masks the
   round-robin pointer's hairpin bits, proved equivalent on top-final-4's database, where its
   placement-estimate setup at the four host-lane arbiters equals the unchanged top's
   (top-eco-priority-11); it is not routed, since the new top is not (runs/late-changes).
@@ -78,9 +80,9 @@ SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps, slice +25.9 ps at sign-off (change-2 slice +25.7 ps); top -42.0 ps at global route with repair, -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-5, slice-signoff-12, slice-c2-signoff-7, top-grt-28, top-signoff-12, flat-4 | partitions met; top open |
-| hold at FF | slack >= 0 | lookup +1.5 ps, slice +6.9 ps at sign-off (change-2 slice +8.1 ps); top -15.5 ps at FF and +12.4 ps at SS at global route with repair, -110.6 ps at sign-off (top-final-4), -40.4 ps flat | lookup-signoff-5, slice-signoff-12, slice-c2-signoff-7, top-grt-28, top-signoff-12, flat-4 | partitions met; top open |
-| routing | no DRC marker | lookup and slice clean at sign-off; change-2 slice 78 corner spacings; top global route overflow 31, detailed route stopped unfinished, 232 markers after its 30th iteration and still falling | lookup-signoff-5, slice-signoff-12, slice-c2-signoff-7, top-grt-28, top-drt-11 | partitions met; top and change 2 open |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps, slice +25.9 ps at sign-off (change-2 slice +28.2 ps); top -117.0 ps at global route with repair (top-grt-29), -295.8 ps in the routed database's final report (top-final-5), -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-5, slice-signoff-12, slice-c2-signoff-8, top-grt-29, top-final-5, top-signoff-12, flat-4 | partitions met; top open |
+| hold at FF | slack >= 0 | lookup +1.5 ps, slice +6.9 ps at sign-off (change-2 slice +6.7 ps); top -25.3 ps at FF at global route with repair (top-grt-29), -43.9 ps at FF and -74.3 ps at SS in the routed database's final report (top-final-5), -110.6 ps at sign-off (top-final-4), -40.4 ps flat | lookup-signoff-5, slice-signoff-12, slice-c2-signoff-8, top-grt-29, top-final-5, top-signoff-12, flat-4 | partitions met; top open |
+| routing | no DRC marker | lookup and slice clean at sign-off; change-2 slice 80 corner spacings; top global route overflow 29, detailed route run to its end with 17 markers, not yet judged by sign-off | lookup-signoff-5, slice-signoff-12, slice-c2-signoff-8, top-grt-29, top-drt-13 | partitions met; top and change 2 open |
 | workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-4 | met on RTL |
 | line rate across `FRAMES` 12 to 24 | no frame lost in `test=limits` | 3 uplink frames lost at 12 (12 behind a 2,048-byte hairpin frame), none at 24; 16 holds hairpin frames up to 1,200 bytes | frames-range-1, frames-sweep | open at 12 |
 | die area | slice 37,070, lookup 34,410, top 240,000 um2 | slice 37,064.6 um2, lookup 34,407 um2 at sign-off; top outline unchanged (239,959 um2), not run since the goals came | slice-signoff-12, lookup-goals-2 | slice and lookup met; top not run |
@@ -92,7 +94,7 @@ SRAMs' typical-only views are estimates.
 | routing layers | partitions M6, top M7 | partitions routed to M6 | slice-signoff-2, lookup-signoff-2 | partitions met |
 | SLVT share | at most 28% at each level | slice 6.9%, lookup 11.5%, top 7.0% in the final databases | checks-final-4 | met |
 | static IR | 1.2% a partition, 0.8% top | slice 1.0327%, lookup 0.756% at sign-off; top 1.3114% (VDD) and 1.3317% (VSS) at sign-off, 0.653% and 0.550% with the new grid on the same layout in a local run | slice-signoff-12, lookup-signoff-5, top-signoff-12, top-power-2 | partitions met; top open |
-| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,274, lookup 34,500 (routed), top 33,782 (global route) | slice-eco-route-4, lookup-drt-p8, top-grt-28 | over the estimate |
+| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,274, lookup 34,500 (routed), top 34,044 (routed) | slice-eco-route-4, lookup-drt-p8, top-final-5 | over the estimate |
 | coverage | 90% of lines and branches | slice 99.5 and 98.5%, lookup 99.5 and 99.4%, top 99.6 and 98.8% | coverage-1 | met |
 | mutants | 26 of 30, 14 of 20 in control | lookup 27 and 19, slice 26 and 16, top 26 and 19 | lookup-signoff-2, slice-signoff-2, mutants-4; passed again in lookup-signoff-3 and slice-signoff-3 | met |
 
@@ -153,27 +155,29 @@ three cores beside the top's detailed route it took 37 minutes at 4ae5902, 42 at
 
 Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 
-- Top: the finished detailed route on the views with the 0.1 um limit is to be signed off as a
-  whole, then mended by the top's route ECO; the top's pending rows still give top-signoff-13's
-  figures (top-final-4: setup -308.4 ps at SS, hold -110.6 ps at FF, port skew, 2,541 slews,
-  drc, lvs, drop). Routing needs the top built again: with the M7 lattice that the flow now
-  draws (the bands' and channels' straps in line with the partitions', checked at the floorplan
-  only, pdnband-3), and the views that draw their obstructions in only where a top track lies
-  just outside an edge (abstract-4, committed under `views/`). If markers stay at the slice's
-  east-edge pins, those pins are to stand no closer than every other M4 track, which needs the
-  slice built again. Setup at SS misses by 42 ps on
-  the global route's parasitics on port wires into slices without a repeater (top-grt-28); no
-  layer control for those nets has been tried (design review F5).
+- Top: the route of top-final-5 (17 router markers, M6 shorts and M4 spacings at the slices'
+  east edges and over the lookup) is to be signed off as a whole and mended by the top's route
+  ECO; the top's pending rows still give top-signoff-13's figures (top-final-4). Timing is the
+  larger miss: setup -295.8 ps at SS and hold -74.3 ps at SS in top-final-5's final report, on
+  port wires into slices. Two causes are seen there: the top registers' mean clock arrival, from
+  which the port budgets count, grows by about 190 ps from the tree to the routed wires (669,
+  753, 862 ps) while the slices' clock pins stay near 280 ps; and the router takes the longest
+  port wires through the channel beside a slice on M3 (e.g. 160 um for ``upl3_tx_tready``, the
+  gcell column x = 449.73 to 450.30 um) rather than over the slice on M7, although the
+  route runs by resistance for the critical tenth of the nets. Neither is fixed yet.
 - Flat timing (flat-4) parts from the top's own sign-off where a routed net brings a slew far
   over the limit to a partition pin, since the partitions' views give scalar setup and hold
   values (design review F8); the other ends were not traced.
 - Slice: signed off, but its route ECO script names the nets of this layout. The clock step's
   scan restitch (`flow/lib/scan_order.tcl`) walks back from each scan output through a buffer
-  that also drives logic, and moved that logic's input to another flop (found by sign-off's
-  equivalence check and traced by `make check-connectivity`, runs/slice-rebuild). The route ECO
-  mends this layout; the restitch itself is to be fixed at the slice's next rebuild, since both
-  partitions' clock steps read it.
-- Late changes: change 2's slice keeps 78 corner spacings against held wires (a repair with the
+  that also drives logic, and moved that logic's input to another flop (runs/slice-rebuild). The
+  route ECO mends this layout. A fix of the walk, which stops at a net with other loads, is kept
+  on the branch `scanfix` for the slice's next rebuild: on a copy of the slice's placed database
+  its clock step keeps the logic (connectivity 148,247 pins pass) and both chains shift, and the
+  lookup's clock step database came out byte for byte the same (scanfix-cts-1,
+  scanfix-lookup-1). It is not on main, since it changes both partitions' stage keys and
+  the slice's route ECO edits name the current layout's nets.
+- Late changes: change 2's slice keeps 80 corner spacings against held wires (slice-c2-signoff-8) (a repair with the
   stock router needs guides for the unrouted nets alone, not tried yet), then needs a whole run
   with `--record`; slice-eco-tpid-11, with the patch's far-driving gates upsized for the two
   slews, routed with 76 corners reported (slice-eco-tpid-11). Change 1 is proved at the edit step on top-final-4 only. Neither
