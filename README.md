@@ -45,8 +45,8 @@ so that the testbench can build the slice at either end of its range, with no ch
   budgets count from, while the slices' clock pins stay near 280 ps, and the worst port wires
   into slices run 160 um on M3 in the channel beside the slice instead of on M7
   (runs/top-route). Sign-off's slack check on it reads less: setup -144.7 ps at SS on 845 ends, hold
-  -51.0 ps at SS and -17.8 ps at FF (top-signoff-14, slack and routing only, its routing check
-  unfinished at the stop). No route ECO and no whole sign-off ran on it yet; the last whole
+  -51.0 ps at SS and -17.8 ps at FF (top-signoff-14, slack and routing only; its routing check
+  fails on exactly the router's 17 markers). No route ECO and no whole sign-off ran on it yet; the last whole
   sign-off of the top is still top-final-4's, SIGNOFF OPEN with 23 checks passing
   (top-signoff-13).
 - The route ECO that the late changes need is a make stage (`make eco-route`): only the changed
