@@ -263,8 +263,9 @@ package sdmx_model_pkg;
       end
 
       v.stored = 1;
-      if (f.size() > MAX_FRAME_BYTES) begin
-        while (f.size() > MAX_FRAME_BYTES) void'(f.pop_back());
+      // the limit applies to the frame once its tag is removed
+      if (f.size() > MAX_FRAME_BYTES + 4) begin
+        while (f.size() > MAX_FRAME_BYTES + 4) void'(f.pop_back());
         err = 1'b1;
       end
       popped = pop_tag(f);

@@ -66,7 +66,9 @@ module sdmx_slice_upl_rx (
 );
 
   localparam int SLOTS = 8;
-  localparam int LAST_BEAT = 127;
+  // a frame is cut at its 129th beat unless that beat ends it with at most 4 bytes, so that up
+  // to 2,048 bytes are stored once the tag is removed (128 full beats)
+  localparam int CUT_BEAT = 128;
   localparam logic [7:0] UPLINK_DEST = 8'h80;
 
   // input flops
@@ -167,7 +169,7 @@ module sdmx_slice_upl_rx (
   logic       start_take;
   logic       rx_take;
   logic       beat_take;
-  logic [6:0] beat_index;
+  logic [7:0] beat_index;
   logic       beat_cut;
   logic       beat_end;
   logic       emit_now;
@@ -176,10 +178,10 @@ module sdmx_slice_upl_rx (
   assign frame_start = rx_valid && rx_first && init_seen;
   assign start_take = frame_start && tpid_hit && slot_free;
   assign beat_take = rx_first ? start_take : rx_valid && rx_take;
-  assign beat_cut = beat_take && !rx_first && !rx_last && beat_index == 7'(LAST_BEAT);
+  assign beat_cut = beat_take && !rx_first && !(rx_last && rx_short) && beat_index == 8'(CUT_BEAT);
   assign beat_end = beat_take && (rx_last || beat_cut);
   assign emit_now = beat_take && !rx_first;
-  assign final_now = emit_now && rx_last && rx_short;
+  assign final_now = emit_now && (rx_last && rx_short || beat_cut);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -193,7 +195,7 @@ module sdmx_slice_upl_rx (
 
   always_ff @(posedge clk) begin
     if (rx_valid) begin
-      beat_index <= rx_first ? 7'd1 : beat_index + 7'd1;
+      beat_index <= rx_first ? 8'd1 : beat_index + 8'd1;
     end
   end
 
@@ -227,7 +229,7 @@ module sdmx_slice_upl_rx (
       if (start_take) begin
         first_pending <= 1'b1;
       end
-      tail_pending <= beat_end && !rx_short;
+      tail_pending <= beat_end && !rx_short && !beat_cut;
       wr_valid <= emit_now || tail_pending;
       wr_first <= first_pending && (emit_now || tail_pending);
       wr_last <= final_now || tail_pending;
@@ -237,14 +239,15 @@ module sdmx_slice_upl_rx (
   always_ff @(posedge clk) begin
     if (beat_end) begin
       tail_bytes <= rx_first ? 4'd12 : rx_bytes + 4'd12;
-      tail_err <= beat_cut || rx_user;
+      tail_err <= rx_user;
     end
     if (start_take) begin
       cur_slot <= alloc_ptr[2:0];
     end
     wr_data <= {rx_data[31:0], hold};
-    wr_bytes <= tail_pending ? tail_bytes : rx_bytes + 4'd12;
-    wr_err <= tail_pending ? tail_err : final_now && rx_user;
+    // a cut beat is stored whole: 12 held bytes and the first 4 of the beat
+    wr_bytes <= tail_pending ? tail_bytes : beat_cut ? 4'd0 : rx_bytes + 4'd12;
+    wr_err <= tail_pending ? tail_err : final_now && (rx_user || beat_cut);
     wr_slot <= cur_slot;
     tag_slot <= wr_slot;
   end
@@ -253,8 +256,8 @@ module sdmx_slice_upl_rx (
   logic       len_set;
   logic       len_long;
 
-  assign len_set = emit_now && (rx_last || beat_index == 7'd3);
-  assign len_long = emit_now && beat_index == 7'd3 && rx_full;
+  assign len_set = emit_now && (rx_last || beat_index == 8'd3);
+  assign len_long = emit_now && beat_index == 8'd3 && rx_full;
 
   // slot contents
   logic [SLOTS-1:0][47:0] slot_da;
