@@ -69,10 +69,54 @@ foreach line [split $sdc_messages "\n"] {
     lappend problems "read_sdc: $line"
   }
 }
+# check_setup lists each finding as a line "Warning: There is/are N <what>." followed by the
+# objects, one a line indented by two spaces. Every unconstrained endpoint, unclocked pin and
+# missing clock is a problem, except the endpoints named in the file that SDMX_EXCEPTED_ENDS
+# gives (one name a line, # starts a comment); an excepted name that is not listed is one too.
+set excepted [dict create]
+if {[info exists ::env(SDMX_EXCEPTED_ENDS)] && $::env(SDMX_EXCEPTED_ENDS) ne ""} {
+  set stream [open $::env(SDMX_EXCEPTED_ENDS)]
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim [lindex [split $line "#"] 0]]
+    if {$line ne ""} {
+      dict set excepted $line 0
+    }
+  }
+  close $stream
+}
 sta::with_output_to_variable setup_text {check_setup -verbose}
+set finding ""
+set flagged 0
 foreach line [split $setup_text "\n"] {
-  if {[regexp {unconstrained|unclocked|no clock} $line]} {
-    lappend problems "check_setup: $line"
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[regexp {^Warning: There (?:is|are) [0-9]+ (.+)\.$} $line -> finding]} {
+    set flagged [regexp {unconstrained|unclocked|no clock} $finding]
+    if {$flagged && ![string match "*unconstrained endpoint*" $finding]} {
+      lappend problems "check_setup: $line"
+    }
+    continue
+  }
+  if {[regexp {^  (\S.*)$} $line -> object] && $finding ne ""} {
+    if {!$flagged} {
+      continue
+    }
+    if {[string match "*unconstrained endpoint*" $finding] && [dict exists $excepted $object]} {
+      dict incr excepted $object
+    } elseif {[string match "*unconstrained endpoint*" $finding]} {
+      lappend problems "check_setup: unconstrained endpoint $object"
+    }
+    continue
+  }
+  lappend problems "check_setup: unparsed line: $line"
+}
+set excepted_seen 0
+dict for {object seen} $excepted {
+  if {$seen} {
+    incr excepted_seen
+  } else {
+    lappend problems "excepted end $object is not an unconstrained endpoint"
   }
 }
 
@@ -92,6 +136,10 @@ foreach flavour {L R SL} {
   puts $report [format "%-4s VT cells         %d (%.1f %%)" $flavour $flavours($flavour) \
     [expr {100.0 * $flavours($flavour) / $cells}]]
 }
+if {[dict size $excepted]} {
+  puts $report [format "excepted ends        %d of %d named in %s" $excepted_seen [dict size $excepted] \
+    [file tail $::env(SDMX_EXCEPTED_ENDS)]]
+}
 foreach problem $problems {
   puts $report "problem              $problem"
 }
@@ -103,7 +151,8 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 save_image -width 900 -display_option {Nets/* false} -display_option {Instances/Physical/* false} \
   $::env(SDMX_REPORT).png
 
-# Unconstrained endpoints, overlapping macros or an open supply pin stop the flow here.
+# Unconstrained endpoints, unclocked pins, constraints that match nothing, overlapping macros or an
+# open supply pin stop the flow here.
 if {[llength $problems]} {
   utl::error FLW 910 "[llength $problems] problems, see $::env(SDMX_REPORT).txt"
 }

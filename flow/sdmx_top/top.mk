@@ -110,9 +110,8 @@ $(TOP_STAMPS)/floorplan.$(TOP_FLOORPLAN_KEY): $(TOP_STAMPS)/synth.$(TOP_SYNTH_KE
 	touch $@
 
 # global placement, scan stitching
-# The lookup view has no check on the request bits that the lookup does not read, which the
-# report lists as unconstrained endpoints. Its exit status therefore does not stop the top, and
-# the report's problem lines are to be read.
+# The report stops the top on its problems as it stops a partition. Unconstrained endpoints
+# named in TOP_EXCEPTED_ENDS would pass, each with its reason; the file names none.
 #
 # At the configuration's density of 0.60 the regions' cells packed into the 20 um beside the lookup
 # (67% of the row area in region A, under 2% in its south half), where every crossing wire and
@@ -120,7 +119,8 @@ $(TOP_STAMPS)/floorplan.$(TOP_FLOORPLAN_KEY): $(TOP_STAMPS)/synth.$(TOP_SYNTH_KE
 # there (runs/top-route). The placer's target is lowered here for the top's regions, which are
 # otherwise about 20% full.
 TOP_PLACE_DENSITY := 0.30
-TOP_PLACE_INPUTS := flow/$(TOP)/stitch.tcl flow/lib/report.tcl
+TOP_EXCEPTED_ENDS := flow/$(TOP)/excepted_ends.txt
+TOP_PLACE_INPUTS := flow/$(TOP)/stitch.tcl flow/lib/report.tcl $(TOP_EXCEPTED_ENDS)
 TOP_PLACE_KEY := $(call digest,$(TOP_FLOORPLAN_KEY) $(TOP_PLACE_DENSITY),$(TOP_PLACE_INPUTS))
 
 top-place: $(TOP_STAMPS)/place.$(TOP_PLACE_KEY)
@@ -131,8 +131,8 @@ $(TOP_STAMPS)/place.$(TOP_PLACE_KEY): $(TOP_STAMPS)/floorplan.$(TOP_FLOORPLAN_KE
 	$(TOP_ORFS) PLACE_DENSITY=$(TOP_PLACE_DENSITY) do-3_2_place_iop
 	$(TOP_ORFS) PLACE_DENSITY=$(TOP_PLACE_DENSITY) do-3_3_place_gp
 	cp $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_BUILD)/global_place.odb
-	-$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/report.tcl RUN_LOG_NAME_STEM=3_3_report \
-		SDMX_STAGE=3_3_place_gp SDMX_REPORT=$(TOP_BUILD)/global_place
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/report.tcl RUN_LOG_NAME_STEM=3_3_report \
+		SDMX_STAGE=3_3_place_gp SDMX_REPORT=$(TOP_BUILD)/global_place SDMX_EXCEPTED_ENDS=$(CURDIR)/$(TOP_EXCEPTED_ENDS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/regions.tcl RUN_LOG_NAME_STEM=3_3_place_gp_regions \
 		SDMX_STAGE=3_3_place_gp SDMX_REPORT=$(TOP_BUILD)/global_place
 	touch $@
@@ -150,8 +150,8 @@ $(TOP_STAMPS)/dplace.$(TOP_DPLACE_KEY): $(TOP_STAMPS)/place.$(TOP_PLACE_KEY)
 	$(TOP_ORFS) do-3_place
 	$(TOP_ORFS) do-3_place.sdc
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/placed.odb
-	-$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/report.tcl RUN_LOG_NAME_STEM=3_5_report \
-		SDMX_STAGE=3_place SDMX_REPORT=$(TOP_BUILD)/placed
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/report.tcl RUN_LOG_NAME_STEM=3_5_report \
+		SDMX_STAGE=3_place SDMX_REPORT=$(TOP_BUILD)/placed SDMX_EXCEPTED_ENDS=$(CURDIR)/$(TOP_EXCEPTED_ENDS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/regions.tcl RUN_LOG_NAME_STEM=3_place_regions \
 		SDMX_STAGE=3_place SDMX_REPORT=$(TOP_BUILD)/placed
 	touch $@
@@ -262,7 +262,8 @@ top-congestion-picture: $(TOP_STAMPS)/route.$(TOP_GRT_KEY)
 
 top-report:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report \
-		SDMX_STAGE=$(if $(wildcard $(TOP_RESULTS)/3_place.odb),3_place,3_3_place_gp) SDMX_REPORT=$(TOP_BUILD)/report
+		SDMX_STAGE=$(if $(wildcard $(TOP_RESULTS)/3_place.odb),3_place,3_3_place_gp) SDMX_REPORT=$(TOP_BUILD)/report \
+		SDMX_EXCEPTED_ENDS=$(CURDIR)/$(TOP_EXCEPTED_ENDS)
 
 top-clean:
 	rm -rf $(TOP_BUILD)
