@@ -107,13 +107,20 @@ FLAT_RUN = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: flat-timing
 
+# Every mode and corner is run and its report's head printed; the target fails after the last
+# one if any of them failed (negative slack, a driver on a net without parasitics, or a run that
+# stopped before its verdict line).
 flat-timing:
 	mkdir -p $(FLAT_OUT)
+	status=0; \
 	for mode in func shift; do for corner in slow fast; do \
+		rm -f $(FLAT_OUT)/$${mode}_$$corner.txt; \
 		$(FLAT_RUN) SDMX_FLAT_MODE=$$mode SDMX_FLAT_CORNER=$$corner RUN_LOG_NAME_STEM=flat_$${mode}_$$corner \
-			SDMX_FLAT_REPORT=$(CURDIR)/$(FLAT_OUT)/$${mode}_$$corner.txt || exit 1; \
-		head -4 $(FLAT_OUT)/$${mode}_$$corner.txt; \
-	done; done
+			SDMX_FLAT_REPORT=$(CURDIR)/$(FLAT_OUT)/$${mode}_$$corner.txt || status=1; \
+		head -5 $(FLAT_OUT)/$${mode}_$$corner.txt || status=1; \
+		grep -q "^verdict  *PASS$$" $(FLAT_OUT)/$${mode}_$$corner.txt || status=1; \
+	done; done; \
+	exit $$status
 
 # testbench runs at both ends of the FRAMES range, with the parameter set through SDMX_FRAMES on
 # Verilator's command line. A value below the range must lose frames in the limits run.

@@ -1,6 +1,7 @@
 # Flat timing of the chip: the final netlist and parasitics of every level, linked at the top
 # and timed in one session for one mode and corner. The runs of each level's sign-off give the
-# netlists and the extracted parasitics.
+# netlists and the extracted parasitics. The run fails on negative setup or hold slack and on a
+# driver with a net that has no parasitics, after the report is written.
 set mode $::env(SDMX_FLAT_MODE)
 set corner $::env(SDMX_FLAT_CORNER)
 set runs [dict create top $::env(SDMX_FLAT_TOP) slice $::env(SDMX_FLAT_SLICE) lookup $::env(SDMX_FLAT_LOOKUP)]
@@ -46,11 +47,15 @@ set_propagated_clock [all_clocks]
 
 set out [open $report w]
 puts $out [format "flat timing      %s, %s corner" $mode $corner]
+set failures {}
 foreach {side check} {max setup min hold} {
   set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
-  puts $out [format "%-16s WNS %.1f ps, TNS %.1f ps, failing ends %d" $check $slack $total \
-    [sta::endpoint_violation_count $side]]
+  set failing [sta::endpoint_violation_count $side]
+  puts $out [format "%-16s WNS %.1f ps, TNS %.1f ps, failing ends %d" $check $slack $total $failing]
+  if {$slack < 0 || $failing > 0} {
+    lappend failures [format "%s WNS %.1f ps on %d ends" $check $slack $failing]
+  }
 }
 
 # Drivers without parasitics: the tree builder's dummy loads (clkload*) drive no net, so only
@@ -78,6 +83,10 @@ foreach line [split $listing \n] {
 }
 puts $out [format "%-16s %d unannotated drivers, %d of them on a net%s" parasitics $unannotated \
   [llength $with_net] [expr {[llength $with_net] ? ": [lrange $with_net 0 9]" : ""}]]
+if {[llength $with_net]} {
+  lappend failures "[llength $with_net] drivers on a net without parasitics"
+}
+puts $out [format "%-16s %s" verdict [expr {[llength $failures] ? "FAIL: [join $failures {; }]" : "PASS"}]]
 close $out
 report_parasitic_annotation >> $report
 
@@ -85,3 +94,9 @@ report_checks -path_delay max -group_path_count 10 -format end >> $report
 report_checks -path_delay min -group_path_count 10 -format end >> $report
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $report
+
+if {[llength $failures]} {
+  puts "flat timing $mode $corner: FAIL: [join $failures {; }]"
+  exit 1
+}
+puts "flat timing $mode $corner: PASS"
