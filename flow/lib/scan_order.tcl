@@ -7,7 +7,8 @@ set chains 2
 
 # chain ends
 # A port buffer may stand between a scan port and its chain, so both ends are followed through
-# buffers to the first SI and to the last QN.
+# buffers to the first SI and to the last QN; the walk back from a scan output stops at a net
+# that has other sinks.
 set heads {}
 set tails {}
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -34,12 +35,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set net [$load getNet]
   while {1} {
     set driver ""
+    set sinks [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
+      } else {
+        incr sinks
       }
     }
-    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    # A buffer whose output also feeds logic stays where it is: the walk stops at a net with
+    # more than one sink, and only the load reached so far is taken to the new chain's end.
+    if {$sinks > 1 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       break
     }
     set load [[$driver getInst] findITerm A]
