@@ -93,6 +93,8 @@ set_false_path -hold -from [get_clocks clk_reg] -to $core_crossing_ends
 # The done toggle and the notice write pointer go through two-flop synchronizers. The read
 # data is held until the next access, and a notice word is written two register cycles before
 # its pointer shows it. Each is bounded to one core cycle, and hold is not checked.
+# The top's synthesis names the read-data flops (rdata_q of sdmx_regs) after the port that they
+# drive, u_regs.reg_rdata[N].
 set register_crossing_ends [get_cells {u_regs.u_done_sync.stage1* u_notice_fifo.u_write_sync.stage1*
   u_regs.reg_rdata* u_regs.notice_q*}]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to $register_crossing_ends

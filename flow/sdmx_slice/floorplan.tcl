@@ -75,8 +75,9 @@ foreach inst [list $n2h_bank0 $n2h_bank1 $h2n_bank0 $h2n_bank1 $svid_map $vport_
 # tracks a micron against 15.6 before the power straps, and the global route overflowed there.
 # On the east edge the lookup pins face the lookup partition, by the plan shared with it, and
 # the crossbar, configuration, clock and test pins take the part below them, which faces the
-# top's region below or above the lookup. They are too many for one layer there and alternate
-# between M4 and M6.
+# top's region below or above the lookup. Every east-edge pin is on M4, as the plan's floorplan
+# gives: in the mirrored placements the tracks of M4 and M6 cannot both match the top's, and the
+# top's M6 straps cross the channels that these pins face.
 place_edge_pins south [expr {$left + 1}] $right {upl_rx_* upl_tx_*}
 place_edge_pins north [expr {$left + 1}] $right {host_rx_* host_tx_*}
 
