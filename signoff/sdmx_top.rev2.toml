@@ -103,10 +103,16 @@ from = ["u_regs.access_addr", "u_regs.access_wdata", "u_regs.access_we", "u_core
 reason = "held by the sending side from the toggle until the far side's synchronised copy of it has come back (register request and completion), or written before the Gray write pointer that exposes the entry (notice FIFO)"
 
 # The uplink receiver has no tag control to carry, so each slice drives bits 30 to 15 of
-# xs_n2h_tmeta as constant 0 and its timing view has no arc for them.
+# xs_n2h_tmeta as constant 0 and its timing view has no arc for them. Bits 14 to 0 (channel,
+# flood, vport and clear) are not named here.
 [[crossing]]
 scheme = "static"
-from = ["u_slice*.xs_n2h_tmeta"]
+from = ["u_slice*.xs_n2h_tmeta[15]", "u_slice*.xs_n2h_tmeta[16]", "u_slice*.xs_n2h_tmeta[17]",
+  "u_slice*.xs_n2h_tmeta[18]", "u_slice*.xs_n2h_tmeta[19]", "u_slice*.xs_n2h_tmeta[20]",
+  "u_slice*.xs_n2h_tmeta[21]", "u_slice*.xs_n2h_tmeta[22]", "u_slice*.xs_n2h_tmeta[23]",
+  "u_slice*.xs_n2h_tmeta[24]", "u_slice*.xs_n2h_tmeta[25]", "u_slice*.xs_n2h_tmeta[26]",
+  "u_slice*.xs_n2h_tmeta[27]", "u_slice*.xs_n2h_tmeta[28]", "u_slice*.xs_n2h_tmeta[29]",
+  "u_slice*.xs_n2h_tmeta[30]"]
 to = ["u_xbar.u_out*.u_outmux.xd_tmeta"]
 reason = "constant outputs of the slices (tag control bits of a frame from the uplink, always 0); the crossbar registers capture them unchanged"
 
