@@ -69,14 +69,15 @@ Plan review
        N2H queue behind it.
      - serious
      - Pause acts only between frames; a mid-frame stall is bounded (16 cycles, 16 between
-       stalls); the uplink FIFO is counted beat by beat; H2N frames start only when whole.
+       two stalls of one frame); the uplink FIFO is counted beat by beat; H2N frames start only when whole.
      - ``test=stall``
    * - R8
      - A reset of one clock domain alone replayed notices, or made the reader see 29 entries in
        a 16-entry FIFO, or completed an old register access.
      - serious
      - Either reset clears both sides of both crossings; each reset's minimum length (40 ns)
-       covers the other domain's synchronizer.
+       covers the other domain's synchronizer. An access not acknowledged by the second rising
+       edge of ``clk_reg`` after the reset falls never completes.
      - ``test=reset_core``, ``test=reset_reg``, ``test=reset_both``
    * - R9
      - With the first late change, a hairpin frame at the head of host 0's queue never won
@@ -199,8 +200,9 @@ Specification work
        cycles; each aging visit is a read-modify-write through the write engine and takes up to
        8 cycles, and the interface manual gave no minimum.
      - minor
-     - The minimum is stated: values 1 to 7 act as 8. The check runs at ``AGE_PERIOD`` 1 against
-       that rate.
+     - The rate is stated. Values 1 to 7 give one visit every 7 cycles, or 8 after a visit
+       that changes an entry, and a step that falls due while a visit is pending merges with
+       it. The check runs at ``AGE_PERIOD`` 1 against that rate.
      - ``test=learn``
    * - P5
      - The core reset left the top through one flop in region A and reached region B, the far
@@ -443,7 +445,8 @@ After RTL freeze
      - The rule is active while the arbiter holds 1 to 15 credits and not at 16. A hairpin
        frame that loses to a granted uplink frame is dropped for that lane and counted in
        ``HOST_NOCREDIT``. With no credit the uplink frame is dropped instead and the hairpin
-       frame waits. Both are stated in the interface manual's section on the second revision.
+       frame stays at the head for the next decision. Both are stated in the interface manual's
+       section on the second revision.
      - ``test=credits,uplink_first`` on the change's RTL: one uplink and one hairpin frame
        meet at 16 credits (both delivered) and at 15 (hairpin dropped and counted), then the
        overload of R9 with the DMA's model keeping 10 to 12 credits posted to lane 0, where
@@ -466,14 +469,15 @@ After RTL freeze
      - The hand-off SDC depended on the sign-off command's installation: each mode's SDC sources
        its clock helper to count the port budgets from the mean register clock arrival, so it
        cannot be read where that command is not installed. Written out as plain values, the
-       budgets are right at one corner only. The top's mean arrival is 1,191.5 ps at SS and
-       904.7 ps at FF (handoff-1), so a minimum input delay taken at SS is 287 ps late at FF
-       and hides input hold misses from the chip's owner.
+       budgets are right at one corner only. The top's mean arrival was 1,191.5 ps at SS and
+       904.7 ps at FF in handoff-1, an unrecorded run on earlier databases, so a minimum input
+       delay taken at SS would be 287 ps late at FF and hide input hold misses from the chip's
+       owner.
      - serious
      - ``make handoff`` writes each mode's SDC with ``write_sdc`` in a session with all three
        corners loaded. Every budget carries ``-reference_pin`` on the clock pin of the register
        nearest the mean arrival at every corner, so one SDC a mode serves every corner. The
        written SDC must source nothing, and is read back in ``sta`` with the netlist, Liberty
        and SPEF at every corner against the flow's SDC on the database.
-     - handoff-1 (integration notes, Port budgets and Hand-off views), with both checks failing
-       on a bad input
+     - handoff-1 (integration notes, Port budgets and Hand-off views), an unrecorded run on
+       earlier databases that has not been reproduced, with both checks failing on a bad input

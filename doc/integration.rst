@@ -349,17 +349,21 @@ The chip's register at the other end of a port is therefore assumed to see its c
 the block's registers see theirs, and the chip must balance its clock to the block's insertion
 delay.
 That delay shrinks with the corner.
-At the top the mean arrival of the ``clk_core`` registers is 1,191.5 ps at SS, 1,007.4 ps at
-TT and 904.7 ps at FF in functional mode (handoff-1), so a minimum input delay written as a
-plain number at SS would be 287 ps late at FF and hide the block's input hold misses there.
+In handoff-1, a run without a run record on databases that have since been replaced, the mean
+arrival of the top's ``clk_core`` registers was 1,191.5 ps at SS, 1,007.4 ps at TT and
+904.7 ps at FF in functional mode.
+These figures have not been reproduced on the current databases.
+With such a spread, a minimum input delay written as a plain number at SS would be 287 ps late
+at FF and hide the block's input hold misses there.
 
 The hand-off SDC therefore gives every budget with ``-reference_pin`` on the clock pin of one
 named register, the one nearest the mean arrival of the block's registers at all three corners.
 The SDC names that register in its first lines with its arrival and the mean at each corner.
 The budgets then follow the clock of whatever corner is timed, and one SDC serves each mode at
 every corner.
-The reference register is off the mean by at most 5.2 ps at any corner, level and mode, the
-top's ``clk_core`` register at FF (handoff-1), and by at most 0.5 ps in the partitions.
+In handoff-1 (unrecorded, earlier databases) the reference register was off the mean by at
+most 5.2 ps at any corner, level and mode, the top's ``clk_core`` register at FF, and by at
+most 0.5 ps in the partitions.
 Sign-off, which loads one corner a session, picks the register nearest that corner's mean, so
 its slack at a port can differ from the hand-off SDC's by that offset.
 Because the reference pin lies inside the block, the SDC serves timing with the block's netlist
@@ -428,18 +432,21 @@ Both checks are run once on a bad input, the flow's own SDC and a hand-off SDC w
 port's constraints, and must fail there.
 
 The SRAMs' views are typical only, and the flow derates their cells by 10%.
-No timing path from a port reaches an SRAM pin in either partition (handoff-1), so the
-Liberty arcs at the partitions' and the top's ports do not rest on the SRAM views.
+In handoff-1 (unrecorded, earlier databases) no timing path from a port reached an SRAM pin
+in either partition, so the Liberty arcs at the partitions' and the top's ports did not rest on
+the SRAM views.
 The partitions' internal slack, flat timing through the SRAMs and the SRAMs' pin capacitance at
 the slow and fast corners do, and are estimates.
 The drop figures count the SRAMs' power as the specification states it (4 mW for a 256x128 or
 64x256, 1 mW for the smaller ones).
 
-handoff-1 wrote the base revision's views from the databases of slice-eco-11, lookup-eco-6 and
-top-final-4 at commit f7ae485, in 25 minutes at two threads and at most 2.8 GB.
-Its lookup netlist is the same, byte for byte, as the one that sign-off exported in
+handoff-1 has no run record and was made on databases that have since been replaced, and its
+figures in this section and in Port budgets have not been reproduced.
+It wrote the base revision's views from the databases of slice-eco-11, lookup-eco-6 and
+top-final-4 at commit f7ae485.
+Its lookup netlist was the same, byte for byte, as the one that sign-off exported in
 lookup-signoff-5.
-Every read-back check passed, and the worst slacks with the hand-off views and SDC are these:
+Every read-back check passed, and the worst slacks with its views and SDC were these:
 
 ============== ============ ========== ============ ============ ==========================
 level          func setup,  func hold, shift hold,  shift hold,  sign-off, setup SS and
@@ -453,7 +460,7 @@ sdmx_top       -301.4 ps    -110.6 ps  -47.5 ps     -110.6 ps    -308.4 and -110
                                                                  (top-signoff-12)
 ============== ============ ========== ============ ============ ==========================
 
-Setup at SS differs from sign-off's by up to 7 ps.
+Setup at SS differed from sign-off's by up to 7 ps.
 Sign-off's extraction adds the via resistance, and sign-off picks the reference register for its
 one corner; which of the two gives the difference was not traced.
 

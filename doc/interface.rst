@@ -37,14 +37,17 @@ Both clocks must run during a reset.
 A core reset clears every register of the partitions and of the top's core-clock logic.
 After it ends the slices and the lookup partition clear their tables (the initial sweep, below)
 and accept no frame and no table access until the sweep ends.
-It also clears both sides of the register handshake and of the notice FIFO, so that a register
-access that was in progress is dropped without ``reg_ack`` and no notice is read twice.
+It also clears both sides of the register handshake and of the notice FIFO, so that no notice
+is read twice.
 
 A register reset clears the register block, the register side of the handshake and both sides
 of the notice FIFO.
 Frames keep flowing and the tables keep their contents.
-A register access in progress when either reset arrives never completes, and the first access
-after the reset ends is carried out normally.
+
+An access that is not acknowledged by the second rising edge of ``clk_reg`` after ``rst_core_n``
+or ``rst_reg_n`` falls never completes, and the first access after the reset ends is carried
+out normally.
+Notices posted while the notice FIFO is held in reset are lost and not counted.
 
 Initial sweep
 ~~~~~~~~~~~~~
@@ -84,7 +87,10 @@ port                     dir   width   function
 ``upl<i>_rx_tuser``      in    1       error, read on the last beat
 ======================== ===== ======= ====================================================
 
-There is no ``tready``: the receive interface cannot be stopped.
+The receive interface has no ``tready`` and cannot be stopped.
+Frames arrive at no more than 100GbE line rate.
+The first beats of a frame of B bytes and of the frame after it are at least (B + 20) x 0.08
+cycles apart (6.72 cycles for 64 bytes).
 Bytes 12 and 13 hold the outer TPID; a frame is S-tagged when they are 0x88 and 0xA8.
 Bytes 14 and 15 hold the tag control field: PCP in bits 7 to 5 of byte 14, DEI in bit 4,
 and the S-VID in bits 3 to 0 of byte 14 and all of byte 15.
@@ -93,8 +99,9 @@ A frame is discarded and counted (slice counters) when it is not S-tagged, when 
 entry is invalid, when its channel is invalid, when it is shorter than 64 bytes, when it finds
 no free descriptor or buffer space at its first beat, or when its error bit is set and no beat
 of it has yet left the slice.
-A frame longer than 2,048 bytes is cut after 2,048 bytes and marked as errored.
 The S-tag is removed (pop) before the frame is stored.
+A frame that holds more than 2,048 bytes once its tag is removed (more than 2,052 bytes as
+received) is cut after 2,048 of them and marked as errored.
 
 Uplink transmit, ``upl<i>_tx_`` (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -116,7 +123,7 @@ Frames start only once they are whole in the source buffer, so ``tvalid`` stays 
 first to the last beat of a frame while ``tready`` is 1.
 The MAC may hold ``tready`` low between frames for any time.
 Within a frame it may hold ``tready`` low for at most 16 cycles in a row, with at least 16
-cycles of ``tready`` high between two such stalls.
+cycles of ``tready`` high between two such stalls of one frame.
 
 Host receive, ``host<i>_rx_`` (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -219,7 +226,7 @@ address      name                   access function
 ============ ====================== ====== ==================================================
 0x000        ``ID``                 RO     0x5D4D0001
 0x001        ``STATUS``             RO     bit 0 ``init_done``
-0x002        ``SCRATCH``            RW     no function
+0x002        ``SCRATCH``            RW     no function, cleared to 0 by a core reset only
 0x010        ``NOTICE_POP``         RO     pops one notice: bit 31 valid, bits 25:24 type,
                                            bits 21:16 channel, bits 7:0 destination
 0x011        ``NOTICE_MAC_HI``      RO     MAC bits 47:32 of the last popped notice
@@ -249,14 +256,15 @@ offset name                    access function
 0x09   ``TBL_INDEX``           RW     entry index
 0x0A   ``TBL_WDATA``           RW     entry to write
 0x0B   ``TBL_RDATA``           RO     entry read by the last read command
-0x10   ``RX_FRAMES``           RO     uplink frames stored
+0x10   ``RX_FRAMES``           RO     uplink frames that took a descriptor
 0x11   ``RX_NOTAG``            RO     uplink frames without an S-tag
 0x12   ``RX_UNMAPPED``         RO     uplink frames with an invalid S-VID or channel
 0x13   ``RX_OVERFLOW``         RO     uplink frames dropped or cut for want of space
 0x14   ``RX_ERRDROP``          RO     errored uplink frames discarded before they started
 0x15   ``RX_RUNT``             RO     uplink frames under 64 bytes
 0x16   ``RX_FILTERED``         RO     uplink frames with no output (destination on the uplink)
-0x18   ``HRX_FRAMES``          RO     host frames stored
+0x18   ``HRX_FRAMES``          RO     host frames of a valid channel homed on this lane,
+                                      up to 2,048 bytes
 0x19   ``HRX_BADCHAN``         RO     host frames for an invalid or foreign channel
 0x1A   ``HRX_ERRDROP``         RO     errored host frames discarded
 0x1B   ``HRX_OVERSIZE``        RO     host frames over 2,048 bytes
@@ -264,6 +272,19 @@ offset name                    access function
 0x20   ``UTX_FRAMES``          RO     frames sent on the uplink
 0x21   ``HTX_FRAMES``          RO     frames sent on the host lane
 ====== ======================= ====== ======================================================
+
+Each uplink frame is counted in exactly one of ``RX_NOTAG`` (no S-tag, or too short to hold
+bytes 12 and 13), ``RX_OVERFLOW`` (no free descriptor or space at its first beat) and
+``RX_FRAMES`` (it took a descriptor).
+A frame counted in ``RX_FRAMES`` that is then discarded is also counted in the first of
+``RX_RUNT``, ``RX_UNMAPPED``, ``RX_FILTERED`` and ``RX_ERRDROP`` that applies, and a frame cut
+for want of space is also counted in ``RX_OVERFLOW``.
+An errored uplink frame that its lane drops for want of a credit may be counted in
+``HOST_NOCREDIT``, in ``RX_ERRDROP`` or in both.
+A host frame is counted in ``HRX_BADCHAN`` and in ``HRX_OVERSIZE`` where each applies, and
+otherwise in ``HRX_FRAMES``.
+A frame counted in ``HRX_FRAMES`` that is discarded is also counted in ``HRX_FILTERED`` or,
+failing that, in ``HRX_ERRDROP``.
 
 A write of ``TBL_CMD`` is acknowledged only once the table access has ended.
 The access waits for a cycle in which the datapath does not use the SRAM; after 16 cycles of
@@ -279,10 +300,20 @@ channel table  channel, 6 bits              bit 0 valid, bit 1 VEB (0 VEPA), bit
 vport map      channel x 4 + word, 8 bits   member bits of vports 32 x word to 32 x word + 31
 ============== ============================ ==============================================
 
-An S-VID map write is a read-modify-write of the 128-bit word that holds 16 entries; a
-read-modify-write from the register port and a datapath read of the same word are ordered
-as they reach the SRAM.
+``TBL_INDEX`` holds bits 11:0, and its other bits read 0.
+A table command uses as many low bits of it as its table's index has, and an entry keeps only
+the bits of its format.
+Table 3 names no table, so a read command with it loads 0 into ``TBL_RDATA`` and a write
+command changes nothing.
+A read of ``TBL_CMD`` returns 0 and starts nothing.
+An S-VID map write is a read-modify-write of the 128-bit word that holds 16 entries.
 Software writes the channel table of every slice alike, through 0x800.
+
+A frame whose first beat arrives after ``reg_ack`` of a table write uses the new entry, and a
+frame that has left the block before ``reg_req`` rose used the old one.
+Any other frame may use either.
+Each of a flood's four mask words may come from either, because the vport map is read as the
+frame leaves.
 
 Lookup registers, at 0xC00
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,7 +324,8 @@ offset name                    access function
 0x00   ``LK_ID``               RO     0x4C4B0001
 0x02   ``LK_STATUS``           RO     bit 0 sweep done
 0x04   ``AGE_PERIOD``          RW     cycles between aging steps, 0 stops aging (reset 0);
-                                      values 1 to 7 act as 8
+                                      values 1 to 7 give one visit every 7 cycles, or 8
+                                      after a visit that changes an entry
 0x08   ``LK_CMD``              WO     bit 0 write, bit 1 copy to read (0 W, 1 E); starts the
                                       access
 0x09   ``LK_INDEX``            RW     entry: bits 10:9 way, bits 8:1 word, bit 0 half
@@ -311,8 +343,13 @@ offset name                    access function
 0x16   ``LK_AGED``             RO     entries aged out
 ====== ======================= ====== ======================================================
 
+``LK_INDEX`` holds bits 10:0, and its other bits read 0.
+A read of ``LK_CMD`` returns 0 and starts nothing.
 A table write goes to both copies in the same cycle, through the write engine that also
 applies learning and aging, so the copies never differ.
+A frame whose first beat arrives after ``reg_ack`` of a table write uses the new entry, and a
+frame that has left the block before ``reg_req`` rose used the old one.
+Any other frame may use either.
 
 Lookup table
 ~~~~~~~~~~~~
@@ -322,6 +359,7 @@ Entry bits: 63:62 state (0 invalid, 1 dynamic, 2 dynamic and hit, 3 static), 61:
 55:48 destination, 47:0 MAC.
 The destination is bit 7 uplink flag and bits 6:0 vport; with the uplink flag set the entry
 points to the channel's transmit uplink.
+An uplink frame learns with destination 0x80.
 In a word, entry half 0 is bits 63:0 and half 1 is bits 127:64.
 
 A key (channel, MAC) is hashed to a word:
@@ -343,9 +381,14 @@ A learn (channel, MAC, destination):
 Learn requests are hints.
 They wait in a queue of 8 and are applied only in pipe cycles that no key uses; one that finds
 the queue full is dropped and counted.
-Aging visits one word of one way each ``AGE_PERIOD`` cycles (at most one visit in 8 cycles, since a
-visit is a read-modify-write through the write engine and waits for a pipe cycle that no key uses), in order, and in each valid dynamic
-entry there turns dynamic and hit into dynamic, and dynamic into invalid with an age notice.
+Aging visits one word of one way each ``AGE_PERIOD`` cycles, and in each valid dynamic entry
+there turns dynamic and hit into dynamic, and dynamic into invalid with an age notice.
+A visit takes 7 cycles of the write engine, 8 when it writes, and waits for a pipe cycle that
+no key uses.
+A step that falls due while a visit is pending merges with it.
+Words are visited in the order of ``LK_INDEX`` bits 10:1 (way 0 words 0 to 255, then way 1,
+and so on), from way 0 word 0 after a core reset.
+While ``AGE_PERIOD`` is 0 the place in that order is kept.
 A notice that finds the notice FIFO full is dropped and counted in ``NOTICE_DROPS``; the write
 engine never waits for the FIFO.
 
@@ -365,6 +408,7 @@ VEB         unicast, hit uplink    (c, DA)                               none, c
 VEB         unicast, miss          (c, DA)                               every member
 VEB         group                  none                                  every member
 VEPA        unicast, hit vport v   (c, DA) and (c, SA)                   vport v
+VEPA        unicast, hit uplink    (c, DA) and (c, SA)                   none, counted filtered
 VEPA        unicast, miss          (c, DA) and (c, SA)                   every member but the
                                                                          vport that SA hits
 VEPA        group                  (c, SA)                               every member but the
@@ -393,6 +437,11 @@ VEB         unicast, miss; group   (c, DA) or none    lane h, every member but s
 
 With learning enabled in c every host frame asks to learn (c, SA) against vport s.
 A host frame leaves the slice only once it is whole in the buffer.
+
+Errored and oversize host frames and errored VEB uplink frames still ask to learn, while uplink
+runts and host frames of a foreign or invalid channel do not.
+A flood whose member set is empty, in either direction, is still sent to the home lane with all
+four mask words 0, and takes a credit.
 
 Crossbar order
 ~~~~~~~~~~~~~~
@@ -452,7 +501,10 @@ credits held  frames waiting           outcome of the decision
                                        lane i and counted in ``HOST_NOCREDIT[i]``
 1 to 15       hairpin alone            the hairpin frame is granted
 0             uplink and hairpin       an uplink frame is dropped for lane i and counted as a
-                                       frame without a credit, and the hairpin frame waits
+                                       frame without a credit, and the hairpin frame stays at
+                                       the head for the next decision
+0             hairpin alone            the hairpin frame is dropped for lane i and counted,
+                                       as in the base revision
 ============= ======================== ===================================================
 
 At exactly 16 credits the rule is not active.

@@ -82,7 +82,10 @@ The minimum length of either reset is 40 ns: 2 cycles of ``clk_reg`` for its syn
 the rest as margin (8 cycles of ``clk_reg`` in all, and 40 cycles of ``clk_core``).
 What a reset of one domain alone does is given in the interface manual (Resets).
 Either reset clears both sides of both crossings, so a reset alone can neither replay nor skip
-a notice nor complete an access started before it.
+a notice.
+An access that is not acknowledged by the second rising edge of ``clk_reg`` after the reset
+falls never completes, because the reset reaches the register side through a two-flop
+synchronizer.
 
 After a core reset every slice and the lookup partition write zero to every word of their
 tables (256 cycles).

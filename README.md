@@ -70,7 +70,8 @@ so that the testbench can build the slice at either end of its range, with no ch
   placement-estimate setup at the four host-lane arbiters equals the unchanged top's
   (top-eco-priority-11); it is not routed, since the new top is not (runs/late-changes).
 - Hand-off views: `make handoff` writes each level's GDS, LEF, netlist, Liberty and SPEF at every
-  corner and a standalone SDC a mode (handoff-1, on the previous databases).
+  corner and a standalone SDC a mode. The hand-off figures come from handoff-1, a run with no
+  run record on earlier databases, and have not been reproduced since.
 - `FRAMES` stays 16: line rate is not held at 12, and only 24 holds it behind the longest
   hairpin frame (runs/frames).
 
