@@ -61,7 +61,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=vepa_return",
       "+test=sweep",
       "+test=learn",
       "+test=flood_err",

@@ -2183,71 +2183,6 @@ module sdmx_tb;
     endtask
 
     // errors and limits
-    // A VEPA channel's host frame leaves on its uplink with the S-tag pushed, and the adjacent
-    // bridge gives it back unchanged on the same uplink's receive port, where the Network to host
-    // table delivers it to the vport that its destination MAC hits (interface manual, Uplink
-    // receive). Host frames of 2,044 to 2,048 bytes come back whole and unmarked; one byte more
-    // than 2,048 after the tag is cut after 2,048 and marked errored.
-    task run_vepa_return();
-      int home = 1;
-      int uplink = 2;
-      int svid = 'h317;
-      int vport_v = 5;
-      int vport_s = 9;
-      bit [47:0] mac_v;
-      bit [47:0] mac_s;
-      bit [127:0] members;
-      host_item hitem;
-      uplink_item item;
-      frame_t back;
-
-      mac_v = host_mac(17, vport_v);
-      mac_s = host_mac(17, vport_s);
-      members = '0;
-      members[vport_v] = 1'b1;
-      members[vport_s] = 1'b1;
-      set_channel(17, 0, home, uplink, svid, 0, members);
-      lk_place(17, mac_v, 8'(vport_v), ST_STATIC);
-      lk_place(17, mac_s, 8'(vport_s), ST_STATIC);
-      capture_uplink = 1;
-      watch_host = 1;
-      for (int length = 2044; length <= 2049; length++) begin
-        if (length <= 2048) begin
-          hitem = host_frame(17, vport_s, mac_v, length, 4);
-          send_host(home, hitem);
-          drain();
-          if (captured_uplink[uplink].size() != 1) begin
-            fail($sformatf("host frame id %0d: %0d frames on uplink %0d, expected 1", hitem.id,
-                           captured_uplink[uplink].size(), uplink));
-          end
-          back = captured_uplink[uplink].pop_front();
-          if (back.size() != length + 4 || {back[12], back[13]} != 16'h88A8 || {back[14], back[15]} != chan_tci(17)) begin
-            fail($sformatf("host frame id %0d of %0d bytes left uplink %0d with %0d bytes and tag %02x%02x %02x%02x",
-                           hitem.id, length, uplink, back.size(), back[12], back[13], back[14], back[15]));
-          end
-        end else begin
-          // the 2,048-byte frame's uplink copy with one more byte
-          back.push_back(8'h5A);
-        end
-        item = new;
-        item.id = hitem.id;
-        item.data = back;
-        item.gap = 4;
-        send_uplink(uplink, item);
-        drain();
-        if (!watched_bytes.exists(hitem.id)) fail($sformatf("frame id %0d never reached host lane %0d", hitem.id, home));
-        if (watched_bytes[hitem.id] != (length <= 2048 ? length : 2048) || watched_err[hitem.id] != (length > 2048) ||
-            watched_mask[hitem.id] != 128'(1) << vport_v) begin
-          fail($sformatf("frame id %0d given back with %0d bytes after the tag reached host lane %0d with %0d bytes, error %0d, vport mask %032x",
-                         hitem.id, length, home, watched_bytes[hitem.id], watched_err[hitem.id], watched_mask[hitem.id]));
-        end
-        watched_bytes.delete(hitem.id);
-      end
-      capture_uplink = 0;
-      watch_host = 0;
-      finish_run();
-    endtask
-
     task run_limits();
       bit [47:0] target;
       uplink_item item;
@@ -2360,6 +2295,74 @@ module sdmx_tb;
       lk_check_key(46, target, "lookup after a core reset");
       for (int i = 0; i < 4; i++) send_uplink(i, uplink_frame('h444, BROADCAST, net_mac(44, i), 64, 2));
       send_host(0, host_frame(44, 1, unknown_mac(), 64, 4));
+      finish_run();
+
+      // the longest host frames, given back on a VEPA channel's uplink
+      run_vepa_return();
+    endtask
+
+    // A VEPA channel's host frame leaves on its uplink with the S-tag pushed, and the adjacent
+    // bridge gives it back unchanged on the same uplink's receive port, where the Network to host
+    // table delivers it to the vport that its destination MAC hits (interface manual, Uplink
+    // receive). Host frames of 2,044 to 2,048 bytes come back whole and unmarked; one byte more
+    // than 2,048 after the tag is cut after 2,048 and marked errored.
+    task run_vepa_return();
+      int home = 1;
+      int uplink = 2;
+      int svid = 'h317;
+      int vport_v = 5;
+      int vport_s = 9;
+      bit [47:0] mac_v;
+      bit [47:0] mac_s;
+      bit [127:0] members;
+      host_item hitem;
+      uplink_item item;
+      frame_t back;
+
+      mac_v = host_mac(17, vport_v);
+      mac_s = host_mac(17, vport_s);
+      members = '0;
+      members[vport_v] = 1'b1;
+      members[vport_s] = 1'b1;
+      set_channel(17, 0, home, uplink, svid, 0, members);
+      lk_place(17, mac_v, 8'(vport_v), ST_STATIC);
+      lk_place(17, mac_s, 8'(vport_s), ST_STATIC);
+      capture_uplink = 1;
+      watch_host = 1;
+      for (int length = 2044; length <= 2049; length++) begin
+        if (length <= 2048) begin
+          hitem = host_frame(17, vport_s, mac_v, length, 4);
+          send_host(home, hitem);
+          drain();
+          if (captured_uplink[uplink].size() != 1) begin
+            fail($sformatf("host frame id %0d: %0d frames on uplink %0d, expected 1", hitem.id,
+                           captured_uplink[uplink].size(), uplink));
+          end
+          back = captured_uplink[uplink].pop_front();
+          if (back.size() != length + 4 || {back[12], back[13]} != 16'h88A8 || {back[14], back[15]} != chan_tci(17)) begin
+            fail($sformatf("host frame id %0d of %0d bytes left uplink %0d with %0d bytes and tag %02x%02x %02x%02x",
+                           hitem.id, length, uplink, back.size(), back[12], back[13], back[14], back[15]));
+          end
+        end else begin
+          // the 2,048-byte frame's uplink copy with one more byte
+          back.push_back(8'h5A);
+        end
+        item = new;
+        item.id = hitem.id;
+        item.data = back;
+        item.gap = 4;
+        send_uplink(uplink, item);
+        drain();
+        if (!watched_bytes.exists(hitem.id)) fail($sformatf("frame id %0d never reached host lane %0d", hitem.id, home));
+        if (watched_bytes[hitem.id] != (length <= 2048 ? length : 2048) || watched_err[hitem.id] != (length > 2048) ||
+            watched_mask[hitem.id] != 128'(1) << vport_v) begin
+          fail($sformatf("frame id %0d given back with %0d bytes after the tag reached host lane %0d with %0d bytes, error %0d, vport mask %032x",
+                         hitem.id, length, home, watched_bytes[hitem.id], watched_err[hitem.id], watched_mask[hitem.id]));
+        end
+        watched_bytes.delete(hitem.id);
+      end
+      capture_uplink = 0;
+      watch_host = 0;
       finish_run();
     endtask
 
