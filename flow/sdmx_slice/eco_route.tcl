@@ -1,29 +1,61 @@
-# upl_tx_tready hold
-# The input reaches u_upl_tx.upl_tx_tkeep[6] through an SL gate that also drives setup paths,
-# so no threshold-voltage swap is left for it (hold -1.9 ps at FF after the eco stage, slice-eco-13).
-# A delay cell goes in front of the flop's D pin alone.
-insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins {u_upl_tx.upl_tx_tkeep[6]$_DFFE_PP_/D}] \
-  -buffer_name eco_hold_tkeep6 -net_name eco_hold_tkeep6_net
-
-# load of wire10907
-# After placement wire10907 carried port_data[47] to both _76873_/C1 and the scan_out[1] buffers.
-# The clock step's restitch (flow/lib/scan_order.tcl) moved wire10907's input to chain 1's new
-# last flop, port_data[13], and C1 went with it (slice-signoff-8, equivalence: hdr_da[0][7],
-# hdr_da[1][7] and wr_data[47]). Only C1 goes back on port_data[47]'s output: moving the buffer
-# took scan_out[1] with it and cut the chain's last three flops off (scan-final-slice-1).
-set block [ord::get_db_block]
-set load [[$block findInst _76873_] findITerm C1]
-set source [[[$block findInst {u_host_rx.port_data\[47\]$_DFF_P_}] findITerm QN] getNet]
-if {[[$load getNet] getName] ne "net10904" || [$source getName] ne "_15638_"} {
-  utl::error FLW 941 "_76873_/C1 or port_data\[47\] is not where the restitch left them"
+# upl_tx_tuser hold
+# The flop's hold path and its setup path both start at upl_tx_tready and meet at _82441_
+# (AO21), so a buffer at its D pin costs the setup (+16.3 to -5.3 ps even with a BUFx2,
+# slice-eco-route-9). A delay cell goes in front of the hold path's input of _82441_ alone, on
+# the net that hold13694 drives.
+set hold_net [get_nets -of_objects [get_pins hold13694/Y]]
+set hold_pin [get_pins -of_objects $hold_net -filter "direction == input && full_name =~ _82441_/*"]
+if {[llength $hold_pin] != 1} {
+  utl::error FLW 946 "hold13694 does not drive one input of _82441_"
 }
-$load disconnect
-$load connect $source
+insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $hold_pin -buffer_name eco_hold_tuser \
+  -net_name eco_hold_tuser_net
+set tuser {u_upl_tx.upl_tx_tuser$_SDFFE_PN0P_/D}
+puts [format "hold end %s: hold %.1f ps, setup %.1f ps" $tuser [get_property [get_pins $tuser] slack_min] \
+  [get_property [get_pins $tuser] slack_max]]
+if {[get_property [get_pins $tuser] slack_max] < 5} {
+  utl::error FLW 945 "the delay cell at _82441_ leaves $tuser under 5 ps of setup"
+}
+
+# hold at the host lane inputs
+# The eco stage's swaps left hold -3.4 ps at FF on three host_rx_tdata inputs into
+# u_host_rx.port_data, whose paths already hold two delay cells and no cell left to swap
+# (slice-eco-14). A delay cell goes in front of the D pin of each end under 3 ps, the margin
+# between the flow's parasitics and sign-off's. Where it would leave under 5 ps of setup, a
+# faster buffer takes its place, and the script stops if none keeps the setup.
+set ends {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 3] {
+  lappend ends [get_full_name [$path_end pin]]
+}
+set index 0
+foreach end $ends {
+  set pin [get_pins $end]
+  set name eco_hold_$index
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name $name -net_name ${name}_net
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  foreach cell {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L} {
+    if {[get_property $pin slack_max] >= 5} {
+      break
+    }
+    replace_cell $buffer $cell
+  }
+  puts [format "hold end %s: %s %s, hold %.1f ps, setup %.1f ps" [get_full_name $pin] \
+    [get_full_name $buffer] [get_property [get_lib_cells -of_objects $buffer] name] \
+    [get_property $pin slack_min] [get_property $pin slack_max]]
+  if {[get_property $pin slack_max] < 5} {
+    utl::error FLW 945 "no buffer in front of [get_full_name $pin] keeps 5 ps of setup"
+  }
+  incr index
+}
+if {$index == 0} {
+  utl::error FLW 944 "no hold end under 3 ps to mend"
+}
 
 # edge strips
 # The floorplan's M2 to M4 blockages beside the edge SRAMs only steer the router. Three SRAM
 # output pins at the strips' ends left routed wires closer to a blockage than the M4 spacing
-# (slice-signoff-8, routing), where no metal is. The routed layout keeps no blockage there.
+# (slice-drt-4), where no metal is. The routed layout keeps no blockage there.
+set block [ord::get_db_block]
 set removed 0
 set die [$block getDieArea]
 foreach obstruction [$block getObstructions] {
@@ -37,13 +69,3 @@ foreach obstruction [$block getObstructions] {
 if {$removed != 18} {
   utl::error FLW 942 "$removed edge strip blockages found, 18 expected"
 }
-
-# corner spacing at the delay cell
-# Routed alone, the delay cell's output net met net10368 at an M3 corner closer than the rule
-# allows (slice-signoff-10, routing), which the router working on the changed nets did not
-# report. net10368 is routed again with the changed nets.
-set neighbour [$block findNet net10368]
-if {$neighbour eq "NULL" || [$neighbour getWire] eq "NULL"} {
-  utl::error FLW 943 "net10368 has no wire to route again"
-}
-odb::dbWire_destroy [$neighbour getWire]
