@@ -242,3 +242,78 @@ the placed logic (connectivity: 148,247 pins pass, where the unfixed step moved
 one from main (scanfix-lookup-1). The fix and the removal of the route ECO's ``C1`` edit are
 kept on the branch ``scanfix``, for the slice's next rebuild: on main they would change both
 partitions' clock step keys, and the slice's other route ECO edits name this layout's nets.
+
+
+Rebuild with the frame limit after the pop (slice-grt-5 to slice-eco-route-10)
+-------------------------------------------------------------------------------
+
+The uplink receive side cut every frame at its 128th beat, 2,048 bytes as received and 2,044
+stored, so a VEPA channel's host frames of 2,045 to 2,048 bytes, which leave with their S-tag
+pushed and come back unchanged from the adjacent bridge, reached the vport as 2,044 errored
+bytes. ``sdmx_slice_upl_rx`` now cuts at the 129th beat unless that beat ends the frame with at
+most 4 bytes, and stores the cut beat whole. The stored frame is still at most 128 beats, so the
+N2H buffer's descriptor and space accounting is unchanged, and a 128-beat frame of full beats was
+already possible.
+
+The testbench's ``test=limits`` ends with the return of host frames of 2,044 to 2,048 bytes and
+of one of 2,048 with a byte added after the tag, through a VEPA channel's uplink transmit port
+and back in on its receive port (``run_vepa_return``); it checks each at the vport by length,
+error bit and vport mask as well as through the model. With this testbench and model, the run
+``test=vepa_return`` on the previous ``upl_rx`` fails on the first frame over the old limit:
+
+::
+
+  BENCH FAIL frame id 2 on host lane 1 has 2044 bytes, expected 2045 (cycle 3611, time 3612000)
+
+and ``test=limits`` fails there on its frame of 2,100 bytes (2,044 stored, 2,048 expected). On
+the new RTL both pass (limits-return-1), and ``make rev-bench`` passes every bench run of both
+revisions at both levels (rev-bench-2).
+
+The slice was built again from synthesis at 72cf0cd, with the restitch's walk stopped at a net
+with other sinks (``flow/lib/scan_order.tcl``) from its clock step on, eight threads. The lookup,
+whose RTL did not change, was built again beside it: its views came out equal byte for byte to
+the committed ones, and its sign-off passes as before (lookup-signoff-7).
+
+================================ ============== ============== ============== ============== ==============
+figure (flow)                    slice-grt-5    slice-drt-4    slice-eco-14   eco-route-10   eco-route-11
+================================ ============== ============== ============== ============== ==============
+setup WNS, SS                    +1.9 ps        +3.6 ps        +16.3 ps       +15.6 ps       +19.2 ps
+hold WNS, FF                     -4.5 ps (7)    -5.5 ps (8)    -3.4 ps (3)    +3.0 ps        +3.0 ps
+overflow, router markers         0              3              3              0              0
+cells                            60,400         60,400         60,400         60,409         60,409
+================================ ============== ============== ============== ============== ==============
+
+The detailed route took 90 minutes at eight threads and 27.2 GB and left the same three M4
+spacings against the edge strips' blockages as slice-drt-1. The eco stage made 137 swaps. The
+hold ends it left are host lane inputs into ``u_host_rx.port_data`` whose paths already hold two
+delay cells, and ``u_upl_tx.upl_tx_tuser`` at +0.6 ps.
+
+The route ECO's edits (``flow/sdmx_slice/eco_route.tcl``) are new for this layout; those of the
+previous one name its nets and are kept in ``eco/retired``. A delay cell at the D pin of every
+end under 3 ps at first took ``upl_tx_tuser`` from +16.3 to -15.5 ps of setup (slice-eco-route-8),
+and a BUFx2 there still left -5.3 ps (slice-eco-route-9), since its hold and setup paths both
+start at ``upl_tx_tready`` and meet at the AO21 ``_82441_``. Its delay cell now stands in front of
+the hold path's input of that gate alone (hold +10.2 ps, setup +16.5 ps in the edit step), and
+eight other ends get one at their D pin. slice-eco-route-7, the first run, stopped in the stage
+report, whose run-time sum read the step log's ``0:01:09`` as an octal number.
+
+Sign-off on slice-eco-route-10 (slice-signoff-13) passed 26 checks: equivalence, the RTL
+comparison, gate-level simulation (24 of 24, so the VEPA return passes on both netlists), drc,
+lvs, routing, drop and the clocks among them. It failed on three:
+
+::
+
+  fail setup/func/SS: -0.002015 ns (at least 0), upl_tx_tready to u_upl_tx.upl_tx_tdata[99]$_DFFE_PP_/D
+  fail slew/func/SS: 21 pins over; worst _80600_/B 0.3344 ns (at most 0.32)
+  fail setup_slack_ns: -0.002015, recorded as 0.022334 (within 0.02)
+
+Sign-off counts the input budget from the register nearest its own mean arrival (0.3947 ns at SS
+here), about 18 ps later than the flow, so the flow's +17.3 ps at ``upl_tx_tdata[99]`` (with its
+D-pin delay cell) and +16.5 ps at ``upl_tx_tuser`` read -2.0 and -1.1 ps. Every slew is on
+``net7689``, 97 loads of the BUFx10 ``place7692``, which the flow's parasitics keep under its
+own limit. The edits were changed for both (slice-eco-route-11): one delay cell on the branch of
+``hold13694`` into the two flops' AO21s, SL cells for the three gates after the setup path's hold
+buffer (``upl_tx_tuser`` +58.6 ps of setup and +5.3 ps of hold in the edit step), and a buffer for
+the farther half of ``net7689``'s loads. A whole sign-off of that database, the scan shift and
+connectivity checks on it, and new views from it were not run.
+

@@ -18,37 +18,32 @@ and the top's congestion and clock nets are pictured in `doc/images/`, with the 
 congestion map of an earlier build in `sdmx_top_congestion_global_route.png` (drawn by `make
 top-congestion-picture` from top-grt-28's repaired database; the partitions read as full).
 
-**Status: not signed off** (figures at commit 913603a; the [run table](runs/index.rst) gives each
-run's commit). RTL freeze stands at 65f1a73; since then `FRAMES` takes its default from a define,
-so that the testbench can build the slice at either end of its range, with no change of logic.
+**Status: not signed off** (partition figures at commits 72cf0cd to 00d2596, the top's at
+913603a; the [run table](runs/index.rst) gives each run's commit). RTL freeze stands at 65f1a73.
+Since then `FRAMES` takes its default from a define, and the uplink receive side keeps frames of
+up to 2,048 bytes once their tag is removed (more than 2,052 bytes as received are cut), so that
+a VEPA channel's longest host frames come back whole from the adjacent bridge; `test=limits`
+checks this and failed on the previous RTL (runs/slice-rebuild).
 
-- Lookup: SIGNOFF PASS, 28 checks (lookup-signoff-5), on the database that `make` builds.
-- Slice: rebuilt with its north and south pins spread over the whole edge, the channel table
-  SRAM's own grid, port buffers on the scan ports, 20% slew margins and 230 spare cells
-  (slice-grt-4, slice-drt-1, slice-eco-13), then mended by the route ECO stage
-  (slice-eco-route-6). SIGNOFF PASS, 29 checks (slice-signoff-12): setup +25.9 ps at SS, hold
-  +6.9 ps at FF, drop 1.0327% against 1.2%, gate-level simulation 24 of 24, drc, lvs and routing
-  clean, in its 37,064.6 um2 outline. The scan shift check and the connectivity check pass on
-  its final database. The route ECO's first version had cut scan chain 1 three flops short
-  (slice-eco-route-4, signed off as slice-signoff-11), which sign-off does not trace and the
-  scan shift check found (runs/slice-rebuild).
-- Top: built again from its floorplan with the partitions' and the core grid's M7 power pairs on
-  one 5.4 um lattice and views drawn in only where a top track lies just outside an edge
-  (top-build-1 at 913603a). The global route left 29 gcells of M6 overflow and, after repair on
-  its parasitics, setup -117.0 ps at SS on 837 ends and hold -25.3 ps at FF (top-grt-29). The
-  detailed route ran to the router's last iteration and left 17 markers (15 M6 shorts and 2 M4
-  spacings at the slices' east edges and over the lookup; 199 in top-drt-12 on the old grid,
-  114 of them at slice 3's north edge, where none are left; top-drt-13). On extracted
-  parasitics its final database reads setup -295.8 ps at SS (1,331 ends) and hold -74.3 ps at
-  SS and -43.9 ps at FF (top-final-5): the top's registers' mean clock arrival rose from 669 ps
-  after the tree to 753 ps at global route and 862 ps on the routed wires, which the port
-  budgets count from, while the slices' clock pins stay near 280 ps, and the worst port wires
-  into slices run 160 um on M3 in the channel beside the slice instead of on M7
-  (runs/top-route). Sign-off's slack check on it reads less: setup -144.7 ps at SS on 845 ends, hold
-  -51.0 ps at SS and -17.8 ps at FF (top-signoff-14, slack and routing only; its routing check
-  fails on exactly the router's 17 markers). No route ECO and no whole sign-off ran on it yet; the last whole
-  sign-off of the top is still top-final-4's, SIGNOFF OPEN with 23 checks passing
-  (top-signoff-13).
+- Lookup: built again at 72cf0cd, with views equal byte for byte to the committed ones. SIGNOFF
+  PASS, 29 checks (lookup-signoff-7): setup +10.3 ps at SS, hold +1.5 ps at FF, drop 0.756%.
+- Slice: built again at 72cf0cd with the new uplink limit and the scan restitch's walk stopped
+  at a net with other sinks (slice-grt-5, slice-drt-4, slice-eco-14), in a 235.0 x 157.4 um
+  outline (36,993 um2) derived from its new synthesis. The route ECO's edits are new for this
+  layout. The whole sign-off on its first version (slice-signoff-13, on slice-eco-route-10)
+  passed 26 checks, gate-level simulation 24 of 24, equivalence, drc, lvs, routing and drop
+  among them, and failed on setup -2.0 ps at SS at two `upl_tx_tready` ends, 21 pins over the
+  slew limit on one net and the record row. The edits were then changed for both causes
+  (slice-eco-route-11: flow setup +19.2 ps at SS, hold +3.0 ps at FF, no router marker); no
+  whole sign-off ran on that database yet (see runs/slice-rebuild for what did).
+- Top: its layout (top-final-5) was built on the previous slice's views, and the committed
+  views are still those, so the top has to be built again on the new slice. On the new views
+  its synthesis, floorplan and placement ran with the placement report stopping the flow again
+  and found no problem at either step (top-place-11: placed setup -36.2 ps on 3 ends, gaps 9.78
+  to 9.98 um). Its last figures on routed wires are top-final-5's: setup -295.8 ps at SS and
+  hold -74.3 ps at SS in the final report, and in sign-off's slack check setup -144.7 ps at SS
+  and hold -51.0 ps at SS (top-signoff-14, slack and routing only, routing failing on exactly
+  the router's 17 markers); the last whole sign-off of the top is top-signoff-13 on top-final-4.
 - The route ECO that the late changes need is a make stage (`make eco-route`): only the changed
   nets are routed, with every other net held (lookup-eco-7: 2 nets in 10 s; top-eco-3: 17 min).
 - Late changes: both are patches in `eco/` that pass their testbench runs on the changed RTL
@@ -84,12 +79,12 @@ SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps, slice +25.9 ps at sign-off (change-2 slice +28.2 ps); top -117.0 ps at global route with repair (top-grt-29), -295.8 ps in the routed database's final report (top-final-5), -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-5, slice-signoff-12, slice-c2-signoff-8, top-grt-29, top-final-5, top-signoff-12, flat-4 | partitions met; top open |
-| hold at FF | slack >= 0 | lookup +1.5 ps, slice +6.9 ps at sign-off (change-2 slice +6.7 ps); top -25.3 ps at FF at global route with repair (top-grt-29), -43.9 ps at FF and -74.3 ps at SS in the routed database's final report (top-final-5), -110.6 ps at sign-off (top-final-4), -40.4 ps flat | lookup-signoff-5, slice-signoff-12, slice-c2-signoff-8, top-grt-29, top-final-5, top-signoff-12, flat-4 | partitions met; top open |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps (lookup-signoff-7); rebuilt slice -2.0 ps at sign-off on slice-eco-route-10 (slice-signoff-13), +19.2 ps in the flow after the edits were changed (slice-eco-route-11); previous slice +25.9 ps at sign-off (change-2 slice +28.2 ps); top -117.0 ps at global route with repair (top-grt-29), -295.8 ps in the routed database's final report (top-final-5), -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-5, slice-signoff-12, slice-c2-signoff-8, top-grt-29, top-final-5, top-signoff-12, flat-4 | partitions met; top open |
+| hold at FF | slack >= 0 | lookup +1.5 ps (lookup-signoff-7); rebuilt slice +10.0 ps at sign-off (slice-signoff-13), +3.0 ps in the flow (slice-eco-route-11); previous slice +6.9 ps at sign-off (change-2 slice +6.7 ps); top -25.3 ps at FF at global route with repair (top-grt-29), -43.9 ps at FF and -74.3 ps at SS in the routed database's final report (top-final-5), -110.6 ps at sign-off (top-final-4), -40.4 ps flat | lookup-signoff-5, slice-signoff-12, slice-c2-signoff-8, top-grt-29, top-final-5, top-signoff-12, flat-4 | partitions met; top open |
 | routing | no DRC marker | lookup and slice clean at sign-off; change-2 slice 80 corner spacings; top global route overflow 29, detailed route run to its end with 17 markers, not yet judged by sign-off | lookup-signoff-5, slice-signoff-12, slice-c2-signoff-8, top-grt-29, top-drt-13 | partitions met; top and change 2 open |
 | workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-4 | met on RTL |
 | line rate across `FRAMES` 12 to 24 | no frame lost in `test=limits` | 3 uplink frames lost at 12 (12 behind a 2,048-byte hairpin frame), none at 24; 16 holds hairpin frames up to 1,200 bytes | frames-range-1, frames-sweep | open at 12 |
-| die area | slice 37,070, lookup 34,410, top 240,000 um2 | slice 37,064.6 um2, lookup 34,407 um2 at sign-off; top outline unchanged (239,959 um2), not run since the goals came | slice-signoff-12, lookup-goals-2 | slice and lookup met; top not run |
+| die area | slice 37,070, lookup 34,410, top 240,000 um2 | rebuilt slice 36,993 um2 (slice-signoff-13), lookup 34,407 um2 at sign-off (lookup-signoff-7); top 239,545 um2 on the new views (top-place-11); top outline unchanged (239,959 um2), not run since the goals came | slice-signoff-12, lookup-goals-2 | slice and lookup met; top not run |
 | lookup round trip | at most 11 cycles | 8 cycles | lookup unit bench, RTL assertion | met on RTL |
 | crossbar transit | at most 6 cycles | 6 cycles, near and far | top unit bench, RTL assertions | met on RTL |
 | slice outline | 3:2 at 48% | 1.50 at 48.2% (232.9 x 155.5 um) at placement, 51.9% in the final database | slice-place-2, checks-final-2 | met at placement |
@@ -153,7 +148,7 @@ detailed route and a route ECO, 16da8eb in 20 minutes beside the same detailed r
 f0c8eee in 24 minutes beside the top's placement and a slice sign-off run, 0c14074 in 19
 minutes and 584f948 in 17 minutes, both on seven cores beside the top's detailed route). On
 three cores beside the top's detailed route it took 37 minutes at 4ae5902, 42 at 6fb7371 and
-31 at 4ffd1c7.
+31 at 4ffd1c7. At 72cf0cd it took 34 minutes on three cores beside two detailed routes.
 
 ## Open
 
@@ -172,16 +167,20 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 - Flat timing (flat-4) parts from the top's own sign-off where a routed net brings a slew far
   over the limit to a partition pin, since the partitions' views give scalar setup and hold
   values (design review F8); the other ends were not traced.
-- Slice: signed off, but its route ECO script names the nets of this layout. The clock step's
-  scan restitch (`flow/lib/scan_order.tcl`) walks back from each scan output through a buffer
-  that also drives logic, and moved that logic's input to another flop (runs/slice-rebuild). The
-  route ECO mends this layout. A fix of the walk, which stops at a net with other loads, is kept
-  on the branch `scanfix` for the slice's next rebuild: on a copy of the slice's placed database
-  its clock step keeps the logic (connectivity 148,247 pins pass) and both chains shift, and the
-  lookup's clock step database came out byte for byte the same (scanfix-cts-1,
-  scanfix-lookup-1). It is not on main, since it changes both partitions' stage keys and
-  the slice's route ECO edits name the current layout's nets.
-- Late changes: change 2's slice keeps 80 corner spacings against held wires (slice-c2-signoff-8) (a repair with the
+- Slice: the route ECO's edits of slice-eco-route-11 need a whole sign-off run (and `--record`,
+  since setup and the die area moved). The views under `views/` were not written again from the
+  rebuilt slice. The edits of the previous layout are kept in `eco/retired` and run at 3e108e1.
+  The scan shift, connectivity and four-state checks (`make checks CHECK_STAGE=final`) were not
+  run on the rebuilt slice.
+- Flat timing now fails on negative slack and on drivers without parasitics, but it was not run
+  (it needs whole sign-off runs of all three levels); the `flat_timing` row stands.
+- The top's crossing waiver now names `xs_n2h_tmeta` bits 15 to 30 only; the crossings check
+  reads the top's final netlist, so it has not judged the narrower waiver yet.
+- The stage report (`flow/lib/stage_report.tcl`) stops when a step's log gives its run time
+  with 08 or 09 seconds, which Tcl reads as an octal number (slice-eco-route-7). The fix changes
+  both partitions' clock step keys and waits for their next build.
+- Late changes: change 2 was routed on the previous slice, so it has to be routed again on the
+  rebuilt one; there it kept 80 corner spacings against held wires (slice-c2-signoff-8) (a repair with the
   stock router needs guides for the unrouted nets alone, not tried yet), then needs a whole run
   with `--record`; slice-eco-tpid-11, with the patch's far-driving gates upsized for the two
   slews, routed with 76 corners reported (slice-eco-tpid-11). Change 1 is proved at the edit step on top-final-4 only. Neither
