@@ -314,6 +314,8 @@ D-pin delay cell) and +16.5 ps at ``upl_tx_tuser`` read -2.0 and -1.1 ps. Every 
 own limit. The edits were changed for both (slice-eco-route-11): one delay cell on the branch of
 ``hold13694`` into the two flops' AO21s, SL cells for the three gates after the setup path's hold
 buffer (``upl_tx_tuser`` +58.6 ps of setup and +5.3 ps of hold in the edit step), and a buffer for
-the farther half of ``net7689``'s loads. A whole sign-off of that database, the scan shift and
-connectivity checks on it, and new views from it were not run.
+the farther half of ``net7689``'s loads. Sign-off's slack, electrical and routing checks then pass
+on it (slice-signoff-14): setup +2.5 ps at SS, hold +10.0 ps at FF, no slew over the limit. A whole
+sign-off of that database, the scan shift and connectivity checks on it, and new views from it
+were not run.
 

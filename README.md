@@ -34,8 +34,10 @@ checks this and failed on the previous RTL (runs/slice-rebuild).
   passed 26 checks, gate-level simulation 24 of 24, equivalence, drc, lvs, routing and drop
   among them, and failed on setup -2.0 ps at SS at two `upl_tx_tready` ends, 21 pins over the
   slew limit on one net and the record row. The edits were then changed for both causes
-  (slice-eco-route-11: flow setup +19.2 ps at SS, hold +3.0 ps at FF, no router marker); no
-  whole sign-off ran on that database yet (see runs/slice-rebuild for what did).
+  (slice-eco-route-11: flow setup +19.2 ps at SS, hold +3.0 ps at FF, no router marker). On
+  that database sign-off's slack, electrical and routing checks pass: setup +2.5 ps at SS, hold
+  +10.0 ps at FF, no slew over the limit (slice-signoff-14, those three checks only); no whole
+  run was made on it yet.
 - Top: its layout (top-final-5) was built on the previous slice's views, and the committed
   views are still those, so the top has to be built again on the new slice. On the new views
   its synthesis, floorplan and placement ran with the placement report stopping the flow again
@@ -79,7 +81,7 @@ SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps (lookup-signoff-7); rebuilt slice -2.0 ps at sign-off on slice-eco-route-10 (slice-signoff-13), +19.2 ps in the flow after the edits were changed (slice-eco-route-11); previous slice +25.9 ps at sign-off (change-2 slice +28.2 ps); top -117.0 ps at global route with repair (top-grt-29), -295.8 ps in the routed database's final report (top-final-5), -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-5, slice-signoff-12, slice-c2-signoff-8, top-grt-29, top-final-5, top-signoff-12, flat-4 | partitions met; top open |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps (lookup-signoff-7); rebuilt slice +2.5 ps at sign-off's slack check (slice-signoff-14, on slice-eco-route-11; -2.0 ps on slice-eco-route-10 in slice-signoff-13); previous slice +25.9 ps at sign-off (change-2 slice +28.2 ps); top -117.0 ps at global route with repair (top-grt-29), -295.8 ps in the routed database's final report (top-final-5), -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-5, slice-signoff-12, slice-c2-signoff-8, top-grt-29, top-final-5, top-signoff-12, flat-4 | partitions met; top open |
 | hold at FF | slack >= 0 | lookup +1.5 ps (lookup-signoff-7); rebuilt slice +10.0 ps at sign-off (slice-signoff-13), +3.0 ps in the flow (slice-eco-route-11); previous slice +6.9 ps at sign-off (change-2 slice +6.7 ps); top -25.3 ps at FF at global route with repair (top-grt-29), -43.9 ps at FF and -74.3 ps at SS in the routed database's final report (top-final-5), -110.6 ps at sign-off (top-final-4), -40.4 ps flat | lookup-signoff-5, slice-signoff-12, slice-c2-signoff-8, top-grt-29, top-final-5, top-signoff-12, flat-4 | partitions met; top open |
 | routing | no DRC marker | lookup and slice clean at sign-off; change-2 slice 80 corner spacings; top global route overflow 29, detailed route run to its end with 17 markers, not yet judged by sign-off | lookup-signoff-5, slice-signoff-12, slice-c2-signoff-8, top-grt-29, top-drt-13 | partitions met; top and change 2 open |
 | workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-4 | met on RTL |
@@ -167,8 +169,8 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 - Flat timing (flat-4) parts from the top's own sign-off where a routed net brings a slew far
   over the limit to a partition pin, since the partitions' views give scalar setup and hold
   values (design review F8); the other ends were not traced.
-- Slice: the route ECO's edits of slice-eco-route-11 need a whole sign-off run (and `--record`,
-  since setup and the die area moved). The views under `views/` were not written again from the
+- Slice: slice-eco-route-11 passes sign-off's slack, electrical and routing checks but needs a
+  whole run (and `--record`, since setup and the die area moved). The views under `views/` were not written again from the
   rebuilt slice. The edits of the previous layout are kept in `eco/retired` and run at 3e108e1.
   The scan shift, connectivity and four-state checks (`make checks CHECK_STAGE=final`) were not
   run on the rebuilt slice.
