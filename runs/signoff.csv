@@ -15,18 +15,18 @@ sdmx_lookup,timed_endpoints,35400
 sdmx_lookup,wire_length_um,392522
 sdmx_slice,bench_cycles,13009
 sdmx_slice,bench_line_rate_pct,100
-sdmx_slice,cell_area_um2,10627.5
-sdmx_slice,core_area_um2,36220.9
-sdmx_slice,die_area_um2,37064.6
+sdmx_slice,cell_area_um2,10652
+sdmx_slice,core_area_um2,36149.7
+sdmx_slice,die_area_um2,36992.6
 sdmx_slice,excepted_endpoints,0
 sdmx_slice,exceptions,4
-sdmx_slice,hold_slack_ns,-0.004221
+sdmx_slice,hold_slack_ns,0.010044
 sdmx_slice,period_ns,1
-sdmx_slice,power_mw,64.905
-sdmx_slice,setup_slack_ns,0.022334
-sdmx_slice,synth_cells,52169
-sdmx_slice,timed_endpoints,67731
-sdmx_slice,wire_length_um,532290
+sdmx_slice,power_mw,65.0651
+sdmx_slice,setup_slack_ns,0.002492
+sdmx_slice,synth_cells,52064
+sdmx_slice,timed_endpoints,67755
+sdmx_slice,wire_length_um,538570
 sdmx_top,bench_cycles,13009
 sdmx_top,bench_line_rate_pct,100
 sdmx_top,cell_area_um2,6220.98

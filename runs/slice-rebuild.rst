@@ -315,7 +315,20 @@ own limit. The edits were changed for both (slice-eco-route-11): one delay cell 
 ``hold13694`` into the two flops' AO21s, SL cells for the three gates after the setup path's hold
 buffer (``upl_tx_tuser`` +58.6 ps of setup and +5.3 ps of hold in the edit step), and a buffer for
 the farther half of ``net7689``'s loads. Sign-off's slack, electrical and routing checks then pass
-on it (slice-signoff-14): setup +2.5 ps at SS, hold +10.0 ps at FF, no slew over the limit. A whole
-sign-off of that database, the scan shift and connectivity checks on it, and new views from it
-were not run.
+on it (slice-signoff-14): setup +2.5 ps at SS, hold +10.0 ps at FF, no slew over the limit.
+
+The whole run on slice-eco-route-11 with ``--record`` (slice-signoff-15) passed every check and
+failed only the record, on the pending row that stood for it: nothing failed under it, so the
+row was removed and the run made again (slice-signoff-16, eight jobs, 19 minutes):
+
+::
+
+  SIGNOFF PASS sdmx_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  figures: ... die_area_um2=36993 ... cell_area_um2=10652 ... power_mw=65.065 period_ns=1
+           setup_slack_ns=0.002492 hold_slack_ns=0.010044 timed_endpoints=67755
+
+Gate-level simulation passes 24 of 24 there, so the VEPA return of ``test=limits`` passes on the
+synthesized and the final netlist. The views were written again from this database, one corner a
+session (abstract-6), and committed under ``views/``; the lookup's came out equal to the
+committed ones byte for byte.
 
