@@ -8,26 +8,39 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Routed stages are extracted. Each corner reads the SPEF on its own, since a single read_spef
 # leaves fast-corner hold a few ps off.
 set stage $::env(SDMX_STAGE)
-if {$stage in {5_route 6_final}} {
-  set spef $::env(RESULTS_DIR)/6_final.spef
-  if {$stage eq "5_route"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(SDMX_REPORT).spef
-    write_spef $spef
+proc read_parasitics {stage} {
+  if {$stage in {5_route 6_final}} {
+    set spef $::env(RESULTS_DIR)/6_final.spef
+    if {$stage eq "5_route"} {
+      set spef $::env(SDMX_REPORT).spef
+      if {![file exists $spef]} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $spef
+      }
+    }
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  } elseif {$stage eq "5_1_grt"} {
+    foreach corner $::env(CORNERS) {
+      set spef [glob -nocomplain $::env(RESULTS_DIR)/5_1_grt_$corner.spef $::env(RESULTS_DIR)/5_1_grt.spef]
+      read_spef -corner $corner [lindex $spef 0]
+    }
+  } else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
   }
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-} elseif {$stage eq "5_1_grt"} {
-  foreach corner $::env(CORNERS) {
-    set spef [glob -nocomplain $::env(RESULTS_DIR)/5_1_grt_$corner.spef $::env(RESULTS_DIR)/5_1_grt.spef]
-    read_spef -corner $corner [lindex $spef 0]
-  }
-} else {
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
 }
+# Port budgets count from the register nearest the mean clock arrival, which the SDC picks when
+# it is read: read above with no parasitics, it picks by ideal wires, so it is read again on them,
+# and they after it, since a load that the SDC sets is timed wrongly until they are read again.
+if {$stage eq "5_route"} {
+  file delete $::env(SDMX_REPORT).spef
+}
+read_parasitics $stage
+read_sdc $::env(SDMX_CLOCKED_SDC)
+read_parasitics $stage
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -122,7 +135,8 @@ foreach step $::env(SDMX_STEPS) {
     if {$hours eq ""} {
       set hours 0
     }
-    set seconds [expr {$seconds + 3600 * $hours + 60 * [scan $minutes %d] + $fraction}]
+    # Each field is read as decimal: Tcl takes 08 and 09 for bad octal numbers.
+    set seconds [expr {$seconds + 3600 * [scan $hours %d] + 60 * [scan $minutes %d] + [scan $fraction %f]}]
   }
   close $log
 }

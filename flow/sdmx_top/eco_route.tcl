@@ -1,3 +1,17 @@
+# port budgets
+# The edit step reads the SDC before the routed parasitics, so its input and output budgets count
+# from a register picked by ideal wires; they are read again on the parasitics, which are read
+# after them once more, since a load that the SDC sets is timed wrongly until they are (see
+# global_route.tcl).
+read_sdc $::env(SDMX_CLOCKED_SDC)
+set_propagated_clock [all_clocks]
+if {![file exists $spef]} {
+  utl::error FLW 940 "top route ECO: no parasitics at $spef"
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
 # port wires into the slices
 # The global route's repair left the worst of them without a repeater (top-grt-28). No routed
 # buffer is removed and no gate cloned, so that the changed nets stay few.

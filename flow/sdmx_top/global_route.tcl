@@ -8,8 +8,20 @@ source $::env(SDMX_BLOCK)/route_prepare.tcl
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(SDMX_GRT_ARGS)
 
+# Port budgets count from the register nearest the mean clock arrival, which the SDC picks when
+# it is read. Read at load, with no parasitics yet, it picked a register whose arrival on the global
+# route's wires was 816 ps at SS against a mean of 673 ps, and every input budget read 143 ps
+# late: setup -194.8 ps on 1,095 ends, against -128.7 ps on 486 with the SDC read again (trials
+# topgrt-probe-a and -c, runs/top-route). The SDC is read again on each new set of parasitics,
+# and the parasitics after it, since a load that it sets is timed wrongly until they are.
+proc budgets_again {} {
+  read_sdc $::env(SDMX_CLOCKED_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+budgets_again
 # Each report gives the wall-clock time, so that the log shows what each repair took.
 proc grt_report {title} {
   puts "== $title ([clock format [clock seconds] -format %H:%M:%S])"
@@ -37,7 +49,7 @@ proc legalize_and_route {} {
     $master setType CORE
   }
   global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
+  budgets_again
 }
 
 if {$::env(SDMX_GRT_REPAIR)} {
@@ -57,6 +69,7 @@ if {$::env(SDMX_GRT_REPAIR)} {
 # Region P's branch is trimmed against the routed wire, after the repairs (region_p.tcl).
 source $::env(SDMX_BLOCK)/region_p.tcl
 region_p::balance
+budgets_again
 grt_report "global route after region P's trim"
 
 write_guides $::env(RESULTS_DIR)/route.guide
