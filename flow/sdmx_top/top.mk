@@ -219,6 +219,21 @@ $(TOP_STAMPS)/route.$(TOP_GRT_KEY): $(TOP_STAMPS)/cts.$(TOP_CTS_KEY)
 		SDMX_REPORT=$(TOP_BUILD)/global_route
 	touch $@
 
+# trial: the global route of the clock-tree database without repair, timed with the SDC as read
+# at load, or read again on the global route's parasitics (PROBE_REREAD=1), optionally with a
+# layer range for the clock nets (PROBE_CLOCK_LAYERS=M5-M7); outside the build's stages
+TOP_PROBE_OUT ?= build/probe/top-budget
+PROBE_REREAD ?= 0
+PROBE_CLOCK_LAYERS ?=
+.PHONY: top-budget-probe
+top-budget-probe: $(TOP_STAMPS)/cts.$(TOP_CTS_KEY)
+	rm -rf $(TOP_PROBE_OUT)
+	mkdir -p $(TOP_PROBE_OUT)/results/asap7/$(TOP)/base
+	cp $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_PROBE_OUT)/results/asap7/$(TOP)/base/
+	$(TOP_ORFS_ROUTE) WORK_HOME=$(CURDIR)/$(TOP_PROBE_OUT) SDMX_GRT_ARGS='$(TOP_GRT_ARGS)' \
+		PROBE_REREAD=$(PROBE_REREAD) PROBE_CLOCK_LAYERS='$(PROBE_CLOCK_LAYERS)' \
+		run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/budget_probe.tcl RUN_LOG_NAME_STEM=probe
+
 # detailed route and fill cells
 # The router runs to the end of its iterations: drc and lvs are judged on a finished route only.
 # It takes DROUTE_THREADS (default THREADS), which is not part of the stage keys: the route repeats
