@@ -84,11 +84,10 @@ reason = "fields that the receiver does not use: the unused response tag bits, t
 start = "$startdb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_cfg.tpid_alt*", "spare_cfg_flop0",
-  "_70265_", "_70266_", "_70267_", "_70268_", "_70269_", "_70270_",
-  "_70271_", "_70272_", "_70273_", "_70274_", "_70275_", "_70276_",
-  "_70277_", "_70278_", "_70279_", "_70280_", "_70281_", "_84668_",
-  "_84669_", "place9481"]
-reason = "an ECO on the routed slice: ports, pins, SRAMs and every other placed cell stay; the spare flop spare_cfg_flop0 becomes the TPID_ALT enable (u_cfg.tpid_alt) on the clock leaf that it had, and the patch removes the 20 gates of the old cones that it leaves without load (_70265_ to _70281_, _84668_, _84669_, place9481); its new gates (eco_tpid_*) fill free sites"
+  "_70058_", "_70059_", "_70060_", "_70064_", "_70065_", "_70066_", "_70067_", "_70068_",
+  "_70069_", "_70070_", "_70071_", "_70072_", "_70073_", "_70074_", "_70075_", "_70076_",
+  "_70077_", "_70078_", "_84451_", "_84453_", "place9466"]
+reason = "an ECO on the routed slice: ports, pins, SRAMs and every other placed cell stay; the spare flop spare_cfg_flop0 becomes the TPID_ALT enable (u_cfg.tpid_alt) on the clock leaf that it had, and the patch removes the 21 gates of the old cones that it leaves without load (_70058_ to _70060_, _70064_ to _70078_, _84451_, _84453_, place9466); its new gates (eco_tpid_*) fill free sites"
 
 [[goal]]
 figure = "eco_cells"
