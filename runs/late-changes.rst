@@ -589,3 +589,35 @@ checked by slice-c2-signoff-4 (+28.0 ps at SS over the whole slice; design revie
 top was not patched or routed with either change: the new top database was still in its
 detailed route. The top's sign-off configurations for change 2 and rev2 name slice views of the
 patched slice (``build/rev/NAME/abstract``), which no stage writes yet, and rev2 was not run.
+
+
+Change 2 on the rebuilt slice (rev-eco-change2-5, slice-c2-signoff-9)
+---------------------------------------------------------------------
+
+``make rev-eco-change2`` (four threads, 65 minutes) patched the slice rebuilt with the uplink
+receive limit (slice-eco-route-11, signed off in slice-signoff-16). The patch compares as before:
+two changed pins (``u_cfg.cfg_rdata[0]``, ``u_upl_rx.tpid_hit``), one new register
+(``u_cfg.tpid_alt`` on the spare flop), 127 cone gates. The scratch rounds left 77, 74 and 53
+corners against held nets and no router marker; the route check passes (``PASS  wires``); the
+stage report reads setup +7.4 ps at SS and hold +7.6 ps at FF.
+
+Its sign-off (slice-c2-signoff-9, every check, four jobs) passes 24 checks: bench, equivalence,
+the RTL comparison, gate-level simulation 24 of 24 on the change's synthesized and final netlists
+(so ``test=limits`` and its VEPA return pass there), lvs, drop, mutants and the rest. The slews of
+the earlier rows are gone (electrical passes but for its pending row, which was removed). The
+frozen check named the gates of the previous slice; the configuration now names the 21 gates that
+the patch removes here, and frozen passes alone on the same database (slice-c2-frozen-2). Open:
+
+::
+
+  routing  53 corner spacings (11 M2, 42 M3) between the change's routed nets and held wires
+  drc      6 corner-to-corner spacings of the deck (3 M2.S.6, 3 M3.S.6) at the same places
+  slack    setup -8.7 ps at SS on 12 input ends, cfg_addr[2] to u_cfg.access_addr[2] worst
+
+The input ends meet by +2.5 ps on the base slice. Here their budgets count from a register that
+arrives 13 ps later (407.7 against 394.7 ps): the slice's clock root net ``clk`` keeps its wire,
+but its wire capacitance rose from 12.4 to 17.6 fF with six of the change's cone nets routed
+beside it (``_38237_`` 1.6 fF of coupling, ``_38271_`` 0.8 fF and four more, read from the two
+SPEF files), and the slower root moves every register. The route ECO keeps no distance from clock
+wiring; a repair has not been tried. ``make rev-eco-rev2-sdmx_slice`` ran the same patch for rev2
+beside the top's global route (rev-eco-rev2-1).
