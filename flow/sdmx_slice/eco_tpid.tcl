@@ -156,37 +156,3 @@ if {$tapped eq "NULL" || [[$tapped getMaster] getName] ne "SDFHx1_ASAP7_75t_L"} 
 }
 $tapped swapMaster [[ord::get_db] findMaster SDFHx1_ASAP7_75t_SL]
 puts "eco: [$tapped getName] is now [[$tapped getMaster] getName]"
-
-# spacing of the patch's nets
-# The scratch router checks no corner spacing against held wires, and on the rebuilt slice the
-# patch's routes left 53 corners beside them; six of its cone nets also ran on the tracks next to
-# the slice's clock root net clk, whose wire capacitance rose from 12.4 to 17.6 fF, so that every
-# register's clock came 13 ps later and twelve input ends missed setup by up to 8.7 ps
-# (slice-c2-signoff-9). The patch's own nets (eco_tpid_net_*) and every signal net of a new gate
-# take a rule of twice the spacing, so that the router keeps a free track between them and any
-# other wire.
-create_ndr -name eco_tpid_spaced -spacing "*2"
-set spaced_rule [$block findNonDefaultRule eco_tpid_spaced]
-set spaced_nets [dict create]
-foreach net [$block getNets] {
-  if {[string match ${::cone_prefix}_net_* [$net getName]]} {
-    dict set spaced_nets [$net getName] $net
-  }
-}
-foreach cell $::cone_new {
-  foreach iterm [$cell getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      dict set spaced_nets [$net getName] $net
-    }
-  }
-}
-set spaced 0
-dict for {name net} $spaced_nets {
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} {
-    continue
-  }
-  $net setNonDefaultRule $spaced_rule
-  incr spaced
-}
-puts "eco: $spaced nets of the patch take twice the spacing"
