@@ -619,5 +619,17 @@ arrives 13 ps later (407.7 against 394.7 ps): the slice's clock root net ``clk``
 but its wire capacitance rose from 12.4 to 17.6 fF with six of the change's cone nets routed
 beside it (``_38237_`` 1.6 fF of coupling, ``_38271_`` 0.8 fF and four more, read from the two
 SPEF files), and the slower root moves every register. The route ECO keeps no distance from clock
-wiring; a repair has not been tried. ``make rev-eco-rev2-sdmx_slice`` ran the same patch for rev2
-beside the top's global route (rev-eco-rev2-1).
+wiring. ``make rev-eco-rev2-sdmx_slice`` started the same patch for rev2 beside the top's global
+route (rev-eco-rev2-1) and was stopped in its first scratch round to free the cores for the
+attempt below.
+
+A rule of twice the spacing on the patch's nets (rev-eco-change2-6, 13d14b2) was meant to keep a
+free track between them and any other wire, against the corners and the coupling alike: the edit
+gave 126 nets the rule (``create_ndr -spacing *2``). The first round's scratch route then fell
+only slowly, 3,668, 1,454, 1,329, 940, 761, 674 and 602 markers after its first seven iterations
+(about 6 minutes each at six threads), most of them metal spacings and shorts of the spaced nets
+against held wiring on M2 to M4, where the pins of the cells that they join leave no free track.
+It was stopped after 55 minutes with no database written, and the rule was taken out again
+(da7f3f2): the stage's script is the one that built rev-eco-change2-5. The database that
+slice-c2-signoff-9 judged stays under ``build/rev/change2``, but its stage folder was emptied by
+the stopped run.

@@ -29,15 +29,12 @@ checks this and failed on the previous RTL (runs/slice-rebuild).
   PASS, 29 checks (lookup-signoff-7): setup +10.3 ps at SS, hold +1.5 ps at FF, drop 0.756%.
 - Slice: built again at 72cf0cd with the new uplink limit and the scan restitch's walk stopped
   at a net with other sinks (slice-grt-5, slice-drt-4, slice-eco-14), in a 235.0 x 157.4 um
-  outline (36,993 um2) derived from its new synthesis. The route ECO's edits are new for this
-  layout. The whole sign-off on its first version (slice-signoff-13, on slice-eco-route-10)
-  passed 26 checks, gate-level simulation 24 of 24, equivalence, drc, lvs, routing and drop
-  among them, and failed on setup -2.0 ps at SS at two `upl_tx_tready` ends, 21 pins over the
-  slew limit on one net and the record row. The edits were then changed for both causes
-  (slice-eco-route-11: flow setup +19.2 ps at SS, hold +3.0 ps at FF, no router marker). On
-  that database sign-off's slack, electrical and routing checks pass: setup +2.5 ps at SS, hold
-  +10.0 ps at FF, no slew over the limit (slice-signoff-14, those three checks only); no whole
-  run was made on it yet.
+  outline (36,993 um2) derived from its new synthesis, with route ECO edits new for this layout
+  (slice-eco-route-11 at 00d2596). **SIGNOFF PASS**, 28 checks, with its figures recorded
+  (slice-signoff-16): setup +2.5 ps at SS, hold +10.0 ps at FF, gate-level simulation 24 of 24
+  on the synthesized and final netlists, drc, lvs, routing and drop among them. Its views were
+  written again from that database, one corner a session (abstract-6), and are committed under
+  `views/`. The scan shift, four-state and connectivity checks pass on it (checks-final-5).
 - Top: its layout (top-final-5) was built on the previous slice's views, and the committed
   views are still those, so the top has to be built again on the new slice. On the new views
   its synthesis, floorplan and placement ran with the placement report stopping the flow again
@@ -49,23 +46,19 @@ checks this and failed on the previous RTL (runs/slice-rebuild).
 - The route ECO that the late changes need is a make stage (`make eco-route`): only the changed
   nets are routed, with every other net held (lookup-eco-7: 2 nets in 10 s; top-eco-3: 17 min).
 - Late changes: both are patches in `eco/` that pass their testbench runs on the changed RTL
-  (`make rev-bench`). Change 2 is routed on the signed-off slice by the route ECO stage, which now
-  also finds the corners that its scratch router does not check against held wires. Its
-  configuration's sign-off (slice-c2-signoff-7, on slice-eco-tpid-11) passes equivalence, frozen
-  and slack (setup +25.7 ps at SS, hold +8.1 ps at FF) but is open on 78 corner spacings, 12 in
-  the deck and 3 slews up to 0.3248 ns. Three repairs of the corners have missed: further
-  scratch rounds releasing the corners' neighbours (106 to 84 over five rounds), and the stock
-  detailed router after a full global route and after a global route of the corner nets alone
-  (`make rev-repair-change2`, opt-in), which works over the whole slice at 28 GB and still had
-  1,744 markers in its second iteration (slice-eco-repair-2). slice-eco-tpid-11 was routed on the
-  slice before its scan fix and carries the same short chain 1. Routed again on
-  slice-eco-route-6 (rev-eco-change2-4), the patch left 78 corners after the stage's third round
-  and passes the scan shift check on both chains; its sign-off (slice-c2-signoff-8, the same
-  checks) reads setup +28.2 ps at SS and hold +6.7 ps at FF and is open on 80 corner spacings,
-  11 in the deck and the same 3 slews. Change 1 is a 93-cell patch at the arbiters that masks the
-  round-robin pointer's hairpin bits, proved equivalent on top-final-4's database, where its
-  placement-estimate setup at the four host-lane arbiters equals the unchanged top's
-  (top-eco-priority-11); it is not routed, since the new top is not (runs/late-changes).
+  (`make rev-bench`). Change 2 is routed on the rebuilt slice by the route ECO stage
+  (rev-eco-change2-5). Its configuration's sign-off (slice-c2-signoff-9) passes 24 checks, gate-level
+  simulation 24 of 24 on the change's netlists (so the uplink limit's VEPA return passes there),
+  equivalence, lvs and mutants among them, with frozen passing once the configuration named the
+  gates removed on this slice (slice-c2-frozen-2). It is open on 53 corner spacings against held
+  wires, which the scratch router does not check (6 in the deck), and on setup -8.7 ps at SS at
+  12 input ends: six of the patch's nets run beside the slice's clock root and put 5.2 fF on it,
+  which moves every register 13 ps later. A rule of twice the spacing on the patch's nets, against
+  both, left its scratch route far from converging (602 markers after seven iterations,
+  rev-eco-change2-6) and was taken out again. Change 1 is a 93-cell
+  patch at the arbiters that masks the round-robin pointer's hairpin bits, proved equivalent on
+  top-final-4's database (top-eco-priority-11); it is not routed, since no top is routed on the
+  new views (runs/late-changes).
 - Hand-off views: `make handoff` writes each level's GDS, LEF, netlist, Liberty and SPEF at every
   corner and a standalone SDC a mode. The hand-off figures come from handoff-1, a run with no
   run record on earlier databases, and have not been reproduced since.
@@ -81,21 +74,21 @@ SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps (lookup-signoff-7); rebuilt slice +2.5 ps at sign-off's slack check (slice-signoff-14, on slice-eco-route-11; -2.0 ps on slice-eco-route-10 in slice-signoff-13); previous slice +25.9 ps at sign-off (change-2 slice +28.2 ps); top -117.0 ps at global route with repair (top-grt-29), -295.8 ps in the routed database's final report (top-final-5), -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-5, slice-signoff-12, slice-c2-signoff-8, top-grt-29, top-final-5, top-signoff-12, flat-4 | partitions met; top open |
-| hold at FF | slack >= 0 | lookup +1.5 ps (lookup-signoff-7); rebuilt slice +10.0 ps at sign-off (slice-signoff-13), +3.0 ps in the flow (slice-eco-route-11); previous slice +6.9 ps at sign-off (change-2 slice +6.7 ps); top -25.3 ps at FF at global route with repair (top-grt-29), -43.9 ps at FF and -74.3 ps at SS in the routed database's final report (top-final-5), -110.6 ps at sign-off (top-final-4), -40.4 ps flat | lookup-signoff-5, slice-signoff-12, slice-c2-signoff-8, top-grt-29, top-final-5, top-signoff-12, flat-4 | partitions met; top open |
-| routing | no DRC marker | lookup and slice clean at sign-off; change-2 slice 80 corner spacings; top global route overflow 29, detailed route run to its end with 17 markers, not yet judged by sign-off | lookup-signoff-5, slice-signoff-12, slice-c2-signoff-8, top-grt-29, top-drt-13 | partitions met; top and change 2 open |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps (lookup-signoff-7); slice +2.5 ps (slice-signoff-16); top -117.0 ps at global route with repair (top-grt-29), -295.8 ps in the routed database's final report (top-final-5), -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-7, slice-signoff-16, top-grt-29, top-final-5, top-signoff-12, flat-4 | partitions met; top open |
+| hold at FF | slack >= 0 | lookup +1.5 ps (lookup-signoff-7); slice +10.0 ps (slice-signoff-16); top -25.3 ps at FF at global route with repair (top-grt-29), -43.9 ps at FF and -74.3 ps at SS in the routed database's final report (top-final-5), -110.6 ps at sign-off (top-final-4), -40.4 ps flat | lookup-signoff-7, slice-signoff-16, top-grt-29, top-final-5, top-signoff-12, flat-4 | partitions met; top open |
+| routing | no DRC marker | lookup and slice clean at sign-off; change-2 slice 53 corner spacings; top global route overflow 29, detailed route run to its end with 17 markers, not yet judged by sign-off | lookup-signoff-7, slice-signoff-16, slice-c2-signoff-9, top-grt-29, top-drt-13 | partitions met; top and change 2 open |
 | workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-4 | met on RTL |
 | line rate across `FRAMES` 12 to 24 | no frame lost in `test=limits` | 3 uplink frames lost at 12 (12 behind a 2,048-byte hairpin frame), none at 24; 16 holds hairpin frames up to 1,200 bytes | frames-range-1, frames-sweep | open at 12 |
-| die area | slice 37,070, lookup 34,410, top 240,000 um2 | rebuilt slice 36,993 um2 (slice-signoff-13), lookup 34,407 um2 at sign-off (lookup-signoff-7); top 239,545 um2 on the new views (top-place-11); top outline unchanged (239,959 um2), not run since the goals came | slice-signoff-12, lookup-goals-2 | slice and lookup met; top not run |
+| die area | slice 37,070, lookup 34,410, top 240,000 um2 | slice 36,993 um2 (slice-signoff-16), lookup 34,407 um2 at sign-off (lookup-signoff-7); top 239,545 um2 on the new views (top-place-11); top outline unchanged (239,959 um2), not run since the goals came | slice-signoff-16, lookup-signoff-7, top-place-11 | slice and lookup met; top not run |
 | lookup round trip | at most 11 cycles | 8 cycles | lookup unit bench, RTL assertion | met on RTL |
 | crossbar transit | at most 6 cycles | 6 cycles, near and far | top unit bench, RTL assertions | met on RTL |
 | slice outline | 3:2 at 48% | 1.50 at 48.2% (232.9 x 155.5 um) at placement, 51.9% in the final database | slice-place-2, checks-final-2 | met at placement |
 | lookup outline | square at 48% | 1.00 at 48.4% (183.3 x 183.3 um) at placement, 51.1% in the final database | lookup-place-2, checks-final-2 | met at placement |
 | top channels | at most 10 um | 9.77 to 9.98 um in the final database | checks-final-4 | met |
 | routing layers | partitions M6, top M7 | partitions routed to M6 | slice-signoff-2, lookup-signoff-2 | partitions met |
-| SLVT share | at most 28% at each level | slice 6.9%, lookup 11.5%, top 7.0% in the final databases | checks-final-4 | met |
-| static IR | 1.2% a partition, 0.8% top | slice 1.0327%, lookup 0.756% at sign-off; top 1.3114% (VDD) and 1.3317% (VSS) at sign-off, 0.653% and 0.550% with the new grid on the same layout in a local run | slice-signoff-12, lookup-signoff-5, top-signoff-12, top-power-2 | partitions met; top open |
-| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,274, lookup 34,500 (routed), top 34,044 (routed) | slice-eco-route-4, lookup-drt-p8, top-final-5 | over the estimate |
+| SLVT share | at most 28% at each level | slice 7.9%, lookup 11.5% in the final databases (checks-final-5); top 7.0% in top-final-4's | checks-final-5, checks-final-4 | met |
+| static IR | 1.2% a partition, 0.8% top | slice 1.023%, lookup 0.756% at sign-off; top 1.3114% (VDD) and 1.3317% (VSS) at sign-off, 0.653% and 0.550% with the new grid on the same layout in a local run | slice-signoff-16, lookup-signoff-7, top-signoff-12, top-power-2 | partitions met; top open |
+| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,409, lookup 34,500 (routed), top 34,044 (routed) | slice-eco-route-11, lookup-eco-10, top-final-5 | over the estimate |
 | coverage | 90% of lines and branches | slice 99.5 and 98.5%, lookup 99.5 and 99.4%, top 99.6 and 98.8% | coverage-1 | met |
 | mutants | 26 of 30, 14 of 20 in control | lookup 27 and 19, slice 26 and 16, top 26 and 19 | lookup-signoff-2, slice-signoff-2, mutants-4; passed again in lookup-signoff-3 and slice-signoff-3 | met |
 
@@ -156,39 +149,35 @@ three cores beside the top's detailed route it took 37 minutes at 4ae5902, 42 at
 
 Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 
-- Top: the route of top-final-5 (17 router markers, M6 shorts and M4 spacings at the slices'
-  east edges and over the lookup) is to be signed off as a whole and mended by the top's route
-  ECO; the top's pending rows still give top-signoff-13's figures (top-final-4). Timing is the
-  larger miss: setup -295.8 ps at SS and hold -74.3 ps at SS in top-final-5's final report, on
-  port wires into slices. Two causes are seen there: the top registers' mean clock arrival, from
-  which the port budgets count, grows by about 190 ps from the tree to the routed wires (669,
-  753, 862 ps) while the slices' clock pins stay near 280 ps; and the router takes the longest
-  port wires through the channel beside a slice on M3 (e.g. 160 um for ``upl3_tx_tready``, the
-  gcell column x = 449.73 to 450.30 um) rather than over the slice on M7, although the
-  route runs by resistance for the critical tenth of the nets. Neither is fixed yet.
+- Top: no top is routed on the rebuilt slice's views yet; its global route stage ran on them
+  (TOP_GRT_SUMMARY). The top's pending rows still give the figures of the previous layouts
+  (top-final-4 in sign-off, top-final-5 in the flow). Of the two timing causes seen on
+  top-final-5, the first was mostly the flow's own: its port budgets counted from a register
+  picked when the SDC was read, before any parasitics, 143 ps later than the registers' mean on
+  the global route's wires (trials topgrt-probe-a to -c, runs/top-route); sign-off picks on its
+  own wires, which is most of the gap between top-final-5's final report (-295.8 ps) and its
+  sign-off (-144.7 ps). The global route stage, the stage report and the top's route ECO edits
+  now read the SDC again on each set of parasitics. The second, long port wires into slices routed
+  on M3 in the channels rather than on M7 over the slices, is not fixed.
 - Flat timing (flat-4) parts from the top's own sign-off where a routed net brings a slew far
   over the limit to a partition pin, since the partitions' views give scalar setup and hold
   values (design review F8); the other ends were not traced.
-- Slice: slice-eco-route-11 passes sign-off's slack, electrical and routing checks but needs a
-  whole run (and `--record`, since setup and the die area moved). The views under `views/` were not written again from the
-  rebuilt slice. The edits of the previous layout are kept in `eco/retired` and run at 3e108e1.
-  The scan shift, connectivity and four-state checks (`make checks CHECK_STAGE=final`) were not
-  run on the rebuilt slice.
 - Flat timing now fails on negative slack and on drivers without parasitics, but it was not run
   (it needs whole sign-off runs of all three levels); the `flat_timing` row stands.
 - The top's crossing waiver now names `xs_n2h_tmeta` bits 15 to 30 only; the crossings check
   reads the top's final netlist, so it has not judged the narrower waiver yet.
-- The stage report (`flow/lib/stage_report.tcl`) stops when a step's log gives its run time
-  with 08 or 09 seconds, which Tcl reads as an octal number (slice-eco-route-7). The fix changes
-  both partitions' clock step keys and waits for their next build.
-- Late changes: change 2 was routed on the previous slice, so it has to be routed again on the
-  rebuilt one; there it kept 80 corner spacings against held wires (slice-c2-signoff-8) (a repair with the
-  stock router needs guides for the unrouted nets alone, not tried yet), then needs a whole run
-  with `--record`; slice-eco-tpid-11, with the patch's far-driving gates upsized for the two
-  slews, routed with 76 corners reported (slice-eco-tpid-11). Change 1 is proved at the edit step on top-final-4 only. Neither
-  change is on a routed top yet, and no revision's hand-off views were written. `make signoff`
-  now also builds the revisions, their slice views and change 2's top (`make rev-signoff`), but
-  no clean-clone run of it was made, so release 1.0 is not declared.
+- Late changes: change 2 is open on its slice (corners against held wires, the deck's corner
+  spacings and 12 input ends moved by its nets' coupling onto the clock root; the
+  `sdmx_slice.change2` rows), and then needs a whole run with `--record`. rev2's slice takes the
+  same patch (`make rev-eco-rev2`), which was not run to its end on the rebuilt slice. Change 1 is
+  proved at the edit step on top-final-4 only. Neither change is on a routed top yet, and no
+  revision's hand-off views were written. `make signoff` also builds the revisions, their slice
+  views and change 2's top (`make rev-signoff`), but no clean-clone run of it was made, so
+  release 1.0 is not declared.
+- The stage report now reads the SDC again on its parasitics and reads run times with 08 and 09
+  seconds. The script is one of the clock step's inputs, so the partitions' stage keys changed
+  with it (0604652) although their databases do not depend on it: `make eco-route` and `make
+  eco` build them again from their clock trees.
 - `FRAMES`: line rate is not held at 12 (the `frames_range` row), and at 16 a 2,048-byte hairpin
   frame costs 8 uplink frames behind it.
 - The partitions' utilization in their final databases is about 51% against the 48% outline
