@@ -18,8 +18,9 @@ and the top's congestion and clock nets are pictured in `doc/images/`, with the 
 congestion map of an earlier build in `sdmx_top_congestion_global_route.png` (drawn by `make
 top-congestion-picture` from top-grt-28's repaired database; the partitions read as full).
 
-**Status: not signed off** (partition figures at commits 72cf0cd to 00d2596, the top's at
-913603a; the [run table](runs/index.rst) gives each run's commit). RTL freeze stands at 65f1a73.
+**Status: not signed off** (the slice's and the lookup's layouts at commits 72cf0cd to 00d2596, signed off
+at f000e2e and 72cf0cd; the top's routed figures at 913603a, its global route at 0604652; the
+[run table](runs/index.rst) gives each run's commit). RTL freeze stands at 65f1a73.
 Since then `FRAMES` takes its default from a define, and the uplink receive side keeps frames of
 up to 2,048 bytes once their tag is removed (more than 2,052 bytes as received are cut), so that
 a VEPA channel's longest host frames come back whole from the adjacent bridge; `test=limits`
@@ -35,14 +36,15 @@ checks this and failed on the previous RTL (runs/slice-rebuild).
   on the synthesized and final netlists, drc, lvs, routing and drop among them. Its views were
   written again from that database, one corner a session (abstract-6), and are committed under
   `views/`. The scan shift, four-state and connectivity checks pass on it (checks-final-5).
-- Top: its layout (top-final-5) was built on the previous slice's views, and the committed
-  views are still those, so the top has to be built again on the new slice. On the new views
-  its synthesis, floorplan and placement ran with the placement report stopping the flow again
-  and found no problem at either step (top-place-11: placed setup -36.2 ps on 3 ends, gaps 9.78
-  to 9.98 um). Its last figures on routed wires are top-final-5's: setup -295.8 ps at SS and
-  hold -74.3 ps at SS in the final report, and in sign-off's slack check setup -144.7 ps at SS
-  and hold -51.0 ps at SS (top-signoff-14, slack and routing only, routing failing on exactly
-  the router's 17 markers); the last whole sign-off of the top is top-signoff-13 on top-final-4.
+- Top: built again on the new views through its global route stage (top-grt-30 at 0604652),
+  with the placement report stopping the flow again and finding no problem (top-place-11, gaps
+  9.78 to 9.98 um). The flow's port budgets now count from the register nearest the mean clock
+  arrival on the stage's own parasitics (it was picked before any, 143 ps late at global route):
+  setup -117.9 ps at SS on 384 ends (837 in top-grt-29), hold -17.7 ps at FF on 12 ends,
+  overflow 35. It is not routed in detail or signed off. The last routed top, top-final-5, was
+  built on the previous slice's views: setup -144.7 ps and hold -51.0 ps at SS in sign-off's
+  slack check (top-signoff-14, slack and routing only); its last whole sign-off is top-signoff-13
+  on top-final-4.
 - The route ECO that the late changes need is a make stage (`make eco-route`): only the changed
   nets are routed, with every other net held (lookup-eco-7: 2 nets in 10 s; top-eco-3: 17 min).
 - Late changes: both are patches in `eco/` that pass their testbench runs on the changed RTL
@@ -150,7 +152,7 @@ three cores beside the top's detailed route it took 37 minutes at 4ae5902, 42 at
 Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 
 - Top: no top is routed on the rebuilt slice's views yet; its global route stage ran on them
-  (TOP_GRT_SUMMARY). The top's pending rows still give the figures of the previous layouts
+  (top-grt-30: setup -117.9 ps at SS on 384 ends, hold -17.7 ps at FF on 12 ends, overflow 35). The top's pending rows still give the figures of the previous layouts
   (top-final-4 in sign-off, top-final-5 in the flow). Of the two timing causes seen on
   top-final-5, the first was mostly the flow's own: its port budgets counted from a register
   picked when the SDC was read, before any parasitics, 143 ps later than the registers' mean on
@@ -158,7 +160,9 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
   own wires, which is most of the gap between top-final-5's final report (-295.8 ps) and its
   sign-off (-144.7 ps). The global route stage, the stage report and the top's route ECO edits
   now read the SDC again on each set of parasitics. The second, long port wires into slices routed
-  on M3 in the channels rather than on M7 over the slices, is not fixed.
+  on M3 in the channels rather than on M7 over the slices, is not fixed, and hold repair with
+  setup violations allowed now sets the worst end (a 137.6 ps delay cell on slice 3's
+  `xs_n2h_tvalid` into the crossbar, -75.4 ps before it).
 - Flat timing (flat-4) parts from the top's own sign-off where a routed net brings a slew far
   over the limit to a partition pin, since the partitions' views give scalar setup and hold
   values (design review F8); the other ends were not traced.
