@@ -599,7 +599,10 @@ receive limit (slice-eco-route-11, signed off in slice-signoff-16). The patch co
 two changed pins (``u_cfg.cfg_rdata[0]``, ``u_upl_rx.tpid_hit``), one new register
 (``u_cfg.tpid_alt`` on the spare flop), 127 cone gates. The scratch rounds left 77, 74 and 53
 corners against held nets and no router marker; the route check passes (``PASS  wires``); the
-stage report reads setup +7.4 ps at SS and hold +7.6 ps at FF.
+stage report reads setup +7.4 ps at SS and hold +7.6 ps at FF, written before the stage report
+read its SDC again on the parasitics (0604652). rev2's run of the same patch at six threads
+(rev-eco-rev2-2), reported with that change, reads -5.4 ps at SS on 2 ends, and sign-off reads
+-8.7 ps on both databases: the flow's reading now stands 3 ps from sign-off's, against 16 ps before.
 
 Its sign-off (slice-c2-signoff-9, every check, four jobs) passes 24 checks: bench, equivalence,
 the RTL comparison, gate-level simulation 24 of 24 on the change's synthesized and final netlists

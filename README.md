@@ -129,6 +129,7 @@ KLayout.
 | `make abstract`, `make views` | the partitions' LEF and Liberty views, one corner a session, from the routed databases; `views` copies them to `views/` |
 | `make top-place`, `make top` | the top's synthesis, floorplan, power grid and placement; `top` goes on through clock tree, routes, fill and GDS |
 | `make signoff` | every level from synthesis to GDS with the partitions' ECO stages, `signoff run` at every level, the project's own checks, flat timing and the `FRAMES` range runs; runs outside CI |
+| `make top-budget-probe` | a trial: the top's global route on its clock-tree database without repair, timed with the SDC as read at load or, with `PROBE_REREAD=1`, read again on the route's parasitics |
 | `make top-congestion-picture` | the global router's congestion map of the top's global route stage, drawn again into `doc/images/` |
 | `make flat-timing` | setup and hold across the hierarchy in sta, from the sign-off runs' netlists and parasitics |
 | `make handoff HANDOFF_REVISION=base` | a revision's views of every level for the chip's owner in `build/handoff/<revision>/`: GDS, LEF, netlist, Liberty and SPEF at every corner, one standalone SDC a mode, each SDC read back in sta, and a manifest of what they were written from |
