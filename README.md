@@ -146,7 +146,8 @@ detailed route and a route ECO, 16da8eb in 20 minutes beside the same detailed r
 f0c8eee in 24 minutes beside the top's placement and a slice sign-off run, 0c14074 in 19
 minutes and 584f948 in 17 minutes, both on seven cores beside the top's detailed route). On
 three cores beside the top's detailed route it took 37 minutes at 4ae5902, 42 at 6fb7371 and
-31 at 4ffd1c7. At 72cf0cd it took 34 minutes on three cores beside two detailed routes.
+31 at 4ffd1c7. At 72cf0cd it took 34 minutes on three cores beside two detailed routes, at 0604652 41 minutes on
+three cores and at ee768a3 26 minutes on eight.
 
 ## Open
 
@@ -174,7 +175,8 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 - Late changes: change 2 is open on its slice (corners against held wires, the deck's corner
   spacings and 12 input ends moved by its nets' coupling onto the clock root; the
   `sdmx_slice.change2` rows), and then needs a whole run with `--record`. rev2's slice takes the
-  same patch (`make rev-eco-rev2`), which was not run to its end on the rebuilt slice. Change 1 is
+  same patch (rev-eco-rev2-2) and its sign-off reads the same misses, with gate-level simulation
+  24 of 24 on rev2's netlists (slice-rev2-signoff-1). Change 1 is
   proved at the edit step on top-final-4 only. Neither change is on a routed top yet, and no
   revision's hand-off views were written. `make signoff` also builds the revisions, their slice
   views and change 2's top (`make rev-signoff`), but no clean-clone run of it was made, so
