@@ -126,7 +126,7 @@ KLayout.
 | `make eco-route BLOCK=...`, `make top-eco-route` | the route ECO stage: the edits of `flow/<block>/eco_route.tcl` (or `ECO_ROUTE_EDITS`), only the changed nets routed with every other net held, and a check that every other net's wiring is unchanged |
 | `make rev-bench`, `make rev-eco-change1 rev-eco-change2 rev-eco-rev2` | the late changes: each revision's RTL copy with its patches from `eco/` and its testbench runs; the patches of the routed databases |
 | `make frames-range` | testbench runs at `FRAMES` 8 (must fail), 12 and 24 |
-| `make abstract`, `make views` | the partitions' LEF and Liberty views, one corner a session, from the routed databases; `views` copies them to `views/` |
+| `make abstract`, `make views` | the partitions' LEF and Liberty views, one corner a session, from the routed databases, written again only when an input's content changed (a digest beside them in `build/abstract`); `views` copies them to `views/` |
 | `make top-place`, `make top` | the top's synthesis, floorplan, power grid and placement; `top` goes on through clock tree, routes, fill and GDS |
 | `make signoff` | every level from synthesis to GDS with the partitions' ECO stages, `signoff run` at every level, the project's own checks, flat timing and the `FRAMES` range runs; runs outside CI |
 | `make top-budget-probe` | a trial: the top's global route on its clock-tree database without repair, timed with the SDC as read at load or, with `PROBE_REREAD=1`, read again on the route's parasitics |
