@@ -58,9 +58,31 @@ if {$::env(SDMX_GRT_REPAIR)} {
   repair_design -slew_margin 20 -cap_margin 20
   legalize_and_route
   grt_report "global route after design repair"
+  # Design repair takes most of the stage's time, so its database is kept for trials of the
+  # timing repair.
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt_design_repair.odb
 
   repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 5
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -max_passes 5
+  # Hold repair keeps the setup slack of every driver that it delays. Allowed to break setup, it
+  # put its delay cells on drivers whose other loads are setup-critical, e.g. 137.6 ps on slice 3's
+  # xs_n2h_tvalid in front of the crossbar's output 4, and took setup from -90.9 to -124.4 ps and
+  # its TNS from -5,356 to -18,756 ps (top-grt-30); kept, the same 181 buffers leave setup at
+  # -75.4 ps and its TNS at -751 ps (top-grt-31).
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 5
+  grt_report "global route after hold repair, before delay cells"
+  # The hold ends that this leaves (RSZ-0064) get a delay cell in front of the flop's D pin alone.
+  set index 0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_full_name [$path_end pin]]
+    if {[llength [get_pins -quiet $pin]] == 0} {
+      puts "hold end $pin is a port, left"
+      continue
+    }
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $pin] \
+      -buffer_name grt_hold_$index -net_name grt_hold_${index}_net
+    incr index
+  }
+  puts "delay cells at hold ends: $index"
   legalize_and_route
   grt_report "global route after repair"
   report_check_types -max_slew -max_capacitance -violators
