@@ -19,7 +19,9 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -skip_buffer
   -skip_gate_cloning
 
 # hold
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_passes 10
+# Setup is kept, as in the global route stage (global_route.tcl): allowed to break it, hold repair
+# put its delay cells on drivers whose other loads are setup-critical (top-grt-30).
+repair_timing -hold -hold_margin 10 -max_passes 10
 
 # hold ends left by the repair
 # repair_timing -hold stops on a few ends (RSZ-0064). A delay cell goes in front of each such
