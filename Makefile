@@ -32,6 +32,20 @@ FLOW_SDC := flow/sdc/flow.sdc
 # A stage reruns when the content of its inputs or of an earlier stage's inputs changes.
 digest = $(shell (echo $(1); cd $(CURDIR) && sha1sum $(2) </dev/null) | sha1sum | cut -c1-16)
 
+# Rules whose targets are files (the revisions and the hand-off views) take their scripts
+# through a content stamp: a file whose name carries a digest of the scripts' content, so that
+# they rerun when a script changes and not when a fresh checkout dates every script anew.
+# $(call content_stamp,name,files); the digests are only worked out for the goals that use them.
+ifneq ($(filter rev% build/rev/% handoff build/handoff/% signoff,$(MAKECMDGOALS)),)
+content_stamp = build/keys/$(1).$(call digest,$(1),$(2))
+else
+content_stamp =
+endif
+build/keys/%:
+	mkdir -p build/keys
+	rm -f $(basename $@).*
+	touch $@
+
 .PHONY: all synth floorplan place dplace cts route droute final eco report clean
 
 all: dplace

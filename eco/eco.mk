@@ -21,9 +21,10 @@ revisions: $(addprefix rev-,$(REVISIONS))
 
 $(addprefix rev-,$(REVISIONS)): rev-%: build/rev/%/applied
 
-$(foreach revision,$(REVISIONS),$(eval build/rev/$(revision)/applied: $(PATCHES_$(revision))))
+$(foreach revision,$(REVISIONS),$(eval build/rev/$(revision)/applied: \
+	$(call content_stamp,rev-$(revision)-sources,$(REV_SOURCES) $(PATCHES_$(revision)))))
 
-build/rev/%/applied: $(REV_SOURCES)
+build/rev/%/applied:
 	rm -rf build/rev/$*
 	mkdir -p build/rev/$*
 	cp -r rtl tb model designs build/rev/$*/
@@ -60,7 +61,8 @@ rev_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
 define rev_synth_rule
-build/rev/$(1)/$(2)/synth.v: build/rev/$(1)/applied flow/common.mk flow/$(2)/config.mk $(wildcard flow/synth/* flow/$(2)/canonicalize.tcl)
+build/rev/$(1)/$(2)/synth.v: build/rev/$(1)/applied \
+		$(call content_stamp,rev-$(1)-$(2)-synth,flow/common.mk flow/$(2)/config.mk $(wildcard flow/synth/* flow/$(2)/canonicalize.tcl))
 	rm -rf build/rev/$(1)/$(2)/work
 	files="$$$$(ls $(CURDIR)/build/rev/$(1)/rtl/common/*.sv | grep -v /sdmx_clkgate.sv | LC_ALL=C sort) \
 		$(CURDIR)/flow/synth/sdmx_clkgate.v \
@@ -120,8 +122,10 @@ define rev_eco_rule
 rev-eco-$(1)-$(2): build/rev/$(1)/$(2)/final.odb
 
 build/rev/$(1)/$(2)/final.odb: ECO_ROUTE_EDITS := $(REV_ECO_SCRIPT_$(2))
-build/rev/$(1)/$(2)/final.odb: build/rev/$(1)/$(2)/synth.v $(REV_START_$(2)) $(REV_ECO_SCRIPT_$(2)) eco/cone_diff.py eco/cone_patch.tcl \
-		$(ECO_ROUTE_SCRIPTS) $(if $(filter rev2-sdmx_top,$(1)-$(2)),build/rev/rev2/sdmx_slice/final.odb)
+build/rev/$(1)/$(2)/final.odb: build/rev/$(1)/$(2)/synth.v $(REV_START_$(2)) \
+		$(call content_stamp,rev-$(1)-$(2)-eco,$(REV_ECO_SCRIPT_$(2)) eco/cone_diff.py eco/cone_patch.tcl $(ECO_ROUTE_SCRIPTS) \
+			$(if $(filter $(2),sdmx_top),flow/sdmx_top/final_prepare.tcl)) \
+		$(if $(filter rev2-sdmx_top,$(1)-$(2)),build/rev/rev2/sdmx_slice/final.odb)
 	$(MAKE) $(REV_BASE_$(2))
 	python3 eco/cone_diff.py --top $(2) --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM $(REV_SCOPE_$(2)) \
 		build/$(2)/synth.v build/rev/$(1)/$(2)/synth.v build/rev/$(1)/$(2)/patch.txt \
@@ -214,9 +218,12 @@ $(foreach revision,$(REVISIONS),$(eval rev-eco-$(revision): $(foreach level,$(RE
 # drawn from the GDS), from the revision's routed slice, for the revision's top.
 REV_VIEWS = $(CURDIR)/build/rev/$(1)/abstract
 
+$(foreach revision,change2 rev2,$(eval $(foreach file,sdmx_slice.lef $(foreach corner,$(VIEW_CORNERS),sdmx_slice_$(corner).lib),\
+	build/rev/$(revision)/abstract/$(file)): $(call content_stamp,rev-$(revision)-views,flow/lib/abstract.tcl \
+		flow/lib/abstract.sdc flow/lib/abstract_obs.py flow/sdc/sdmx_slice.func.sdc)))
+
 build/rev/%/abstract/sdmx_slice.lef build/rev/%/abstract/sdmx_slice_slow.lib build/rev/%/abstract/sdmx_slice_typical.lib \
-		build/rev/%/abstract/sdmx_slice_fast.lib: build/rev/%/sdmx_slice/final.odb flow/lib/abstract.tcl \
-		flow/lib/abstract.sdc flow/lib/abstract_obs.py flow/sdc/sdmx_slice.func.sdc
+		build/rev/%/abstract/sdmx_slice_fast.lib: build/rev/%/sdmx_slice/final.odb
 	mkdir -p $(call REV_VIEWS,$*)
 	cp build/rev/$*/sdmx_slice/final.odb $(call REV_VIEWS,$*)/sdmx_slice.odb
 	$(foreach corner,$(VIEW_CORNERS),$(call view,sdmx_slice,$(call REV_VIEWS,$*)) SDMX_CORNER=$(corner) \

@@ -54,8 +54,9 @@ HANDOFF_SCRIPTS := flow/lib/handoff.tcl flow/lib/handoff_sdc.tcl flow/lib/abstra
 # Each corner's Liberty and SPEF are written in a session of their own, and then each mode's SDC
 # in a session with every corner loaded. The top's views need the partitions'.
 define handoff_views
-$(HANDOFF_WORK)/$(1).views: $(HANDOFF_DATABASE_$(1)) $(HANDOFF_LAYOUT_$(1)) $(HANDOFF_SCRIPTS) \
-		$(foreach mode,$(HANDOFF_MODES),flow/sdc/$(1).$(mode).sdc) \
+$(HANDOFF_WORK)/$(1).views: $(HANDOFF_DATABASE_$(1)) $(HANDOFF_LAYOUT_$(1)) \
+		$(call content_stamp,handoff-$(HANDOFF_REVISION)-$(1)-views,$(HANDOFF_SCRIPTS) \
+			$(foreach mode,$(HANDOFF_MODES),flow/sdc/$(1).$(mode).sdc)) \
 		$(if $(filter sdmx_top,$(1)),$(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF_WORK)/$(partition).views))
 	rm -rf $(HANDOFF_OUT)/$(1) $(HANDOFF_WORK)/$(1)
 	mkdir -p $(HANDOFF_OUT)/$(1) $(HANDOFF_WORK)
@@ -73,7 +74,8 @@ $(HANDOFF_WORK)/$(1).views: $(HANDOFF_DATABASE_$(1)) $(HANDOFF_LAYOUT_$(1)) $(HA
 
 # Each SDC is read back in sta with the netlist, the Liberty and the SPEF of each corner, and
 # every port must keep the constraints that the flow SDC gives it on the database.
-$(HANDOFF_WORK)/$(1).checked: $(HANDOFF_WORK)/$(1).views flow/lib/handoff_check.tcl
+$(HANDOFF_WORK)/$(1).checked: $(HANDOFF_WORK)/$(1).views \
+		$(call content_stamp,handoff-$(HANDOFF_REVISION)-$(1)-check,flow/lib/handoff_check.tcl)
 	$$(call handoff_standalone,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/$(1)/$(1)_$(mode).sdc))
 	status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 		$(call HANDOFF_SESSION,$(1),handoff_check.tcl,OPENROAD_CMD="sta -no_init -exit" SDMX_HANDOFF_LEVEL=$(1) \
