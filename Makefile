@@ -235,6 +235,9 @@ ECO_ROUTE_INPUT ?=
 ECO_ROUTE_SCRIPTS := flow/lib/eco_route.tcl flow/lib/eco_route_check.tcl flow/lib/eco_route_edit.tcl \
 	flow/lib/eco_route_scratch.tcl flow/lib/eco_route_splice.tcl
 ECO_ROUTE_FILES := $(ECO_ROUTE_SCRIPTS) $(ECO_ROUTE_EDITS) $(ECO_ROUTE_INPUT)
+# Scratch route rounds: each one after the first routes the changed nets again with the held
+# nets of the earlier ones' markers and corners (flow/lib/eco_route_scratch.tcl).
+ECO_ROUTE_ROUNDS := 3
 
 define eco_route_stage
 	$(if $(ECO_ROUTE_EDITS)$(ECO_ROUTE_INPUT),,$(error give ECO_ROUTE_EDITS or ECO_ROUTE_INPUT))
@@ -246,9 +249,10 @@ define eco_route_stage
 		SDMX_ECO_ROUTE_RECORD=$(3)/eco_route/eco_route_before.txt \
 		SDMX_ECO_ROUTE_INPUT=$(abspath $(or $(ECO_ROUTE_INPUT),$(3)/$(4)/6_final.odb)) \
 		SDMX_ECO_ROUTE_EDITS=$(if $(ECO_ROUTE_EDITS),$(abspath $(ECO_ROUTE_EDITS)))
-	for round in 1 2 3; do \
-		$(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route_scratch.tcl RUN_LOG_NAME_STEM=6_eco_route_scratch_$$round && break; \
-		test $$round -lt 3 -a -s $(3)/eco_route/eco_route_release.txt || exit 1; \
+	for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
+		$(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route_scratch.tcl RUN_LOG_NAME_STEM=6_eco_route_scratch_$$round \
+			SDMX_ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) && break; \
+		test $$round -lt $(ECO_ROUTE_ROUNDS) -a -s $(3)/eco_route/eco_route_release.txt || exit 1; \
 		cat $(3)/eco_route/eco_route_release.txt >> $(3)/eco_route/eco_route_released.txt; \
 	done
 	$(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route_splice.tcl RUN_LOG_NAME_STEM=6_eco_route_splice
@@ -275,7 +279,7 @@ define eco_route_stage
 endef
 
 # The partitions' final databases are those of the eco stage.
-ECO_ROUTE_KEY := $(call digest,$(ECO_KEY) $(ECO_ROUTE_EDITS) $(ECO_ROUTE_INPUT),$(ECO_ROUTE_FILES))
+ECO_ROUTE_KEY := $(call digest,$(ECO_KEY) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_EDITS) $(ECO_ROUTE_INPUT),$(ECO_ROUTE_FILES))
 ORFS_ECO_ROUTE = $(ORFS_ROUTE) FLOW_VARIANT=eco_route NUM_CORES=$(DROUTE_THREADS)
 
 .PHONY: eco-route
@@ -357,7 +361,7 @@ include eco/eco.mk
 # The top has edits of its own, so the block's default is not taken.
 ifneq ($(filter top%,$(MAKECMDGOALS)),)
 TOP_ECO_ROUTE_EDITS := $(if $(ECO_ROUTE_INPUT),,flow/$(TOP)/eco_route.tcl)
-TOP_ECO_ROUTE_KEY := $(call digest,$(TOP_FINAL_KEY) $(TOP_ECO_ROUTE_EDITS) $(ECO_ROUTE_INPUT),$(ECO_ROUTE_SCRIPTS) $(TOP_ECO_ROUTE_EDITS) $(ECO_ROUTE_INPUT))
+TOP_ECO_ROUTE_KEY := $(call digest,$(TOP_FINAL_KEY) $(ECO_ROUTE_ROUNDS) $(TOP_ECO_ROUTE_EDITS) $(ECO_ROUTE_INPUT),$(ECO_ROUTE_SCRIPTS) $(TOP_ECO_ROUTE_EDITS) $(ECO_ROUTE_INPUT))
 TOP_ORFS_ECO_ROUTE = $(TOP_ORFS_ROUTE) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/$(TOP)/final_prepare.tcl \
 	FLOW_VARIANT=eco_route NUM_CORES=$(DROUTE_THREADS)
 

@@ -96,6 +96,34 @@ foreach net [$block getNets] {
 puts "held nets: $held with $shapes shapes"
 puts "nets to route: [llength $route_nets], [llength $released] of them released after an earlier round"
 
+# keepouts beside clock wiring
+# The router treats held wiring as fixed and keeps only its plain spacing from it. Change 2's
+# patch routed six of its nets beside the slice's clock root, which added 5.2 fF to it and
+# delayed every register's clock by 13 ps (slice-c2-signoff-9), so one track on each side of held
+# clock wiring on M4 and above is kept free as an obstruction of the scratch session.
+set clock_keepouts 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [dict exists $route [$net getName]]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        continue
+      }
+      set layer [$sbox getTechLayer]
+      if {[$layer getRoutingLevel] < 4} {
+        continue
+      }
+      set pitch [$layer getPitch]
+      odb::dbObstruction_create $block $layer [expr {[$sbox xMin] - $pitch}] [expr {[$sbox yMin] - $pitch}] \
+        [expr {[$sbox xMax] + $pitch}] [expr {[$sbox yMax] + $pitch}]
+      incr clock_keepouts
+    }
+  }
+}
+puts "keepouts beside held clock wiring: $clock_keepouts"
+
 # routing
 source_env_var_if_exists FASTROUTE_TCL
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt -verbose
@@ -119,9 +147,11 @@ if {[file exists $report]} {
       incr markers
     }
     if {[regexp {^\s*srcs:} $line]} {
+      # Held clock nets are not released, since the scratch session would route them again
+      # without their tree's rules; the marker is left to the route check.
       foreach source [regexp -all -inline {net:\S+} $line] {
         set net [$block findNet [string range $source 4 end]]
-        if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}
+        if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] eq "SIGNAL"
             && [$net getName] ni $offenders} {
           lappend offenders [$net getName]
         }
@@ -133,27 +163,29 @@ if {[file exists $report]} {
 puts "router markers: $markers, held nets among them: [llength $offenders]"
 
 # The router checks no corner spacing against held wiring (eco_route_corner_pairs), so the held
-# nets that face a routed net corner to corner are released for the next round as well.
+# signal nets that face a routed net corner to corner are released for the next round as well.
+# A keepout around each such corner instead left the next round's router with 9 to 10 markers
+# that it did not mend in 30 iterations (scratch-trial-1, runs/late-changes).
 set corners [eco_route_corner_pairs $block $route_nets $::env(TECH_LEF)]
 foreach pair $corners {
   lassign $pair held routed layer x y
   puts [format "corner spacing %s: held %s and routed %s at %.3f %.3f um" $layer $held $routed $x $y]
-  if {$held ni $offenders} {
+  if {$held ni $offenders && [[$block findNet $held] getSigType] eq "SIGNAL"} {
     lappend offenders $held
   }
 }
 puts "corner spacings against held nets: [llength $corners]"
 
-# The stage names each round's log by its number. Corners left after the third round do not stop
-# the stage: they are listed in the report beside the router's and left to the route check.
-# Releasing them converges slowly (106, 80, 76, 65 and 84 corners in five rounds of change 2).
+# The stage names each round's log by its number. Corners left after the last round
+# (SDMX_ECO_ROUTE_ROUNDS) do not stop the stage: they are listed in the report beside the
+# router's and left to the route check.
 set round [lindex [split $::env(RUN_LOG_NAME_STEM) _] end]
 set out [open $::env(REPORTS_DIR)/eco_route_corners.rpt w]
 foreach pair $corners {
   puts $out $pair
 }
 close $out
-if {$round < 3} {
+if {$round < $::env(SDMX_ECO_ROUTE_ROUNDS)} {
   incr markers [llength $corners]
 } elseif {[llength $corners] > 0} {
   utl::warn FLW 951 "[llength $corners] corner spacings against held nets are left after round $round"
