@@ -636,3 +636,16 @@ It was stopped after 55 minutes with no database written, and the rule was taken
 (da7f3f2): the stage's script is the one that built rev-eco-change2-5. The database that
 slice-c2-signoff-9 judged stays under ``build/rev/change2``, but its stage folder was emptied by
 the stopped run.
+
+Keepouts in the scratch route (scratch-trial-1, rev-eco-change2-7)
+------------------------------------------------------------------
+
+The scratch route now keeps one track free on each side of held clock wiring on M4 and above, as
+obstructions of its own session (9,732 of them on the slice), and never releases a held clock net,
+whose tree the scratch session would route again without its rules. A trial on rev-eco-rev2-2's
+edit (scratch-trial-1, two threads) also tried a keepout around each corner that a round left
+against held wiring, in place of releasing the held net: the first round, with the clock keepouts
+only, routed with no marker and left 95 corners (77 without them); the second, with 61 corner
+keepouts, kept 9 to 10 markers through 30 iterations and was stopped. The corner keepouts were not
+taken: the held nets of the corners are released, as before, unless they are clock nets. Change 2
+was routed again with the clock keepouts (rev-eco-change2-7).
