@@ -36,15 +36,17 @@ checks this and failed on the previous RTL (runs/slice-rebuild).
   on the synthesized and final netlists, drc, lvs, routing and drop among them. Its views were
   written again from that database, one corner a session (abstract-6), and are committed under
   `views/`. The scan shift, four-state and connectivity checks pass on it (checks-final-5).
-- Top: built again on the new views through its global route stage (top-grt-30 at 0604652),
-  with the placement report stopping the flow again and finding no problem (top-place-11, gaps
-  9.78 to 9.98 um). The flow's port budgets now count from the register nearest the mean clock
-  arrival on the stage's own parasitics (it was picked before any, 143 ps late at global route):
-  setup -117.9 ps at SS on 384 ends (837 in top-grt-29), hold -17.7 ps at FF on 12 ends,
-  overflow 35. It is not routed in detail or signed off. The last routed top, top-final-5, was
-  built on the previous slice's views: setup -144.7 ps and hold -51.0 ps at SS in sign-off's
-  slack check (top-signoff-14, slack and routing only); its last whole sign-off is top-signoff-13
-  on top-final-4.
+- Top: built again on the new views through its global route stage, with the placement report
+  stopping the flow again and finding no problem (top-place-11, gaps 9.78 to 9.98 um). The flow's
+  port budgets count from the register nearest the mean clock arrival on the stage's own
+  parasitics, and hold repair keeps setup, with a delay cell at each hold end that it leaves
+  (top-grt-31 at d298fbc): setup -73.9 ps at SS on 87 ends (-117.9 ps on 384 in top-grt-30, whose
+  hold repair was allowed to break setup), hold -8.5 ps at FF on 6 ends, overflow 35. The worst
+  ends are port wires into the slices (`upl3_tx_tready` to slice 3). Its detailed route
+  (top-drt-15) was still running at this commit; the top is not signed off on the new views. The
+  last routed top, top-final-5, was built on the previous slice's views: setup -144.7 ps and hold
+  -51.0 ps at SS in sign-off's slack check (top-signoff-14, slack and routing only); its last
+  whole sign-off is top-signoff-13 on top-final-4.
 - The route ECO that the late changes need is a make stage (`make eco-route`): only the changed
   nets are routed, with every other net held (lookup-eco-7: 2 nets in 10 s; top-eco-3: 17 min).
 - Late changes: both are patches in `eco/` that pass their testbench runs on the changed RTL
@@ -76,9 +78,9 @@ SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps (lookup-signoff-7); slice +2.5 ps (slice-signoff-16); top -117.0 ps at global route with repair (top-grt-29), -295.8 ps in the routed database's final report (top-final-5), -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-7, slice-signoff-16, top-grt-29, top-final-5, top-signoff-12, flat-4 | partitions met; top open |
-| hold at FF | slack >= 0 | lookup +1.5 ps (lookup-signoff-7); slice +10.0 ps (slice-signoff-16); top -25.3 ps at FF at global route with repair (top-grt-29), -43.9 ps at FF and -74.3 ps at SS in the routed database's final report (top-final-5), -110.6 ps at sign-off (top-final-4), -40.4 ps flat | lookup-signoff-7, slice-signoff-16, top-grt-29, top-final-5, top-signoff-12, flat-4 | partitions met; top open |
-| routing | no DRC marker | lookup and slice clean at sign-off; change-2 slice 53 corner spacings; top global route overflow 29, detailed route run to its end with 17 markers, not yet judged by sign-off | lookup-signoff-7, slice-signoff-16, slice-c2-signoff-9, top-grt-29, top-drt-13 | partitions met; top and change 2 open |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps (lookup-signoff-7); slice +2.5 ps (slice-signoff-16); top -73.9 ps at global route with repair (top-grt-31), -295.8 ps in the previous views' routed database's final report (top-final-5), -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-7, slice-signoff-16, top-grt-31, top-final-5, top-signoff-12, flat-4 | partitions met; top open |
+| hold at FF | slack >= 0 | lookup +1.5 ps (lookup-signoff-7); slice +10.0 ps (slice-signoff-16); top -8.5 ps at FF at global route with repair (top-grt-31), -43.9 ps at FF and -74.3 ps at SS in the previous views' routed database's final report (top-final-5), -110.6 ps at sign-off (top-final-4), -40.4 ps flat | lookup-signoff-7, slice-signoff-16, top-grt-31, top-final-5, top-signoff-12, flat-4 | partitions met; top open |
+| routing | no DRC marker | lookup and slice clean at sign-off; change-2 slice 53 corner spacings; top global route overflow 35 (top-grt-31); on the previous views the detailed route ran to its end with 17 markers (top-drt-13) | lookup-signoff-7, slice-signoff-16, slice-c2-signoff-9, top-grt-31, top-drt-13 | partitions met; top and change 2 open |
 | workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-4 | met on RTL |
 | line rate across `FRAMES` 12 to 24 | no frame lost in `test=limits` | 3 uplink frames lost at 12 (12 behind a 2,048-byte hairpin frame), none at 24; 16 holds hairpin frames up to 1,200 bytes | frames-range-1, frames-sweep | open at 12 |
 | die area | slice 37,070, lookup 34,410, top 240,000 um2 | slice 36,993 um2 (slice-signoff-16), lookup 34,407 um2 at sign-off (lookup-signoff-7); top 239,545 um2 on the new views (top-place-11); top outline unchanged (239,959 um2), not run since the goals came | slice-signoff-16, lookup-signoff-7, top-place-11 | slice and lookup met; top not run |
@@ -154,17 +156,17 @@ three cores and at ee768a3 26 minutes on eight.
 Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 
 - Top: no top is routed on the rebuilt slice's views yet; its global route stage ran on them
-  (top-grt-30: setup -117.9 ps at SS on 384 ends, hold -17.7 ps at FF on 12 ends, overflow 35). The top's pending rows still give the figures of the previous layouts
-  (top-final-4 in sign-off, top-final-5 in the flow). Of the two timing causes seen on
-  top-final-5, the first was mostly the flow's own: its port budgets counted from a register
-  picked when the SDC was read, before any parasitics, 143 ps later than the registers' mean on
-  the global route's wires (trials topgrt-probe-a to -c, runs/top-route); sign-off picks on its
-  own wires, which is most of the gap between top-final-5's final report (-295.8 ps) and its
-  sign-off (-144.7 ps). The global route stage, the stage report and the top's route ECO edits
-  now read the SDC again on each set of parasitics. The second, long port wires into slices routed
-  on M3 in the channels rather than on M7 over the slices, is not fixed, and hold repair with
-  setup violations allowed now sets the worst end (a 137.6 ps delay cell on slice 3's
-  `xs_n2h_tvalid` into the crossbar, -75.4 ps before it).
+  (top-grt-31: setup -73.9 ps at SS on 87 ends, hold -8.5 ps at FF on 6 ends, overflow 35), and
+  its detailed route (top-drt-15) was still running at this commit. The top's pending rows still
+  give the figures of the previous layouts (top-final-4 in sign-off, top-final-5 in the flow).
+  Two flow causes are mended: the port budgets counted from a register picked before any
+  parasitics, 143 ps late on the global route's wires (topgrt-probe-a to -c), and hold repair,
+  allowed to break setup, put a 137.6 ps delay cell on slice 3's `xs_n2h_tvalid` into the
+  crossbar (top-grt-30 against -31, runs/top-route). Long port wires into slices, routed on M3
+  in the channels rather than on M7 over the slices, now set the worst ends (`upl3_tx_tready`
+  to slice 3, -73.9 ps), and the notice FIFO's flops see 247 ps of clock skew between them at
+  SS; the top's route ECO edits (setup repair on the routed parasitics, hold repair that keeps
+  setup) have not run on a routed top.
 - Flat timing (flat-4) parts from the top's own sign-off where a routed net brings a slew far
   over the limit to a partition pin, since the partitions' views give scalar setup and hold
   values (design review F8); the other ends were not traced.
