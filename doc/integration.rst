@@ -109,6 +109,8 @@ after reset.
 A request takes a credit; ``lk_<d>_credit`` returns it when the request leaves the queue.
 A request with ``req_key`` gets exactly one response; one without it (a learn alone) gets none.
 Responses of one requester come in request order.
+A pipe pops a waiting N2H request before any H2N request, and takes turns between its two
+slices within each direction.
 Without contention the response is in the slice's response flops at most 11 cycles after the
 request left the slice's request flops.
 

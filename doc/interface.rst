@@ -148,6 +148,9 @@ Frames of up to 2,048 bytes are forwarded.
 A longer frame is taken to its last beat, discarded, counted, and its space freed.
 Every host frame is stored whole before it leaves the slice, so a frame with its error bit
 set is always discarded and counted.
+The lane may offer frames at any rate.
+The lookup serves uplink frames ahead of host frames, so ``tready`` can stay 0 while the
+uplinks keep it busy.
 
 Host transmit, ``host<i>_tx_`` (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

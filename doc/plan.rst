@@ -124,6 +124,13 @@ A pipe serves four requesters.
 A VEPA uplink unicast frame needs two keys (destination, and source for its removal when the
 destination misses), so the worst pipe load is
 2 slices x (2 x 0.149 + 0.149) = 0.893 keys a cycle.
+The rate of host requests has no such bound, since a host lane may offer frames as fast as
+``tready`` takes them.
+A pipe therefore pops a waiting N2H request before any H2N request and takes turns between its
+two slices within each direction.
+The uplinks' keys, at most 2 x 0.298 = 0.595 a cycle, are then served whatever the host lanes
+offer, and a host lane that asks for more than the rest waits on its requester credits and then
+on ``tready``.
 Learns run only in pipe cycles that no key uses, and each write takes one cycle of both pipes,
 so under full 64-byte load learning is sampled; dropped learn hints are counted.
 

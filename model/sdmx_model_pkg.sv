@@ -342,16 +342,8 @@ package sdmx_model_pkg;
         v.drop = HRX_BADCHAN;
         return v;
       end
-      if (err) begin
-        v.drop = HRX_ERRDROP;
-        return v;
-      end
-      if (f.size() > MAX_FRAME_BYTES) begin
-        v.drop = HRX_OVERSIZE;
-        return v;
-      end
 
-      v.stored = 1;
+      // errored and oversize frames still ask to learn
       padded = f;
       while (padded.size() < 60) padded.push_back(8'h00);
       da = mac_at(padded, 0);
@@ -362,6 +354,16 @@ package sdmx_model_pkg;
         v.learn_mac = sa;
         v.learn_dest = {1'b0, vport};
       end
+      if (err) begin
+        v.drop = HRX_ERRDROP;
+        return v;
+      end
+      if (f.size() > MAX_FRAME_BYTES) begin
+        v.drop = HRX_OVERSIZE;
+        return v;
+      end
+
+      v.stored = 1;
 
       up = new;
       up.out = 4 + ce[5:4];

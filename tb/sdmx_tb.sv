@@ -330,6 +330,7 @@ module sdmx_tb;
     int seq;
     if (!expect_traffic) return;
     v = model.host_frame(lane, item.data, item.chan, item.vport, item.err);
+    note_learn(v);
     if (!v.stored) begin
       count(lane, v.drop, 1, 1);
       count(lane, HRX_FRAMES, 0, 1);
@@ -343,7 +344,6 @@ module sdmx_tb;
     keys_high += v.keys_max;
     hits_low += v.hits;
     hits_high += v.hits;
-    note_learn(v);
     seq = ++seq_next[4 + lane];
     foreach (v.copies[k]) add_expected(4 + lane, lane, seq, item.id, v.copies[k], 1'b0);
   endfunction
@@ -1637,6 +1637,50 @@ module sdmx_tb;
       reg_write(LK_BASE + 'h04, 32'd0);
       reg_read(LK_BASE + 'h16, aged_after);
       if (aged_after == aged_before) fail("AGE_PERIOD 1 did not age an entry out within two passes of 1,024 visits at 8 cycles each");
+
+      // uplink keys ahead of host learns in a pipe that cannot serve both
+      run_uplink_priority();
+    endtask
+
+    // Line-rate uplinks and host lanes sending as fast as tready allows, errored host frames first
+    // and good ones after. Only the learn requests of the VEPA host frames use the lookup pipe, and
+    // together with the uplink keys they ask for more than a pop a cycle, so the host lanes must
+    // wait. An uplink frame that finds no decision slot is neither stored nor counted.
+    task run_uplink_priority();
+      int uplink_frames = 300;
+      int host_frames = 500;
+      host_item hitem;
+
+      // Learns outrun the learn queue and fill words of the table, so the drops and table-full
+      // count are not predicted.
+      learn_storm = 1;
+      for (int phase = 0; phase < 2; phase++) begin
+        apply_reset(1, 0, RESET_NS);
+        // the reset clears LK_LEARNS and NOTICE_DROPS, which the notices read are checked against
+        notices_read = 0;
+        for (int i = 0; i < 4; i++) begin
+          set_channel(40 + i, 0, i, (i + 1) % 4, 700 + i, 1, 128'hFFFF_FFFF);
+          table_write(i, TBL_SVID, 600 + i, {25'd0, 1'b1, 6'(40 + i)});
+        end
+
+        // first beats 7 cycles apart, host lanes flat out
+        hold_traffic(1);
+        for (int i = 0; i < 4; i++) begin
+          for (int n = 0; n < uplink_frames; n++) begin
+            send_uplink(i, uplink_frame(600 + i, unknown_mac(), unknown_mac(), 64, 3));
+          end
+          for (int n = 0; n < host_frames; n++) begin
+            hitem = host_frame(40 + i, rng.range(0, 127), unknown_mac(), 64, 0, phase == 0);
+            set_source(hitem, unknown_mac());
+            send_host(i, hitem);
+          end
+        end
+        hold_traffic(0);
+        finish_run();
+        for (int s = 0; s < 4; s++) begin
+          check_range(slice_reg(s, RX_FRAMES), uplink_frames, uplink_frames, $sformatf("slice %0d RX_FRAMES", s));
+        end
+      end
     endtask
 
     // short hairpin floods to every mask word, errored frames
@@ -2480,6 +2524,7 @@ module sdmx_tb;
       "vepa_return": bench.run_vepa_return();
       "sweep": bench.run_sweep();
       "learn": bench.run_learn();
+      "uplink_priority": bench.run_uplink_priority();
       "flood_err": bench.run_flood_err();
       "credits": bench.run_credits();
       "stalls": bench.run_stalls();

@@ -91,9 +91,14 @@ module sdmx_lookup_pipe (
     );
   end
 
-  // round-robin arbiter
+  // arbiter
+  // Requesters 0 and 2 are the N2H sides of the pipe's two slices, 1 and 3 their H2N sides. An
+  // uplink cannot be made to wait, so an N2H request is always popped ahead of an H2N request;
+  // the host side, which has tready, waits in its queue. Each class takes turns between its two
+  // slices.
   logic       block;
-  logic [1:0] last;
+  logic       last_n2h;
+  logic       last_h2n;
   logic [1:0] pick;
   logic       pick_valid;
   logic       pop_any;
@@ -105,15 +110,16 @@ module sdmx_lookup_pipe (
   assign block = !init_done | engine_write | engine_force | stage2_engine;
 
   always_comb begin
-    pick = last;
-    pick_valid = 1'b0;
-    for (int step = 1; step <= 4; step++) begin
-      logic [1:0] candidate;
-      candidate = last + 2'(step);
-      if (!pick_valid && head_valid[candidate]) begin
-        pick = candidate;
-        pick_valid = 1'b1;
-      end
+    logic n2h_slice;
+    logic h2n_slice;
+    n2h_slice = head_valid[0] & head_valid[2] ? !last_n2h : head_valid[2];
+    h2n_slice = head_valid[1] & head_valid[3] ? !last_h2n : head_valid[3];
+    if (head_valid[0] | head_valid[2]) begin
+      pick = {n2h_slice, 1'b0};
+      pick_valid = 1'b1;
+    end else begin
+      pick = {h2n_slice, 1'b1};
+      pick_valid = head_valid[1] | head_valid[3];
     end
   end
 
@@ -124,9 +130,14 @@ module sdmx_lookup_pipe (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last <= '0;
+      last_n2h <= 1'b0;
+      last_h2n <= 1'b0;
     end else if (pop_any) begin
-      last <= pick;
+      if (pick[0]) begin
+        last_h2n <= pick[1];
+      end else begin
+        last_n2h <= pick[1];
+      end
     end
   end
 
