@@ -30,7 +30,7 @@
  
    class sdmx_copy;
      int out = 0;
-@@ -398,6 +399,13 @@
+@@ -401,6 +402,13 @@
        return v;
      endfunction
  
@@ -141,7 +141,7 @@
      if (pending.exists(longint'(id) * 8 + copy.out)) fail($sformatf("frame id %0d offered twice", id));
      pending[longint'(id) * 8 + copy.out] = e;
    endfunction
-@@ -1745,6 +1746,111 @@
+@@ -1803,6 +1804,111 @@
        finish_run();
      endtask
  
@@ -253,9 +253,9 @@
      // MAC stalls inside frames during VEB floods
      task run_stalls();
        for (int i = 0; i < 4; i++) begin
-@@ -2392,7 +2498,10 @@
-       "sweep": bench.run_sweep();
+@@ -2526,7 +2632,10 @@
        "learn": bench.run_learn();
+       "uplink_priority": bench.run_uplink_priority();
        "flood_err": bench.run_flood_err();
 -      "credits": bench.run_credits();
 +      "credits": begin
