@@ -234,7 +234,7 @@ ECO_ROUTE_EDITS ?= $(wildcard flow/$(BLOCK)/eco_route.tcl)
 ECO_ROUTE_INPUT ?=
 ECO_ROUTE_SCRIPTS := flow/lib/eco_route.tcl flow/lib/eco_route_check.tcl flow/lib/eco_route_edit.tcl \
 	flow/lib/eco_route_scratch.tcl flow/lib/eco_route_splice.tcl
-ECO_ROUTE_FILES := $(ECO_ROUTE_SCRIPTS) $(ECO_ROUTE_EDITS) $(ECO_ROUTE_INPUT)
+ECO_ROUTE_FILES := $(ECO_ROUTE_SCRIPTS) $(ECO_ROUTE_EDITS) $(ECO_ROUTE_INPUT) flow/lib/hold_cells.tcl
 # Scratch route rounds: each one after the first routes the changed nets again with the held
 # nets of the earlier ones' markers and corners (flow/lib/eco_route_scratch.tcl).
 ECO_ROUTE_ROUNDS := 3
@@ -341,7 +341,7 @@ SIGNOFF_JOBS ?= 8
 signoff:
 	status=0; \
 	$(MAKE) eco-route BLOCK=sdmx_slice || status=1; \
-	$(MAKE) eco BLOCK=sdmx_lookup || status=1; \
+	$(MAKE) eco-route BLOCK=sdmx_lookup || status=1; \
 	$(MAKE) abstract || status=1; \
 	$(MAKE) top || status=1; \
 	for level in sdmx_slice sdmx_lookup sdmx_top; do \

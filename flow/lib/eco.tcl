@@ -13,6 +13,13 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $base/6_final.spef
 }
 
+# The port budgets count from a register that the SDC picks when it is read, so it is read again
+# on the routed parasitics, and they after it, as in the stage report.
+read_sdc $::env(SDMX_CLOCKED_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $base/6_final.spef
+}
+
 set block [ord::get_db_block]
 
 proc eco_report {title} {

@@ -33,33 +33,9 @@ foreach end {u_upl_tx.upl_tx_tuser$_SDFFE_PN0P_/D u_upl_tx.upl_tx_tdata[99]$_DFF
 # The eco stage's swaps left hold -3.4 ps at FF on three host_rx_tdata inputs into
 # u_host_rx.port_data, whose paths already hold two delay cells and no cell left to swap
 # (slice-eco-14). A delay cell goes in front of the D pin of each end under 3 ps, the margin
-# between the flow's parasitics and sign-off's. Where it would leave under 5 ps of setup, a
-# faster buffer takes its place, and the script stops if none keeps the setup.
-set ends {}
-foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 3] {
-  lappend ends [get_full_name [$path_end pin]]
-}
-set index 0
-foreach end $ends {
-  set pin [get_pins $end]
-  set name eco_hold_$index
-  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name $name -net_name ${name}_net
-  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-  foreach cell {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L} {
-    if {[get_property $pin slack_max] >= 5} {
-      break
-    }
-    replace_cell $buffer $cell
-  }
-  puts [format "hold end %s: %s %s, hold %.1f ps, setup %.1f ps" [get_full_name $pin] \
-    [get_full_name $buffer] [get_property [get_lib_cells -of_objects $buffer] name] \
-    [get_property $pin slack_min] [get_property $pin slack_max]]
-  if {[get_property $pin slack_max] < 5} {
-    utl::error FLW 945 "no buffer in front of [get_full_name $pin] keeps 5 ps of setup"
-  }
-  incr index
-}
-if {$index == 0} {
+# between the flow's parasitics and sign-off's, and must leave 5 ps of setup.
+source $::env(SDMX_FLOW)/lib/hold_cells.tcl
+if {[hold_cells 3 5] == 0} {
   utl::error FLW 944 "no hold end under 3 ps to mend"
 }
 
