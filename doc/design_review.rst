@@ -481,3 +481,16 @@ After RTL freeze
        and SPEF at every corner against the flow's SDC on the database.
      - handoff-1 (integration notes, Port budgets and Hand-off views), an unrecorded run on
        earlier databases that has not been reproduced, with both checks failing on a bad input
+   * - F13
+     - Four host lanes sent 64-byte frames of VEPA channels with learning on as fast as
+       ``tready`` allowed, one every 4.2 cycles, beside line-rate uplinks. The pipes took
+       round-robin turns among their four requesters, so each uplink got one pop in four, less
+       than the two keys a frame that a unicast miss needs. The uplink receive side ran out of
+       its eight decision slots and lost 21 of 300 frames on every uplink, counted nowhere.
+     - serious
+     - A pipe pops a waiting N2H request before any H2N request and takes turns between its two
+       slices within each direction, so that the host lanes wait on their credits and then on
+       ``tready`` (plan, Key and learn budget).
+     - ``test=learn`` (uplink_priority: errored and then good host frames beside 300 uplink
+       frames a lane, every uplink frame delivered and ``RX_FRAMES`` 300), ``test=sweep`` (two
+       host lanes of a pipe offering keys beside line-rate uplinks progress in turns)

@@ -649,3 +649,27 @@ only, routed with no marker and left 95 corners (77 without them); the second, w
 keepouts, kept 9 to 10 markers through 30 iterations and was stopped. The corner keepouts were not
 taken: the held nets of the corners are released, as before, unless they are clock nets. Change 2
 was routed again with the clock keepouts (rev-eco-change2-7).
+
+The clock keepouts took the budgets' reference register back to the base slice's arrival (395.5
+against 394.7 ps in sign-off, 407.7 ps before), but left more corners (slice-c2-signoff-10 on
+rev-eco-change2-7):
+
+=============================== ======================= ========================
+figure (sign-off)               slice-c2-signoff-9      slice-c2-signoff-10
+=============================== ======================= ========================
+scratch route corners by round  77, 74, 53              95, 59, 77
+route checker corner spacings   53 (11 M2, 42 M3)       78 (25 M2, 52 M3, 1 M4)
+deck corner spacings            6                       22
+setup at SS                     -8.7 ps, 12 ends        -5.4 ps, 1 end
+reference register, SS          407.7 ps                395.5 ps
+=============================== ======================= ========================
+
+The end left is ``cfg_addr[2]`` into ``u_cfg.access_addr[2]``, whose path ends in two HB4 delay
+cells. A run of sta with the flow's SDC on both final databases (probe-c2-1) shows why: the last
+delay cell, hold12998, drives net12995 with 4.4 fF on change 2 and 2.8 fF on the base slice, so it
+takes 153.8 ps against 138.8 ps. The net is not routed again; the patch's wires run beside it in
+``u_cfg``. A threshold-voltage swap of that cell after the route would mend it if the input's hold
+at FF allows, but the route ECO stage has no step after the route for it, and none was added.
+Change 2 and rev2 were routed again on the RTL copies with the new lookup pipe (rev-eco-change2-8,
+rev-eco-rev2-3, three threads each) with the same corners and stage report, so the route does not
+depend on the thread count.

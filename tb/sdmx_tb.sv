@@ -483,6 +483,7 @@ module sdmx_tb;
   bit host_paused [4] = '{default: 0};
   bit host_abort [4] = '{default: 0};
   bit host_hold [4] = '{default: 0};
+  int host_taken [4] = '{default: 0};
 
   for (genvar i = 0; i < 4; i++) begin : host_rx
     always @(posedge clk_core) begin
@@ -494,7 +495,10 @@ module sdmx_tb;
         host_abort[i] = 0;
         host_gap[i] = 0;
       end else if (host_rx_tvalid[i] && host_rx_tready[i] && host_current[i] != null) begin
-        if (host_beat[i] == 0) offer_host(i, host_current[i]);
+        if (host_beat[i] == 0) begin
+          offer_host(i, host_current[i]);
+          host_taken[i]++;
+        end
         beat_of(host_current[i].data, host_beat[i], data, keep, last);
         host_beat[i]++;
         if (last) begin
@@ -894,10 +898,12 @@ module sdmx_tb;
     endtask
 
     // channel setup, written alike to every slice
+    function bit [31:0] channel_entry(int chan, bit veb, int home, int uplink, int svid, bit learn);
+      return {9'd0, learn, 1'b0, 3'(chan % 8), 12'(svid), 2'(uplink), 2'(home), veb, 1'b1};
+    endfunction
+
     task set_channel(int chan, bit veb, int home, int uplink, int svid, bit learn, bit [127:0] members);
-      bit [31:0] value;
-      value = {9'd0, learn, 1'b0, 3'(chan % 8), 12'(svid), 2'(uplink), 2'(home), veb, 1'b1};
-      table_write(-1, TBL_CHAN, chan, value);
+      table_write(-1, TBL_CHAN, chan, channel_entry(chan, veb, home, uplink, svid, learn));
       table_write(-1, TBL_SVID, svid, {25'd0, 1'b1, 6'(chan)});
       for (int k = 0; k < 4; k++) table_write(-1, TBL_VPORT, chan * 4 + k, members[32 * k +: 32]);
     endtask
@@ -1389,6 +1395,64 @@ module sdmx_tb;
       end
       hold_traffic(0);
       finish_run();
+
+      // host lanes flat out beside line-rate uplinks
+      host_turns('h180);
+    endtask
+
+    // Host lanes that offer VEB keys as fast as tready allows share what the VEPA uplinks leave of
+    // their pipe, and the pipe takes turns between them. Uplink i sends on S-VID uplink_svid + i of
+    // a VEPA channel. Host frames leave on an uplink or are filtered, so that no hairpin frame
+    // meets uplink frames at a host lane.
+    task host_turns(int uplink_svid);
+      int uplink_frames = 160;
+      int host_frames = 200;
+      int vport [4];
+      bit [47:0] upward [4];
+      bit [47:0] own [4];
+      int behind [2] = '{-1, -1};
+      longint start;
+
+      for (int i = 0; i < 4; i++) begin
+        vport[i] = rng.range(0, 127);
+        upward[i] = net_mac(60 + i, 1);
+        own[i] = host_mac(60 + i, vport[i]);
+        set_channel(60 + i, 1, i, (i + 1) % 4, 'h3C0 + i, 0, random_members(4));
+        lk_place(60 + i, upward[i], DEST_UPLINK, ST_STATIC);
+        lk_place(60 + i, own[i], 8'(vport[i]), ST_STATIC);
+      end
+
+      hold_traffic(1);
+      for (int i = 0; i < 4; i++) begin
+        for (int n = 0; n < uplink_frames; n++) begin
+          send_uplink(i, uplink_frame(uplink_svid + i, unknown_mac(), unknown_mac(), 64,
+                                      paced_gap(n, wire_cycles(64), 4)));
+        end
+        for (int n = 0; n < host_frames; n++) begin
+          send_host(i, host_frame(60 + i, vport[i], n % 4 == 0 ? upward[i] : own[i], 42, 0));
+        end
+      end
+      foreach (host_taken[i]) host_taken[i] = 0;
+      hold_traffic(0);
+
+      // slower lane of each pipe when the other is done
+      start = cycle;
+      while (behind[0] < 0 || behind[1] < 0) begin
+        wait_cycles(1);
+        for (int p = 0; p < 2; p++) begin
+          if (behind[p] < 0 && (host_taken[p] == host_frames || host_taken[p + 2] == host_frames)) begin
+            behind[p] = host_taken[p] < host_taken[p + 2] ? host_taken[p] : host_taken[p + 2];
+          end
+        end
+        if (cycle - start > 10000) fail("host lanes still sending after 10,000 cycles");
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (behind[p] < host_frames * 7 / 8) begin
+          fail($sformatf("host lanes %0d and %0d share a pipe; one had taken %0d frames when the other had all %0d", p,
+                         p + 2, behind[p], host_frames));
+        end
+      end
+      finish_run();
     endtask
 
     // learns through pipe E while keys keep pipe W busy
@@ -1743,6 +1807,56 @@ module sdmx_tb;
         send_host(0, host_frame(13, 9, unknown_mac(), 100, 2));
       end
       finish_run();
+
+      // uplink floods above a host lane's rate
+      lane_overload();
+    endtask
+
+    // Four line-rate uplinks flood one host lane, more than twice what it can take, while software
+    // reads the lane's vport map. The lane takes the uplinks' frames in turns, and frames that find
+    // no space are dropped and counted.
+    task lane_overload();
+      int frames = 60;
+      int earlier [4];
+      int sent [4];
+      int least;
+      int most;
+      for (int i = 0; i < 4; i++) set_channel(56 + i, 1, 0, i, 'h3B0 + i, 0, random_members(6));
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int i = 0; i < 4; i++) begin
+          table_write(-1, TBL_CHAN, 56 + i, channel_entry(56 + i, 1, lane, i, 'h3B0 + i, 0));
+        end
+        hold_traffic(1);
+        for (int i = 0; i < 4; i++) begin
+          for (int n = 0; n < frames; n++) begin
+            uplink_item item;
+            item = uplink_frame('h3B0 + i, BROADCAST, net_mac(56 + i, n), 64, paced_gap(n, wire_cycles(64), 4));
+            item.may_overflow = 1;
+            send_uplink(i, item);
+          end
+        end
+        foreach (earlier[i]) earlier[i] = delivered_source[i];
+        hold_traffic(0);
+        while (!traffic_idle()) begin
+          table_check(lane, TBL_VPORT, (56 + rng.range(0, 3)) * 4 + rng.range(0, 3),
+                      "vport map read at a host lane above its rate");
+        end
+
+        // each uplink's share while all four sent
+        least = frames;
+        most = 0;
+        foreach (sent[i]) begin
+          sent[i] = delivered_source[i] - earlier[i];
+          if (sent[i] < least) least = sent[i];
+          if (sent[i] > most) most = sent[i];
+        end
+        if (least < most / 2) begin
+          fail($sformatf("host lane %0d above its rate took %0d, %0d, %0d and %0d frames from uplinks 0 to 3", lane,
+                         sent[0], sent[1], sent[2], sent[3]));
+        end
+        drain();
+      end
+      check_counters();
     endtask
 
     // sparse and late credits, then a core reset with credits held
