@@ -18,16 +18,24 @@ and the top's congestion and clock nets are pictured in `doc/images/`, with the 
 congestion map of an earlier build in `sdmx_top_congestion_global_route.png` (drawn by `make
 top-congestion-picture` from top-grt-28's repaired database; the partitions read as full).
 
-**Status: not signed off** (the slice's and the lookup's layouts at commits 72cf0cd to 00d2596, signed off
-at f000e2e and 72cf0cd; the top's routed figures at 913603a, its global route at 0604652; the
-[run table](runs/index.rst) gives each run's commit). RTL freeze stands at 65f1a73.
-Since then `FRAMES` takes its default from a define, and the uplink receive side keeps frames of
+**Status: not signed off** (the slice's layout at 72cf0cd to 00d2596, signed off at f000e2e; the
+lookup's at cb74ea4; the top's routed figures at 913603a on earlier views, and the top being built
+again at 482ff74; the [run table](runs/index.rst) gives each run's commit). RTL freeze stands at
+65f1a73.
+Since then `FRAMES` takes its default from a define, the uplink receive side keeps frames of
 up to 2,048 bytes once their tag is removed (more than 2,052 bytes as received are cut), so that
-a VEPA channel's longest host frames come back whole from the adjacent bridge; `test=limits`
-checks this and failed on the previous RTL (runs/slice-rebuild).
+a VEPA channel's longest host frames come back whole from the adjacent bridge, and each lookup
+pipe pops N2H requests ahead of H2N requests, so that host lanes sending faster than line rate
+wait on `tready` instead of taking the lookups that line-rate uplink frames need. `test=limits`
+and `test=learn` (its `uplink_priority` part) check these and failed on the previous RTL
+(runs/slice-rebuild, runs/lookup-priority).
 
-- Lookup: built again at 72cf0cd, with views equal byte for byte to the committed ones. SIGNOFF
-  PASS, 29 checks (lookup-signoff-7): setup +10.3 ps at SS, hold +1.5 ps at FF, drop 0.756%.
+- Lookup: built again from synthesis on the new pipe (lookup-build-1), with an outline of
+  185.328 x 185.49 um from its synthesis, and closed by its eco stage and a route ECO with two
+  delay cells (lookup-eco-route-2 at cb74ea4): setup +21.8 ps at SS and hold +3.3 ps at FF in
+  sign-off's slack check, whose electrical, routing, lvs and equivalence checks pass too
+  (lookup-signoff-9a). Its whole run with `--record` (lookup-signoff-9) was still running at
+  this commit. The views were written again from it (abstract-7) and are committed under `views/`.
 - Slice: built again at 72cf0cd with the new uplink limit and the scan restitch's walk stopped
   at a net with other sinks (slice-grt-5, slice-drt-4, slice-eco-14), in a 235.0 x 157.4 um
   outline (36,993 um2) derived from its new synthesis, with route ECO edits new for this layout
@@ -36,33 +44,30 @@ checks this and failed on the previous RTL (runs/slice-rebuild).
   on the synthesized and final netlists, drc, lvs, routing and drop among them. Its views were
   written again from that database, one corner a session (abstract-6), and are committed under
   `views/`. The scan shift, four-state and connectivity checks pass on it (checks-final-5).
-- Top: built again on the new views through its global route stage, with the placement report
-  stopping the flow again and finding no problem (top-place-11, gaps 9.78 to 9.98 um). The flow's
-  port budgets count from the register nearest the mean clock arrival on the stage's own
-  parasitics, and hold repair keeps setup, with a delay cell at each hold end that it leaves
-  (top-grt-31 at d298fbc): setup -73.9 ps at SS on 87 ends (-117.9 ps on 384 in top-grt-30, whose
-  hold repair was allowed to break setup), hold -8.5 ps at FF on 6 ends, overflow 35. The worst
-  ends are port wires into the slices (`upl3_tx_tready` to slice 3). Its detailed route
-  (top-drt-15) was still running at this commit; the top is not signed off on the new views. The
-  last routed top, top-final-5, was built on the previous slice's views: setup -144.7 ps and hold
-  -51.0 ps at SS in sign-off's slack check (top-signoff-14, slack and routing only); its last
-  whole sign-off is top-signoff-13 on top-final-4.
+- Top: on the rebuilt slice's views its global route stage reached setup -73.9 ps at SS on 87
+  ends and hold -8.5 ps at FF on 6 ends, overflow 35 (top-grt-31 at d298fbc, with hold repair
+  that keeps setup). Its detailed route came down to 36 markers after 42 iterations and was
+  ended by a session's stop with no database written (top-drt-15). The top is now being built
+  again from its floorplan on the rebuilt lookup's views (top-build-1, still running at this
+  commit); it is not signed off on any current views. The last routed top, top-final-5, was
+  built on older views: setup -144.7 ps and hold -51.0 ps at SS in sign-off's slack check
+  (top-signoff-14, slack and routing only); its last whole sign-off is top-signoff-13 on
+  top-final-4.
 - The route ECO that the late changes need is a make stage (`make eco-route`): only the changed
   nets are routed, with every other net held (lookup-eco-7: 2 nets in 10 s; top-eco-3: 17 min).
 - Late changes: both are patches in `eco/` that pass their testbench runs on the changed RTL
-  (`make rev-bench`). Change 2 is routed on the rebuilt slice by the route ECO stage
-  (rev-eco-change2-5). Its configuration's sign-off (slice-c2-signoff-9) passes 24 checks, gate-level
-  simulation 24 of 24 on the change's netlists (so the uplink limit's VEPA return passes there),
-  equivalence, lvs and mutants among them, with frozen passing once the configuration named the
-  gates removed on this slice (slice-c2-frozen-2). It is open on 53 corner spacings against held
-  wires, which the scratch router does not check (6 in the deck), and on setup -8.7 ps at SS at
-  12 input ends: six of the patch's nets run beside the slice's clock root and put 5.2 fF on it,
-  which moves every register 13 ps later. A rule of twice the spacing on the patch's nets, against
-  both, left its scratch route far from converging (602 markers after seven iterations,
-  rev-eco-change2-6) and was taken out again. Change 1 is a 93-cell
-  patch at the arbiters that masks the round-robin pointer's hairpin bits, proved equivalent on
-  top-final-4's database (top-eco-priority-11); it is not routed, since no top is routed on the
-  new views (runs/late-changes).
+  (`make rev-bench`). Change 2 is routed on the rebuilt slice by the route ECO stage, which now
+  keeps a track free beside held clock wiring (rev-eco-change2-7). Its configuration's sign-off
+  (slice-c2-signoff-10) passes 26 checks, gate-level simulation 24 of 24 on the change's
+  netlists, equivalence, frozen, lvs and mutants among them. It is open on 78 corner spacings
+  against held wires, which the scratch router does not check (22 in the deck), and on setup
+  -5.4 ps at SS at one input end (`cfg_addr[2]`), whose last delay cell drives 1.6 fF more
+  beside the patch's wires (probe-c2-1); the keepouts took the clock root's coupling away (the
+  budgets' reference register is back at the base slice's arrival). rev2's slice takes the same
+  patch with the same figures. Change 1 is a 93-cell patch at the arbiters that masks the
+  round-robin pointer's hairpin bits, proved equivalent on top-final-4's database
+  (top-eco-priority-11); it is not routed, since no top is routed on the current views
+  (runs/late-changes).
 - Hand-off views: `make handoff` writes each level's GDS, LEF, netlist, Liberty and SPEF at every
   corner and a standalone SDC a mode. The hand-off figures come from handoff-1, a run with no
   run record on earlier databases, and have not been reproduced since.
@@ -78,23 +83,23 @@ SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +10.3 ps (lookup-signoff-7); slice +2.5 ps (slice-signoff-16); top -73.9 ps at global route with repair (top-grt-31), -295.8 ps in the previous views' routed database's final report (top-final-5), -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-7, slice-signoff-16, top-grt-31, top-final-5, top-signoff-12, flat-4 | partitions met; top open |
-| hold at FF | slack >= 0 | lookup +1.5 ps (lookup-signoff-7); slice +10.0 ps (slice-signoff-16); top -8.5 ps at FF at global route with repair (top-grt-31), -43.9 ps at FF and -74.3 ps at SS in the previous views' routed database's final report (top-final-5), -110.6 ps at sign-off (top-final-4), -40.4 ps flat | lookup-signoff-7, slice-signoff-16, top-grt-31, top-final-5, top-signoff-12, flat-4 | partitions met; top open |
-| routing | no DRC marker | lookup and slice clean at sign-off; change-2 slice 53 corner spacings; top global route overflow 35 (top-grt-31); on the previous views the detailed route ran to its end with 17 markers (top-drt-13) | lookup-signoff-7, slice-signoff-16, slice-c2-signoff-9, top-grt-31, top-drt-13 | partitions met; top and change 2 open |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +21.8 ps (lookup-signoff-9a); slice +2.5 ps (slice-signoff-16); top -73.9 ps at global route with repair on the previous lookup's views (top-grt-31), -295.8 ps in an older routed database's final report (top-final-5), -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-9a, slice-signoff-16, top-grt-31, top-final-5, top-signoff-12, flat-4 | partitions met; top open |
+| hold at FF | slack >= 0 | lookup +3.3 ps (lookup-signoff-9a); slice +10.0 ps (slice-signoff-16); top -8.5 ps at FF at global route with repair on the previous lookup's views (top-grt-31), -43.9 ps at FF and -74.3 ps at SS in an older routed database's final report (top-final-5), -110.6 ps at sign-off (top-final-4), -40.4 ps flat | lookup-signoff-9a, slice-signoff-16, top-grt-31, top-final-5, top-signoff-12, flat-4 | partitions met; top open |
+| routing | no DRC marker | lookup and slice clean at sign-off; change-2 slice 78 corner spacings; top global route overflow 35 (top-grt-31), its detailed route at 36 markers after 42 iterations when a stop ended it (top-drt-15); on older views the detailed route ran to its end with 17 markers (top-drt-13) | lookup-signoff-9a, slice-signoff-16, slice-c2-signoff-10, top-grt-31, top-drt-15, top-drt-13 | partitions met; top and change 2 open |
 | workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-4 | met on RTL |
 | line rate across `FRAMES` 12 to 24 | no frame lost in `test=limits` | 3 uplink frames lost at 12 (12 behind a 2,048-byte hairpin frame), none at 24; 16 holds hairpin frames up to 1,200 bytes | frames-range-1, frames-sweep | open at 12 |
-| die area | slice 37,070, lookup 34,410, top 240,000 um2 | slice 36,993 um2 (slice-signoff-16), lookup 34,407 um2 at sign-off (lookup-signoff-7); top 239,545 um2 on the new views (top-place-11); top outline unchanged (239,959 um2), not run since the goals came | slice-signoff-16, lookup-signoff-7, top-place-11 | slice and lookup met; top not run |
+| die area | slice 37,070, lookup 34,410, top 240,000 um2 | slice 36,993 um2 (slice-signoff-16), lookup 34,376 um2 at sign-off (lookup-signoff-9a); top 239,545 um2 on the new views (top-place-11); top outline unchanged (239,959 um2), not run since the goals came | slice-signoff-16, lookup-signoff-9a, top-place-11 | slice and lookup met; top not run |
 | lookup round trip | at most 11 cycles | 8 cycles | lookup unit bench, RTL assertion | met on RTL |
 | crossbar transit | at most 6 cycles | 6 cycles, near and far | top unit bench, RTL assertions | met on RTL |
 | slice outline | 3:2 at 48% | 1.50 at 48.2% (232.9 x 155.5 um) at placement, 51.9% in the final database | slice-place-2, checks-final-2 | met at placement |
-| lookup outline | square at 48% | 1.00 at 48.4% (183.3 x 183.3 um) at placement, 51.1% in the final database | lookup-place-2, checks-final-2 | met at placement |
+| lookup outline | square at 48% | 1.00 at 48.2% (183.2 x 183.3 um core) at placement, 50.9% in the final database | lookup-build-1, lookup-signoff-9a | met at placement |
 | top channels | at most 10 um | 9.77 to 9.98 um in the final database | checks-final-4 | met |
 | routing layers | partitions M6, top M7 | partitions routed to M6 | slice-signoff-2, lookup-signoff-2 | partitions met |
 | SLVT share | at most 28% at each level | slice 7.9%, lookup 11.5% in the final databases (checks-final-5); top 7.0% in top-final-4's | checks-final-5, checks-final-4 | met |
 | static IR | 1.2% a partition, 0.8% top | slice 1.023%, lookup 0.756% at sign-off; top 1.3114% (VDD) and 1.3317% (VSS) at sign-off, 0.653% and 0.550% with the new grid on the same layout in a local run | slice-signoff-16, lookup-signoff-7, top-signoff-12, top-power-2 | partitions met; top open |
-| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,409, lookup 34,500 (routed), top 34,044 (routed) | slice-eco-route-11, lookup-eco-10, top-final-5 | over the estimate |
+| cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,409, lookup 33,178 (routed), top 34,044 (routed) | slice-eco-route-11, lookup-eco-route-2, top-final-5 | over the estimate |
 | coverage | 90% of lines and branches | slice 99.5 and 98.5%, lookup 99.5 and 99.4%, top 99.6 and 98.8% | coverage-1 | met |
-| mutants | 26 of 30, 14 of 20 in control | lookup 27 and 19, slice 26 and 16, top 26 and 19 | lookup-signoff-2, slice-signoff-2, mutants-4; passed again in lookup-signoff-3 and slice-signoff-3 | met |
+| mutants | 26 of 30, 14 of 20 in control | lookup pass on the new pipe (six survivors), slice 26 and 16, top 28 and 18 on the new pipe and bench | lookup-mutants-33, slice-signoff-2, mut33-top | met |
 
 ## Layout of the repository
 
@@ -155,18 +160,16 @@ three cores and at ee768a3 26 minutes on eight.
 
 Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 
-- Top: no top is routed on the rebuilt slice's views yet; its global route stage ran on them
-  (top-grt-31: setup -73.9 ps at SS on 87 ends, hold -8.5 ps at FF on 6 ends, overflow 35), and
-  its detailed route (top-drt-15) was still running at this commit. The top's pending rows still
-  give the figures of the previous layouts (top-final-4 in sign-off, top-final-5 in the flow).
-  Two flow causes are mended: the port budgets counted from a register picked before any
-  parasitics, 143 ps late on the global route's wires (topgrt-probe-a to -c), and hold repair,
-  allowed to break setup, put a 137.6 ps delay cell on slice 3's `xs_n2h_tvalid` into the
-  crossbar (top-grt-30 against -31, runs/top-route). Long port wires into slices, routed on M3
-  in the channels rather than on M7 over the slices, now set the worst ends (`upl3_tx_tready`
-  to slice 3, -73.9 ps), and the notice FIFO's flops see 247 ps of clock skew between them at
-  SS; the top's route ECO edits (setup repair on the routed parasitics, hold repair that keeps
-  setup) have not run on a routed top.
+- Top: no top is routed on the current partitions' views. The lookup's rebuild changed its
+  views, so the top is built again from its floorplan (top-build-1), and its detailed route,
+  route ECO and whole sign-off follow. On the previous lookup's views its global route stage read
+  setup -73.9 ps at SS on 87 ends (top-grt-31), where long port wires into slices, routed on M3
+  in the channels rather than on M7 over the slices, set the worst ends (`upl3_tx_tready` to
+  slice 3) and the notice FIFO's flops saw 247 ps of clock skew between them at SS; its detailed
+  route reached 36 markers after 42 iterations (top-drt-15). The top's pending rows still give
+  the figures of older layouts (top-final-4 in sign-off, top-final-5 in the flow), and its route
+  ECO edits (setup repair on the routed parasitics, hold repair that keeps setup) have not run on
+  a routed top.
 - Flat timing (flat-4) parts from the top's own sign-off where a routed net brings a slew far
   over the limit to a partition pin, since the partitions' views give scalar setup and hold
   values (design review F8); the other ends were not traced.
@@ -174,15 +177,23 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
   (it needs whole sign-off runs of all three levels); the `flat_timing` row stands.
 - The top's crossing waiver now names `xs_n2h_tmeta` bits 15 to 30 only; the crossings check
   reads the top's final netlist, so it has not judged the narrower waiver yet.
-- Late changes: change 2 is open on its slice (corners against held wires, the deck's corner
-  spacings and 12 input ends moved by its nets' coupling onto the clock root; the
-  `sdmx_slice.change2` rows), and then needs a whole run with `--record`. rev2's slice takes the
-  same patch (rev-eco-rev2-2) and its sign-off reads the same misses, with gate-level simulation
-  24 of 24 on rev2's netlists (slice-rev2-signoff-1). Change 1 is
-  proved at the edit step on top-final-4 only. Neither change is on a routed top yet, and no
-  revision's hand-off views were written. `make signoff` also builds the revisions, their slice
-  views and change 2's top (`make rev-signoff`), but no clean-clone run of it was made, so
-  release 1.0 is not declared.
+- Late changes: change 2 is open on its slice (78 corners against held wires, 22 corner spacings
+  in the deck, and `cfg_addr[2]` at -5.4 ps, the `sdmx_slice.change2` rows), and then needs a
+  whole run with `--record`. A threshold-voltage swap of that path's last delay cell after the
+  route may mend the setup end, but the route ECO stage has no step after the route yet. rev2's
+  slice takes the same patch and reads the same misses. Change 1 is proved at the edit step on
+  top-final-4 only. Neither change is on a routed top yet, and no revision's hand-off views were
+  written. `make signoff` also builds the revisions, their slice views and change 2's top
+  (`make rev-signoff`), but no clean-clone run of it was made, so release 1.0 is not declared.
+- Re-applying a revision's patches (`make rev-change2`) empties the revision's folder, its routed
+  databases included, so the routed revisions are built again after any change to the RTL, bench
+  or model.
+- The crossbar's host-lane outputs take uplink and hairpin frames in round-robin turns, as the
+  base revision specifies, so a long hairpin frame can still cost uplink frames behind it; they
+  are counted as overflow (the `frames_range` row). A tagged uplink frame that finds all eight
+  decision slots busy is still counted nowhere; with the new pipe order no run reaches that case.
+- The partitions' route ECO edit sessions (the slice's and the rev patches') still read the SDC
+  before the parasitics; the lookup's edit and every eco stage now read it again on them.
 - The stage report now reads the SDC again on its parasitics and reads run times with 08 and 09
   seconds. The script is one of the clock step's inputs, so the partitions' stage keys changed
   with it (0604652) although their databases do not depend on it: `make eco-route` and `make
