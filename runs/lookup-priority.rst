@@ -92,3 +92,7 @@ setup / hold in sign-off        --, -2.0 ps      +21.8 / +3.3 ps
 
 Sign-off's slack, electrical, routing, lvs and equivalence checks pass on it (lookup-signoff-9a).
 The views were written again from it (abstract-7), and the top is built again on them.
+
+The whole run with ``--record`` on that database and the bench with the new runs gave SIGNOFF
+PASS with 28 checks (lookup-signoff-9): setup +21.8 ps at SS, hold +3.3 ps at FF, drop 0.465%,
+gate-level simulation 24 of 24 on the synthesized and final netlists.

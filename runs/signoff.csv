@@ -1,18 +1,18 @@
 name,figure,value
 sdmx_lookup,bench_cycles,13009
 sdmx_lookup,bench_line_rate_pct,100
-sdmx_lookup,cell_area_um2,5765.6
-sdmx_lookup,core_area_um2,33609.9
-sdmx_lookup,die_area_um2,34406.5
+sdmx_lookup,cell_area_um2,5732.4
+sdmx_lookup,core_area_um2,33580.2
+sdmx_lookup,die_area_um2,34376.5
 sdmx_lookup,excepted_endpoints,0
 sdmx_lookup,exceptions,4
-sdmx_lookup,hold_slack_ns,0.000179
+sdmx_lookup,hold_slack_ns,0.003327
 sdmx_lookup,period_ns,1
-sdmx_lookup,power_mw,63.532
-sdmx_lookup,setup_slack_ns,0.015203
-sdmx_lookup,synth_cells,27981
+sdmx_lookup,power_mw,63.8328
+sdmx_lookup,setup_slack_ns,0.021774
+sdmx_lookup,synth_cells,27046
 sdmx_lookup,timed_endpoints,35400
-sdmx_lookup,wire_length_um,392522
+sdmx_lookup,wire_length_um,379171
 sdmx_slice,bench_cycles,13009
 sdmx_slice,bench_line_rate_pct,100
 sdmx_slice,cell_area_um2,10652
