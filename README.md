@@ -19,7 +19,7 @@ congestion map of an earlier build in `sdmx_top_congestion_global_route.png` (dr
 top-congestion-picture` from top-grt-28's repaired database; the partitions read as full).
 
 **Status: not signed off** (the slice's layout at 72cf0cd to 00d2596, signed off at f000e2e; the
-lookup's at cb74ea4; the top's routed figures at 913603a on earlier views, and the top being built
+lookup's at cb74ea4, signed off there; the top's routed figures at 913603a on earlier views, and the top being built
 again at 482ff74; the [run table](runs/index.rst) gives each run's commit). RTL freeze stands at
 65f1a73.
 Since then `FRAMES` takes its default from a define, the uplink receive side keeps frames of
@@ -32,10 +32,11 @@ and `test=learn` (its `uplink_priority` part) check these and failed on the prev
 
 - Lookup: built again from synthesis on the new pipe (lookup-build-1), with an outline of
   185.328 x 185.49 um from its synthesis, and closed by its eco stage and a route ECO with two
-  delay cells (lookup-eco-route-2 at cb74ea4): setup +21.8 ps at SS and hold +3.3 ps at FF in
-  sign-off's slack check, whose electrical, routing, lvs and equivalence checks pass too
-  (lookup-signoff-9a). Its whole run with `--record` (lookup-signoff-9) was still running at
-  this commit. The views were written again from it (abstract-7) and are committed under `views/`.
+  delay cells (lookup-eco-route-2 at cb74ea4). **SIGNOFF PASS**, 28 checks, with its figures
+  recorded (lookup-signoff-9): setup +21.8 ps at SS, hold +3.3 ps at FF, drop 0.465%, gate-level
+  simulation 24 of 24 on the synthesized and final netlists with the new bench runs, drc, lvs and
+  mutants among them. The views were written again from it (abstract-7) and are committed under
+  `views/`.
 - Slice: built again at 72cf0cd with the new uplink limit and the scan restitch's walk stopped
   at a net with other sinks (slice-grt-5, slice-drt-4, slice-eco-14), in a 235.0 x 157.4 um
   outline (36,993 um2) derived from its new synthesis, with route ECO edits new for this layout
@@ -83,20 +84,20 @@ SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +21.8 ps (lookup-signoff-9a); slice +2.5 ps (slice-signoff-16); top -73.9 ps at global route with repair on the previous lookup's views (top-grt-31), -295.8 ps in an older routed database's final report (top-final-5), -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-9a, slice-signoff-16, top-grt-31, top-final-5, top-signoff-12, flat-4 | partitions met; top open |
-| hold at FF | slack >= 0 | lookup +3.3 ps (lookup-signoff-9a); slice +10.0 ps (slice-signoff-16); top -8.5 ps at FF at global route with repair on the previous lookup's views (top-grt-31), -43.9 ps at FF and -74.3 ps at SS in an older routed database's final report (top-final-5), -110.6 ps at sign-off (top-final-4), -40.4 ps flat | lookup-signoff-9a, slice-signoff-16, top-grt-31, top-final-5, top-signoff-12, flat-4 | partitions met; top open |
-| routing | no DRC marker | lookup and slice clean at sign-off; change-2 slice 78 corner spacings; top global route overflow 35 (top-grt-31), its detailed route at 36 markers after 42 iterations when a stop ended it (top-drt-15); on older views the detailed route ran to its end with 17 markers (top-drt-13) | lookup-signoff-9a, slice-signoff-16, slice-c2-signoff-10, top-grt-31, top-drt-15, top-drt-13 | partitions met; top and change 2 open |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | lookup +21.8 ps (lookup-signoff-9); slice +2.5 ps (slice-signoff-16); top -73.9 ps at global route with repair on the previous lookup's views (top-grt-31), -295.8 ps in an older routed database's final report (top-final-5), -308.4 ps at sign-off (top-final-4), -670.0 ps flat | lookup-signoff-9, slice-signoff-16, top-grt-31, top-final-5, top-signoff-12, flat-4 | partitions met; top open |
+| hold at FF | slack >= 0 | lookup +3.3 ps (lookup-signoff-9); slice +10.0 ps (slice-signoff-16); top -8.5 ps at FF at global route with repair on the previous lookup's views (top-grt-31), -43.9 ps at FF and -74.3 ps at SS in an older routed database's final report (top-final-5), -110.6 ps at sign-off (top-final-4), -40.4 ps flat | lookup-signoff-9, slice-signoff-16, top-grt-31, top-final-5, top-signoff-12, flat-4 | partitions met; top open |
+| routing | no DRC marker | lookup and slice clean at sign-off; change-2 slice 78 corner spacings; top global route overflow 35 (top-grt-31), its detailed route at 36 markers after 42 iterations when a stop ended it (top-drt-15); on older views the detailed route ran to its end with 17 markers (top-drt-13) | lookup-signoff-9, slice-signoff-16, slice-c2-signoff-10, top-grt-31, top-drt-15, top-drt-13 | partitions met; top and change 2 open |
 | workload line rate | 100% | 100.0% (`FIGURE line_rate_pct`) | bench-4 | met on RTL |
 | line rate across `FRAMES` 12 to 24 | no frame lost in `test=limits` | 3 uplink frames lost at 12 (12 behind a 2,048-byte hairpin frame), none at 24; 16 holds hairpin frames up to 1,200 bytes | frames-range-1, frames-sweep | open at 12 |
-| die area | slice 37,070, lookup 34,410, top 240,000 um2 | slice 36,993 um2 (slice-signoff-16), lookup 34,376 um2 at sign-off (lookup-signoff-9a); top 239,545 um2 on the new views (top-place-11); top outline unchanged (239,959 um2), not run since the goals came | slice-signoff-16, lookup-signoff-9a, top-place-11 | slice and lookup met; top not run |
+| die area | slice 37,070, lookup 34,410, top 240,000 um2 | slice 36,993 um2 (slice-signoff-16), lookup 34,376 um2 at sign-off (lookup-signoff-9); top 239,545 um2 on the new views (top-place-11); top outline unchanged (239,959 um2), not run since the goals came | slice-signoff-16, lookup-signoff-9, top-place-11 | slice and lookup met; top not run |
 | lookup round trip | at most 11 cycles | 8 cycles | lookup unit bench, RTL assertion | met on RTL |
 | crossbar transit | at most 6 cycles | 6 cycles, near and far | top unit bench, RTL assertions | met on RTL |
 | slice outline | 3:2 at 48% | 1.50 at 48.2% (232.9 x 155.5 um) at placement, 51.9% in the final database | slice-place-2, checks-final-2 | met at placement |
-| lookup outline | square at 48% | 1.00 at 48.2% (183.2 x 183.3 um core) at placement, 50.9% in the final database | lookup-build-1, lookup-signoff-9a | met at placement |
+| lookup outline | square at 48% | 1.00 at 48.2% (183.2 x 183.3 um core) at placement, 50.9% in the final database | lookup-build-1, lookup-signoff-9 | met at placement |
 | top channels | at most 10 um | 9.77 to 9.98 um in the final database | checks-final-4 | met |
 | routing layers | partitions M6, top M7 | partitions routed to M6 | slice-signoff-2, lookup-signoff-2 | partitions met |
 | SLVT share | at most 28% at each level | slice 7.9%, lookup 11.5% in the final databases (checks-final-5); top 7.0% in top-final-4's | checks-final-5, checks-final-4 | met |
-| static IR | 1.2% a partition, 0.8% top | slice 1.023%, lookup 0.756% at sign-off; top 1.3114% (VDD) and 1.3317% (VSS) at sign-off, 0.653% and 0.550% with the new grid on the same layout in a local run | slice-signoff-16, lookup-signoff-7, top-signoff-12, top-power-2 | partitions met; top open |
+| static IR | 1.2% a partition, 0.8% top | slice 1.023%, lookup 0.465% at sign-off; top 1.3114% (VDD) and 1.3317% (VSS) at sign-off, 0.653% and 0.550% with the new grid on the same layout in a local run | slice-signoff-16, lookup-signoff-9, top-signoff-12, top-power-2 | partitions met; top open |
 | cells, planning estimate | slice 19,000, lookup 21,000, top 13,000 | slice 60,409, lookup 33,178 (routed), top 34,044 (routed) | slice-eco-route-11, lookup-eco-route-2, top-final-5 | over the estimate |
 | coverage | 90% of lines and branches | slice 99.5 and 98.5%, lookup 99.5 and 99.4%, top 99.6 and 98.8% | coverage-1 | met |
 | mutants | 26 of 30, 14 of 20 in control | lookup pass on the new pipe (six survivors), slice 26 and 16, top 28 and 18 on the new pipe and bench | lookup-mutants-33, slice-signoff-2, mut33-top | met |
