@@ -156,3 +156,16 @@ if {$tapped eq "NULL" || [[$tapped getMaster] getName] ne "SDFHx1_ASAP7_75t_L"} 
 }
 $tapped swapMaster [[ord::get_db] findMaster SDFHx1_ASAP7_75t_SL]
 puts "eco: [$tapped getName] is now [[$tapped getMaster] getName]"
+
+# cfg_addr[2] setup
+# The patch's wires run beside net12995, which hold12998 drives into u_cfg.access_addr[2] at the
+# end of the path from cfg_addr[2]: 4.4 fF against 2.8 fF on the base slice, and setup -5.4 ps at
+# SS in sign-off (slice-c2-signoff-10). The delay cell takes the L flavour of its cell, which on
+# the base slice gains 36 ps of setup at SS and leaves 51 ps of hold at FF (probe-c2-1).
+set delay [$block findInst hold12998]
+if {$delay eq "NULL" || [[$delay getMaster] getName] ne "HB4xp67_ASAP7_75t_R"
+    || [[[$delay findITerm Y] getNet] getName] ne "net12995"} {
+  error "hold12998 is not the HB4xp67_ASAP7_75t_R on net12995 that the setup was read on"
+}
+$delay swapMaster [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+puts "eco: [$delay getName] is now [[$delay getMaster] getName]"
