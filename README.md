@@ -19,8 +19,8 @@ congestion map of an earlier build in `sdmx_top_congestion_global_route.png` (dr
 top-congestion-picture` from top-grt-28's repaired database; the partitions read as full).
 
 **Status: not signed off** (the slice's layout at 72cf0cd to 00d2596, signed off at f000e2e; the
-lookup's at cb74ea4, signed off there; the top's routed figures at 913603a on earlier views, and the top being built
-again at 482ff74; the [run table](runs/index.rst) gives each run's commit). RTL freeze stands at
+lookup's at cb74ea4, signed off there; the top's routed figures at 913603a on earlier views, and the top's global route
+on the current views at 482ff74; the [run table](runs/index.rst) gives each run's commit). RTL freeze stands at
 65f1a73.
 Since then `FRAMES` takes its default from a define, the uplink receive side keeps frames of
 up to 2,048 bytes once their tag is removed (more than 2,052 bytes as received are cut), so that
@@ -48,9 +48,10 @@ and `test=learn` (its `uplink_priority` part) check these and failed on the prev
 - Top: on the rebuilt slice's views its global route stage reached setup -73.9 ps at SS on 87
   ends and hold -8.5 ps at FF on 6 ends, overflow 35 (top-grt-31 at d298fbc, with hold repair
   that keeps setup). Its detailed route came down to 36 markers after 42 iterations and was
-  ended by a session's stop with no database written (top-drt-15). The top is now being built
-  again from its floorplan on the rebuilt lookup's views (top-build-1, still running at this
-  commit); it is not signed off on any current views. The last routed top, top-final-5, was
+  ended by a session's stop with no database written (top-drt-15). The top was built again
+  from its floorplan on the rebuilt lookup's views through its global route stage (top-build-1
+  at 482ff74): setup -67.4 ps at SS on 126 ends, hold +13.4 ps at FF, overflow 30. It is not
+  routed further and not signed off on any current views. The last routed top, top-final-5, was
   built on older views: setup -144.7 ps and hold -51.0 ps at SS in sign-off's slack check
   (top-signoff-14, slack and routing only); its last whole sign-off is top-signoff-13 on
   top-final-4.
@@ -155,7 +156,7 @@ f0c8eee in 24 minutes beside the top's placement and a slice sign-off run, 0c140
 minutes and 584f948 in 17 minutes, both on seven cores beside the top's detailed route). On
 three cores beside the top's detailed route it took 37 minutes at 4ae5902, 42 at 6fb7371 and
 31 at 4ffd1c7. At 72cf0cd it took 34 minutes on three cores beside two detailed routes, at 0604652 41 minutes on
-three cores and at ee768a3 26 minutes on eight.
+three cores, at ee768a3 26 minutes on eight and at c662e1e 39 minutes on three.
 
 ## Open
 
@@ -180,8 +181,9 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
   reads the top's final netlist, so it has not judged the narrower waiver yet.
 - Late changes: change 2 is open on its slice (78 corners against held wires, 22 corner spacings
   in the deck, and `cfg_addr[2]` at -5.4 ps, the `sdmx_slice.change2` rows), and then needs a
-  whole run with `--record`. A threshold-voltage swap of that path's last delay cell after the
-  route may mend the setup end, but the route ECO stage has no step after the route yet. rev2's
+  whole run with `--record`. The patch's edit now takes that path's last delay cell to its L
+  flavour: the stage report reads setup +4.5 ps at SS and hold +9.5 ps at FF
+  (rev-eco-change2-9 at c662e1e), but its sign-off was cut off by the session's end. rev2's
   slice takes the same patch and reads the same misses. Change 1 is proved at the edit step on
   top-final-4 only. Neither change is on a routed top yet, and no revision's hand-off views were
   written. `make signoff` also builds the revisions, their slice views and change 2's top
