@@ -673,3 +673,9 @@ at FF allows, but the route ECO stage has no step after the route for it, and no
 Change 2 and rev2 were routed again on the RTL copies with the new lookup pipe (rev-eco-change2-8,
 rev-eco-rev2-3, three threads each) with the same corners and stage report, so the route does not
 depend on the thread count.
+
+The patch's edit now takes hold12998 to the L flavour of its cell. Routed again
+(rev-eco-change2-9, rev-eco-rev2-4: the same 95, 59 and 77 corners), the stage report reads setup
++4.5 ps at SS and hold +9.5 ps at FF, and sign-off's slack check passes on both revisions' slices
+(setup +0.8 ps at SS; slice-c2-signoff-11, slice-rev2-signoff-2). The other checks of those runs
+had not ended when this was written, and the corner rows stand.

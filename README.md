@@ -62,11 +62,11 @@ and `test=learn` (its `uplink_priority` part) check these and failed on the prev
   keeps a track free beside held clock wiring (rev-eco-change2-7). Its configuration's sign-off
   (slice-c2-signoff-10) passes 26 checks, gate-level simulation 24 of 24 on the change's
   netlists, equivalence, frozen, lvs and mutants among them. It is open on 78 corner spacings
-  against held wires, which the scratch router does not check (22 in the deck), and on setup
-  -5.4 ps at SS at one input end (`cfg_addr[2]`), whose last delay cell drives 1.6 fF more
-  beside the patch's wires (probe-c2-1); the keepouts took the clock root's coupling away (the
-  budgets' reference register is back at the base slice's arrival). rev2's slice takes the same
-  patch with the same figures. Change 1 is a 93-cell patch at the arbiters that masks the
+  against held wires, which the scratch router does not check (22 in the deck). Its setup at
+  `cfg_addr[2]` (-5.4 ps there, from 1.6 fF that the patch's wires add to a delay cell's net,
+  probe-c2-1) is mended by a threshold-voltage swap in the patch's edit: +0.8 ps at SS in
+  sign-off's slack check on the route again (slice-c2-signoff-11, whose other checks had not
+  ended at this commit). rev2's slice takes the same patch with the same figures. Change 1 is a 93-cell patch at the arbiters that masks the
   round-robin pointer's hairpin bits, proved equivalent on top-final-4's database
   (top-eco-priority-11); it is not routed, since no top is routed on the current views
   (runs/late-changes).
@@ -180,10 +180,11 @@ Every miss of the sign-off runs stands in `signoff/pending` with its figure.
 - The top's crossing waiver now names `xs_n2h_tmeta` bits 15 to 30 only; the crossings check
   reads the top's final netlist, so it has not judged the narrower waiver yet.
 - Late changes: change 2 is open on its slice (78 corners against held wires, 22 corner spacings
-  in the deck, and `cfg_addr[2]` at -5.4 ps, the `sdmx_slice.change2` rows), and then needs a
+  in the deck, the `sdmx_slice.change2` rows), and then needs a
   whole run with `--record`. The patch's edit now takes that path's last delay cell to its L
-  flavour: the stage report reads setup +4.5 ps at SS and hold +9.5 ps at FF
-  (rev-eco-change2-9 at c662e1e), but its sign-off was cut off by the session's end. rev2's
+  flavour (rev-eco-change2-9 at c662e1e), and sign-off's slack check passes: setup +0.8 ps at SS
+  and hold +9.5 ps at FF (slice-c2-signoff-11, and the same check in slice-rev2-signoff-2 on
+  rev2's slice); neither run had ended at this commit, so their other checks are unread. rev2's
   slice takes the same patch and reads the same misses. Change 1 is proved at the edit step on
   top-final-4 only. Neither change is on a routed top yet, and no revision's hand-off views were
   written. `make signoff` also builds the revisions, their slice views and change 2's top
